@@ -18,9 +18,6 @@ package qdm_pkg;
   localparam int DATA_BITS = 57;
   localparam int WORD_BITS = 64;
 
-  // one cell of credit
-  localparam int CELL_CREDIT = 1024;
-
   // profile index written when codeword 1 is lost
   localparam logic [PROFILE_WIDTH-1:0] PROFILE_LOST = 6'd63;
 

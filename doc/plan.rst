@@ -1,0 +1,816 @@
+Bampton-QDM specification
+=========================
+
+Bampton-QDM stores the descriptors of 4,096 queues for one traffic-manager
+pipe of a switch. Enqueue and dequeue requests enter on the west edge, are
+steered by queue ID to one of eight bank partitions, and are answered on the
+east edge 11 cycles later. Each bank keeps 512 descriptors in eight
+two-port SRAMs protected by SECDED and updates them in a forwarding
+read-modify-write pipeline that serves one operation per cycle. Errors that
+the code cannot correct are reconciled against the buffer manager's cell
+lists. The block is built in ASAP7 for 850 MHz, with the bank hardened once
+and placed eight times.
+
+The ports, status codes, configuration operations and the outcome of
+colliding requests are given in the interface document. This document gives
+the function behind them, the structure that implements it, and the
+floorplan, clocks, power and test.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 60
+
+   * - Level
+     - Kind
+     - Contents
+   * - ``qdm_top``
+     - top level
+     - Port registers, steer, relays, egress registers, reconciler,
+       timebase, reset synchronizers, and ``u_bank0`` to ``u_bank7``
+   * - ``qdm_bank``
+     - hardened partition
+     - Bank pipeline, pending-head table, scrubber, profile table, notice
+       logic and eight ``fakeregfile_128x64`` macros
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 60
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - Everything except the timestamp counter
+   * - ``ts_clk``
+     - 3.2 ns (312.5 MHz)
+     - Timestamp counter in ``qdm_top``, asynchronous to ``clk``
+
+Two modes are signed off. In ``func`` both clocks run at their rates with
+``scan_en`` and ``test_mode`` at 0. In ``shift`` both run at 10 ns with
+``scan_en`` and ``test_mode`` at 1. Setup is checked at SS (0.63 V, 100 C)
+and hold at SS and FF, with 35 ps setup and 10 ps hold uncertainty and 5%
+OCV. Power is estimated at TT. The SRAM macro has a typical view only, so
+its timing at SS is an estimate.
+
+Port timing
+-----------
+
+Every port other than the clocks, resets and test controls is registered at
+its pin. The port budgets in ``func`` are counted from the mean clock arrival
+at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``enq_*``, ``deq_*`` (ready outputs included)
+     - 470 ps
+     - 470 ps
+   * - ``lrd_rsp_*``
+     - 530 ps
+     -
+   * - ``rsp_*``, ``lwr_*``, ``lrd_req_*``, ``cadj_*``
+     -
+     - 470 ps
+
+The ECO revision tightens the west input delay to 612 ps and the
+dequeue-response output delay to 588 ps, and the base is closed to those
+figures as flow targets.
+
+Descriptors
+-----------
+
+A queue ID ``qid`` selects bank ``qid[2:0]`` and index ``i = qid[11:3]``.
+Index *i* is held in row ``i[6:0]`` of macro ``i[8:7]`` of each of two
+groups. Group 0 (macros 0 to 3) holds codeword 0 and group 1 (macros 4 to
+7) holds codeword 1, and the two are always written together.
+
+Codewords
+~~~~~~~~~
+
+Each codeword is a systematic SECDED (64,57) word ``{p, c[5:0], d[56:0]}``.
+Data bit *j* has the position code pos(*j*), the (*j*\ +1)-th integer of 3
+or more that is not a power of two (3, 5, 6, 7, 9, ...). Check bit ``c[i]``
+is the XOR of the data bits whose pos has bit *i* set, and ``p`` is the
+parity of the other 63 bits. On a read, the syndrome *s* is ``c`` XOR the
+recomputed checks and *q* the parity of all 64 bits. *s* = 0 and *q* = 0 is
+clean. *q* = 1 is a single error, which is corrected (in ``p`` when *s* = 0,
+in a check bit when *s* is a power of two, else in the data bit whose pos is
+*s*). *s* not 0 with *q* = 0 is a double error and cannot be corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 60
+
+   * - Codeword
+     - Bits of d
+     - Field
+   * - 0
+     - [16:0]
+     - head
+   * - 0
+     - [33:17]
+     - tail
+   * - 0
+     - [51:34]
+     - length
+   * - 0
+     - [52], [53], [54]
+     - nonempty, paused, failed
+   * - 0
+     - [56:55]
+     - pointer check bits 1 and 0
+   * - 1
+     - [21:0]
+     - credit, two's complement, 1/1024 cell
+   * - 1
+     - [45:22]
+     - refill time stamp
+   * - 1
+     - [51:46]
+     - profile index
+   * - 1
+     - [56:52]
+     - pointer check bits 6 to 2
+
+The pointer check is a SECDED code of the same construction over the 35 bits
+``{nonempty, tail, head}``, six Hamming bits and an overall parity, stored as
+``{overall, h[5:0]}``. It is recomputed whenever head, tail or nonempty is
+written, and it decides whether the pointers can be trusted after
+codeword 0 reports a double error.
+
+The empty descriptor has every field 0 and both codewords encoded. It is
+written to every row at initialisation and by RESET_QUEUE (which keeps the
+profile index and sets the time stamp to now). A dequeue that returns the
+last cell also sets head and tail to 0.
+
+Operations
+~~~~~~~~~~
+
+Operations on a queue take effect one at a time in acceptance order.
+
+An enqueue of cell *c* on an empty queue sets head and tail to *c* and
+nonempty to 1. On a queue that holds cells it issues the link write
+``{addr = tail, next = c}`` on its lane and sets tail to *c*. In both cases
+the length grows by one, so a length kept for reconciliation is not lost.
+Enqueues are applied to paused, failed and NOPROFILE queues alike.
+
+A dequeue is answered FAILED, PAUSED, NOPROFILE, EMPTY or RETRY, checked in
+that order, or else returns the head. With one cell left the queue becomes
+empty (LAST). With two, head becomes tail. With three or more, the dequeue
+issues a link read of the head's successor on its lane, lowers the length
+and parks the descriptor in the pending-head table until the successor
+arrives. A dequeue is RETRY while the head is pending, and also when a
+dequeue of the same queue that was not RETRY is one or two bank slots ahead
+of it, because that dequeue may be about to set the head pending.
+
+A scrub reads one queue, corrects both codewords and writes them back,
+applying the refill.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration arrives in band as single beats on enqueue lane 0, marked by
+``enq_cfg``, each with a target bank, a 9-bit argument, a 4-bit opcode and
+13 bits of data (the format and opcodes are in the interface document,
+section Configuration). A beat is steered to its bank like a command and
+travels through the bank pipeline, so it is ordered with the commands of its
+queue. When a beat waits, the port holds ``deq_ready[0]`` low for one cycle
+and the steer grants the beat in the slot that no accepted dequeue owns, so
+its answer takes a free slot on response lane 0 and no accepted dequeue is
+delayed. Every beat gets exactly one answer.
+
+Shaper
+~~~~~~
+
+Each bank has ``SHAPER_PROFILES`` profiles (32, accepted 16 to 48) of a rate
+``{exponent[11:8], mantissa[7:0]}`` and a burst ``[10:0]``, all 0 after
+reset. The bank counts its own 24-bit time, one step per tick. Every
+operation on a queue except RETRY, INJECT_ERROR, READ_QUEUE, READ_PROFILE,
+WRITE_RATE, WRITE_BURST, an invalid opcode and a SET_QUEUE_PROFILE answered
+ERROR applies the refill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 70
+
+   * - Quantity
+     - Rule
+   * - elapsed
+     - (now - base) mod 2\ :sup:`24`, where base is the time stamp, or the
+       time sample of the nearest operation one or two slots ahead on the
+       same queue that applies the refill
+   * - refill
+     - min((mantissa x elapsed) << exponent, 2\ :sup:`21` - 1)
+   * - ceiling
+     - ``{burst, 10'h3FF}``
+   * - credit
+     - clamp(credit + refill - 1024 x cells returned, -2\ :sup:`21`,
+       ceiling)
+   * - time stamp
+     - now, sampled when the operation is in prepare
+
+The exclusions above are known from the opcode, or from RETRY, by the time
+an operation is in prepare, which is what lets the next operation choose
+its base there. An EMPTY, PAUSED, FAILED or NOPROFILE dequeue therefore
+refills the credit and moves the time stamp although it changes nothing
+else. The profile table is read in prepare and written on the write-back
+edge of WRITE_RATE or WRITE_BURST, so commands that enter the bank fewer
+than four slots after the write use the old value.
+
+Ordering and traffic
+--------------------
+
+Requests for one queue take effect in acceptance order. Within a cycle the
+order is enqueue lanes 0 to 3, then dequeue lanes 0 to 3. The steer grants
+each bank its oldest waiting request, ties in that lane order, so a waiting
+request is never overtaken by a younger one for its bank. Every request
+keeps its lane to the east pins, so responses, link writes and link reads
+never compete for an output lane. A queue has at most one dequeue
+outstanding, because the scheduler waits for the answer before it asks
+again.
+
+The rated traffic is four enqueues and four dequeues in every cycle with
+the eight requests on eight different banks. The block accepts all of them,
+except that a bank which has had no empty slot for 32,768 cycles takes one
+for a scrub by withholding an enqueue. Any scrub restarts the bank's count,
+so slots left empty by the traffic postpone the forced one. The long-run
+enqueue rate at rated traffic is therefore 4 - 8/32,768 (3.99976) per cycle,
+and the dequeue rate 4. The testbench run ``workload`` measures the rates
+and the dequeue latency over its steady-state window.
+
+With bank numbers drawn at random, all eight requests of a cycle fall on
+different banks in only 0.24% of cycles. The rate accepted then is the
+random-spread rate measured by the testbench run ``random`` (see runs/).
+
+Bank pipeline
+-------------
+
+A dequeue request on the west pins in cycle 0 is on the east pins in cycle
+11. The latency is fixed and independent of the bank. The table gives the
+edge at which each stage's register loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 18 64
+
+   * - Edge
+     - Stage
+     - Place
+     - Work
+   * - 0
+     - port
+     - top, west margin
+     - Port register with skid buffer
+   * - 1
+     - steer
+     - top, west margin
+     - Bank decode, oldest-first grant, per-bank command register, ready
+   * - 2
+     - bank in
+     - bank, pin edge
+     - Bank input register, or a scrub, notice or fix slot
+   * - 3
+     - read
+     - bank
+     - SRAM read address captured, tags of the operations ahead and of the
+       pending-head table compared
+   * - 4
+     - data
+     - bank
+     - Four-macro row mux of both codewords, registered
+   * - 5
+     - correct
+     - bank
+     - SECDED check and correction of both codewords and the pointer check
+   * - 6
+     - prepare
+     - bank
+     - Merge of results three to six ahead and of the pending-head table,
+       profile lookup, elapsed time, RETRY
+   * - 7
+     - refill
+     - bank
+     - Rate times elapsed, merge of the result two ahead
+   * - 8
+     - execute
+     - bank
+     - Forward select of the result one ahead, 22-bit three-input
+       saturating add, pointer and length update, status, error action,
+       bank output registers
+   * - 9
+     - relay
+     - top
+     - Lane merge, while the macros capture the write-back
+   * - 10
+     - egress
+     - top, east margin
+     - Output register at the pin
+
+Forwarding
+~~~~~~~~~~
+
+The macros capture the write-back on edge 9, and a read on the edge that
+writes the same row returns the old data. An operation therefore reads the
+row before the results of the six operations ahead of it are written, and it
+takes them by forwarding: results three to six ahead in prepare (the
+youngest wins), the result two ahead in refill from the execute register,
+and the result one ahead in execute. Only the execute stage is a one-cycle
+loop. A pending-head entry of the queue ranks above the macro and below the
+results three to six ahead.
+
+Pending-head table
+~~~~~~~~~~~~~~~~~~
+
+Each bank has 16 entries. A dequeue that issues a link read parks both
+codewords in an entry, with the head marked pending, and the link read
+carries the entry number. While the entry is live, every operation on the
+queue takes both codewords from it (or from a younger forwarded result) and
+writes its result into it, not into the macro.
+
+A link-read response is captured on edge *r*\ +1 and forwarded on the next
+edge to the entry and to every register in prepare, refill, execute and
+the result history that holds the pending mark of that queue. The head is
+never inferred later from a resolved entry, because a dequeue one slot ahead
+may just have set a new pending mark while the entry still holds the old
+successor.
+
+Once the successor is in, the entry writes both rows, with the pointer
+check recomputed, in a cycle when the write-back stage holds no operation on
+that macro pair, counting an operation on the entry's own queue. At most one
+entry writes a macro pair in a cycle. The entry then stays in the tag
+compare for six cycles, and every result for the queue in that time goes to
+both the entry and the macro. A resolved entry that has waited eight cycles
+for its write port raises the bank's slot request.
+
+A dequeue that finds fewer than three free entries in prepare is answered
+RETRY. At a link-read latency of 4 an entry lives about 14 cycles from its
+dequeue's write-back to the end of its drain, so a bank that receives a
+dequeue of a long queue in every cycle keeps about 14 entries.
+
+Scrub and bank slots
+~~~~~~~~~~~~~~~~~~~~
+
+A bank uses every slot without a command for its own work, in the order:
+fix held from the reconciler, notice when polled, scrub. The scrubber visits
+index 0, 1, 2 and onward from reset, one queue per scrub. When 32,768 cycles
+pass without a scrub, or a fix, notice or resolved entry is waiting, the
+bank raises ``slot_req``. A full sweep at one forced scrub per 32,768 cycles
+takes 512 x 32,768 x 1.176 ns = 19.7 ms, inside the 53.7 ms wrap of the
+24-bit time stamp at 3.2 ns per tick.
+
+Timebase
+--------
+
+``ts_clk`` drives only the timestamp counter near the middle of the spine.
+Its lowest bit toggles every 3.2 ns and crosses into ``clk`` through a
+two-flop synchronizer and an edge detector. A level lasts 2.7 ``clk``
+cycles, so every toggle is seen once and becomes a one-cycle ``tick``. The
+tick reaches every bank through relay registers of equal depth, and each
+bank counts its own 24-bit time from it. No multi-bit value crosses the
+clock boundary.
+
+ECC and reconciliation
+----------------------
+
+A single error in either codeword is corrected in the correct stage and
+removed by the write-back. A double error is acted on only by the operation
+that takes that codeword from the macro with no result forwarded to it in
+prepare, refill or execute, and the action is decided in execute. Forwarded
+data comes from a newer write of the row, so the row is rewritten anyway.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 65
+
+   * - Double error
+     - Action of the operation that finds it
+   * - Codeword 0, pointer check clean or corrected
+     - Paused := 1, pointers from the pointer check, length kept. The
+       operation goes on (a dequeue is PAUSED).
+   * - Codeword 0, pointer check uncorrectable
+     - Paused := 1, failed := 1, nonempty := 0, head and tail := 0, length
+       kept. The old list is dropped.
+   * - Codeword 1, codeword 0 sound
+     - Profile := 63, credit := 0, time stamp := now, pointer check bits 2
+       to 6 rebuilt from codeword 0. Dequeues are NOPROFILE until
+       SET_QUEUE_PROFILE.
+   * - Both codewords
+     - The actions for an uncorrectable pointer check and for codeword 1
+       together, because half of the pointer check is lost.
+
+Paused queues are reconciled one at a time. Each bank keeps a count of
+paused queues waiting for a notice and the index of the queue under walk,
+and raises ``notice_waiting`` while the count is not zero and no fix is
+held. When idle, the reconciler raises ``notice_grant`` to one such bank in
+round-robin order. The bank then searches, with the scrubber's index and
+slots of its own, for a paused queue that is not under walk, zeroes its
+length and sends a notice with the head, tail, nonempty, the length it held
+and ``notice_bad`` (the failed bit). For a bad queue the bank also drops the
+list enqueued since the error, whose cells the notice's length includes.
+
+The reconciler walks the list from head to the notice's tail through
+link-read lane 4, one read at a time, counting cells. It sends a fix with
+the count to the bank and then a credit adjustment of count minus the
+notice's length. A notice with nonempty 0 needs no walk and counts 0. A bad
+notice, or a walk past 131,072 steps, sends a failing fix and a credit
+adjustment of minus the notice's length. Enqueues during the walk add to the
+zeroed length as usual, and dequeues are PAUSED.
+
+The bank holds a fix until it has a slot. A fix adds the count to the length
+and clears paused. A failing fix sets failed and clears paused and keeps
+head, tail, nonempty and length, so cells enqueued during the walk stay
+readable and are not dropped without a credit adjustment. When a second
+double error in codeword 0 is found in the queue under walk, the walk no
+longer describes the queue. The fix is then applied, the queue stays paused
+and waits for a new notice, and the new walk reports the rest.
+
+Reset
+-----
+
+``rst_n`` and ``ts_rst_n`` are active low, asserted asynchronously and
+released through the synchronizers in the top, which ``test_mode``
+bypasses. The banks receive the core reset as a registered synchronous
+signal.
+
+A core reset clears every ``clk`` register. Ready outputs are low and east
+outputs quiet from its assertion. After its release each bank writes all 512
+rows to the empty descriptor in 128 cycles, with its eight macros in
+parallel, and holds ``ready`` low until done. The west ports accept nothing
+until every bank is ready. Link-read responses that arrive before then are
+ignored, because the lists of outstanding reads are empty. Every queue,
+profile and walk is lost.
+
+A timestamp reset alone stops the ticks while it lasts and may add or drop
+one tick at its release. Traffic continues, and the banks' time stops while
+no tick arrives, so refills taken after it miss the time spent in reset.
+
+Protocol models
+---------------
+
+The rules of the bank pipeline and of the reconciliation were model-checked
+with Rumur (``make model``, each run under five minutes on four threads).
+Each model carries a reference that applies operations atomically in
+acceptance order, and every rule of the design is a constant that can be set
+back to its first form. The design passes. Each rule set back gives a
+counterexample, which the design review lists with the testbench case that
+covers it.
+
+The pipeline model (``model/bank_pipeline.m``) runs one bank edge by edge
+through the seven bank stages and the write-back, with the result history,
+the macro's old-data read, the pending-head table, link-read responses at a
+latency of 1 to 4 cycles, scrub slots, ticks and one injected double error.
+Queue 0 takes enqueues, dequeues, scrubs and the injection. Queue 1 shares
+its macro and takes scrubs, whose write-backs compete with the entry's row
+write for the write port. Queue 0 starts with 0 to 3 cells, and four
+commands are issued in any order and spacing. After every execute the result
+is compared with the reference (pointers, length, credit, time stamp,
+paused, returned cell), a link read must return the reference's next head, a
+dequeue issued after the previous answer for its queue must not be RETRY, an
+error may be acted on once, every row outside a live entry must hold a
+pointer check that matches its codeword 0, and a drained bank must hold the
+reference in its macros and its order in the link memory.
+
+The message model (``model/reconcile.m``) has two banks of one queue each,
+four cells, the link memory, link reads in order, the notice poll, walks,
+fixes and credit adjustments. Bank operations are atomic in it. It allows
+seven commands and two faults of any kind (length, untrusted pointers,
+codeword 1) in any queues, a fault never under a live pending-head entry. It
+checks that every dequeue returns the reference head under the queue's own
+profile, that a queue outside reconciliation holds the reference length and
+list, that a walk counts the list of its notice, that every dropped cell is
+in a credit adjustment, and that no state stops with a queue paused
+(deadlock).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 18 12 8
+
+   * - Run
+     - Rule set back
+     - Result
+     - States
+     - Time
+   * - ``pipeline``
+     - none (design)
+     - no error
+     - 19,761,279
+     - 142 s
+   * - ``pipeline-r1``
+     - no merge in refill (R1)
+     - length
+     - 1,732,237
+     - 8 s
+   * - ``pipeline-r2``
+     - entry not in the tag compare (R2)
+     - length
+     - 14,322,119
+     - 98 s
+   * - ``pipeline-r3-read``
+     - RETRY at the read stage (R3)
+     - RETRY after an answer
+     - 14,793,426
+     - 102 s
+   * - ``pipeline-r3-latency6``
+     - link-read latency up to 6 (R3)
+     - RETRY after an answer
+     - 15,001,340
+     - 103 s
+   * - ``pipeline-r8``
+     - forwarded codeword 0 acts (R8)
+     - error acted on twice
+     - 12,652,073
+     - 88 s
+   * - ``pipeline-drain-entry-only``
+     - drain writes the entry only (S1)
+     - drained macro
+     - 14,610,185
+     - 97 s
+   * - ``pipeline-elapsed``
+     - elapsed from the stored stamp (S2)
+     - credit
+     - 798,477
+     - 4 s
+   * - ``pipeline-entry-word0``
+     - entry holds codeword 0 only (S3)
+     - pointer check
+     - 14,284,393
+     - 94 s
+   * - ``pipeline-acts-prepare``
+     - error action decided in prepare (M1)
+     - error acted on twice
+     - 12,606,411
+     - 89 s
+   * - ``pipeline-response-entry``
+     - head filled from a resolved entry (M2)
+     - head
+     - 14,800,923
+     - 102 s
+   * - ``pipeline-nochange-stamp``
+     - no-change statuses keep the stamp (M3)
+     - credit
+     - 981,549
+     - 5 s
+   * - ``pipeline-near-dequeue``
+     - no RETRY behind a dequeue (M4)
+     - pending head returned
+     - 885,752
+     - 4 s
+   * - ``pipeline-same-edge``
+     - row write beside its own write-back (M5)
+     - drained macro
+     - 14,711,813
+     - 97 s
+   * - ``pipeline-forward5``
+     - forwarding five ahead (M6)
+     - length
+     - 8,689,850
+     - 59 s
+   * - ``pipeline-drain2``
+     - drain of two cycles (M7)
+     - length
+     - 14,355,396
+     - 101 s
+   * - ``reconcile``
+     - none (design)
+     - no error
+     - 1,308,536
+     - 5 s
+   * - ``reconcile-push``
+     - notice pushed, length zeroed at the error (S4)
+     - length
+     - 1,051
+     - 0 s
+   * - ``reconcile-push-deadlock``
+     - as above, one fault per queue (S4)
+     - deadlock
+     - 44,901
+     - 0 s
+   * - ``reconcile-word1-kept``
+     - codeword 1 error re-encoded (S5)
+     - wrong profile
+     - 355
+     - 0 s
+   * - ``reconcile-fail-zeroes``
+     - failing fix clears the list (M8)
+     - unreported cells
+     - 18,398
+     - 0 s
+   * - ``reconcile-length-one``
+     - enqueue on empty sets length 1 (M9)
+     - unreported cells
+     - 8,187
+     - 0 s
+   * - ``reconcile-no-rewalk``
+     - no second walk (M10)
+     - length
+     - 13,979
+     - 0 s
+
+A result other than "no error" names the check that failed. For a failing
+run the states are those explored before the first counterexample, which
+vary a little from run to run with thread timing. Times are on four threads,
+and ``make -j2 model`` takes 12 minutes.
+
+The models leave out the following. The pipeline model has one bank, one
+queue with a pending head at a time, no configuration operations except the
+error injection, no reconciliation slots and a pending-head table that never
+fills. Length, credit and time are
+small (length 4, credit -2 to 3, time modulo 3) and the rate is one credit
+unit per tick. The message model treats each bank operation as atomic, so it
+relies on the pipeline model for everything within a bank. It has no walk
+step limit, no link-memory faults and no RESET_QUEUE. A length that was
+itself corrupted before a pointer fault cannot give the number of cells
+lost, and the model accepts any credit adjustment in that case.
+
+Writing the models settled these points, which the sections above state.
+
+* The error action is decided in execute, after the last forward select
+  (design review M1).
+* A link-read response is forwarded once, in the cycle after capture, to
+  every register holding the pending mark (M2).
+* Every operation except RETRY and the read-only or profile configuration
+  operations applies the refill, so the next operation can choose its base
+  in prepare (M3).
+* A dequeue with a dequeue of its queue one or two slots ahead is RETRY
+  (M4), and so is a dequeue that finds fewer than three free entries.
+* The entry's row write yields to a write-back of its own queue (M5), and
+  the entry ranks below the results three to six ahead in prepare.
+* An enqueue always adds one to the length (M9). A failing fix keeps the
+  list (M8). A queue with a second error during its walk is walked again
+  (M10).
+* An untrusted pointer check drops the list at once and marks the queue
+  failed, and the notice reports the length held.
+* A link read returns the value written before it was issued.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, long side west to east, with the eight
+partitions in two rows of four, 12 um channels between rows and columns and
+12 um margins to the die edge. Upper-row banks are ``u_bank0`` to
+``u_bank3`` from west to east in orientation R0 with their pins on the
+south edge. Lower-row banks ``u_bank4`` to ``u_bank7`` are mirrored about
+the x axis (MX), so every bank's pins face the central channel, the spine.
+The west margin holds the port registers and the steer, the east margin the
+egress registers, the north-east corner the link-write output registers and
+the south-east corner the reconciler. Clock, reset and scan pins are near
+the middle of the south edge, and the north edge carries no pins in the base
+revision.
+
+Inside the bank the eight macros form a band along the north edge, away
+from the pins, group 0 in the west half and group 1 in the east half. Each
+macro is in R0 or MY so that its pin edge (west, M4) faces a pin channel,
+and nets leave the band southward on M5 over the macros. The row mux and
+SECDED decoder of each group sit under it with the SRAM input hold buffers
+beside them, the execute stage, shaper and profile table in the middle, and
+the ports along the south edge.
+
+The top routes M1 to M7 and uses M7 vertically over the partitions, so
+horizontal wires run only in the channels. Traffic is split by function
+between the spine and the two outer margins. Lower-row link writes cross the
+spine and the upper bank on M7 to the north margin, and upper-row link reads
+cross to the south margin the same way. Top cells in the spine are kept to a
+band along its middle.
+
+Sizes and margins
+-----------------
+
+The figures below are derived from the plan's cell counts and the kit's
+pitches. The first synthesis replaces the cell area, and the run records
+give the placed and routed figures.
+
+Partition
+~~~~~~~~~
+
+A bank holds about 21,000 cells and eight macros of 8.36 x 33.6 um
+(280.9 um\ :sup:`2` each, 2,247 um\ :sup:`2` together). At an average of
+0.14 um\ :sup:`2` per cell, the ASAP7 mix with about a fifth of the cells
+scan flip-flops (1.35 x 0.27 um), the cells take 2,940 um\ :sup:`2`. At 54%
+starting utilisation a bank needs (2,940 + 2,247) / 0.54 = 9,606
+um\ :sup:`2`. The die's 2:1 outline makes a partition 3 um less tall than
+wide (below), so the bank is 100 x 97 um (9,700 um\ :sup:`2`, 53.5%). The
+macro band is 8 x 8.36 = 66.9 um wide, which leaves four pin channels of
+8.3 um in a 100 um width, the least the band allows.
+
+Die
+~~~
+
+Four partitions of width *W* with three channels and two margins give a die
+width of 4\ *W* + 60 um. Two rows of height *H* with one channel and two
+margins give 2\ *H* + 36 um. A 2:1 die needs 2\ *H* + 36 = 2\ *W* + 30, so
+*H* = *W* - 3. With *W* = 100 um the die is 460 x 230 um.
+
+Channels
+~~~~~~~~
+
+A 12 um channel holds 250 M4 tracks (48 nm pitch), 187 M6 tracks (64 nm)
+and 333 M2 tracks (36 nm). M2 is shared with cell access and is not counted,
+which leaves 437 tracks for long horizontal wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 14 12
+
+   * - Channel
+     - Wires at the busiest gap
+     - Wires
+     - Use
+   * - spine
+     - Command buses of the six banks east of column 0 (6 x 32), merged
+       dequeue responses (4 x 22 + 1), tick, ready and slot requests (16)
+     - 298
+     - 68%
+   * - north margin
+     - Merged link writes (4 x 35), notices (67), notice grants (8)
+     - 215
+     - 49%
+   * - south margin
+     - Merged link reads (4 x 18), link-read responses to the banks (68
+       shared successors, 16 entry numbers, 32 valids), fixes (33)
+     - 221
+     - 51%
+
+A command bus is valid, operation (2), lane (2), index (9), cell (17) and
+slot grant, 32 wires. Each lane of the link writes, dequeue responses and
+link reads is driven by one bank in a cycle, so the lanes are merged at
+every column and the merged buses do not grow toward the east.
+
+Power
+~~~~~
+
+The static IR budget of 2.5% of the supply per rail is split 1.0% inside a
+bank and 1.5% in the top, because the drops of the two levels add. At the TT
+supply of 0.7 V these are 7.0 mV and 10.5 mV on each of VDD and VSS. Each
+SRAM is taken at 2 mW, 16 mW per bank and 128 mW for the die.
+
+Latency
+~~~~~~~
+
+The 11-cycle bound is met exactly by the eleven registers from the west
+port register (edge 0) to the egress register (edge 10), with no spare
+stage. A request that waits for its bank is later by the cycles it waits.
+The bank's output registers and the relay are kept apart because the relay
+must reach the east margin from any column.
+
+Steer to bank
+~~~~~~~~~~~~~
+
+The steer's per-bank command register in the west margin drives the bank
+input register of ``u_bank3`` or ``u_bank7`` across the spine, about 12 + 3
+x 112 + 50 = 398 um of wire plus the distance into the pin. The cycle of
+1,176 ps, less 35 ps of uncertainty, 5% OCV on the path (about 50 ps) and
+about 100 ps of clock-to-output and setup of the two registers, leaves
+about 990 ps for the buffered wire. The plan's estimate for 400 um of
+buffered M4 and M6 wire at SS is about 540 ps, a margin of about 450 ps,
+which placed timing confirms or replaces.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge and runs north in the
+central column channel to the spine. The top tree branches along the spine
+and into the margins, and reaches each bank's clock pin at the middle of its
+pin edge. Each bank builds its own tree, with the SRAM clock pins on the
+register tree, and the top balances its own registers against the insertion
+delay in the bank's timing view. ``ts_clk`` reaches only the timestamp
+counter and the first synchronizer stage. Clock gates are the kit's ICG
+behind ``qdm_clock_gate``, with the test enable tied to ``scan_en``. Every
+profile-table entry has its own clock gate.
+
+Power grid
+----------
+
+Each bank has M1 and M2 rails, M5 straps over the logic and the SRAM band,
+and M6 straps that are its supply pins. The top has an M8 and M9 mesh over
+the whole die, joined to the banks' M6 pins through M7, and rails in the
+channels joined to M8 by via stacks. The mesh is fed at the chip's bump
+sites on M9, VDD and VSS each on a 40 um grid offset from each other by half
+a pitch.
+
+Scan
+----
+
+Full scan covers every flip-flop except those of the reset synchronizers.
+Each bank has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top forms
+16 ``clk`` chains, each of two bank chains and a share of its own flip-flops,
+with lockup latches where a chain leaves a partition, and one ``ts_clk``
+chain. No chain ends on the first stage of a synchronizer. Shift runs at
+100 MHz.
+
+ECO revision
+------------
+
+The ECO revision moves the 140 link-write signals to the eastern half of the
+north edge and applies the tighter port budgets given under Port timing,
+with at most 3% of the instances of each level added or moved. The
+link-write lanes already run in the north margin to their output registers
+in the north-east corner, so both pin positions are reached with at most two
+buffers a net.
