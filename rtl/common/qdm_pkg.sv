@@ -43,6 +43,7 @@ package qdm_pkg;
   localparam logic [3:0] CFG_READ_QUEUE = 4'd0;
   localparam logic [3:0] CFG_SET_QUEUE_PROFILE = 4'd1;
   localparam logic [3:0] CFG_RESET_QUEUE = 4'd2;
+  localparam logic [3:0] CFG_INJECT_ERROR = 4'd3;
   localparam logic [3:0] CFG_READ_PROFILE = 4'd4;
   localparam logic [3:0] CFG_WRITE_RATE = 4'd5;
   localparam logic [3:0] CFG_WRITE_BURST = 4'd6;
