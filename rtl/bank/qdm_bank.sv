@@ -2,7 +2,7 @@ module qdm_bank
   import qdm_pkg::*;
   import qdm_bank_pkg::*;
 #(
-  parameter int SHAPER_PROFILES = 32
+  parameter int SHAPER_PROFILES = 16
 ) (
   input  logic clk,
   input  logic rst_n,
