@@ -1,0 +1,52 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ts_clk -period 10000 [get_ports ts_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# test controls
+# scan shift is on throughout this mode
+set_case_analysis 1 [get_ports scan_en]
+# the reset synchronisers are bypassed throughout this mode
+set_case_analysis 1 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# every port at 20% of the period
+set core [at_mean_arrival clk]
+set inputs [get_ports -filter "direction == input" {enq_* deq_* lrd_rsp_* scan_in}]
+set_input_delay {*}$core -max 2000 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set outputs [all_outputs]
+set_output_delay {*}$core -max 2000 $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# asynchronous resets
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival ts_clk] 0 [get_ports ts_rst_n]
+# rst_n is asynchronous and in this mode reaches the flops through the test
+# bypass, so it is only bounded, by 20% of the period as for the other ports
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
+# a reset pulse is held far longer than any skew, so hold has no meaning
+set_false_path -hold -from [get_ports rst_n]
+# ts_rst_n likewise
+set_max_delay 2000 -ignore_clock_latency -from [get_ports ts_rst_n]
+# as for rst_n
+set_false_path -hold -from [get_ports ts_rst_n]
+
+# timestamp tick
+# The two clocks stay asynchronous in scan shift. Only the tick crosses,
+# through a two-flop synchroniser, bounded here by one clk period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_clocks clk]
+# the synchroniser takes the tick at any phase, so hold has no meaning here
+set_false_path -hold -from [get_clocks ts_clk] -to [get_clocks clk]

@@ -1,0 +1,43 @@
+# one corner a session: with several corners loaded, write_timing_model gives
+# every view the slow corner's clock-to-output
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+file mkdir $views
+
+read_db $::env(BANK_ODB)
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+
+# the view leaves out the driving cell on the clock port, because
+# write_timing_model would add its delay to every arc of the bank
+set clock_ports [split $::env(VIEW_CLOCK_PORTS)]
+rename set_driving_cell set_driving_cell_all
+proc set_driving_cell {args} {
+  global clock_ports
+  set objects [lindex $args end]
+  set kept {}
+  foreach port [get_ports $objects] {
+    if {[get_name $port] ni $clock_ports} {
+      lappend kept $port
+    }
+  }
+  if {[llength $kept]} {
+    set_driving_cell_all {*}[lrange $args 0 end-1] $kept
+  }
+}
+read_sdc $::env(BANK_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_all set_driving_cell
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+if {$::env(VIEW_CLOCK_TREE)} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name qdm_bank_$corner -cell_name qdm_bank $views/qdm_bank_$corner.lib
+if {$corner eq $::env(VIEW_LEF_CORNER)} {
+  write_abstract_lef -bloat_occupied_layers $views/qdm_bank.lef
+}

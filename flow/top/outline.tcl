@@ -1,0 +1,31 @@
+# die and core outline from the bank abstract: two rows of four banks,
+# 12 um channels between them and 12 um margins to the die edge
+set lef [lindex $argv 0]
+set what [lindex $argv 1]
+
+set channel 12.0
+set file [open $lef]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+    break
+  }
+}
+close $file
+
+# the core keeps whole sites and rows
+set site_width 0.054
+set row_height 0.27
+set die_width [expr {4 * $width + 5 * $channel}]
+set die_height [expr {2 * $height + 3 * $channel}]
+set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+
+switch $what {
+  die { puts [format "0 0 %.3f %.3f" $die_width $die_height] }
+  core {
+    # four rows in from the die edge, so that no rail straddles it
+    set inset [expr {4 * $row_height}]
+    puts [format "%.3f %.3f %.3f %.3f" $inset $inset [expr {$die_width - $inset}] [expr {$die_height - $inset}]]
+  }
+  bank { puts [format "%.3f %.3f" $width $height] }
+}

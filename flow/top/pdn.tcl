@@ -1,0 +1,24 @@
+# supplies
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# mesh over the whole die and the top's own rails: M8 and M9 carry power
+# only, and the channel rails reach M8 through M5 straps and via stacks
+define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
+add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {top} -layer {M8} -width {1.2} -spacing {1.2} -pitch {4.8} -offset {0.6}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {8.4} -pitch {20.0} -offset {2.0}
+add_pdn_connect -grid {top} -layers {M1 M2}
+add_pdn_connect -grid {top} -layers {M2 M5}
+add_pdn_connect -grid {top} -layers {M5 M8}
+add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114}
+
+# banks: M7 straps over each bank join its M6 supply pins to the mesh
+define_pdn_grid -name {bank} -voltage_domains {CORE} -macro -cells {qdm_bank} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid {bank} -layer {M7} -width {0.544} -spacing {0.544} -pitch {10.8} -offset {2.0}
+add_pdn_connect -grid {bank} -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid {bank} -layers {M7 M8}

@@ -1,0 +1,95 @@
+TOP_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT := $(abspath $(TOP_HOME)/../..)
+include $(TOP_HOME)/../common/asap7.mk
+
+TOP_WORK ?= $(TOP_ROOT)/build/orfs/top
+TOP_VIEWS ?= $(TOP_WORK)/views
+TOP_CORES ?= 4
+TOP_BANK_ODB ?= $(TOP_ROOT)/build/orfs/bank/results/asap7/qdm_bank/base/3_place.odb
+TOP_BANK_SDC ?= $(TOP_ROOT)/constraints/qdm_bank.func.sdc
+TOP_BANK_CLOCK_TREE ?= 0
+TOP_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/qdm_top/base
+TOP_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# RVT is loaded only for the clock gate cell that the RTL instantiates.
+# Synthesis maps to LVT alone, and repair may then take SLVT for critical
+# cells (at most 25% of instances).
+TOP_DONT_USE = $(ASAP7_DONT_USE) *_ASAP7_75t_R
+TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) *_ASAP7_75t_SL
+
+TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(TOP_ROOT) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_HOME)/config.mk \
+	WORK_HOME=$(TOP_WORK) TOP_VIEWS=$(TOP_VIEWS) \
+	NUM_CORES=$(TOP_CORES) \
+	$(if $(TOP_VERILOG),VERILOG_FILES='$(TOP_VERILOG)')
+
+# bank views, one corner a session
+top_view_libs = $(foreach vt,L R SL,$(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_2[12]*)) \
+	$(TOP_LIB_DIR)/fakeregfile_128x64.lib
+
+TOP_VIEW_FILES = $(TOP_VIEWS)/qdm_bank.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/qdm_bank_$(corner).lib)
+
+.PHONY: bank-views
+bank-views: $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS)/qdm_bank_%.lib: $(TOP_BANK_ODB) $(TOP_BANK_SDC) $(TOP_HOME)/bank_views.tcl
+	mkdir -p $(TOP_VIEWS)
+	VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) VIEW_LIBS='$(call top_view_libs,$*)' \
+	VIEW_CLOCK_PORTS=clk VIEW_CLOCK_TREE=$(TOP_BANK_CLOCK_TREE) VIEW_LEF_CORNER=SS \
+	BANK_ODB=$(TOP_BANK_ODB) BANK_SDC=$(TOP_BANK_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	openroad -no_init -exit -threads $(TOP_CORES) $(TOP_HOME)/bank_views.tcl > $(TOP_VIEWS)/qdm_bank_$*.log 2>&1
+
+$(TOP_VIEWS)/qdm_bank.lef: $(TOP_VIEWS)/qdm_bank_SS.lib
+
+# placed timing at SS and the worst paths of each kind
+TOP_REPORT_LIBS = $(filter-out %fakeregfile_128x64.lib,$(call top_view_libs,SS)) $(TOP_VIEWS)/qdm_bank_SS.lib
+
+TOP_PLACE_REPORT = TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_LIBS='$(TOP_REPORT_LIBS)' TOP_SDC=$(TOP_ROOT)/constraints/qdm_top.func.sdc \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	openroad -no_init -exit -threads $(TOP_CORES) $(TOP_HOME)/report_place.tcl > $(TOP_REPORTS)/3_place_timing.rpt 2>&1
+
+# flow stages, each saving its database; each starts again when its own
+# inputs or an earlier stage change
+TOP_SOURCES ?= $(wildcard $(TOP_ROOT)/rtl/common/*.sv $(TOP_ROOT)/rtl/top/*.sv)
+TOP_SDC = $(TOP_ROOT)/constraints/qdm_top.func.sdc
+TOP_SETTINGS = $(TOP_HOME)/config.mk $(TOP_HOME)/outline.tcl $(TOP_HOME)/../common/asap7_config.mk \
+	$(TOP_HOME)/../common/asap7.mk $(TOP_HOME)/../common/wire_rc.tcl
+TOP_FLOORPLAN_SCRIPTS = $(TOP_HOME)/scan_swap.tcl $(TOP_HOME)/banks.tcl $(TOP_HOME)/keepouts.tcl \
+	$(TOP_HOME)/pdn.tcl
+TOP_PLACE_SCRIPTS = $(TOP_HOME)/pins.tcl
+
+.PHONY: top-synth top-floorplan top-place top-place-report top-grt top-picture
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+$(TOP_RESULTS)/1_synth.odb: $(TOP_SOURCES) $(TOP_SDC) $(TOP_SETTINGS) $(TOP_VIEW_FILES)
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+	TOP_ODB=$@ openroad -no_init -exit $(TOP_HOME)/count_cells.tcl \
+		| grep -E '^(cells|area|flops|vt)' | tee $(TOP_REPORTS)/top_cells.txt
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_SCRIPTS)
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-floorplan
+
+top-place: $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-place
+	$(TOP_PLACE_REPORT)
+	TOP_ODB=$@ openroad -no_init -exit $(TOP_HOME)/count_cells.tcl \
+		| grep -E '^(cells|area|flops|vt)' > $(TOP_REPORTS)/top_cells_placed.txt
+
+top-place-report: $(TOP_RESULTS)/3_place.odb
+	$(TOP_PLACE_REPORT)
+
+# global route of the placed top, for congestion only
+top-grt: $(TOP_RESULTS)/3_place.odb
+	TOP_ODB=$< TOP_REPORTS=$(TOP_REPORTS) openroad -no_init -exit -threads $(TOP_CORES) \
+		$(TOP_HOME)/congestion.tcl > $(TOP_REPORTS)/congestion.log 2>&1
+
+# layout picture of the placed top
+TOP_PICTURE ?= $(TOP_WORK)/qdm_top_place.png
+
+top-picture: $(TOP_RESULTS)/3_place.odb
+	TOP_ODB=$< PICTURE_BOXES=$(TOP_REPORTS)/3_place_boxes.txt \
+	openroad -no_init -exit $(TOP_HOME)/picture.tcl > $(TOP_REPORTS)/3_place_picture.log 2>&1
+	klayout -zz -r $(TOP_HOME)/picture.py -rd boxes=$(TOP_REPORTS)/3_place_boxes.txt -rd png=$(TOP_PICTURE)
