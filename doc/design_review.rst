@@ -5,9 +5,9 @@ The plan was reviewed before any design work against the requirements
 alone, and again after the first fixes. Each finding below is a failing case
 worked through the plan step by step. The protocol models (``make model``)
 then checked the fixed plan cycle by cycle and added the findings numbered
-M. Every failing case is a directed case of
-the testbench run named in the last column, or a model run, or a flow
-result recorded in the run records.
+M. Every failing case is a directed case of the testbench run named in the
+last column, a model run, or a flow run recorded in the run records. Where
+no run covers a case yet, the last column says so.
 
 Model runs are named as in ``model/Makefile``. A model run whose name has a
 suffix holds the design with one rule set back to its first form and must
@@ -66,30 +66,34 @@ Plan review
    * - R5
      - serious
      - With bank numbers drawn at random, all eight requests of a cycle
-       fall on eight banks in 0.24% of cycles, so about five requests are
-       accepted per cycle, not eight.
+       fall on eight banks in 0.24% of cycles, so far fewer than eight
+       requests are accepted per cycle.
      - The rated traffic is eight requests on eight banks in every cycle.
-       The random-spread rate is measured and stated as such.
-     - ``workload``, ``random``
+       The random-spread rate is measured and stated as such (specification,
+       section Ordering and traffic).
+     - ``workload`` (rated traffic), ``random`` (random spread)
    * - R6
      - serious
      - At rated traffic no bank has an idle slot and the scrubber never
        runs. A queue idle for 60 ms gets the refill of 6.3 ms after the
        24-bit time stamp wraps at 53.7 ms.
-     - A bank takes one slot in every 32,768 cycles without a scrub,
-       withholding an enqueue, never an accepted dequeue. A sweep takes at
-       most 19.7 ms.
-     - ``scrub`` (progress per bank past 32,768 cycles at rated traffic,
-       refill of a queue idle across the sweep)
+     - A bank asks for a slot when a forced scrub is due, so that it
+       scrubs at least once in every 32,768 cycles. The steer makes room
+       by dropping all eight west readies for one cycle and withholds no
+       accepted request. A sweep takes at most 19.7 ms.
+     - ``scrub`` (untouched queues of every bank scrubbed at rated traffic,
+       long-run enqueue rate)
    * - R7
      - serious
      - A configuration beat on enqueue lane 0 and a dequeue on lane 0 for
        another bank arrive together. Holding the dequeue for the answer
        slot delivers its response in cycle 12.
-     - The port holds ``deq_ready[0]`` low for one cycle while a
-       configuration beat waits, and the beat takes the response slot that
-       no accepted dequeue owns.
-     - ``config`` (every dequeue latency checked among beats)
+     - A granted beat holds ``deq_ready[0]`` low for one cycle, and its
+       answer waits in the top for a free cycle on response lane 0, so
+       accepted dequeues keep their latency.
+     - ``config`` (every dequeue latency checked among beats). Open: the
+       run fails on the answer latency, 13 cycles against the 12 expected
+       under full dequeue traffic.
    * - R8
      - serious
      - A double error in codeword 0. An enqueue and a dequeue one slot
@@ -123,8 +127,8 @@ Plan review
        request of cycle 0 in cycle 12.
      - No relay before the bank input register. The steer's per-bank
        command register drives the bank across the spine.
-     - ``workload`` (latency pin to pin), placed timing of the
-       steer-to-bank paths
+     - ``workload`` (latency pin to pin), top placement (steer paths
+       across the spine)
    * - R12
      - serious
      - The spine carried about 460 wires against 437 M4 and M6 tracks in a
@@ -132,22 +136,24 @@ Plan review
      - Command buses that drop off at each column, one tick wire, link
        writes and notices in the north margin, link reads and fixes in the
        south margin, spine cells in a band.
-     - Top-level global route with no overflow and channel usage in the
-       run record
+     - Open: no global route of the top yet, so the channel usage is not
+       measured (top placement stops at detailed placement)
    * - R13
      - minor
      - The eight macros take 66.9 of 100 um, leaving four pin channels of
        8.3 um with no room for hold buffers.
-     - Partition at least 100 um wide. SRAM input hold buffers beside the
-       row mux, not in the pin channels.
-     - Bank placement and global route record
+     - A wider partition with the macros in facing pairs. SRAM input hold
+       buffers beside the row mux, not in the pin channels.
+     - Bank placement (pin channels of 10.2 um between facing macro pairs).
+       No global route of the bank yet.
    * - R14
      - minor
      - The kit's ``fakeregfile_128x64`` Verilog has single-port pins and ORs
        writes, so a length can never fall.
      - A two-port model of the project's own that matches the LEF and
        Liberty, used at both levels.
-     - every dequeue case, sign-off macro pin check
+     - ``workload`` (every dequeue answer and link write against the
+       reference model), sign-off macro pin check
 
 Second review
 -------------
@@ -168,10 +174,11 @@ Second review
        A is lost when the entry expires. If A writes the macro, enqueue B
        seven slots later still hits the entry in the tag compare and takes
        its copy without A.
-     - From its row write until it leaves the tag compare, every result for
-       the queue goes into both the entry and the macro. See also M5.
-     - ``hazards`` (enqueues at every distance from the row write), model
-       ``pipeline-drain-entry-only``
+     - The entry leaves the tag compare at its row write. At that edge
+       every result in flight that is still marked as parked in the entry
+       loses the mark and goes to the macro. See also M5 and M7.
+     - ``hazards`` (enqueues seven cycles apart across the successor's
+       arrival and the row write), model ``pipeline-drain-entry-only``
    * - S2
      - serious
      - A scrub of a queue and a dequeue of it one slot later both refill
@@ -235,8 +242,8 @@ Model findings
        result in execute.
      - The error action is decided in execute, after the last forward
        select.
-     - ``ecc`` (operations one and two slots apart, first one seven slots
-       after the injection), model ``pipeline-acts-prepare``
+     - ``ecc`` (back-to-back operations after a double error), model
+       ``pipeline-acts-prepare``
    * - M2
      - serious
      - A successor has arrived and its entry is draining. A dequeue of the
@@ -266,7 +273,7 @@ Model findings
        then returns the pending mark as a cell.
      - A dequeue is answered RETRY when a dequeue of the same queue that
        was not RETRY is one or two slots ahead of it.
-     - ``hazards`` (dequeues one and two slots apart), model
+     - ``hazards`` (dequeue pairs 1 to 30 cycles apart), model
        ``pipeline-near-dequeue``
    * - M5
      - serious
@@ -277,7 +284,7 @@ Model findings
      - The row write waits for a cycle in which the write-back stage holds
        no operation on that macro pair, including one on the entry's own
        queue.
-     - ``hazards`` (operations around the row write), model
+     - ``hazards`` (enqueues around the row write), model
        ``pipeline-same-edge``
    * - M6
      - serious
@@ -285,15 +292,19 @@ Model findings
        writes it, so an operation six slots behind reads the row before the
        result it needs. Forwarding only five ahead loses that result.
      - Prepare merges results three to six ahead.
-     - ``hazards`` (distance 6), model ``pipeline-forward5``
+     - ``hazards`` (operation pairs 1 to 7 slots apart), model
+       ``pipeline-forward5``
    * - M7
      - serious
      - An entry that leaves the tag compare two cycles after its row write
        lets an operation that read the row before the write take the stale
        macro data in prepare.
-     - The entry stays in the tag compare for six cycles after its row
-       write.
-     - ``hazards``, model ``pipeline-drain2``
+     - The entry leaves the tag compare at its row write, and every result
+       in flight still marked as parked in it goes to the macro (S1). The
+       pipeline model checks the first planned rule, six cycles in the tag
+       compare after the row write.
+     - ``hazards`` (enqueue pairs 1 to 37 cycles after a dequeue), model
+       ``pipeline-drain2``
    * - M8
      - serious
      - A pointer error makes the walk impossible, or a walk passes its step
@@ -302,8 +313,8 @@ Model findings
        cells with no credit adjustment.
      - A failing fix sets failed and clears paused, and keeps head, tail,
        nonempty and length. The cells stay readable with READ_QUEUE.
-     - ``ecc`` (enqueues during a failing reconciliation), model
-       ``reconcile-fail-zeroes``
+     - Model ``reconcile-fail-zeroes``. ``ecc`` reconciles queues marked
+       failed but has no case with enqueues during the walk yet.
    * - M9
      - serious
      - A pointer error on a queue empties its list and keeps its length
@@ -311,13 +322,14 @@ Model findings
        the count of the dropped cells, and the credit adjustment misses
        them.
      - An enqueue always adds one to the length, also on an empty queue.
-     - ``ecc`` (pointer error then enqueues before the notice), model
-       ``reconcile-length-one``
+     - Model ``reconcile-length-one``. ``ecc`` has no case with enqueues
+       between a pointer error and its notice yet.
    * - M10
      - serious
      - A second length error in a queue whose walk is running. The fix adds
        the walk's count to a corrupt length and unpauses the queue.
      - An error found in a queue under walk leaves it paused after its fix
        and waiting for a new notice, so it is walked again.
-     - ``ecc`` (error injected into the walked queue during its walk),
-       model ``reconcile-no-rewalk``
+     - Model ``reconcile-no-rewalk``. ``ecc`` injects errors during a long
+       walk into other queues only, so the testbench case is not written
+       yet.

@@ -160,7 +160,9 @@ latency below.
 release is active and until every bank has finished its initialisation. A
 lane's ``ready`` is also low while the request it holds waits for its bank,
 and ``deq_ready[0]`` is low for one cycle after a configuration beat is
-accepted.
+granted to its bank. Every ``enq_ready`` and ``deq_ready`` is low for one
+cycle when the steer makes room for a bank's slot request (see Bank
+partition ports).
 
 Outputs on the east edge have no handshake. ``rsp_valid``, ``lwr_valid``,
 ``lrd_req_valid`` and ``cadj_valid`` are one-cycle pulses, one transfer per
@@ -250,11 +252,12 @@ cycle of the previous answer for its queue may be answered RETRY.
 Credit adjustments
 ------------------
 
-One ``cadj`` pulse ends every reconciliation. ``cadj_qid`` is
-``{index, bank}``. ``cadj_delta`` is the number of cells the walk counted
-minus the length that the notice held, or minus that length when the queue
-is marked failed instead. Reconciliations run one at a time, and each ends
-in exactly one pulse.
+One ``cadj`` pulse ends every reconciliation. ``cadj_qid`` is ``{index,
+bank}``. ``cadj_delta`` is the number of cells the walk counted, starting at
+1 for the head, minus the length that the notice held, or minus that length
+when the queue is marked failed instead. A walk fails when it would need a
+131,073rd link read. Reconciliations run one at a time, and each ends in
+exactly one pulse.
 
 Configuration
 -------------
@@ -285,8 +288,8 @@ fields are taken from the lane-0 inputs.
 Every beat gets exactly one answer on response lane 0 with ``rsp_cfg`` 1,
 status OK or ERROR, and the data in ``rsp_cell[16:0]`` zero-extended. Answers
 come in the order of the beats and never in a cycle that carries a lane-0
-dequeue response. Without bank contention the answer is on the pins 12
-cycles after the beat is accepted.
+dequeue response. An answer waits in the top until response lane 0 has a
+free cycle, and the bound on its latency is open (design review, R7).
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +326,7 @@ cycles after the beat is accepted.
    * - 4
      - READ_PROFILE
      - ``data[0]`` 0 reads the rate, 1 the burst of profile ``arg[5:0]``.
-       ERROR when arg is ``SHAPER_PROFILES`` or more.
+       ERROR when the 9-bit arg is ``SHAPER_PROFILES`` or more.
      - The field
    * - 5
      - WRITE_RATE
@@ -338,8 +341,8 @@ cycles after the beat is accepted.
      - ERROR, no change
      - 0
 
-WRITE_RATE and WRITE_BURST answer ERROR, with no change, when arg is
-``SHAPER_PROFILES`` or more. Stored bit positions for INJECT_ERROR count in
+WRITE_RATE and WRITE_BURST answer ERROR, with no change, when the 9-bit arg
+is ``SHAPER_PROFILES`` or more. Stored bit positions for INJECT_ERROR count in
 the 64-bit word ``{p, c[5:0], d[56:0]}`` (see the specification, section
 Codewords).
 
@@ -422,7 +425,7 @@ through READ_PROFILE. There are no other registers.
      - 0
      - Per profile: credit ceiling ``{burst, 10'h3FF}``
 
-``SHAPER_PROFILES`` profiles exist in every bank (32 unless the bank is
+``SHAPER_PROFILES`` profiles exist in every bank (16 unless the bank is
 built otherwise, 16 to 48). A profile index at or above it reads rate and
 burst 0.
 
@@ -484,12 +487,13 @@ Where requests meet
 Reset
 -----
 
-``rst_n`` resets every ``clk`` register of the block. From its assertion the
-east outputs are quiet and both ready outputs low. After its release every
-bank writes all 512 descriptors to the empty state in 128 cycles, the
-profile tables are 0, and the ready outputs rise together when every bank
-is ready. Requests, link writes, link reads and walks in flight at the
-assertion are lost, and so is every queue.
+Either reset can be asserted alone. ``rst_n`` resets every ``clk`` register
+of the block. From its assertion every east valid output is low and every
+ready output low. Requests, link writes, link reads and walks in flight at
+the assertion are dropped without an answer, and so is every queue. After
+its release every bank writes all 512 descriptors to the empty state in 128
+cycles, the profile tables are 0, and the ready outputs rise together when
+every bank has been seen not ready and then ready.
 
 ``ts_rst_n`` alone stops the timestamp ticks while it is low and may add or
 drop one tick at its release. Traffic continues, and the banks' own time
@@ -543,7 +547,7 @@ every output from a register. Edges are counted from the west port register
    * - ``tick``
      - in
      - 1
-     - One-cycle pulse per timestamp tick, same relay depth to every bank
+     - One-cycle pulse per timestamp tick, from one register for all banks
    * - ``cmd_valid``
      - in
      - 1
@@ -551,7 +555,7 @@ every output from a register. Edges are counted from the west port register
    * - ``cmd_op``
      - in
      - 2
-     - 0 enqueue, 1 dequeue, 2 configuration
+     - 0 enqueue, 1 dequeue, 2 configuration, 3 ignored
    * - ``cmd_lane``
      - in
      - 2
@@ -583,7 +587,7 @@ every output from a register. Edges are counted from the west port register
    * - ``notice_grant``
      - in
      - 1
-     - The reconciler polls this bank
+     - One-cycle pulse, the reconciler polls this bank
    * - ``fix_valid``
      - in
      - 1
@@ -650,7 +654,10 @@ every output from a register. Edges are counted from the west port register
      - The list is not empty, and the pointers cannot be trusted
 
 The top's steer loads a per-bank command register on edge 1 and the bank
-captures it on edge 2, at most one command per bank per cycle. The bank's
+captures it on edge 2, at most one command per bank per cycle. Commands
+that arrive during the bank's initialisation are dropped without an answer,
+which cannot happen behind the top because its ports are not ready then.
+The bank's
 output registers load on edge 8, the top's relay on edge 9 and the east
 egress registers on edge 10, so a request on the west pins in cycle 0 is
 answered on the east pins in cycle 11.
@@ -658,18 +665,22 @@ answered on the east pins in cycle 11.
 A link-read response in the top's ``lrd_rsp`` port register on edge *r* is
 captured by the bank on edge *r*\ +1 and reaches the prepare stage of an
 operation whose prepare register loads on edge *r*\ +2. The top keeps, per
-dequeue lane, the list of ``{bank, entry}`` of outstanding link reads in
-request order and routes each response by it.
+dequeue lane, a list of up to 8 ``{bank, entry}`` of outstanding link reads
+in request order and routes each response by it. A response that arrives
+with nothing outstanding is dropped.
 
-``slot_req`` is a level. The steer answers it by leaving one command slot of
-the bank empty, withholding an enqueue or using a slot no request wants but
-never an accepted dequeue or configuration beat, and asserts ``slot_grant``
-with that slot. It ignores ``slot_req`` for one cycle after a grant. The bank
-may also use every slot with ``cmd_valid`` 0 for its own work.
+``slot_req`` is a level. The steer answers it with an empty command slot in
+a cycle when the bank has no request, and asserts ``slot_grant`` with that
+slot. While the bank is busy, every west ready output drops for one cycle,
+so that every lane leaves one slot free at the same time and no accepted
+request is withheld. The steer ignores ``slot_req`` for 2 cycles after a
+grant. The bank may also use every slot with ``cmd_valid`` 0 for its own
+work. A resolved pending-head entry that waits for its row write does not
+raise ``slot_req``, because that write needs no command slot.
 
 When idle, the reconciler raises ``notice_grant`` for one cycle to one bank
 whose ``notice_waiting`` is high, in round-robin order. That bank sends one
-``notice_valid`` pulse from a slot of its own and the reconciler takes no
-other notice until that walk has sent its fix. ``fix_valid`` is a one-cycle
-pulse that the bank holds until it gets a slot, and ``notice_waiting``
-stays low while a fix is held.
+``notice_valid`` pulse, for its flagged queue of lowest index, from a slot
+of its own and the reconciler takes no other notice until that walk has sent
+its fix. ``fix_valid`` is a one-cycle pulse that the bank holds until it
+gets a slot, and ``notice_waiting`` stays low while a fix is held.

@@ -182,15 +182,19 @@ Configuration arrives in band as single beats on enqueue lane 0, marked by
 13 bits of data (the format and opcodes are in the interface document,
 section Configuration). A beat is steered to its bank like a command and
 travels through the bank pipeline, so it is ordered with the commands of its
-queue. When a beat waits, the port holds ``deq_ready[0]`` low for one cycle
-and the steer grants the beat in the slot that no accepted dequeue owns, so
-its answer takes a free slot on response lane 0 and no accepted dequeue is
-delayed. Every beat gets exactly one answer.
+queue. The steer grants a beat like any other request, oldest first. Each
+granted beat holds ``deq_ready[0]`` low for one cycle, which leaves a cycle
+on response lane 0 without a dequeue response. The answer waits in an
+8-entry queue at the response relay until response lane 0 has a free cycle.
+With a beat in every cycle at most two answers are queued. Accepted dequeues
+keep their latency, and every beat gets exactly one answer. The bound on the
+answer latency is open (design review, R7).
 
 Shaper
 ~~~~~~
 
-Each bank has ``SHAPER_PROFILES`` profiles (32, accepted 16 to 48) of a rate
+Each bank has ``SHAPER_PROFILES`` profiles (the value is given in the
+interface document, section Software-visible state) of a rate
 ``{exponent[11:8], mantissa[7:0]}`` and a burst ``[10:0]``, all 0 after
 reset. The bank counts its own 24-bit time, one step per tick. Every
 operation on a queue except RETRY, INJECT_ERROR, READ_QUEUE, READ_PROFILE,
@@ -238,17 +242,25 @@ outstanding, because the scheduler waits for the answer before it asks
 again.
 
 The rated traffic is four enqueues and four dequeues in every cycle with
-the eight requests on eight different banks. The block accepts all of them,
-except that a bank which has had no empty slot for 32,768 cycles takes one
-for a scrub by withholding an enqueue. Any scrub restarts the bank's count,
-so slots left empty by the traffic postpone the forced one. The long-run
-enqueue rate at rated traffic is therefore 4 - 8/32,768 (3.99976) per cycle,
-and the dequeue rate 4. The testbench run ``workload`` measures the rates
-and the dequeue latency over its steady-state window.
+the eight requests on eight different banks. The block accepts all of them
+except when a bank asks for a slot (``slot_req``, section Scrub and bank
+slots). The steer gives the slot in a cycle in which that bank has no
+request. While the bank is busy, all eight west ready outputs drop for one
+cycle, so that every lane leaves one slot free at the same time and no
+accepted request is withheld. The steer ignores ``slot_req`` for 2 cycles
+after a grant.
+
+Each slot therefore costs one cycle of all eight lanes. At rated traffic a
+bank takes one forced scrub in 32,768 cycles, which puts both the enqueue
+and the dequeue long-run rate below 4 by about 8/32,768 per cycle. The
+testbench run ``scrub`` measured 3.9998 enqueues per cycle. The testbench
+run ``workload`` measured 4.000 enqueues and 4.000 dequeues per cycle with
+a dequeue latency of 11 cycles over its window of 4,001 cycles, which ends
+before the first forced slot.
 
 With bank numbers drawn at random, all eight requests of a cycle fall on
-different banks in only 0.24% of cycles. The rate accepted then is the
-random-spread rate measured by the testbench run ``random`` (see runs/).
+different banks in only 0.24% of cycles. The testbench run ``random``
+measured 3.92 requests accepted per cycle under that spread.
 
 Bank pipeline
 -------------
@@ -343,12 +355,13 @@ may just have set a new pending mark while the entry still holds the old
 successor.
 
 Once the successor is in, the entry writes both rows, with the pointer
-check recomputed, in a cycle when the write-back stage holds no operation on
-that macro pair, counting an operation on the entry's own queue. At most one
-entry writes a macro pair in a cycle. The entry then stays in the tag
-compare for six cycles, and every result for the queue in that time goes to
-both the entry and the macro. A resolved entry that has waited eight cycles
-for its write port raises the bank's slot request.
+check recomputed. The row write waits until no write-back on that macro
+falls on its edge, counting one of the entry's own queue, and at most one
+entry writes a macro pair in a cycle. The entry leaves the tag compare at
+its row write. At that edge every result in flight that is still marked as
+parked in the entry loses the mark and goes to the macro (design review,
+S1). The row write needs no command slot, so a waiting entry does not raise
+``slot_req``.
 
 A dequeue that finds fewer than three free entries in prepare is answered
 RETRY. At a link-read latency of 4 an entry lives about 14 cycles from its
@@ -358,13 +371,15 @@ dequeue of a long queue in every cycle keeps about 14 entries.
 Scrub and bank slots
 ~~~~~~~~~~~~~~~~~~~~
 
-A bank uses every slot without a command for its own work, in the order:
-fix held from the reconciler, notice when polled, scrub. The scrubber visits
-index 0, 1, 2 and onward from reset, one queue per scrub. When 32,768 cycles
-pass without a scrub, or a fix, notice or resolved entry is waiting, the
-bank raises ``slot_req``. A full sweep at one forced scrub per 32,768 cycles
-takes 512 x 32,768 x 1.176 ns = 19.7 ms, inside the 53.7 ms wrap of the
-24-bit time stamp at 3.2 ns per tick.
+A bank uses every slot without a command for its own work, in the order: fix
+held from the reconciler, notice when polled, scrub. The scrubber visits
+index 0, 1, 2 and onward from reset, one queue per scrub. When a fix or a
+notice is waiting, or a forced scrub is due, the bank raises ``slot_req``.
+The forced scrub is requested after 32,704 cycles without a scrub, so that
+at least one happens in every 32,768 cycles even when the slot is granted
+late. A full sweep at one forced scrub per 32,768 cycles takes 512 x 32,768
+x 1.176 ns = 19.7 ms, inside the 53.7 ms wrap of the 24-bit time stamp at
+3.2 ns per tick.
 
 Timebase
 --------
@@ -372,19 +387,20 @@ Timebase
 ``ts_clk`` drives only the timestamp counter near the middle of the spine.
 Its lowest bit toggles every 3.2 ns and crosses into ``clk`` through a
 two-flop synchronizer and an edge detector. A level lasts 2.7 ``clk``
-cycles, so every toggle is seen once and becomes a one-cycle ``tick``. The
-tick reaches every bank through relay registers of equal depth, and each
-bank counts its own 24-bit time from it. No multi-bit value crosses the
-clock boundary.
+cycles, so every toggle is seen once and becomes a one-cycle ``tick``. One
+register near the spine drives the tick to all eight banks, so every bank
+sees it at a depth of one, and each bank counts its own 24-bit time from it.
+No multi-bit value crosses the clock boundary.
 
 ECC and reconciliation
 ----------------------
 
 A single error in either codeword is corrected in the correct stage and
-removed by the write-back. A double error is acted on only by the operation
-that takes that codeword from the macro with no result forwarded to it in
-prepare, refill or execute, and the action is decided in execute. Forwarded
-data comes from a newer write of the row, so the row is rewritten anyway.
+removed by the write-back. Corrected errors are neither counted nor
+reported. A double error is acted on only by the operation that takes that
+codeword from the macro with no result forwarded to it in prepare, refill or
+execute, and the action is decided in execute. Forwarded data comes from a
+newer write of the row, so the row is rewritten anyway.
 
 .. list-table::
    :header-rows: 1
@@ -406,21 +422,23 @@ data comes from a newer write of the row, so the row is rewritten anyway.
      - The actions for an uncorrectable pointer check and for codeword 1
        together, because half of the pointer check is lost.
 
-Paused queues are reconciled one at a time. Each bank keeps a count of
-paused queues waiting for a notice and the index of the queue under walk,
-and raises ``notice_waiting`` while the count is not zero and no fix is
-held. When idle, the reconciler raises ``notice_grant`` to one such bank in
-round-robin order. The bank then searches, with the scrubber's index and
-slots of its own, for a paused queue that is not under walk, zeroes its
-length and sends a notice with the head, tail, nonempty, the length it held
-and ``notice_bad`` (the failed bit). For a bad queue the bank also drops the
+Paused queues are reconciled one at a time. Each bank keeps one flag per
+queue (512) for paused queues waiting for a notice, and the index of the
+queue under walk. It raises ``notice_waiting`` while a flag is set and no
+fix is held. When idle, the reconciler sends a one-cycle ``notice_grant`` to
+one such bank in round-robin order. The bank then takes the flagged queue of
+lowest index, in a slot of its own, so notices can leave in an order other
+than that in which the errors were found. It zeroes the queue's length and
+sends a notice with the head, tail, nonempty, the length it held and
+``notice_bad`` (the failed bit). For a bad queue the bank also drops the
 list enqueued since the error, whose cells the notice's length includes.
 
 The reconciler walks the list from head to the notice's tail through
-link-read lane 4, one read at a time, counting cells. It sends a fix with
-the count to the bank and then a credit adjustment of count minus the
-notice's length. A notice with nonempty 0 needs no walk and counts 0. A bad
-notice, or a walk past 131,072 steps, sends a failing fix and a credit
+link-read lane 4, one read at a time. The count is 1 at the head and grows
+by one with each link read. The reconciler sends a fix with the count to
+the bank and then a credit adjustment of count minus the notice's length. A
+notice with nonempty 0 needs no walk and counts 0. A bad notice, or a walk
+that would need a 131,073rd link read, sends a failing fix and a credit
 adjustment of minus the notice's length. Enqueues during the walk add to the
 zeroed length as usual, and dequeues are PAUSED.
 
@@ -440,13 +458,17 @@ released through the synchronizers in the top, which ``test_mode``
 bypasses. The banks receive the core reset as a registered synchronous
 signal.
 
-A core reset clears every ``clk`` register. Ready outputs are low and east
-outputs quiet from its assertion. After its release each bank writes all 512
-rows to the empty descriptor in 128 cycles, with its eight macros in
-parallel, and holds ``ready`` low until done. The west ports accept nothing
-until every bank is ready. Link-read responses that arrive before then are
-ignored, because the lists of outstanding reads are empty. Every queue,
-profile and walk is lost.
+Each reset can be asserted alone. When ``rst_n`` is asserted, the
+synchronized reset, which asserts asynchronously, masks the west ready
+outputs and every east valid output at once. Every ``clk`` register is then
+reset synchronously on the following edges and stays on its scan chain. Work
+in flight is dropped without an answer, and every queue, profile and walk is
+lost. After the release each bank writes all 512 rows to the empty
+descriptor in 128 cycles, with its eight macros in parallel, and holds
+``ready`` low until done. The west ports open when every bank has been seen
+not ready and then ready, which the testbench runs see 136 cycles after the
+release. Link-read responses that arrive before then are ignored, because
+the lists of outstanding reads are empty.
 
 A timestamp reset alone stops the ticks while it lasts and may add or drop
 one tick at its release. Traffic continues, and the banks' time stops while
@@ -622,13 +644,16 @@ and ``make -j2 model`` takes 12 minutes.
 The models leave out the following. The pipeline model has one bank, one
 queue with a pending head at a time, no configuration operations except the
 error injection, no reconciliation slots and a pending-head table that never
-fills. Length, credit and time are
-small (length 4, credit -2 to 3, time modulo 3) and the rate is one credit
-unit per tick. The message model treats each bank operation as atomic, so it
-relies on the pipeline model for everything within a bank. It has no walk
-step limit, no link-memory faults and no RESET_QUEUE. A length that was
-itself corrupted before a pointer fault cannot give the number of cells
-lost, and the model accepts any credit adjustment in that case.
+fills. It keeps a resolved entry in the tag compare for six cycles after its
+row write, as first planned, while the design takes the entry out at the row
+write (section Pending-head table), so that rule rests on the testbench run
+``hazards``. Length, credit and time are small (length 4, credit -2 to 3,
+time modulo 3) and the rate is one credit unit per tick. The message model
+treats each bank operation as atomic, so it relies on the pipeline model for
+everything within a bank. It has no walk step limit, no link-memory faults
+and no RESET_QUEUE. A length that was itself corrupted before a pointer
+fault cannot give the number of cells lost, and the model accepts any credit
+adjustment in that case.
 
 Writing the models settled these points, which the sections above state.
 
@@ -683,22 +708,26 @@ band along its middle.
 Sizes and margins
 -----------------
 
-The figures below are derived from the plan's cell counts and the kit's
-pitches. The first synthesis replaces the cell area, and the run records
-give the placed and routed figures.
+The partition is sized from the first synthesis of the bank (run
+bank-synth-first) and the kit's pitches. The channel figures are the plan's
+estimates, because the top has not been globally routed.
 
 Partition
 ~~~~~~~~~
 
-A bank holds about 21,000 cells and eight macros of 8.36 x 33.6 um
-(280.9 um\ :sup:`2` each, 2,247 um\ :sup:`2` together). At an average of
-0.14 um\ :sup:`2` per cell, the ASAP7 mix with about a fifth of the cells
-scan flip-flops (1.35 x 0.27 um), the cells take 2,940 um\ :sup:`2`. At 54%
-starting utilisation a bank needs (2,940 + 2,247) / 0.54 = 9,606
-um\ :sup:`2`. The die's 2:1 outline makes a partition 3 um less tall than
-wide (below), so the bank is 100 x 97 um (9,700 um\ :sup:`2`, 53.5%). The
-macro band is 8 x 8.36 = 66.9 um wide, which leaves four pin channels of
-8.3 um in a 100 um width, the least the band allows.
+The plan counted about 21,000 cells for a bank. The first synthesis gave
+more for every accepted profile count (24,660 cells at 32 profiles, 23,566
+at 16 and 26,214 at 48), so the bank is built with the fewest profiles and
+about 23,600 cells after synthesis. It also holds eight macros of 8.36 x
+33.6 um (280.9 um\ :sup:`2` each, 2,247 um\ :sup:`2` together). The die's
+2:1 outline makes a partition 3 um less tall than wide (below), so the bank
+is 107.76 x 104.76 um at 54.4% starting utilisation. The macro band is 8 x
+8.36 = 66.9 um wide, which leaves four pin channels of 10.2 um between
+facing macro pairs.
+
+The placed bank (run bank-place) holds 25,364 cells at 55.2% utilisation.
+Its worst setup slack at SS is +66 ps with a TNS of 0, and hold is +38 ps
+with ideal clocks.
 
 Die
 ~~~
@@ -706,7 +735,11 @@ Die
 Four partitions of width *W* with three channels and two margins give a die
 width of 4\ *W* + 60 um. Two rows of height *H* with one channel and two
 margins give 2\ *H* + 36 um. A 2:1 die needs 2\ *H* + 36 = 2\ *W* + 30, so
-*H* = *W* - 3. With *W* = 100 um the die is 460 x 230 um.
+*H* = *W* - 3, and the die is 491.04 x 245.52 um.
+
+The top's own logic is 13,516 cells after synthesis and 15,630 placed (run
+top-place). The placed top has a worst setup slack of +75 ps at SS with a
+TNS of 0, and hold is +9 ps with ideal clocks.
 
 Channels
 ~~~~~~~~
@@ -765,12 +798,12 @@ Steer to bank
 
 The steer's per-bank command register in the west margin drives the bank
 input register of ``u_bank3`` or ``u_bank7`` across the spine, about 12 + 3
-x 112 + 50 = 398 um of wire plus the distance into the pin. The cycle of
+x 120 + 54 = 426 um of wire plus the distance into the pin. The cycle of
 1,176 ps, less 35 ps of uncertainty, 5% OCV on the path (about 50 ps) and
-about 100 ps of clock-to-output and setup of the two registers, leaves
-about 990 ps for the buffered wire. The plan's estimate for 400 um of
-buffered M4 and M6 wire at SS is about 540 ps, a margin of about 450 ps,
-which placed timing confirms or replaces.
+about 100 ps of clock-to-output and setup of the two registers, leaves about
+990 ps for the buffered wire. The plan estimated about 540 ps at SS for 400
+um of buffered M4 and M6 wire. The placed top (run top-place) has +600 ps of
+slack on the steer paths into ``u_bank7``.
 
 Clocks
 ------

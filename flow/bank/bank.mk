@@ -26,15 +26,15 @@ BANK_CI_RESULTS = $(call bank_results,$(BANK_CI_WORK))
 
 # each stage starts again when its own inputs or an earlier stage change
 bank-synth: $(BANK_RESULTS)/1_synth.odb
-$(BANK_RESULTS)/1_synth.odb: $(BANK_SOURCES) $(BANK_SDC) $(BANK_SETTINGS)
+$(BANK_RESULTS)/1_synth.odb: $(call content_stamp,bank_synth,$(BANK_SOURCES) $(BANK_SDC) $(BANK_SETTINGS))
 	$(call bank_orfs,$(BANK_WORK)) do-yosys-canonicalize do-yosys do-1_synth
 
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
-$(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/1_synth.odb $(BANK_FLOORPLAN_SCRIPTS)
+$(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/1_synth.odb $(call content_stamp,bank_floorplan,$(BANK_FLOORPLAN_SCRIPTS))
 	$(call bank_orfs,$(BANK_WORK)) do-floorplan
 
 bank-place: $(BANK_RESULTS)/3_place.odb
-$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb $(BANK_PLACE_SCRIPTS)
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb $(call content_stamp,bank_place,$(BANK_PLACE_SCRIPTS))
 	$(call bank_orfs,$(BANK_WORK)) do-place
 
 # floorplan and scan targets, and timing at SS, on the placed bank
@@ -71,7 +71,7 @@ bank-ci: $(BANK_CI_RESULTS)/3_5_place_dp.odb
 	BANK_CHECK_DB=$< $(call bank_orfs,$(BANK_CI_WORK)) run \
 	  RUN_SCRIPT=$(BANK_HOME)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-$(BANK_CI_RESULTS)/3_5_place_dp.odb: $(BANK_SOURCES) $(BANK_SDC) $(BANK_SETTINGS) $(BANK_FLOORPLAN_SCRIPTS) \
-		$(BANK_PLACE_SCRIPTS)
+$(BANK_CI_RESULTS)/3_5_place_dp.odb: $(call content_stamp,bank_ci,$(BANK_SOURCES) $(BANK_SDC) $(BANK_SETTINGS) \
+		$(BANK_FLOORPLAN_SCRIPTS) $(BANK_PLACE_SCRIPTS))
 	$(call bank_orfs,$(BANK_CI_WORK)) do-yosys-canonicalize do-yosys do-1_synth do-floorplan \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp

@@ -33,7 +33,7 @@ TOP_VIEW_FILES = $(TOP_VIEWS)/qdm_bank.lef $(foreach corner,SS TT FF,$(TOP_VIEWS
 .PHONY: bank-views
 bank-views: $(TOP_VIEW_FILES)
 
-$(TOP_VIEWS)/qdm_bank_%.lib: $(TOP_BANK_ODB) $(TOP_BANK_SDC) $(TOP_HOME)/bank_views.tcl
+$(TOP_VIEWS)/qdm_bank_%.lib: $(TOP_BANK_ODB) $(call content_stamp,bank_views,$(TOP_BANK_SDC) $(TOP_HOME)/bank_views.tcl)
 	mkdir -p $(TOP_VIEWS)
 	VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) VIEW_LIBS='$(call top_view_libs,$*)' \
 	VIEW_CLOCK_PORTS=clk VIEW_CLOCK_TREE=$(TOP_BANK_CLOCK_TREE) VIEW_LEF_CORNER=SS \
@@ -62,17 +62,17 @@ TOP_PLACE_SCRIPTS = $(TOP_HOME)/pins.tcl
 .PHONY: top-synth top-floorplan top-place top-place-report top-grt top-picture
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
-$(TOP_RESULTS)/1_synth.odb: $(TOP_SOURCES) $(TOP_SDC) $(TOP_SETTINGS) $(TOP_VIEW_FILES)
+$(TOP_RESULTS)/1_synth.odb: $(call content_stamp,top_synth,$(TOP_SOURCES) $(TOP_SDC) $(TOP_SETTINGS)) $(TOP_VIEW_FILES)
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
 	TOP_ODB=$@ openroad -no_init -exit $(TOP_HOME)/count_cells.tcl \
 		| grep -E '^(cells|area|flops|vt)' | tee $(TOP_REPORTS)/top_cells.txt
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_SCRIPTS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(call content_stamp,top_floorplan,$(TOP_FLOORPLAN_SCRIPTS))
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-floorplan
 
 top-place: $(TOP_RESULTS)/3_place.odb
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call content_stamp,top_place,$(TOP_PLACE_SCRIPTS))
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-place
 	$(TOP_PLACE_REPORT)
 	TOP_ODB=$@ openroad -no_init -exit $(TOP_HOME)/count_cells.tcl \

@@ -63,6 +63,19 @@ module qdm_top
     reset_n <= core_reset_n;
   end
 
+  // east valids
+  // The synchronised reset asserts at once and masks every valid at the pins, so that no transfer
+  // leaves while the core is in reset. The valid registers reset on the next edge.
+  logic [LANES-1:0] rsp_valid_register;
+  logic [LANES-1:0] lwr_valid_register;
+  logic [LANES:0] lrd_req_valid_register;
+  logic cadj_valid_register;
+
+  assign rsp_valid = rsp_valid_register & {LANES{core_reset_n}};
+  assign lwr_valid = lwr_valid_register & {LANES{core_reset_n}};
+  assign lrd_req_valid = lrd_req_valid_register & {(LANES+1){core_reset_n}};
+  assign cadj_valid = cadj_valid_register & core_reset_n;
+
   always_ff @(posedge clk) begin
     bank_reset_n <= reset_n;
   end
@@ -581,9 +594,9 @@ module qdm_top
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      rsp_valid <= '0;
+      rsp_valid_register <= '0;
     end else begin
-      rsp_valid <= rsp_relay_valid & {LANES{reset_n}};
+      rsp_valid_register <= rsp_relay_valid & {LANES{reset_n}};
     end
   end
 
@@ -623,9 +636,9 @@ module qdm_top
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      lwr_valid <= '0;
+      lwr_valid_register <= '0;
     end else begin
-      lwr_valid <= lwr_relay_valid & {LANES{reset_n}};
+      lwr_valid_register <= lwr_relay_valid & {LANES{reset_n}};
     end
   end
 
@@ -677,7 +690,7 @@ module qdm_top
     .relay_addr(lrd_relay_addr),
     .relay_entry(lrd_relay_entry),
     .relay_bank(lrd_relay_bank),
-    .lrd_req_valid(lrd_req_valid[LANES-1:0]),
+    .lrd_req_valid(lrd_req_valid_register[LANES-1:0]),
     .lrd_req_addr(lrd_req_addr[LANES*CELL_WIDTH-1:0]),
     .lrd_rsp_valid(lrd_rsp_valid[LANES-1:0]),
     .lrd_rsp_next(lrd_rsp_next[LANES*CELL_WIDTH-1:0]),
@@ -704,11 +717,11 @@ module qdm_top
     .fix_index(fix_index),
     .fix_count(fix_count),
     .fix_fail(fix_fail),
-    .lrd_req_valid(lrd_req_valid[LANES]),
+    .lrd_req_valid(lrd_req_valid_register[LANES]),
     .lrd_req_addr(lrd_req_addr[LANES*CELL_WIDTH +: CELL_WIDTH]),
     .lrd_rsp_valid(lrd_rsp_valid[LANES]),
     .lrd_rsp_next(lrd_rsp_next[LANES*CELL_WIDTH +: CELL_WIDTH]),
-    .cadj_valid(cadj_valid),
+    .cadj_valid(cadj_valid_register),
     .cadj_qid(cadj_qid),
     .cadj_delta(cadj_delta)
   );

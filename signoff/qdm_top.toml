@@ -1,0 +1,31 @@
+include = "signoff/qdm_top.limits.toml"
+design = "designs/qdm_top.json"
+
+[files]
+synth = "build/orfs/top/results/asap7/qdm_top/base/1_2_yosys.v"
+odb = "build/orfs/top/results/asap7/qdm_top/base/6_final.odb"
+gds = "build/orfs/top/results/asap7/qdm_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qdm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qdm_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "qdm_bank"
+lef = "build/orfs/top/views/qdm_bank.lef"
+gds = "build/orfs/bank/results/asap7/qdm_bank/base/6_final.gds"
+lib = { slow = "build/orfs/top/views/qdm_bank_SS.lib", typical = "build/orfs/top/views/qdm_bank_TT.lib", fast = "build/orfs/top/views/qdm_bank_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the seventeen chains stitched by the flow after synthesis"

@@ -1,0 +1,2068 @@
+`timescale 1ns/1ps
+
+module qdm_tb;
+
+  import qdm_ref_model::*;
+
+  localparam int LANES = 4;
+  localparam int BEAT_DELAY = 4;
+  localparam int TIME_DELAY_MIN = 1;
+  localparam int TIME_DELAY_MAX = 14;
+
+  // clocks and resets
+
+  real period = 1.176;
+  real ts_period = 3.2;
+  real ts_phase = 0.37;
+  real first_edge = 0.0;
+  logic clk = 0;
+  logic ts_clk = 0;
+  logic rst_n = 0;
+  logic ts_rst_n = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.176;
+    first_edge = period / 2.0;
+    forever begin
+      #(period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(ts_phase);
+    forever begin
+      ts_clk = 1;
+      #(ts_period / 2.0);
+      ts_clk = 0;
+      #(ts_period / 2.0);
+    end
+  end
+
+  // design under test
+
+  logic [3:0] enq_valid;
+  logic [3:0] enq_ready;
+  logic [47:0] enq_qid;
+  logic [67:0] enq_cell;
+  logic enq_cfg;
+  logic [3:0] deq_valid;
+  logic [3:0] deq_ready;
+  logic [47:0] deq_qid;
+  logic [3:0] rsp_valid;
+  logic [67:0] rsp_cell;
+  logic [15:0] rsp_status;
+  logic rsp_cfg;
+  logic [3:0] lwr_valid;
+  logic [67:0] lwr_addr;
+  logic [67:0] lwr_next;
+  logic [4:0] lrd_req_valid;
+  logic [84:0] lrd_req_addr;
+  logic [4:0] lrd_rsp_valid;
+  logic [84:0] lrd_rsp_next;
+  logic cadj_valid;
+  logic [11:0] cadj_qid;
+  logic [18:0] cadj_delta;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [16:0] scan_in = '0;
+  logic [16:0] scan_out;
+
+  qdm_top dut (
+    .clk(clk),
+    .ts_clk(ts_clk),
+    .rst_n(rst_n),
+    .ts_rst_n(ts_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .enq_valid(enq_valid),
+    .enq_ready(enq_ready),
+    .enq_qid(enq_qid),
+    .enq_cell(enq_cell),
+    .enq_cfg(enq_cfg),
+    .deq_valid(deq_valid),
+    .deq_ready(deq_ready),
+    .deq_qid(deq_qid),
+    .rsp_valid(rsp_valid),
+    .rsp_cell(rsp_cell),
+    .rsp_status(rsp_status),
+    .rsp_cfg(rsp_cfg),
+    .lwr_valid(lwr_valid),
+    .lwr_addr(lwr_addr),
+    .lwr_next(lwr_next),
+    .lrd_req_valid(lrd_req_valid),
+    .lrd_req_addr(lrd_req_addr),
+    .lrd_rsp_valid(lrd_rsp_valid),
+    .lrd_rsp_next(lrd_rsp_next),
+    .cadj_valid(cadj_valid),
+    .cadj_qid(cadj_qid),
+    .cadj_delta(cadj_delta)
+  );
+
+  qdm_buffer_manager buffer_manager (
+    .clk(clk),
+    .lwr_valid(lwr_valid),
+    .lwr_addr(lwr_addr),
+    .lwr_next(lwr_next),
+    .lrd_req_valid(lrd_req_valid),
+    .lrd_req_addr(lrd_req_addr),
+    .lrd_rsp_valid(lrd_rsp_valid),
+    .lrd_rsp_next(lrd_rsp_next)
+  );
+
+  // run settings
+
+  string test_name = "workload";
+  int latency = 1;
+  int seed = 1;
+  int traced = -1;
+  longint watchdog_cycles = 60000;
+  bit strict_latency = 0;
+  bit strict_beats = 0;
+  int inject_slot_offset = -1;
+  int stall_allowance = 24;
+
+  // random numbers of the bench's own, so that runs repeat whatever seeds the simulator
+
+  longint unsigned random_state = 64'h9E3779B97F4A7C15;
+
+  function automatic int random_below(int limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return int'(random_state % longint'(limit));
+  endfunction
+
+  // presented requests, held until ready
+
+  bit enq_present[LANES];
+  int enq_present_qid[LANES];
+  int enq_present_cell[LANES];
+  bit cfg_present = 0;
+  int cfg_present_beat = 0;
+  bit deq_present[LANES];
+  int deq_present_qid[LANES];
+
+  // inputs change only after the falling edge, once the sequence has placed its requests
+  initial begin
+    enq_valid = '0;
+    deq_valid = '0;
+    enq_qid = '0;
+    enq_cell = '0;
+    deq_qid = '0;
+    enq_cfg = 0;
+  end
+
+  always @(negedge clk) begin
+    #(period / 8.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      enq_valid[lane] = enq_present[lane];
+      enq_qid[lane*12 +: 12] = 12'(enq_present_qid[lane]);
+      enq_cell[lane*17 +: 17] = 17'(enq_present_cell[lane]);
+      deq_valid[lane] = deq_present[lane];
+      deq_qid[lane*12 +: 12] = 12'(deq_present_qid[lane]);
+    end
+    enq_cfg = cfg_present;
+  end
+
+  // scoreboard expectations
+
+  typedef struct {
+    longint accepted;
+    int qid;
+    int status;
+    int pointer;
+    int sign;
+    bit link;
+    int address;
+    bit sensitive;
+    int alternative;
+  } response_t;
+
+  typedef struct {
+    longint accepted;
+    int beat;
+    int opcode;
+    int field;
+    int status;
+    bit status_either;
+    int check;
+    longint value;
+    longint low;
+    longint high;
+    longint mask;
+    bit exact;
+  } answer_t;
+
+  typedef struct {
+    longint accepted;
+    int qid;
+    bit link;
+    int address;
+    int next;
+  } write_t;
+
+  response_t response_expect[LANES][$];
+  answer_t answer_expect[$];
+  write_t write_expect[LANES][$];
+
+  int answer_status[];
+  int answer_latency[];
+  longint answer_value[];
+  bit answer_done[];
+  int beats = 0;
+
+  bit dequeue_busy[QUEUES];
+  bit cell_live[CELLS];
+  int next_cell = 1;
+
+  longint cycle_count = -1;
+  bit checking = 0;
+  bit in_reset = 1;
+  real core_release_time = 0.0;
+  real ts_window_start[$];
+  real ts_window_end[$];
+
+  int walk_reads = 0;
+  int walk_last = 0;
+  bit walk_last_valid = 0;
+
+  // figures
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_enqueues = 0;
+  longint window_dequeues = 0;
+  longint latency_max = 0;
+  longint latency_min = 0;
+  longint latency_sum = 0;
+  longint latency_count = 0;
+  longint retry_count = 0;
+  longint total_enqueues = 0;
+  longint total_dequeues = 0;
+  longint total_beats = 0;
+  longint total_adjustments = 0;
+  longint first_accept_after_reset = 0;
+  longint beat_accepted_at = -10;
+  bit hole_seen = 0;
+  longint status_count[8];
+
+  // timestamp ticks seen by the banks, as bounds
+
+  function automatic longint ts_edges_until(real t);
+    if (t < ts_phase)
+      return 0;
+    return longint'($floor((t - ts_phase) / ts_period)) + 1;
+  endfunction
+
+  function automatic real edge_time(longint edge_index);
+    return first_edge + real'(edge_index) * period;
+  endfunction
+
+  function automatic longint ticks_between(real from, real to);
+    if (to <= from)
+      return 0;
+    return ts_edges_until(to) - ts_edges_until(from);
+  endfunction
+
+  function automatic longint ticks_bound(real t, bit upper);
+    longint count = ticks_between(core_release_time, t);
+    for (int w = 0; w < ts_window_start.size(); w++) begin
+      real start = ts_window_start[w];
+      real stop = ts_window_end[w];
+      if (start < core_release_time)
+        start = core_release_time;
+      if (start >= t)
+        continue;
+      if (!upper)
+        stop = stop + 3.0 * ts_period;
+      if (stop > t)
+        stop = t;
+      count -= ticks_between(start, stop);
+      count += upper ? 1 : -1;
+    end
+    if (!upper)
+      count -= 2;
+    return count < 0 ? 0 : count;
+  endfunction
+
+  function automatic void now_bounds(longint prepare_low, longint prepare_high, output longint now_low,
+                                     output longint now_high);
+    now_low = ticks_bound(edge_time(prepare_low - TIME_DELAY_MAX), 0);
+    now_high = ticks_bound(edge_time(prepare_high - TIME_DELAY_MIN), 1);
+  endfunction
+
+  // cells
+
+  function automatic int allocate_cell();
+    int pointer;
+    do begin
+      pointer = next_cell;
+      next_cell = next_cell == CELLS - 1 ? 1 : next_cell + 1;
+    end while (cell_live[pointer]);
+    cell_live[pointer] = 1;
+    return pointer;
+  endfunction
+
+  // a bank that got a dequeue in the previous cycle gets none in this one, which keeps its
+  // pending-head table from running short (a dequeue that finds fewer than three free entries is RETRY)
+  longint last_dequeue_cycle = -1;
+  bit [7:0] dequeued_last = 0;
+  bit [7:0] dequeued_now = 0;
+
+  function automatic bit [7:0] dequeue_banks_blocked();
+    if (last_dequeue_cycle != cycle_count) begin
+      dequeued_last = last_dequeue_cycle == cycle_count - 1 ? dequeued_now : 8'd0;
+      dequeued_now = 0;
+      last_dequeue_cycle = cycle_count;
+    end
+    return dequeued_last;
+  endfunction
+
+  // requests are placed at the falling edge only
+
+  function automatic void put_enqueue(int lane, int qid, int pointer);
+    if (enq_present[lane])
+      bench_fault($sformatf("enqueue lane %0d still busy", lane));
+    enq_present[lane] = 1;
+    enq_present_qid[lane] = qid;
+    enq_present_cell[lane] = pointer;
+    if (lane == 0)
+      cfg_present = 0;
+  endfunction
+
+  function automatic void put_dequeue(int lane, int qid);
+    void'(dequeue_banks_blocked());
+    dequeued_now[qid & 7] = 1;
+    if (deq_present[lane])
+      bench_fault($sformatf("dequeue lane %0d still busy", lane));
+    deq_present[lane] = 1;
+    deq_present_qid[lane] = qid;
+    dequeue_busy[qid] = 1;
+  endfunction
+
+  function automatic int put_beat(int bank, int argument, int opcode, int data);
+    if (enq_present[0])
+      bench_fault("configuration beat while enqueue lane 0 is busy");
+    enq_present[0] = 1;
+    cfg_present = 1;
+    enq_present_qid[0] = argument * 8 + bank;
+    enq_present_cell[0] = (opcode << 13) | (data & 13'h1FFF);
+    cfg_present_beat = beats;
+    if (beats >= answer_done.size()) begin
+      answer_done = new[beats * 2 + 1024](answer_done);
+      answer_status = new[beats * 2 + 1024](answer_status);
+      answer_value = new[beats * 2 + 1024](answer_value);
+      answer_latency = new[beats * 2 + 1024](answer_latency);
+    end
+    answer_done[beats] = 0;
+    beats++;
+    return beats - 1;
+  endfunction
+
+  task automatic go(int cycles = 1);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic enqueue_now(int lane, int qid);
+    while (enq_present[lane])
+      go();
+    put_enqueue(lane, qid, allocate_cell());
+  endtask
+
+  task automatic dequeue_now(int lane, int qid);
+    while (deq_present[lane])
+      go();
+    put_dequeue(lane, qid);
+  endtask
+
+  task automatic beat_wait(int bank, int argument, int opcode, int data, output int status,
+                           output longint value);
+    int beat_id;
+    while (enq_present[0])
+      go();
+    beat_id = put_beat(bank, argument, opcode, data);
+    while (!answer_done[beat_id]) begin
+      go();
+      if (cycle_count > watchdog_cycles)
+        return;
+    end
+    status = answer_status[beat_id];
+    value = answer_value[beat_id];
+  endtask
+
+  task automatic beat(int bank, int argument, int opcode, int data);
+    int status;
+    longint value;
+    beat_wait(bank, argument, opcode, data, status, value);
+  endtask
+
+  function automatic bit lanes_idle();
+    for (int lane = 0; lane < LANES; lane++)
+      if (enq_present[lane] || deq_present[lane])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit expectations_empty();
+    for (int lane = 0; lane < LANES; lane++)
+      if (response_expect[lane].size() != 0)
+        return 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int i = 0; i < write_expect[lane].size(); i++)
+        if (write_expect[lane][i].link)
+          return 0;
+    return answer_expect.size() == 0;
+  endfunction
+
+  task automatic settle(int extra = 20);
+    longint limit = cycle_count + 3000;
+    while ((!lanes_idle() || !expectations_empty()) && cycle_count < limit)
+      go();
+    if (!lanes_idle() || !expectations_empty())
+      fail("traffic did not drain");
+    go(extra);
+  endtask
+
+  task automatic wait_reconciles(longint timeout);
+    longint limit = cycle_count + timeout;
+    while (open_reconciles() != 0 && cycle_count < limit)
+      go();
+    if (open_reconciles() != 0)
+      fail($sformatf("%0d reconciliations still open after %0d cycles", open_reconciles(), timeout));
+    go(45);
+  endtask
+
+  // checks at each rising edge
+
+  function automatic int sign17(longint value);
+    return (value & 17'h10000) != 0 ? int'(value) - 131072 : int'(value);
+  endfunction
+
+  function automatic void check_response(int lane, longint edge_index);
+    response_t expected;
+    int status = int'(rsp_status[lane*4 +: 3]);
+    bit negative = rsp_status[lane*4 + 3];
+    int pointer = int'(rsp_cell[lane*17 +: 17]);
+    longint latency_seen;
+    if (response_expect[lane].size() == 0) begin
+      fail($sformatf("response on lane %0d with no dequeue outstanding (status %0d cell %0d)", lane, status,
+                     pointer));
+      return;
+    end
+    expected = response_expect[lane].pop_front();
+    dequeue_busy[expected.qid] = 0;
+    if (expected.qid == traced)
+      $display("TRACE cycle %0d queue %0d answer lane %0d status %0d cell %0d, accepted %0d", edge_index, traced,
+               lane, status, pointer, expected.accepted);
+    latency_seen = edge_index - expected.accepted;
+    if (latency_seen < 11 || ((strict_latency || expected.sensitive) && latency_seen != 11))
+      fail($sformatf("dequeue of queue %0d on lane %0d answered after %0d cycles", expected.qid, lane,
+                     latency_seen));
+    if (window_start >= 0 && expected.accepted >= window_start &&
+        (window_end < 0 || expected.accepted < window_end)) begin
+      if (latency_seen > latency_max)
+        latency_max = latency_seen;
+      if (latency_seen < latency_min)
+        latency_min = latency_seen;
+      latency_sum += latency_seen;
+      latency_count++;
+    end
+    if (status == RETRY)
+      retry_count++;
+    status_count[status]++;
+    if (status != expected.status && status != expected.alternative)
+      fail($sformatf("dequeue of queue %0d on lane %0d: status %0d, expected %0d", expected.qid, lane,
+                     status, expected.status));
+    if (pointer != expected.pointer)
+      fail($sformatf("dequeue of queue %0d on lane %0d: cell %0d, expected %0d", expected.qid, lane, pointer,
+                     expected.pointer));
+    if (expected.status == OK || expected.status == LAST) begin
+      if ((expected.sign == SIGN_SET && !negative) || (expected.sign == SIGN_CLEAR && negative))
+        fail($sformatf("dequeue of queue %0d: credit sign %0d, expected %0d", expected.qid, negative,
+                       expected.sign));
+      if (status == expected.status)
+        cell_live[expected.pointer] = 0;
+    end else if (negative) begin
+      fail($sformatf("dequeue of queue %0d: credit sign set with status %0d", expected.qid, status));
+    end
+    if (expected.link) begin
+      if (!lrd_req_valid[lane])
+        fail($sformatf("no link read on lane %0d for queue %0d", lane, expected.qid));
+      else if (int'(lrd_req_addr[lane*17 +: 17]) != expected.address)
+        fail($sformatf("link read on lane %0d at %0d, expected %0d", lane, lrd_req_addr[lane*17 +: 17],
+                       expected.address));
+      successor_seen(expected.qid, edge_index + latency);
+    end else if (lrd_req_valid[lane]) begin
+      fail($sformatf("link read on lane %0d that no dequeue asked for", lane));
+    end
+  endfunction
+
+  function automatic void check_answer(longint edge_index);
+    answer_t expected;
+    int status = int'(rsp_status[2:0]);
+    longint data = longint'(rsp_cell[16:0]);
+    longint latency_seen;
+    if (answer_expect.size() == 0) begin
+      fail("configuration answer with no beat outstanding");
+      return;
+    end
+    expected = answer_expect.pop_front();
+    latency_seen = edge_index - expected.accepted;
+    if (latency_seen < 11 || latency_seen > 11 + 40 || (strict_beats && latency_seen != 12))
+      fail($sformatf("configuration beat %0d answered after %0d cycles", expected.beat, latency_seen));
+    if (rsp_status[3])
+      fail("configuration answer with status bit 3 set");
+    answer_latency[expected.beat] = int'(latency_seen);
+    if (expected.exact && latency_seen != inject_slot_offset + 9)
+      bench_fault($sformatf("injection answered after %0d cycles, its slot was taken as %0d cycles after acceptance",
+                            latency_seen, inject_slot_offset));
+    answer_done[expected.beat] = 1;
+    answer_status[expected.beat] = status;
+    answer_value[expected.beat] = data;
+    if (expected.status_either) begin
+      if (status != OK && status != ERROR)
+        fail($sformatf("configuration opcode %0d: status %0d", expected.opcode, status));
+    end else if (status != expected.status) begin
+      fail($sformatf("configuration opcode %0d field %0d: status %0d, expected %0d", expected.opcode,
+                     expected.field, status, expected.status));
+    end
+    if (status == ERROR) begin
+      if (data != 0)
+        fail("configuration error answer with nonzero data");
+      return;
+    end
+    case (expected.check)
+      CHECK_EXACT:
+        if ((data & expected.mask) != (expected.value & expected.mask))
+          fail($sformatf("configuration opcode %0d field %0d: data %0h, expected %0h (mask %0h)",
+                         expected.opcode, expected.field, data, expected.value, expected.mask));
+      CHECK_RANGE: begin
+        longint seen = data;
+        if (expected.opcode == 0 && expected.field == 4)
+          seen = sign17(data);
+        if (seen < expected.low || seen > expected.high)
+          fail($sformatf("configuration read field %0d: %0d outside %0d..%0d", expected.field, seen,
+                         expected.low, expected.high));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_writes(longint edge_index);
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (write_expect[lane].size() != 0 && !write_expect[lane][0].link &&
+             write_expect[lane][0].accepted + 11 + stall_allowance < edge_index)
+        void'(write_expect[lane].pop_front());
+      if (lwr_valid[lane]) begin
+        write_t expected;
+        while (write_expect[lane].size() != 0 && !write_expect[lane][0].link &&
+               write_expect[lane][0].accepted + 11 <= edge_index)
+          void'(write_expect[lane].pop_front());
+        if (write_expect[lane].size() == 0 || !write_expect[lane][0].link) begin
+          fail($sformatf("link write on lane %0d (%0d -> %0d) that no enqueue asked for", lane,
+                         lwr_addr[lane*17 +: 17], lwr_next[lane*17 +: 17]));
+        end else begin
+          expected = write_expect[lane].pop_front();
+          if (edge_index - expected.accepted < 11 ||
+              (strict_latency && edge_index - expected.accepted != 11))
+            fail($sformatf("link write of queue %0d after %0d cycles", expected.qid,
+                           edge_index - expected.accepted));
+          if (int'(lwr_addr[lane*17 +: 17]) != expected.address || int'(lwr_next[lane*17 +: 17]) != expected.next)
+            fail($sformatf("link write on lane %0d: %0d -> %0d, expected %0d -> %0d (queue %0d)", lane,
+                           lwr_addr[lane*17 +: 17], lwr_next[lane*17 +: 17], expected.address, expected.next,
+                           expected.qid));
+        end
+      end
+      if (write_expect[lane].size() != 0 && write_expect[lane][0].link &&
+          write_expect[lane][0].accepted + 11 + stall_allowance < edge_index) begin
+        fail($sformatf("link write for queue %0d on lane %0d missing", write_expect[lane][0].qid, lane));
+        void'(write_expect[lane].pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void check_outputs(longint edge_index);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rsp_valid[lane]) begin
+        if (lane == 0 && rsp_cfg)
+          check_answer(edge_index);
+        else
+          check_response(lane, edge_index);
+      end else if (lrd_req_valid[lane]) begin
+        fail($sformatf("link read on lane %0d without a response beside it", lane));
+      end
+      if (response_expect[lane].size() != 0 &&
+          response_expect[lane][0].accepted + 11 + stall_allowance < edge_index) begin
+        fail($sformatf("response for queue %0d on lane %0d missing", response_expect[lane][0].qid, lane));
+        dequeue_busy[response_expect[lane][0].qid] = 0;
+        void'(response_expect[lane].pop_front());
+      end
+    end
+    if (answer_expect.size() != 0 && answer_expect[0].accepted + 11 + 40 < edge_index) begin
+      fail($sformatf("answer to configuration beat %0d missing", answer_expect[0].beat));
+      answer_done[answer_expect[0].beat] = 1;
+      answer_status[answer_expect[0].beat] = -1;
+      void'(answer_expect.pop_front());
+    end
+    check_writes(edge_index);
+    if (lrd_req_valid[4]) begin
+      int address = int'(lrd_req_addr[68 +: 17]);
+      if (!(walk_last_valid && address == link_next[walk_last]) && !walk_start(address))
+        fail($sformatf("reconciler link read at %0d is neither a head under reconciliation nor the next cell",
+                       address));
+      walk_last = address;
+      walk_last_valid = 1;
+      walk_reads++;
+    end
+    if (cadj_valid) begin
+      int delta = int'({{13{cadj_delta[18]}}, cadj_delta});
+      total_adjustments++;
+      $display("NOTE cycle %0d [%s] credit adjustment queue %0d delta %0d", edge_index, label, cadj_qid, delta);
+      adjustment(int'(cadj_qid), delta, edge_index);
+    end
+  endfunction
+
+  function automatic void check_known();
+    if ($isunknown(enq_ready) || $isunknown(deq_ready) || $isunknown(rsp_valid) || $isunknown(lwr_valid) ||
+        $isunknown(lrd_req_valid) || $isunknown(cadj_valid) || (rsp_valid[0] && $isunknown(rsp_cfg)))
+      fail("unknown value on a control output after reset");
+  endfunction
+
+  function automatic void check_quiet_in_reset();
+    if (enq_ready != 0 || deq_ready != 0)
+      fail($sformatf("a west port is ready while the core is in reset (enq_ready %b, deq_ready %b)", enq_ready,
+                     deq_ready));
+    if (rsp_valid != 0 || lwr_valid != 0 || lrd_req_valid != 0 || cadj_valid != 0)
+      fail($sformatf("an east output is valid while the core is in reset (rsp %b, lwr %b, lrd %b, cadj %b)",
+                     rsp_valid, lwr_valid, lrd_req_valid, cadj_valid));
+  endfunction
+
+  // requests of one edge take effect in lane order, enqueue lanes first
+
+  function automatic void accept(longint edge_index);
+    longint now_low;
+    longint now_high;
+    longint slot_low;
+    longint slot_high;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (enq_present[lane] && enq_ready[lane]) begin
+        int qid = enq_present_qid[lane];
+        if (first_accept_after_reset < 0)
+          first_accept_after_reset = edge_index;
+        if (lane == 0 && cfg_present) begin
+          answer_t expected;
+          int bank = qid & 7;
+          int argument = qid >> 3;
+          int opcode = (enq_present_cell[0] >> 13) & 15;
+          int data = enq_present_cell[0] & 13'h1FFF;
+          now_bounds(edge_index + 6, edge_index + 6 + BEAT_DELAY + stall_allowance, now_low, now_high);
+          expected.accepted = edge_index;
+          expected.beat = cfg_present_beat;
+          expected.opcode = opcode;
+          expected.field = data & 7;
+          slot_low = edge_index + 2;
+          slot_high = edge_index + 2 + BEAT_DELAY + stall_allowance;
+          if (opcode == 3 && inject_slot_offset >= 0) begin
+            slot_low = edge_index + inject_slot_offset;
+            slot_high = slot_low;
+          end
+          expected.exact = opcode == 3 && inject_slot_offset >= 0;
+          configure(bank, argument, opcode, data, edge_index, slot_low, slot_high, now_low, now_high, expected.status,
+                    expected.status_either, expected.check, expected.value, expected.low, expected.high,
+                    expected.mask);
+          answer_expect.push_back(expected);
+          total_beats++;
+          beat_accepted_at = edge_index;
+          cfg_present = 0;
+        end else begin
+          write_t expected;
+          now_bounds(edge_index + 6, edge_index + 6 + stall_allowance, now_low, now_high);
+          expected.accepted = edge_index;
+          expected.qid = qid;
+          enqueue(qid, enq_present_cell[lane], edge_index, now_low, now_high, expected.link, expected.address,
+                  expected.next);
+          if (qid == traced)
+            $display("TRACE cycle %0d queue %0d enqueue lane %0d cell %0d length %0d", edge_index, qid, lane,
+                     enq_present_cell[lane], q_length[qid]);
+          write_expect[lane].push_back(expected);
+          total_enqueues++;
+          if (window_start >= 0 && edge_index >= window_start && (window_end < 0 || edge_index < window_end))
+            window_enqueues++;
+        end
+        enq_present[lane] = 0;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (deq_present[lane] && deq_ready[lane]) begin
+        response_t expected;
+        int qid = deq_present_qid[lane];
+        if (first_accept_after_reset < 0)
+          first_accept_after_reset = edge_index;
+        now_bounds(edge_index + 6, edge_index + 6 + stall_allowance, now_low, now_high);
+        expected.accepted = edge_index;
+        expected.qid = qid;
+        dequeue(qid, edge_index, latency, now_low, now_high, expected.status, expected.pointer, expected.sign,
+                expected.link, expected.address, expected.sensitive, expected.alternative);
+        response_expect[lane].push_back(expected);
+        total_dequeues++;
+        if (qid == traced)
+          $display("TRACE cycle %0d queue %0d dequeue lane %0d expect status %0d cell %0d length %0d", edge_index,
+                   qid, lane, expected.status, expected.pointer, q_length[qid]);
+        if (window_start >= 0 && edge_index >= window_start && (window_end < 0 || edge_index < window_end))
+          window_dequeues++;
+        deq_present[lane] = 0;
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle_count++;
+    qdm_ref_model::cycle = cycle_count;
+    if (cycle_count > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: run %s passed %0d cycles", test_name, watchdog_cycles);
+      $finish;
+    end
+    if (!rst_n) begin
+      if (checking)
+        check_quiet_in_reset();
+    end else if (checking && !in_reset) begin
+      check_known();
+      if (cycle_count == beat_accepted_at + 1)
+        hole_seen = !deq_ready[0];
+      if (cycle_count == beat_accepted_at + 2 && deq_ready[0] && !hole_seen)
+        fail("deq_ready[0] not low in either of the two cycles after a configuration beat");
+      check_outputs(cycle_count);
+      accept(cycle_count);
+    end
+  end
+
+  // queues, profiles and expectations are lost at a core reset
+
+  function automatic void forget_everything();
+    reset_state();
+    for (int lane = 0; lane < LANES; lane++) begin
+      response_expect[lane].delete();
+      write_expect[lane].delete();
+    end
+    while (answer_expect.size() != 0) begin
+      answer_t lost = answer_expect.pop_front();
+      answer_done[lost.beat] = 1;
+      answer_status[lost.beat] = -1;
+    end
+    for (int q = 0; q < QUEUES; q++)
+      dequeue_busy[q] = 0;
+    for (int c = 0; c < CELLS; c++)
+      cell_live[c] = 0;
+    walk_last_valid = 0;
+  endfunction
+
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    #(period / 4.0);
+    rst_n = 0;
+    in_reset = 1;
+    forget_everything();
+    repeat (cycles) @(negedge clk);
+    #(period / 4.0);
+    rst_n = 1;
+    core_release_time = $realtime;
+    in_reset = 0;
+    first_accept_after_reset = -1;
+  endtask
+
+  task automatic wait_ready(int limit);
+    longint start = cycle_count;
+    while (!(&enq_ready && &deq_ready) && cycle_count < start + limit)
+      @(negedge clk);
+    if (!(&enq_ready && &deq_ready))
+      fail($sformatf("ports not ready %0d cycles after reset", limit));
+    else
+      $display("NOTE cycle %0d [%s] ports ready %0d cycles after reset release", cycle_count, label,
+               cycle_count - start);
+  endtask
+
+  // traffic
+
+  int working[8][$];
+
+
+  function automatic int queue_of(int bank, int index);
+    return index * 8 + bank;
+  endfunction
+
+  function automatic void working_set(int per_bank, int lowest_index, int highest_index);
+    for (int b = 0; b < 8; b++) begin
+      working[b].delete();
+      while (working[b].size() < per_bank) begin
+        int index = lowest_index + random_below(highest_index - lowest_index + 1);
+        int q = queue_of(b, index);
+        bit seen = 0;
+        foreach (working[b][i])
+          if (working[b][i] == q)
+            seen = 1;
+        if (!seen)
+          working[b].push_back(q);
+      end
+    end
+  endfunction
+
+  function automatic bit dequeue_worthwhile(int q);
+    return !dequeue_busy[q] && q_nonempty[q] && !q_paused[q] && !q_failed[q] && !q_lost[q] &&
+           q_settle_until[q] <= cycle_count && q_fault_word[q] < 0;
+  endfunction
+
+  function automatic int pick_dequeue(int bank);
+    int size = working[bank].size();
+    int start = random_below(size);
+    for (int i = 0; i < size; i++) begin
+      int q = working[bank][(start + i) % size];
+      if (dequeue_worthwhile(q))
+        return q;
+    end
+    for (int i = 0; i < size; i++) begin
+      int q = working[bank][(start + i) % size];
+      if (!dequeue_busy[q] && q_settle_until[q] <= cycle_count && q_fault_word[q] < 0)
+        return q;
+    end
+    return -1;
+  endfunction
+
+  function automatic int pick_bank(ref bit [7:0] used, input int parity);
+    int choices[$];
+    for (int b = 0; b < 8; b++)
+      if (!used[b] && (parity < 0 || (b % 2) == parity))
+        choices.push_back(b);
+    if (choices.size() == 0 && parity >= 0)
+      for (int b = 0; b < 8; b++)
+        if (!used[b])
+          choices.push_back(b);
+    if (choices.size() == 0)
+      return -1;
+    return choices[random_below(choices.size())];
+  endfunction
+
+  // one cycle of rated traffic, each request on its own bank. Dequeues alternate between even and
+  // odd banks so that no bank sees a long run of them and fills its pending-head table.
+  int beat_pending = 0;
+  int beat_bank = 0;
+  int beat_argument = 0;
+  int beat_opcode = 0;
+  int beat_data = 0;
+  int beat_serial = 0;
+  longint beat_exclude_until = -1;
+  int beat_exclude_bank = -1;
+
+  function automatic void rated_cycle(bit enqueues, bit dequeues);
+    bit [7:0] used = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (enq_present[lane])
+        used[enq_present_qid[lane] & 7] = 1;
+      if (deq_present[lane])
+        used[deq_present_qid[lane] & 7] = 1;
+    end
+    if (beat_exclude_until >= cycle_count)
+      used[beat_exclude_bank] = 1;
+    if (beat_pending && !enq_present[0] && !used[beat_bank] && beat_exclude_until < cycle_count) begin
+      beat_serial = put_beat(beat_bank, beat_argument, beat_opcode, beat_data);
+      beat_pending = 0;
+      used[beat_bank] = 1;
+      beat_exclude_bank = beat_bank;
+      beat_exclude_until = cycle_count + 3;
+    end
+    if (dequeues) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!deq_present[lane]) begin
+          int b = pick_bank(used, int'(cycle_count % 2));
+          int q;
+          if (b < 0)
+            break;
+          q = pick_dequeue(b);
+          if (q >= 0) begin
+            put_dequeue(lane, q);
+            used[b] = 1;
+          end
+        end
+      end
+    end
+    if (enqueues) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!enq_present[lane] && !(lane == 0 && (beat_pending || beat_exclude_until >= cycle_count))) begin
+          int b = pick_bank(used, -1);
+          if (b < 0)
+            break;
+          put_enqueue(lane, working[b][random_below(working[b].size())], allocate_cell());
+          used[b] = 1;
+        end
+      end
+    end
+  endfunction
+
+  task automatic rated_traffic(int cycles, bit enqueues, bit dequeues);
+    repeat (cycles) begin
+      rated_cycle(enqueues, dequeues);
+      go();
+    end
+  endtask
+
+  // empties the given queues, one dequeue per queue in flight and one per bank per cycle
+  task automatic drain(int queues[$]);
+    longint limit = cycle_count + 20000;
+    bit busy = 1;
+    bit strict = strict_latency;
+    strict_latency = 0;
+    while (busy && cycle_count < limit) begin
+      bit [7:0] used = 0;
+      int lane = 0;
+      busy = 0;
+      used = dequeue_banks_blocked();
+      for (int i = 0; i < LANES; i++)
+        if (deq_present[i])
+          used[deq_present_qid[i] & 7] = 1;
+      foreach (queues[i]) begin
+        int q = queues[i];
+        if (dequeue_worthwhile(q) || dequeue_busy[q])
+          busy = 1;
+        if (dequeue_worthwhile(q) && !used[q & 7]) begin
+          while (lane < LANES && deq_present[lane])
+            lane++;
+          if (lane < LANES) begin
+            put_dequeue(lane, q);
+            used[q & 7] = 1;
+          end
+        end
+      end
+      go();
+    end
+    if (busy)
+      fail("queues did not drain");
+    while (!expectations_empty() && cycle_count < limit)
+      go();
+    strict_latency = strict;
+  endtask
+
+  // reads are checked by the scoreboard, so they go out back to back
+  task automatic issue_reads(int q, int first_field, int last_field);
+    for (int field = first_field; field <= last_field; field++) begin
+      while (enq_present[0])
+        go();
+      void'(put_beat(q & 7, q >> 3, 0, field));
+      go();
+    end
+  endtask
+
+  task automatic wait_answers();
+    longint limit = cycle_count + 200;
+    while ((enq_present[0] || answer_expect.size() != 0) && cycle_count < limit)
+      go();
+  endtask
+
+  task automatic read_queue(int q, int first_field, int last_field);
+    issue_reads(q, first_field, last_field);
+    wait_answers();
+  endtask
+
+  task automatic read_queues(int queues[$], int first_field, int last_field);
+    foreach (queues[i])
+      issue_reads(queues[i], first_field, last_field);
+    wait_answers();
+  endtask
+
+  // timed plans for directed cases
+
+  typedef struct {
+    longint at;
+    int kind;
+    int lane;
+    int qid;
+    int data;
+  } step_t;
+
+  localparam int STEP_ENQUEUE = 0;
+  localparam int STEP_DEQUEUE = 1;
+  localparam int STEP_INJECT = 2;
+
+  step_t plan[$];
+
+  function automatic void plan_step(longint at, int kind, int lane, int qid, int data = 0);
+    step_t step;
+    step.at = at;
+    step.kind = kind;
+    step.lane = lane;
+    step.qid = qid;
+    step.data = data;
+    plan.push_back(step);
+  endfunction
+
+  // a step whose lane is still held waits for it, keeping the order of steps on each lane
+  task automatic play();
+    longint last = 0;
+    step_t waiting[$];
+    foreach (plan[i])
+      if (plan[i].at > last)
+        last = plan[i].at;
+    for (longint t = 0; t <= last || waiting.size() != 0; t++) begin
+      foreach (plan[i])
+        if (plan[i].at == t)
+          waiting.push_back(plan[i]);
+      for (int i = 0; i < waiting.size(); i++) begin
+        bit blocked = 0;
+        for (int j = 0; j < i; j++)
+          if (waiting[j].kind == waiting[i].kind && waiting[j].lane == waiting[i].lane)
+            blocked = 1;
+        if (waiting[i].kind == STEP_INJECT && !blocked && !enq_present[0]) begin
+          void'(put_beat(waiting[i].qid & 7, waiting[i].qid >> 3, 3, waiting[i].data));
+          waiting.delete(i);
+          i--;
+        end else if (waiting[i].kind == STEP_ENQUEUE && !blocked && !enq_present[waiting[i].lane]) begin
+          put_enqueue(waiting[i].lane, waiting[i].qid, allocate_cell());
+          waiting.delete(i);
+          i--;
+        end else if (waiting[i].kind == STEP_DEQUEUE && !blocked && !deq_present[waiting[i].lane]) begin
+          put_dequeue(waiting[i].lane, waiting[i].qid);
+          waiting.delete(i);
+          i--;
+        end
+      end
+      go();
+    end
+    plan.delete();
+  endtask
+
+  // fills queues at full enqueue rate, four banks per cycle
+  task automatic fill(int queues[$], int cells);
+    int pending[$];
+    foreach (queues[i])
+      repeat (cells)
+        pending.push_back(queues[i]);
+    while (pending.size() != 0) begin
+      bit [7:0] used = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (enq_present[lane])
+          used[enq_present_qid[lane] & 7] = 1;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!enq_present[lane]) begin
+          for (int i = 0; i < pending.size(); i++) begin
+            if (!used[pending[i] & 7]) begin
+              put_enqueue(lane, pending[i], allocate_cell());
+              used[pending[i] & 7] = 1;
+              pending.delete(i);
+              break;
+            end
+          end
+        end
+      end
+      go();
+    end
+  endtask
+
+  int fresh_index[8];
+
+  function automatic int fresh_queue(int bank);
+    int q = queue_of(bank, fresh_index[bank]);
+    fresh_index[bank]++;
+    return q;
+  endfunction
+
+  // profile count, found from READ_PROFILE answers
+  task automatic discover_profiles();
+    int status;
+    longint value;
+    int limit = -1;
+    label = "profile table size";
+    for (int p = 0; p < 64; p++) begin
+      beat_wait(p % 8, p, 4, 0, status, value);
+      if (status == ERROR && limit < 0)
+        limit = p;
+      if (status == OK && limit >= 0)
+        fail($sformatf("profile %0d answers although profile %0d was refused", p, limit));
+    end
+    if (limit < 16 || limit > 48)
+      fail($sformatf("profile table holds %0d entries, outside 16 to 48", limit));
+    else
+      $display("CHECK [profile table size] %0d profiles per bank", limit);
+    profile_limit = limit < 0 ? 64 : limit;
+    profile_limit_known = 1;
+  endtask
+
+  // workload at rated traffic
+  task automatic run_workload();
+    int all[$];
+    real start_ns;
+    longint cycles;
+    label = "R5/R11 workload";
+    strict_latency = 1;
+    stall_allowance = 2;
+    watchdog_cycles = 20000;
+    working_set(32, 0, 511);
+    rated_traffic(160, 1, 0);
+    window_start = cycle_count + 200;
+    start_ns = $realtime;
+    rated_traffic(4200, 1, 1);
+    window_end = cycle_count + 1;
+    cycles = window_end - window_start;
+    $display("FIGURE enq_per_cycle %0.3f", real'(window_enqueues) / real'(cycles));
+    $display("FIGURE deq_per_cycle %0.3f", real'(window_dequeues) / real'(cycles));
+    $display("FIGURE deq_latency_cycles %0d", latency_max);
+    $display("NOTE [%s] window of %0d cycles, dequeue latency %0d to %0d, mean %0.2f", label, cycles,
+             latency_min, latency_max, real'(latency_sum) / real'(latency_count));
+    $display("FIGURE workload_start_ns %0.1f", start_ns + 200.0 * period);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    for (int b = 0; b < 8; b++)
+      foreach (working[b][i])
+        all.push_back(working[b][i]);
+    drain(all);
+    settle();
+    $display("FIGURE cycles %0d", cycle_count);
+  endtask
+
+  // random banks on every lane
+  task automatic run_random();
+    int all[$];
+    longint cycles;
+    label = "R5 random spread";
+    strict_latency = 0;
+    stall_allowance = 40;
+    watchdog_cycles = 20000;
+    working_set(64, 0, 511);
+    rated_traffic(100, 1, 0);
+    window_start = cycle_count + 1;
+    repeat (3000) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int b = random_below(8);
+        if (!enq_present[lane])
+          put_enqueue(lane, working[b][random_below(working[b].size())], allocate_cell());
+        b = random_below(8);
+        if (!deq_present[lane]) begin
+          int q = pick_dequeue(b);
+          if (q >= 0)
+            put_dequeue(lane, q);
+        end
+      end
+      go();
+    end
+    window_end = cycle_count + 1;
+    cycles = window_end - window_start;
+    $display("FIGURE random_requests_per_cycle %0.3f", real'(window_enqueues + window_dequeues) / real'(cycles));
+    $display("NOTE [%s] %0d enqueues and %0d dequeues accepted in %0d cycles, dequeue latency %0d to %0d",
+             label, window_enqueues, window_dequeues, cycles, latency_min, latency_max);
+    window_start = -1;
+    for (int b = 0; b < 8; b++)
+      foreach (working[b][i])
+        all.push_back(working[b][i]);
+    drain(all);
+    settle();
+  endtask
+
+  // same-queue hazards
+  task automatic run_hazards();
+    int queues[$];
+    int scenario_queue[$];
+    int scenario_count;
+    int filler[8];
+    longint t;
+    strict_latency = 1;
+    stall_allowance = 2;
+    watchdog_cycles = 30000;
+    for (int b = 0; b < 8; b++)
+      filler[b] = queue_of(b, 511);
+
+    // R1 two operations on one queue 1 to 7 slots apart, the bank idle or busy between
+    label = "R1 distance sweep";
+    for (int cells = 1; cells <= 3; cells += 2) begin
+      int batch[$];
+      for (int s = 0; s < 56; s++) begin
+        int q = fresh_queue(s % 8);
+        batch.push_back(q);
+        queues.push_back(q);
+      end
+      fill(batch, cells);
+      go(20);
+      scenario_count = 0;
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int busy = 0; busy < 2; busy++) begin
+          for (int d = 1; d <= 7; d++) begin
+            int q = batch[scenario_count];
+            int b = q & 7;
+            plan_step(0, kind < 2 ? STEP_ENQUEUE : STEP_DEQUEUE, 1, q);
+            if (busy)
+              for (int k = 1; k < d; k++)
+                plan_step(k, STEP_ENQUEUE, 2, filler[b]);
+            plan_step(d, (kind % 2) == 0 ? STEP_ENQUEUE : STEP_DEQUEUE, 3, q);
+            play();
+            go(1);
+            scenario_count++;
+          end
+        end
+      end
+      go(30);
+      $display("CHECK [R1] 56 operation pairs on queues of %0d cells, 1 to 7 slots apart, bank idle and busy", cells);
+    end
+
+    // R2 and review case 1, enqueues around a pending head
+    label = "R2/review case 1 pending head";
+    scenario_queue.delete();
+    for (int s = 0; s < 90; s++) begin
+      int q = fresh_queue(s % 8);
+      scenario_queue.push_back(q);
+      queues.push_back(q);
+    end
+    for (int s = 0; s < 90; s++) begin
+      int one[$];
+      one.push_back(scenario_queue[s]);
+      fill(one, s < 30 ? 3 : (s < 60 ? 5 : 4));
+    end
+    go(40);
+    for (int s = 0; s < 90; s++) begin
+      int q = scenario_queue[s];
+      int lane = s % 4;
+      int delta = (s % 30) + 1;
+      t = longint'(s) * 10;
+      plan_step(t, STEP_DEQUEUE, lane, q);
+      if (s < 60) begin
+        plan_step(t + delta, STEP_ENQUEUE, lane, q);
+        plan_step(t + delta + 7, STEP_ENQUEUE, lane, q);
+      end else begin
+        plan_step(t + delta, STEP_DEQUEUE, lane, q);
+      end
+    end
+    play();
+    go(40);
+    $display("CHECK [R2] 60 enqueue pairs 1 to 37 cycles after a dequeue of a queue of 3 or 5 cells");
+    $display("CHECK [review case 1] enqueues 7 cycles apart across the pending head's arrival and row write");
+    $display("CHECK [R2] 30 dequeue pairs 1 to 30 cycles apart on a queue of 4 cells");
+
+    // a second dequeue after the first entry has drained, an enqueue one slot behind it
+    label = "M2 enqueue behind a dequeue after a drained entry";
+    scenario_queue.delete();
+    for (int s = 0; s < 16; s++) begin
+      int q = fresh_queue(s % 8);
+      scenario_queue.push_back(q);
+      queues.push_back(q);
+    end
+    fill(scenario_queue, 5);
+    go(40);
+    for (int s = 0; s < 16; s++) begin
+      int q = scenario_queue[s];
+      int lane = s % 4;
+      int delta = 14 + s;
+      t = longint'(s) * 12;
+      plan_step(t, STEP_DEQUEUE, lane, q);
+      plan_step(t + delta, STEP_DEQUEUE, lane, q);
+      plan_step(t + delta + 1, STEP_ENQUEUE, lane, q);
+    end
+    play();
+    go(40);
+    $display("CHECK [M2] 16 dequeues 14 to 29 cycles after a first one, each with an enqueue one slot behind");
+
+    // R4 one queue on several lanes
+    label = "R4 lanes in one cycle";
+    strict_latency = 0;
+    stall_allowance = 24;
+    scenario_queue.delete();
+    for (int s = 0; s < 16; s++) begin
+      int q = fresh_queue(s % 8);
+      scenario_queue.push_back(q);
+      queues.push_back(q);
+    end
+    fill(scenario_queue, 2);
+    go(30);
+    for (int s = 0; s < 16; s++) begin
+      int q = scenario_queue[s];
+      int other = fresh_queue(q & 7);
+      queues.push_back(other);
+      case (s % 4)
+        0: begin
+          plan_step(0, STEP_ENQUEUE, 0, q);
+          plan_step(0, STEP_ENQUEUE, 2, q);
+        end
+        1: begin
+          plan_step(0, STEP_ENQUEUE, 3, q);
+          plan_step(0, STEP_ENQUEUE, 1, q);
+          plan_step(0, STEP_DEQUEUE, 2, q);
+        end
+        2: begin
+          for (int lane = 0; lane < 4; lane++)
+            plan_step(0, STEP_ENQUEUE, lane, q);
+          plan_step(0, STEP_DEQUEUE, 0, q);
+        end
+        default: begin
+          plan_step(0, STEP_ENQUEUE, 1, other);
+          plan_step(0, STEP_ENQUEUE, 2, q);
+          plan_step(0, STEP_DEQUEUE, 3, other);
+        end
+      endcase
+      for (int lane = 0; lane < 4; lane++)
+        plan_step(1, STEP_ENQUEUE, lane, lane % 2 == 0 ? q : other);
+      plan_step(2, STEP_ENQUEUE, 3, q);
+      play();
+      while (!lanes_idle())
+        go();
+      go(30);
+    end
+    $display("CHECK [R4] 16 cases of one queue on several lanes in one cycle and across stalled cycles");
+
+    label = "R1/R2/R4 contents";
+    for (int b = 0; b < 8; b++)
+      queues.push_back(filler[b]);
+    settle();
+    read_queues(queues, 1, 3);
+    label = "R1/R2/R4 dequeue order";
+    drain(queues);
+    settle();
+    read_queues(queues, 2, 3);
+  endtask
+
+  // the scheduler asks again in the cycle its answer is on the pins
+  task automatic run_scheduler();
+    int queues[$];
+    longint retries;
+    label = "R3 scheduler loop";
+    strict_latency = 1;
+    stall_allowance = 2;
+    watchdog_cycles = 12000;
+    for (int b = 0; b < 8; b++)
+      queues.push_back(fresh_queue(b));
+    fill(queues, 24);
+    go(30);
+    retries = retry_count;
+    for (int b = 0; b < 8; b++)
+      for (int k = 0; k < 20; k++)
+        plan_step(longint'(b / 4) * 5 + longint'(k) * 11, STEP_DEQUEUE, b % 4, queues[b]);
+    play();
+    settle();
+    retries = retry_count - retries;
+    if (latency <= 4) begin
+      if (retries != 0)
+        fail($sformatf("%0d RETRY answers in the loop at link-read latency %0d", retries, latency));
+      else
+        $display("CHECK [R3] 160 looped dequeues at link-read latency %0d, no RETRY", latency);
+    end else begin
+      if (retries == 0)
+        fail($sformatf("no RETRY in the loop at link-read latency %0d", latency));
+      else
+        $display("CHECK [R3] 160 looped dequeues at link-read latency %0d, %0d RETRY, each without a change",
+                 latency, retries);
+    end
+    label = "R3 contents after the loop";
+    read_queues(queues, 0, 3);
+    label = "R3 loop one cycle later";
+    retries = retry_count;
+    for (int b = 0; b < 8; b++)
+      for (int k = 0; k < 6; k++)
+        plan_step(longint'(b / 4) * 5 + longint'(k) * 12, STEP_DEQUEUE, b % 4, queues[b]);
+    play();
+    settle();
+    drain(queues);
+    settle();
+    read_queues(queues, 2, 3);
+  endtask
+
+  // configuration beats among full traffic
+  task automatic run_config();
+    int all[$];
+    int status;
+    longint value;
+    longint cycles;
+    strict_latency = 1;
+    stall_allowance = 2;
+    watchdog_cycles = 20000;
+    discover_profiles();
+
+    label = "configuration opcodes";
+    for (int b = 0; b < 8; b++) begin
+      int p = 1 + b;
+      beat(b, p, 5, ((b + 1) << 8) | (17 * b + 3));
+      beat(b, p, 6, 100 * b + 7);
+      beat(b, p, 4, 0);
+      beat(b, p, 4, 1);
+      beat(b, profile_limit - 1, 5, 12'hABC);
+      beat(b, profile_limit - 1, 4, 0);
+      beat(b, profile_limit, 4, 1);
+    end
+    for (int opcode = 7; opcode < 16; opcode++)
+      beat(opcode % 8, 3, opcode, 0);
+    beat(2, 5, 1, profile_limit);
+    beat(2, 5, 1, 63);
+    beat(2, 5, 0, 3);
+
+    label = "R7 configuration among dequeues";
+    working_set(32, 0, 511);
+    rated_traffic(200, 1, 0);
+    strict_beats = 1;
+    window_start = cycle_count + 1;
+    latency_max = 0;
+    latency_min = 1000;
+    repeat (3000) begin
+      if (!beat_pending && random_below(4) == 0) begin
+        int choice = random_below(10);
+        int b = random_below(8);
+        int q = working[b][random_below(working[b].size())];
+        beat_pending = 1;
+        beat_bank = b;
+        beat_argument = q >> 3;
+        beat_opcode = 0;
+        beat_data = random_below(8);
+        if (choice == 6) begin
+          beat_argument = random_below(profile_limit);
+          beat_opcode = 4;
+          beat_data = random_below(2);
+        end else if (choice == 7) begin
+          beat_argument = 1 + random_below(profile_limit - 1);
+          beat_opcode = 5 + random_below(2);
+          beat_data = random_below(2048);
+        end else if (choice == 8) begin
+          beat_opcode = 1;
+          beat_data = 0;
+        end else if (choice == 9) begin
+          beat_opcode = 7 + random_below(9);
+        end
+      end
+      rated_cycle(1, 1);
+      go();
+    end
+    window_end = cycle_count + 1;
+    cycles = window_end - window_start;
+    settle();
+    strict_beats = 0;
+    $display("CHECK [R7] %0d dequeues and %0d configuration beats in %0d cycles, dequeue latency %0d to %0d",
+             window_dequeues, total_beats, cycles, latency_min, latency_max);
+    window_start = -1;
+    for (int b = 0; b < 8; b++)
+      foreach (working[b][i])
+        all.push_back(working[b][i]);
+    drain(all);
+    settle();
+  endtask
+
+  // injections keep the bank busy for some cycles, so that no idle-slot scrub rewrites the row
+  // within six slots of the injection
+  task automatic inject(int q, int word, int first, int second);
+    int b = q & 7;
+    int beat_id;
+    while (enq_present[0] || deq_present[1])
+      go();
+    beat_id = put_beat(b, q >> 3, 3, (word << 12) | (first << 6) | second);
+    for (int i = 0; i < 14; i++) begin
+      if (!deq_present[1])
+        put_dequeue(1, queue_of(b, 496 + i));
+      go();
+    end
+    while (!answer_done[beat_id] && cycle_count < watchdog_cycles)
+      go();
+    go(24);
+  endtask
+
+  task automatic run_ecc();
+    int queues[$];
+    int singles[$];
+    int doubles[$];
+    int failed[$];
+    int long_queue;
+    int others[$];
+    int first_bits[] = '{3, 20, 5, 2, 18, 35, 36, 58, 63, 55, 52};
+    int second_bits[] = '{9, 30, 25, 40, 45, 44, 60, 62, 7, 40, 41};
+    int single_words[] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1};
+    int single_bits[] = '{0, 20, 40, 52, 53, 54, 56, 57, 63, 5, 30, 50, 55, 60, 63};
+    int q;
+    strict_latency = 0;
+    stall_allowance = 24;
+    watchdog_cycles = 60000;
+    label = "ECC setup";
+    for (int b = 0; b < 8; b++) begin
+      beat(b, 3, 5, 5);
+      beat(b, 3, 6, 2047);
+    end
+
+    // single errors change nothing that can be seen
+    label = "R8/R9 single errors";
+    for (int i = 0; i < single_bits.size(); i++) begin
+      q = fresh_queue(i % 8);
+      singles.push_back(q);
+    end
+    fill(singles, 4);
+    go(30);
+    for (int i = 0; i < single_bits.size(); i++)
+      inject(singles[i], single_words[i], single_bits[i], single_bits[i]);
+    for (int i = 0; i < single_bits.size(); i++)
+      enqueue_now(i % 4, singles[i]);
+    go(20);
+    $display("CHECK [R8/R9] %0d single errors in both codewords corrected without a trace", singles.size());
+    queues = singles;
+
+    // double errors in codeword 0, one queue each
+    label = "R9 double errors in codeword 0";
+    for (int i = 0; i < first_bits.size(); i++) begin
+      q = fresh_queue((i + 3) % 8);
+      doubles.push_back(q);
+    end
+    fill(doubles, 4);
+    go(30);
+    for (int i = 0; i < first_bits.size(); i++) begin
+      inject(doubles[i], 0, first_bits[i], second_bits[i]);
+      dequeue_now(2, doubles[i]);
+      go(2);
+    end
+    wait_reconciles(20000);
+    foreach (doubles[i]) begin
+      if (q_failed[doubles[i]])
+        failed.push_back(doubles[i]);
+      else
+        queues.push_back(doubles[i]);
+    end
+    $display("CHECK [R9] %0d double errors in codeword 0 reconciled, %0d of them marked failed",
+             doubles.size(), failed.size());
+    label = "R9 failed queues";
+    foreach (failed[i]) begin
+      dequeue_now(0, failed[i]);
+      enqueue_now(0, failed[i]);
+      go(3);
+      dequeue_now(0, failed[i]);
+      go(12);
+      beat(failed[i] & 7, failed[i] >> 3, 2, 0);
+      enqueue_now(1, failed[i]);
+      go(3);
+      dequeue_now(1, failed[i]);
+      go(12);
+    end
+
+    // R8 back-to-back operations after a double error
+    label = "R8 back-to-back after a double error";
+    others.delete();
+    for (int i = 0; i < 5; i++) begin
+      q = fresh_queue((i * 3) % 8);
+      others.push_back(q);
+    end
+    fill(others[0:2], 5);
+    go(30);
+    inject(others[0], 0, 35, 44);
+    enqueue_now(0, others[0]);
+    go();
+    dequeue_now(2, others[0]);
+    go(2);
+    inject(others[1], 0, 36, 47);
+    enqueue_now(0, others[1]);
+    dequeue_now(2, others[1]);
+    go(2);
+    inject(others[2], 0, 38, 42);
+    dequeue_now(2, others[2]);
+    go();
+    enqueue_now(0, others[2]);
+    go(2);
+    inject(others[3], 0, 34, 50);
+    dequeue_now(2, others[3]);
+    go(2);
+    wait_reconciles(8000);
+    $display("CHECK [R8] double errors met by back-to-back operations, one adjustment each");
+    label = "R8 double error found by the scrubber";
+    fill(others[4:4], 3);
+    go(30);
+    inject(others[4], 0, 37, 49);
+    // nothing else touches the queue, so the scrubber is the one to find the error
+    meet_fault(others[4]);
+    wait_reconciles(6000);
+    $display("CHECK [R8] double error found by the scrubber alone");
+    foreach (others[i])
+      queues.push_back(others[i]);
+
+    // review case 3, pointer check after a waiting dequeue
+    label = "review case 3";
+    others.delete();
+    for (int i = 0; i < 2; i++)
+      others.push_back(fresh_queue(5 + i));
+    fill(others, 4);
+    go(30);
+    foreach (others[i])
+      dequeue_now(i, others[i]);
+    go(80);
+    inject(others[0], 0, 34, 40);
+    inject(others[1], 0, 2, 40);
+    dequeue_now(0, others[0]);
+    dequeue_now(1, others[1]);
+    go(2);
+    wait_reconciles(8000);
+    $display("CHECK [review case 3] double errors after a dequeue that waited for its successor");
+    foreach (others[i])
+      queues.push_back(others[i]);
+
+    // review case 4, errors during a long walk
+    label = "review case 4";
+    long_queue = fresh_queue(0);
+    others.delete();
+    for (int i = 0; i < 6; i++)
+      others.push_back(fresh_queue(i < 2 ? 1 : i));
+    fill(others, 4);
+    begin
+      int one[$];
+      one.push_back(long_queue);
+      fill(one, 200);
+    end
+    go(30);
+    inject(long_queue, 0, 35, 44);
+    dequeue_now(0, long_queue);
+    go(60);
+    beat(long_queue & 7, long_queue >> 3, 2, 0);
+    foreach (others[i])
+      inject(others[i], 0, 36 + i, 48);
+    if (walk_reads < 10)
+      fail("the long walk was not running while the other errors were injected");
+    dequeue_now(0, others[0]);
+    dequeue_now(1, others[2]);
+    dequeue_now(2, others[3]);
+    dequeue_now(3, others[4]);
+    go();
+    dequeue_now(0, others[1]);
+    dequeue_now(1, others[5]);
+    go(2);
+    wait_reconciles(30000);
+    $display("CHECK [review case 4] long walk and six more double errors all reconciled");
+    queues.push_back(long_queue);
+    foreach (others[i])
+      queues.push_back(others[i]);
+
+    // review case 5, double errors in codeword 1
+    label = "review case 5";
+    others.delete();
+    for (int i = 0; i < 4; i++)
+      others.push_back(fresh_queue(2 + i));
+    foreach (others[i])
+      beat(others[i] & 7, others[i] >> 3, 1, 3);
+    fill(others, 3);
+    go(30);
+    inject(others[0], 1, 46, 47);
+    inject(others[1], 1, 0, 10);
+    inject(others[2], 1, 22, 30);
+    inject(others[3], 1, 52, 53);
+    foreach (others[i]) begin
+      if (i == 3)
+        enqueue_now(0, others[i]);
+      else
+        dequeue_now(0, others[i]);
+      go(14);
+    end
+    read_queues(others, 2, 3);
+    foreach (others[i]) begin
+      enqueue_now(0, others[i]);
+      go(2);
+      dequeue_now(0, others[i]);
+      go(14);
+    end
+    foreach (others[i])
+      beat(others[i] & 7, others[i] >> 3, 1, 3);
+    inject(others[3], 0, 2, 40);
+    dequeue_now(0, others[3]);
+    go(2);
+    wait_reconciles(8000);
+    $display("CHECK [review case 5] double errors in profile, credit, timestamp and pointer check bits of codeword 1");
+    foreach (others[i])
+      queues.push_back(others[i]);
+
+    label = "ECC contents";
+    settle();
+    read_queues(queues, 1, 3);
+    drain(queues);
+    settle();
+    read_queues(queues, 2, 3);
+  endtask
+
+  // each reset alone in mid-traffic
+  task automatic run_resets();
+    int all[$];
+    int rated[$];
+    longint release_cycle;
+    strict_latency = 0;
+    stall_allowance = 24;
+    watchdog_cycles = 20000;
+
+    label = "R10 core reset alone";
+    working_set(16, 0, 499);
+    rated_traffic(300, 1, 1);
+    @(negedge clk);
+    #(period / 4.0);
+    rst_n = 0;
+    in_reset = 1;
+    forget_everything();
+    @(negedge clk);
+    rated_cycle(1, 1);
+    repeat (6) @(negedge clk);
+    #(period / 4.0);
+    rst_n = 1;
+    core_release_time = $realtime;
+    in_reset = 0;
+    first_accept_after_reset = -1;
+    release_cycle = cycle_count + 1;
+    wait_ready(400);
+    go(2);
+    if (first_accept_after_reset < 0)
+      fail("the requests held through the reset were never accepted");
+    else
+      $display("CHECK [R10] requests held from the first cycle after the core reset accepted at cycle %0d, %0d cycles after release",
+               first_accept_after_reset, first_accept_after_reset - release_cycle);
+    rated_traffic(300, 1, 1);
+    for (int b = 0; b < 8; b++)
+      foreach (working[b][i])
+        all.push_back(working[b][i]);
+    drain(all);
+    settle();
+
+    label = "R10 timestamp reset alone";
+    for (int b = 0; b < 8; b++) begin
+      beat(b, 1, 5, (4 << 8) | 100);
+      beat(b, 1, 6, 2047);
+      rated.push_back(queue_of(b, 500));
+    end
+    foreach (rated[i])
+      beat(rated[i] & 7, rated[i] >> 3, 1, 1);
+    fill(rated, 6);
+    rated_traffic(200, 1, 1);
+    drain(rated[0:0]);
+    for (int i = 0; i < 8; i++) begin
+      while (deq_present[i % 4])
+        go();
+      put_dequeue(i % 4, rated[i]);
+      if (i % 4 == 3)
+        go();
+    end
+    rated_traffic(40, 1, 1);
+    #(ts_period * 0.3);
+    ts_rst_n = 0;
+    ts_window_start.push_back($realtime);
+    ts_window_end.push_back(1.0e18);
+    repeat (100) begin
+      if (!(&enq_ready && &deq_ready))
+        fail("west ports not ready during a timestamp reset");
+      rated_cycle(1, 1);
+      go();
+    end
+    while (!lanes_idle())
+      go();
+    #(period / 4.0);
+    ts_rst_n = 1;
+    ts_window_end[ts_window_end.size() - 1] = $realtime;
+    @(negedge clk);
+    for (int i = 0; i < 4; i++) begin
+      put_enqueue(i, rated[i], allocate_cell());
+      put_dequeue(i, rated[4 + i]);
+    end
+    go();
+    $display("CHECK [R10] operations on rated queues in the first cycle after the timestamp reset");
+    rated_traffic(300, 1, 1);
+    settle();
+    read_queues(rated, 4, 7);
+    for (int i = 0; i < 8; i++) begin
+      while (deq_present[i % 4])
+        go();
+      put_dequeue(i % 4, rated[i]);
+      if (i % 4 == 3)
+        go();
+    end
+    settle();
+    read_queues(rated, 4, 7);
+    drain(rated);
+    all.delete();
+    for (int b = 0; b < 8; b++)
+      foreach (working[b][i])
+        all.push_back(working[b][i]);
+    drain(all);
+    settle();
+  endtask
+
+  // forced scrubs at rated traffic, seen in the time stamps of untouched queues
+  task automatic run_scrub();
+    int idle_queue = queue_of(0, 40);
+    int reads[8][64];
+    int all[$];
+    longint start_cycle;
+    longint read_cycle;
+    longint low_bound;
+    longint high_bound;
+    longint cycles;
+    strict_latency = 0;
+    stall_allowance = 8;
+    watchdog_cycles = 45000;
+    label = "R6 forced scrub";
+    // the setup goes out back to back, so that few idle slots move the scrubber before the traffic
+    void'(put_beat(0, 2, 5, 50));
+    go();
+    while (enq_present[0])
+      go();
+    void'(put_beat(0, 2, 6, 2047));
+    go();
+    while (enq_present[0])
+      go();
+    void'(put_beat(0, 40, 1, 2));
+    go();
+    enqueue_now(1, idle_queue);
+    go();
+    enqueue_now(1, idle_queue);
+    go();
+    working_set(32, 64, 511);
+    start_cycle = cycle_count;
+    window_start = cycle_count + 1;
+    latency_max = 0;
+    latency_min = 1000;
+    rated_traffic(33500, 1, 1);
+    window_end = cycle_count + 1;
+    cycles = window_end - window_start;
+    $display("FIGURE scrub_enq_per_cycle %0.5f", real'(window_enqueues) / real'(cycles));
+    $display("NOTE [%s] %0d cycles at rated traffic, dequeue latency %0d to %0d", label, cycles, latency_min,
+             latency_max);
+    window_start = -1;
+    read_cycle = cycle_count;
+    for (int index = 0; index < 64; index++) begin
+      for (int b = 0; b < 8; b++) begin
+        while (beat_pending) begin
+          rated_cycle(1, 1);
+          go();
+        end
+        beat_pending = 1;
+        beat_bank = b;
+        beat_argument = index;
+        beat_opcode = 0;
+        beat_data = 6;
+        rated_cycle(1, 1);
+        reads[b][index] = beat_pending ? -1 : beat_serial;
+        if (beat_pending) begin
+          while (beat_pending) begin
+            go();
+            rated_cycle(1, 1);
+          end
+          reads[b][index] = beat_serial;
+        end
+        go();
+      end
+    end
+    settle();
+    low_bound = (ticks_bound(edge_time(start_cycle), 1) + 128) >> 7;
+    high_bound = (ticks_bound(edge_time(read_cycle), 0) >> 7) - 1;
+    for (int b = 0; b < 8; b++) begin
+      int seen = 0;
+      int first = -1;
+      for (int index = 0; index < 64; index++) begin
+        longint value = answer_value[reads[b][index]];
+        if (answer_status[reads[b][index]] == OK && value >= low_bound && value <= high_bound) begin
+          seen++;
+          if (first < 0)
+            first = index;
+        end
+      end
+      if (seen == 0)
+        fail($sformatf("bank %0d: no scrub of an untouched queue during %0d cycles at rated traffic", b, cycles));
+      else
+        $display("CHECK [R6] bank %0d: %0d untouched queues scrubbed at rated traffic, first at index %0d", b,
+                 seen, first);
+    end
+
+    label = "R6 refill across the sweep";
+    dequeue_now(0, idle_queue);
+    go(20);
+    read_queue(idle_queue, 4, 7);
+    for (int b = 0; b < 8; b++)
+      foreach (working[b][i])
+        all.push_back(working[b][i]);
+    all.push_back(idle_queue);
+    drain(all);
+    settle();
+  endtask
+
+  // shaper arithmetic
+  task automatic run_review();
+    int pairs[$];
+    int empties[$];
+    int ceiling_queue;
+    int floor_queue;
+    int profile_queue;
+    int all[$];
+    strict_latency = 1;
+    stall_allowance = 2;
+    watchdog_cycles = 30000;
+    discover_profiles();
+
+    label = "shaper profiles";
+    for (int b = 0; b < 8; b++) begin
+      beat(b, 1, 5, 10);
+      beat(b, 1, 6, 2047);
+      beat(b, 2, 5, 12'hFFF);
+      beat(b, 2, 6, 1);
+      beat(b, 4, 5, (6 << 8) | 3);
+      beat(b, 4, 6, 100);
+    end
+    for (int p = 1; p <= 4; p++) begin
+      beat(0, p, 4, 0);
+      beat(5, p, 4, 1);
+    end
+
+    // review case 2, operations one or two slots apart refill once
+    label = "review case 2";
+    for (int i = 0; i < 16; i++)
+      pairs.push_back(fresh_queue(i % 8));
+    foreach (pairs[i])
+      beat(pairs[i] & 7, pairs[i] >> 3, 1, 1);
+    fill(pairs, 3);
+    for (int round = 0; round < 3; round++) begin
+      go(700);
+      foreach (pairs[i]) begin
+        plan_step(4 * i, STEP_ENQUEUE, i % 4, pairs[i]);
+        plan_step(4 * i + 1 + ((i + round) % 2), STEP_DEQUEUE, i % 4, pairs[i]);
+      end
+      play();
+      go(30);
+      read_queues(pairs, 4, 5);
+    end
+    $display("CHECK [review case 2] 48 operation pairs 1 or 2 slots apart after 700 idle cycles, credit read back");
+
+    // an answer without a cell, then an enqueue one or two slots later
+    label = "M3 enqueue behind an EMPTY dequeue";
+    empties.delete();
+    for (int i = 0; i < 8; i++)
+      empties.push_back(fresh_queue(i));
+    foreach (empties[i])
+      beat(empties[i] & 7, empties[i] >> 3, 1, 1);
+    go(700);
+    foreach (empties[i]) begin
+      plan_step(4 * i, STEP_DEQUEUE, i % 4, empties[i]);
+      plan_step(4 * i + 1 + (i % 2), STEP_ENQUEUE, i % 4, empties[i]);
+    end
+    play();
+    go(30);
+    read_queues(empties, 4, 7);
+    $display("CHECK [M3] 8 enqueues one or two slots behind an EMPTY dequeue after 700 idle cycles, credit read back");
+
+    label = "shaper ceiling and saturation";
+    ceiling_queue = fresh_queue(0);
+    beat(0, ceiling_queue >> 3, 1, 2);
+    go(100);
+    read_queue(ceiling_queue, 4, 5);
+    enqueue_now(0, ceiling_queue);
+    go(40);
+    read_queue(ceiling_queue, 4, 5);
+    enqueue_now(0, ceiling_queue);
+    go(3);
+    dequeue_now(0, ceiling_queue);
+    go(20);
+    read_queue(ceiling_queue, 4, 7);
+
+    label = "shaper floor";
+    strict_latency = 0;
+    stall_allowance = 24;
+    floor_queue = fresh_queue(1);
+    // dequeues of one queue stay three slots apart, since two slots apart the second is RETRY
+    repeat (2100) begin
+      while (enq_present[0] || deq_present[0])
+        go();
+      put_enqueue(0, floor_queue, allocate_cell());
+      put_dequeue(0, floor_queue);
+      go(3);
+    end
+    settle();
+    read_queue(floor_queue, 4, 5);
+    $display("CHECK [shaper floor] 2100 charges on a queue of rate zero");
+
+    label = "shaper profile 4, reset and refused profiles";
+    strict_latency = 1;
+    stall_allowance = 2;
+    profile_queue = fresh_queue(2);
+    beat(2, profile_queue >> 3, 1, 4);
+    enqueue_now(0, profile_queue);
+    go(3);
+    enqueue_now(0, profile_queue);
+    go(300);
+    dequeue_now(0, profile_queue);
+    go(20);
+    read_queue(profile_queue, 2, 7);
+    beat(2, profile_queue >> 3, 2, 0);
+    read_queue(profile_queue, 2, 7);
+    beat(2, profile_queue >> 3, 1, profile_limit);
+    beat(2, profile_queue >> 3, 1, 63);
+    read_queue(profile_queue, 3, 3);
+    all = pairs;
+    foreach (empties[i])
+      all.push_back(empties[i]);
+    all.push_back(ceiling_queue);
+    all.push_back(profile_queue);
+    drain(all);
+    settle();
+  endtask
+
+  // run
+
+  initial begin
+    init();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("lrd_latency=%d", latency))
+      latency = 1;
+    if (!$value$plusargs("trace=%d", traced))
+      traced = -1;
+    if ($value$plusargs("seed=%d", seed))
+      random_state ^= longint'(seed) * 64'h2545F4914F6CDD1D;
+    answer_done = new[4096];
+    answer_status = new[4096];
+    answer_value = new[4096];
+    answer_latency = new[4096];
+    for (int lane = 0; lane < LANES; lane++) begin
+      enq_present[lane] = 0;
+      enq_present_qid[lane] = 0;
+      enq_present_cell[lane] = 0;
+      deq_present[lane] = 0;
+      deq_present_qid[lane] = 0;
+    end
+    cfg_present = 0;
+    for (int q = 0; q < QUEUES; q++)
+      dequeue_busy[q] = 0;
+    for (int c = 0; c < CELLS; c++)
+      cell_live[c] = 0;
+    for (int b = 0; b < 8; b++)
+      fresh_index[b] = 0;
+    for (int i = 0; i < 8; i++)
+      status_count[i] = 0;
+    latency_min = 1000;
+    first_accept_after_reset = -1;
+    $display("NOTE run %s, link-read latency %0d, clock %0.3f ns", test_name, latency, period);
+
+    rst_n = 0;
+    ts_rst_n = 0;
+    repeat (8) @(negedge clk);
+    ts_rst_n = 1;
+    repeat (2) @(negedge clk);
+    #(period / 4.0);
+    rst_n = 1;
+    core_release_time = $realtime;
+    in_reset = 0;
+    checking = 1;
+    label = "reset";
+    wait_ready(400);
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "hazards": run_hazards();
+      "scheduler": run_scheduler();
+      "config": run_config();
+      "ecc": run_ecc();
+      "resets": run_resets();
+      "scrub": run_scrub();
+      "review": run_review();
+      default: fail({"unknown run ", test_name});
+    endcase
+
+    label = "end";
+    settle(60);
+    if (open_reconciles() != 0)
+      fail($sformatf("%0d reconciliations never closed", open_reconciles()));
+    $display("NOTE answers OK %0d, LAST %0d, EMPTY %0d, RETRY %0d, PAUSED %0d, FAILED %0d, NOPROFILE %0d",
+             status_count[0], status_count[1], status_count[2], status_count[3], status_count[4], status_count[5],
+             status_count[6]);
+    $display("NOTE %0d enqueues, %0d dequeues, %0d configuration beats, %0d credit adjustments, %0d RETRY, %0d walk reads, %0d cycles",
+             total_enqueues, total_dequeues, total_beats, total_adjustments, retry_count, walk_reads, cycle_count);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d mismatches)", errors);
+    $finish;
+  end
+
+endmodule
