@@ -33,6 +33,8 @@ signoff-function:
 	signoff run signoff/qdm_top.toml --only lock,design,bench
 
 ci: lint unit signoff-function
+	$(MAKE) -C tests/xcheck
+	$(MAKE) bank-ci
 
 clean:
 	rm -rf build/*
