@@ -14,6 +14,26 @@ sdc = ["constraints/qdm_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/qdm_bank.shift.sdc"]
 
+# Every port meets a top register across the spine, which takes 540 ps of wire
+# at SS and 160 ps more for the top's repeaters and skew.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.05, 0.7]
+output_ns = [0.0, 0.7]
+
+# every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
