@@ -39,9 +39,10 @@ set_input_delay {*}[at_mean_arrival ts_clk] 0 [get_ports ts_rst_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
 # a reset pulse is held far longer than any skew, so hold has no meaning
 set_false_path -hold -from [get_ports rst_n]
-# ts_rst_n likewise
+# ts_rst_n also reaches its flops through the test bypass in this mode, so it
+# gets the same bound as rst_n
 set_max_delay 2000 -ignore_clock_latency -from [get_ports ts_rst_n]
-# as for rst_n
+# its pulse is likewise held far longer than any skew
 set_false_path -hold -from [get_ports ts_rst_n]
 
 # timestamp tick

@@ -14,6 +14,14 @@ sdc = ["constraints/qdm_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/qdm_top.shift.sdc"]
 
+# Scan data pins are idle in func, so they keep the share of the period that
+# they have in scan shift.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
