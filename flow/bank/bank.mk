@@ -37,6 +37,29 @@ bank-place: $(BANK_RESULTS)/3_place.odb
 $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb $(call content_stamp,bank_place,$(BANK_PLACE_SCRIPTS))
 	$(call bank_orfs,$(BANK_WORK)) do-place
 
+include $(BANK_HOME)/layout.mk
+BANK_CTS_SCRIPTS = $(BANK_HOME)/layout.mk $(BANK_HOME)/cts_pre.tcl $(BANK_HOME)/cts_post.tcl $(BANK_HOME)/../common/cts_repair.tcl
+BANK_ROUTE_SCRIPTS = $(BANK_HOME)/layout.mk
+BANK_FINISH_SCRIPTS = $(BANK_HOME)/layout.mk
+
+.PHONY: bank-cts bank-grt bank-route bank-final
+
+bank-cts: $(BANK_RESULTS)/4_cts.odb
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb $(call content_stamp,bank_cts,$(BANK_CTS_SCRIPTS))
+	$(call bank_orfs,$(BANK_WORK)) $(BANK_LAYOUT_ARGS) do-cts
+
+bank-grt: $(BANK_RESULTS)/5_1_grt.odb
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(call content_stamp,bank_grt,$(BANK_ROUTE_SCRIPTS))
+	$(call bank_orfs,$(BANK_WORK)) $(BANK_LAYOUT_ARGS) do-5_1_grt
+
+bank-route: $(BANK_RESULTS)/5_route.odb
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
+	$(call bank_orfs,$(BANK_WORK)) $(BANK_LAYOUT_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+bank-final: $(BANK_RESULTS)/6_final.gds
+$(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb $(call content_stamp,bank_final,$(BANK_FINISH_SCRIPTS))
+	$(call bank_orfs,$(BANK_WORK)) $(BANK_LAYOUT_ARGS) do-finish do-gds
+
 # floorplan and scan targets, and timing at SS, on the placed bank
 bank-check: $(BANK_RESULTS)/3_place.odb
 	BANK_CHECK_DB=$< $(call bank_orfs,$(BANK_WORK)) run \

@@ -93,3 +93,26 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 	TOP_ODB=$< PICTURE_BOXES=$(TOP_REPORTS)/3_place_boxes.txt \
 	openroad -no_init -exit $(TOP_HOME)/picture.tcl > $(TOP_REPORTS)/3_place_picture.log 2>&1
 	klayout -zz -r $(TOP_HOME)/picture.py -rd boxes=$(TOP_REPORTS)/3_place_boxes.txt -rd png=$(TOP_PICTURE)
+
+# clock tree, routing and the final database
+include $(TOP_HOME)/layout.mk
+TOP_CTS_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/../common/cts_repair.tcl
+TOP_FINISH_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/final_rc.tcl
+
+.PHONY: top-cts top-grt-stage top-route top-final
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,top_cts,$(TOP_CTS_SCRIPTS))
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) do-cts
+
+top-grt-stage: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) do-5_1_grt
+
+top-route: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: $(TOP_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call content_stamp,top_final,$(TOP_FINISH_SCRIPTS))
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) do-finish do-gds
