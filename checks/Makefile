@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS := $(ROOT)/checks
+OUT ?= $(ROOT)/build/checks
+THREADS ?= 2
+BANK_RESULTS ?= $(ROOT)/build/orfs/bank/results/asap7/qdm_bank/base
+TOP_RESULTS ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/base
+
+# the routed database where there is one, else the placed one
+latest = $(firstword $(wildcard $(1)/6_final.odb) $(1)/3_place.odb)
+BANK_DB ?= $(call latest,$(BANK_RESULTS))
+TOP_DB ?= $(call latest,$(TOP_RESULTS))
+
+# a script in the flow's environment of a level, with its logs under $(OUT)
+flow_run = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(OUT)/orfs/$(1) NUM_CORES=$(THREADS) run \
+	RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
+
+.PHONY: targets flat-sta
+
+# BANK_EDIT and TOP_EDIT name scripts that spoil a database first, for a test.
+# Every level is checked even when an earlier one fails, and the run fails
+# if any did.
+targets:
+	mkdir -p $(OUT)
+	status=0; \
+	echo "== qdm_bank floorplan, $(BANK_RESULTS)/3_place.odb"; \
+	BANK_CHECK_DB=$(BANK_RESULTS)/3_place.odb $(call flow_run,bank,$(ROOT)/flow/bank/check_floorplan.tcl) || status=1; \
+	echo "== qdm_bank targets, $(BANK_DB)"; \
+	CHECK_DB=$(BANK_DB) CHECK_EDIT=$(BANK_EDIT) $(call flow_run,bank,$(CHECKS)/targets.tcl) || status=1; \
+	echo "== qdm_top targets, $(TOP_DB)"; \
+	CHECK_DB=$(TOP_DB) CHECK_EDIT=$(TOP_EDIT) $(call flow_run,top,$(CHECKS)/targets.tcl) || status=1; \
+	exit $$status
