@@ -91,9 +91,9 @@ Plan review
      - A granted beat holds ``deq_ready[0]`` low for one cycle, and its
        answer waits in the top for a free cycle on response lane 0, so
        accepted dequeues keep their latency.
-     - ``config`` (every dequeue latency checked among beats). Open: the
-       run fails on the answer latency, 13 cycles against the 12 expected
-       under full dequeue traffic.
+     - ``config`` (every dequeue latency, and the exact cycle of every
+       answer, 12 or 13 cycles after its beat, among beats at rated
+       traffic)
    * - R8
      - serious
      - A double error in codeword 0. An enqueue and a dequeue one slot

@@ -288,8 +288,13 @@ fields are taken from the lane-0 inputs.
 Every beat gets exactly one answer on response lane 0 with ``rsp_cfg`` 1,
 status OK or ERROR, and the data in ``rsp_cell[16:0]`` zero-extended. Answers
 come in the order of the beats and never in a cycle that carries a lane-0
-dequeue response. An answer waits in the top until response lane 0 has a
-free cycle, and the bound on its latency is open (design review, R7).
+dequeue response. An answer is on the pins in the first cycle that is at
+least 12 cycles after its acceptance, follows the previous answer and
+carries no lane-0 dequeue response. When no request waits for its bank,
+this is 12 cycles if no lane-0 dequeue was accepted one cycle after the
+beat and 13 cycles otherwise, because ``deq_ready[0]`` is low for one cycle
+after the beat is granted and no lane-0 dequeue is accepted two cycles after
+it. Requests that wait for their bank can delay an answer further.
 
 .. list-table::
    :header-rows: 1

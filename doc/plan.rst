@@ -185,10 +185,17 @@ travels through the bank pipeline, so it is ordered with the commands of its
 queue. The steer grants a beat like any other request, oldest first. Each
 granted beat holds ``deq_ready[0]`` low for one cycle, which leaves a cycle
 on response lane 0 without a dequeue response. The answer waits in an
-8-entry queue at the response relay until response lane 0 has a free cycle.
-With a beat in every cycle at most two answers are queued. Accepted dequeues
-keep their latency, and every beat gets exactly one answer. The bound on the
-answer latency is open (design review, R7).
+8-entry queue at the response relay and leaves in the first cycle after it
+that response lane 0 has free, so it reaches the pins 12 cycles after
+acceptance at the earliest. Without contention the hold keeps out the lane-0
+dequeue two cycles after the beat, and the answer is on the pins 12 or 13
+cycles after acceptance, 13 under full dequeue traffic. The cycle after the
+beat cannot be freed instead, because ``deq_ready[0]`` for it is loaded on
+the edge that accepts the beat. With a beat in every cycle at most two
+answers are queued. Accepted dequeues keep their latency, and every beat
+gets exactly one answer. A beat or a lane-0 dequeue that waits for its bank
+can delay an answer further. The testbench run ``config`` saw 216 answers
+at 12 cycles and 370 at 13 in 3,000 cycles of rated traffic.
 
 Shaper
 ~~~~~~

@@ -247,6 +247,9 @@ module qdm_tb;
   longint first_accept_after_reset = 0;
   longint beat_accepted_at = -10;
   bit hole_seen = 0;
+  bit lane0_dequeue[longint];
+  longint last_answer_edge = -1;
+  longint answers_at[2];
   longint status_count[8];
 
   // timestamp ticks seen by the banks, as bounds
@@ -511,8 +514,23 @@ module qdm_tb;
     end
     expected = answer_expect.pop_front();
     latency_seen = edge_index - expected.accepted;
-    if (latency_seen < 11 || latency_seen > 11 + 40 || (strict_beats && latency_seen != 12))
+    if (latency_seen < 12 || latency_seen > 11 + 40)
       fail($sformatf("configuration beat %0d answered after %0d cycles", expected.beat, latency_seen));
+    // without contention the answer takes the first lane-0 cycle from 12 on that no dequeue answer
+    // holds and that follows the previous answer, which the hole of its own beat keeps within 13
+    if (strict_beats) begin
+      longint due = expected.accepted + 12;
+      if (due <= last_answer_edge)
+        due = last_answer_edge + 1;
+      while (lane0_dequeue.exists(due - 11))
+        due++;
+      if (edge_index != due || latency_seen > 13)
+        fail($sformatf("configuration beat %0d answered after %0d cycles, expected %0d", expected.beat,
+                       latency_seen, due - expected.accepted));
+      else
+        answers_at[latency_seen - 12]++;
+    end
+    last_answer_edge = edge_index;
     if (rsp_status[3])
       fail("configuration answer with status bit 3 set");
     answer_latency[expected.beat] = int'(latency_seen);
@@ -707,6 +725,8 @@ module qdm_tb;
         dequeue(qid, edge_index, latency, now_low, now_high, expected.status, expected.pointer, expected.sign,
                 expected.link, expected.address, expected.sensitive, expected.alternative);
         response_expect[lane].push_back(expected);
+        if (lane == 0)
+          lane0_dequeue[edge_index] = 1;
         total_dequeues++;
         if (qid == traced)
           $display("TRACE cycle %0d queue %0d dequeue lane %0d expect status %0d cell %0d length %0d", edge_index,
@@ -855,7 +875,9 @@ module qdm_tb;
   longint beat_exclude_until = -1;
   int beat_exclude_bank = -1;
 
-  function automatic void rated_cycle(bit enqueues, bit dequeues);
+  longint beat_put_cycle = -10;
+
+  function automatic void rated_cycle(bit enqueues, bit dequeues, int idle_dequeue_lane = -1);
     bit [7:0] used = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (enq_present[lane])
@@ -867,6 +889,7 @@ module qdm_tb;
       used[beat_exclude_bank] = 1;
     if (beat_pending && !enq_present[0] && !used[beat_bank] && beat_exclude_until < cycle_count) begin
       beat_serial = put_beat(beat_bank, beat_argument, beat_opcode, beat_data);
+      beat_put_cycle = cycle_count;
       beat_pending = 0;
       used[beat_bank] = 1;
       beat_exclude_bank = beat_bank;
@@ -874,7 +897,7 @@ module qdm_tb;
     end
     if (dequeues) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (!deq_present[lane]) begin
+        if (!deq_present[lane] && lane != idle_dequeue_lane) begin
           int b = pick_bank(used, int'(cycle_count % 2));
           int q;
           if (b < 0)
@@ -1393,6 +1416,7 @@ module qdm_tb;
     working_set(32, 0, 511);
     rated_traffic(200, 1, 0);
     strict_beats = 1;
+    answers_at = '{0, 0};
     window_start = cycle_count + 1;
     latency_max = 0;
     latency_min = 1000;
@@ -1421,7 +1445,11 @@ module qdm_tb;
           beat_opcode = 7 + random_below(9);
         end
       end
-      rated_cycle(1, 1);
+      // now and then lane 0 leaves the cycle after a beat free, so that its answer can leave at 12
+      if (beat_put_cycle == cycle_count - 1 && random_below(3) == 0)
+        rated_cycle(1, 1, 0);
+      else
+        rated_cycle(1, 1);
       go();
     end
     window_end = cycle_count + 1;
@@ -1430,6 +1458,8 @@ module qdm_tb;
     strict_beats = 0;
     $display("CHECK [R7] %0d dequeues and %0d configuration beats in %0d cycles, dequeue latency %0d to %0d",
              window_dequeues, total_beats, cycles, latency_min, latency_max);
+    $display("CHECK [R7] configuration answers 12 cycles after acceptance: %0d, 13 cycles: %0d", answers_at[0],
+             answers_at[1]);
     window_start = -1;
     for (int b = 0; b < 8; b++)
       foreach (working[b][i])
