@@ -32,9 +32,25 @@ signoff-function:
 	signoff run signoff/qdm_bank.toml --only lock,design,bench
 	signoff run signoff/qdm_top.toml --only lock,design,bench
 
+# early sign-off on the bank that bank-ci places and on the top, synthesised in a work area of its
+# own against that bank's views. The CI bank is placed only, so its views are written with
+# estimated wires and an ideal clock.
+CI_CORES ?= 4
+TOP_CI_WORK ?= $(CURDIR)/build/orfs/top_ci
+TOP_CI_ARGS = TOP_WORK=$(TOP_CI_WORK) TOP_VIEWS=$(TOP_CI_WORK)/views TOP_CORES=$(CI_CORES) BANK_CORES=$(CI_CORES) \
+	TOP_BANK_ODB=$(BANK_CI_RESULTS)/3_5_place_dp.odb TOP_BANK_SPEF= TOP_BANK_CLOCK_TREE=0
+
+signoff-early: BANK_CORES = $(CI_CORES)
+signoff-early: bank-ci
+	$(MAKE) top-synth $(TOP_CI_ARGS)
+	signoff run signoff/qdm_bank.toml -j $(CI_CORES) --out build/early/bank \
+	  --early $(BANK_CI_RESULTS)/3_5_place_dp.odb
+	signoff run signoff/qdm_top.toml -j $(CI_CORES) --out build/early/top \
+	  --early $(TOP_CI_WORK)/results/asap7/qdm_top/base/1_2_yosys.v
+
 ci: lint unit signoff-function
 	$(MAKE) -C tests/xcheck
-	$(MAKE) bank-ci
+	$(MAKE) signoff-early
 
 clean:
 	rm -rf build/*
