@@ -33,3 +33,21 @@ targets:
 	echo "== qdm_top targets, $(TOP_DB)"; \
 	CHECK_DB=$(TOP_DB) CHECK_EDIT=$(TOP_EDIT) $(call flow_run,top,$(CHECKS)/targets.tcl) || status=1; \
 	exit $$status
+
+# Flat timing, one mode and corner a session. Each level's netlist and
+# parasitics are written from its database first. FLAT_EDIT names a script
+# that spoils the timing, for a test.
+FLAT_RUNS ?= func_SS shift_SS func_FF shift_FF
+
+flat-sta:
+	mkdir -p $(OUT)/flat_sta
+	CHECK_DB=$(BANK_DB) FLAT_DIR=$(OUT)/flat $(call flow_run,bank,$(CHECKS)/flat_export.tcl) > $(OUT)/flat_sta/export_bank.log
+	CHECK_DB=$(TOP_DB) FLAT_DIR=$(OUT)/flat $(call flow_run,top,$(CHECKS)/flat_export.tcl) > $(OUT)/flat_sta/export_top.log
+	status=0; \
+	for run in $(FLAT_RUNS); do \
+	  FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_DIR=$(OUT)/flat FLAT_EDIT=$(FLAT_EDIT) \
+	    sta -no_init -no_splash -exit $(CHECKS)/flat_sta.tcl > $(OUT)/flat_sta/$$run.log 2>&1 \
+	    || { echo "$$run: sta exit $$?, report in $(OUT)/flat_sta/$$run.log"; status=1; }; \
+	  sed -n '/^flat timing of/,/^clocks:/p; /^== summary/,$$p' $(OUT)/flat_sta/$$run.log; \
+	done; \
+	exit $$status

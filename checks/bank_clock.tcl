@@ -26,7 +26,7 @@ if {[llength $views] != 1} {
 }
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set spef [file rootname $::env(CHECK_DB)].spef
 if {[file exists $spef]} {
   read_spef $spef
@@ -44,8 +44,8 @@ set file [open [lindex $views 0]]
 set text [read $file]
 close $file
 foreach side {min max} {
-  if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[-0-9.\]+)\"\\)" \
-          $text -> latency($side)]} {
+  set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+  if {![regexp $pattern $text -> latency($side)]} {
     error "no scalar ${side}_clock_tree_path on clk in [lindex $views 0]"
   }
 }
@@ -54,8 +54,7 @@ set bank_latency [expr {($latency(min) + $latency(max)) / 2.0}]
 # the mean arrival at the top's own clk registers
 set arrivals {}
 foreach pin [all_registers -clock clk -clock_pins] {
-  set cell [get_property [get_property $pin lib_pin] lib_cell]
-  if {[regexp {^(qdm_bank|ICG)} [get_name $cell]]} {
+  if {[regexp {^(qdm_bank|ICG)} [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
   lappend arrivals [get_property $pin arrival_max_rise]
