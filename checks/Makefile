@@ -8,8 +8,9 @@ THREADS ?= 2
 BANK_RESULTS ?= $(ROOT)/build/orfs/bank/results/asap7/qdm_bank/base
 TOP_RESULTS ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/base
 
-# the routed database where there is one, else the placed one
-latest = $(firstword $(wildcard $(1)/6_final.odb) $(1)/3_place.odb)
+# the routed database where there is one, else the placed one, with its
+# clock tree once built
+latest = $(firstword $(wildcard $(1)/6_final.odb $(1)/4_cts.odb) $(1)/3_place.odb)
 BANK_DB ?= $(call latest,$(BANK_RESULTS))
 TOP_DB ?= $(call latest,$(TOP_RESULTS))
 
