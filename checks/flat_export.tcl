@@ -8,16 +8,9 @@ set out $::env(FLAT_DIR)
 file mkdir $out
 file delete {*}[glob -nocomplain $out/$name.* $out/${name}_*.spef]
 
-# taps, fill and decaps have no timing model
-set physical {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set type [$master getType]
-  if {$type in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* $type]} {
-    lappend physical [$master getName]
-  }
-}
-write_verilog -remove_cells [lsort -unique $physical] $out/$name.v
+# as the flow writes 6_final.v: without taps, fill and other cells that
+# have no timing model
+write_verilog -remove_cells [find_physical_only_masters] $out/$name.v
 
 # the flow's extraction once routed, else wires estimated from placement,
 # which gives a file a corner where the flow has several
