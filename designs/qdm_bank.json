@@ -74,7 +74,8 @@
    "+test=ecc",
    "+test=resets",
    "+test=scrub",
-   "+test=review +lrd_latency=4"
+   "+test=review +lrd_latency=4",
+   "+test=reconcile +lrd_latency=4"
   ],
   "timescale": "1ns/1ps"
  },

@@ -198,8 +198,10 @@ Second review
        fail or "correct" a sound head.
      - The entry parks both codewords, forwards both, and writes both rows
        with the pointer check recomputed.
-     - ``ecc`` (double error in the length after a dequeue that waited),
-       model ``pipeline-entry-word0``
+     - Model ``pipeline-entry-word0``. The ``ecc`` case (double error in
+       the length after a dequeue that waited) runs the sequence but cannot
+       show the fault, because INJECT_ERROR rewrites the row with a fresh
+       pointer check.
    * - S4
      - serious
      - While the reconciler walks a long list, uncorrectable errors in
@@ -313,8 +315,9 @@ Model findings
        cells with no credit adjustment.
      - A failing fix sets failed and clears paused, and keeps head, tail,
        nonempty and length. The cells stay readable with READ_QUEUE.
-     - Model ``reconcile-fail-zeroes``. ``ecc`` reconciles queues marked
-       failed but has no case with enqueues during the walk yet.
+     - ``reconcile`` (an enqueue in every cycle across the notice and the
+       failing fix of a lost list, the cells kept after the notice read
+       back), model ``reconcile-fail-zeroes``
    * - M9
      - serious
      - A pointer error on a queue empties its list and keeps its length
@@ -322,14 +325,15 @@ Model findings
        the count of the dropped cells, and the credit adjustment misses
        them.
      - An enqueue always adds one to the length, also on an empty queue.
-     - Model ``reconcile-length-one``. ``ecc`` has no case with enqueues
-       between a pointer error and its notice yet.
+     - ``reconcile`` (five enqueues between a pointer error and its notice
+       while another walk holds the reconciler), model
+       ``reconcile-length-one``
    * - M10
      - serious
      - A second length error in a queue whose walk is running. The fix adds
        the walk's count to a corrupt length and unpauses the queue.
      - An error found in a queue under walk leaves it paused after its fix
        and waiting for a new notice, so it is walked again.
-     - Model ``reconcile-no-rewalk``. ``ecc`` injects errors during a long
-       walk into other queues only, so the testbench case is not written
-       yet.
+     - ``reconcile`` (enqueues and a second length error in a queue of 100
+       cells during its walk, dequeues PAUSED until the second walk
+       starts), model ``reconcile-no-rewalk``

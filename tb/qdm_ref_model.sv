@@ -158,6 +158,13 @@ package qdm_ref_model;
   bit q_reconcile_fail[QUEUES];
   int q_reconcile_delta[QUEUES];
   bit q_reconcile_walk[QUEUES];
+  // second error in a queue under walk: the length register since its notice, and the next walk
+  int q_stored_length[QUEUES];
+  bit q_rewalk[QUEUES];
+  int q_rewalk_delta[QUEUES];
+  // reconciliation whose adjustment the bench checks itself
+  bit q_delta_free[QUEUES];
+  int last_delta = 0;
   longint q_settle_until[QUEUES];
 
   int link_next[CELLS];
@@ -195,6 +202,10 @@ package qdm_ref_model;
       q_reconcile_fail[q] = 0;
       q_reconcile_delta[q] = 0;
       q_reconcile_walk[q] = 0;
+      q_stored_length[q] = -1;
+      q_rewalk[q] = 0;
+      q_rewalk_delta[q] = 0;
+      q_delta_free[q] = 0;
       q_settle_until[q] = NEVER;
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -334,6 +345,17 @@ package qdm_ref_model;
       credit_exact(q, 0, 0, 0);
       return;
     end
+    // A second error in the queue under walk keeps it paused for a new walk, whose adjustment is
+    // the length register since the first notice less its corrupted value.
+    if (q_reconcile[q] && q_stored_length[q] >= 0) begin
+      logic [17:0] stored = 18'(q_stored_length[q]);
+      if (q_fault_flips[q][63:52] != 0 || q_fault_flips[q][33:0] != 0)
+        bench_fault("second error outside the length of a queue under walk");
+      q_rewalk[q] = 1;
+      q_rewalk_delta[q] = q_stored_length[q] - int'(stored ^ q_fault_flips[q][51:34]);
+      q_stored_length[q] = int'(stored ^ q_fault_flips[q][51:34]);
+      return;
+    end
     clean = codeword0(q);
     raw = clean ^ q_fault_flips[q][56:0];
     check = pointer_check({clean[52], clean[33:0]});
@@ -387,17 +409,20 @@ package qdm_ref_model;
                                   output bit link, output int address, output int next);
     int sign;
     touch(q, accepted + 2, accepted + 2);
+    // the sequence keeps these before the notice, which drops them and reports them
     if (q_reconcile[q] && q_reconcile_fail[q])
-      bench_fault($sformatf("enqueue on queue %0d whose pointers were lost", q));
+      q_reconcile_delta[q]--;
+    if (q_stored_length[q] >= 0)
+      q_stored_length[q]++;
     link = 0;
     address = 0;
     next = 0;
     if (!q_nonempty[q]) begin
-      if (q_reconcile[q])
+      if (q_reconcile[q] && !q_reconcile_fail[q])
         bench_fault($sformatf("enqueue on empty queue %0d during reconciliation", q));
       q_head[q] = pointer;
       q_tail[q] = pointer;
-      q_length[q] = 1;
+      q_length[q]++;
       q_nonempty[q] = 1;
       q_pointers_known[q] = 1;
     end else begin
@@ -650,9 +675,19 @@ package qdm_ref_model;
       fail($sformatf("credit adjustment for queue %0d that has no reconciliation open", qid));
       return;
     end
-    if (delta != q_reconcile_delta[qid])
+    last_delta = delta;
+    if (delta != q_reconcile_delta[qid] && !q_delta_free[qid])
       fail($sformatf("credit adjustment for queue %0d is %0d, expected %0d", qid, delta,
                      q_reconcile_delta[qid]));
+    q_delta_free[qid] = 0;
+    // the fix of the first walk leaves the queue paused, and a new notice starts the second
+    if (q_rewalk[qid]) begin
+      q_rewalk[qid] = 0;
+      q_reconcile_delta[qid] = q_rewalk_delta[qid];
+      q_reconcile_walk[qid] = 1;
+      q_stored_length[qid] = -1;
+      return;
+    end
     q_reconcile[qid] = 0;
     q_reconcile_walk[qid] = 0;
     q_paused[qid] = 0;

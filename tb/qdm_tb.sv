@@ -203,6 +203,8 @@ module qdm_tb;
     bit link;
     int address;
     int next;
+    bit optional;
+    int serial;
   } write_t;
 
   response_t response_expect[LANES][$];
@@ -248,6 +250,11 @@ module qdm_tb;
   longint beat_accepted_at = -10;
   bit hole_seen = 0;
   bit lane0_dequeue[longint];
+
+  // a queue whose enqueues may or may not link, each either before or after its notice
+  int watched = -1;
+  int watched_cells[$];
+  bit watched_linked[$];
   longint last_answer_edge = -1;
   longint answers_at[2];
   longint status_count[8];
@@ -569,21 +576,33 @@ module qdm_tb;
     endcase
   endfunction
 
+  // an optional link write that did not come is passed over once a later one arrives or it is stale
+  function automatic bit write_skippable(int lane, longint edge_index, bit arrived);
+    write_t front = write_expect[lane][0];
+    if (!front.link)
+      return arrived ? front.accepted + 11 <= edge_index : front.accepted + 11 + stall_allowance < edge_index;
+    if (!front.optional)
+      return 0;
+    if (arrived)
+      return int'(lwr_addr[lane*17 +: 17]) != front.address || int'(lwr_next[lane*17 +: 17]) != front.next;
+    return front.accepted + 11 + stall_allowance < edge_index;
+  endfunction
+
   function automatic void check_writes(longint edge_index);
     for (int lane = 0; lane < LANES; lane++) begin
-      while (write_expect[lane].size() != 0 && !write_expect[lane][0].link &&
-             write_expect[lane][0].accepted + 11 + stall_allowance < edge_index)
+      while (write_expect[lane].size() != 0 && write_skippable(lane, edge_index, 0))
         void'(write_expect[lane].pop_front());
       if (lwr_valid[lane]) begin
         write_t expected;
-        while (write_expect[lane].size() != 0 && !write_expect[lane][0].link &&
-               write_expect[lane][0].accepted + 11 <= edge_index)
+        while (write_expect[lane].size() != 0 && write_skippable(lane, edge_index, 1))
           void'(write_expect[lane].pop_front());
         if (write_expect[lane].size() == 0 || !write_expect[lane][0].link) begin
           fail($sformatf("link write on lane %0d (%0d -> %0d) that no enqueue asked for", lane,
                          lwr_addr[lane*17 +: 17], lwr_next[lane*17 +: 17]));
         end else begin
           expected = write_expect[lane].pop_front();
+          if (expected.optional)
+            watched_linked[expected.serial] = 1;
           if (edge_index - expected.accepted < 11 ||
               (strict_latency && edge_index - expected.accepted != 11))
             fail($sformatf("link write of queue %0d after %0d cycles", expected.qid,
@@ -594,7 +613,7 @@ module qdm_tb;
                            expected.qid));
         end
       end
-      if (write_expect[lane].size() != 0 && write_expect[lane][0].link &&
+      if (write_expect[lane].size() != 0 && write_expect[lane][0].link && !write_expect[lane][0].optional &&
           write_expect[lane][0].accepted + 11 + stall_allowance < edge_index) begin
         fail($sformatf("link write for queue %0d on lane %0d missing", write_expect[lane][0].qid, lane));
         void'(write_expect[lane].pop_front());
@@ -695,11 +714,26 @@ module qdm_tb;
           total_beats++;
           beat_accepted_at = edge_index;
           cfg_present = 0;
+        end else if (qid == watched) begin
+          write_t expected;
+          expected.accepted = edge_index;
+          expected.qid = qid;
+          expected.link = watched_cells.size() != 0;
+          expected.optional = 1;
+          expected.address = expected.link ? watched_cells[watched_cells.size() - 1] : 0;
+          expected.next = enq_present_cell[lane];
+          expected.serial = watched_cells.size();
+          touch(qid, edge_index + 2, edge_index + 2);
+          watched_cells.push_back(enq_present_cell[lane]);
+          watched_linked.push_back(0);
+          write_expect[lane].push_back(expected);
+          total_enqueues++;
         end else begin
           write_t expected;
           now_bounds(edge_index + 6, edge_index + 6 + stall_allowance, now_low, now_high);
           expected.accepted = edge_index;
           expected.qid = qid;
+          expected.optional = 0;
           enqueue(qid, enq_present_cell[lane], edge_index, now_low, now_high, expected.link, expected.address,
                   expected.next);
           if (qid == traced)
@@ -1466,6 +1500,28 @@ module qdm_tb;
         all.push_back(working[b][i]);
     drain(all);
     settle();
+
+    // every bit of every rate and burst entry, written back to back and read more than four slots later
+    label = "profile table bits";
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int p = 0; p < profile_limit; p++)
+        for (int b = 0; b < 8; b++) begin
+          while (enq_present[0])
+            go();
+          void'(put_beat(b, p, 5 + pattern, pattern == 0 ? 12'hFFF ^ (p << 4) : 11'h7FF ^ p));
+          go();
+        end
+      for (int p = 0; p < profile_limit; p++)
+        for (int b = 0; b < 8; b++) begin
+          while (enq_present[0])
+            go();
+          void'(put_beat(b, p, 4, pattern));
+          go();
+        end
+      wait_answers();
+    end
+    $display("CHECK [profile table bits] rate and burst of %0d profiles in 8 banks written and read back",
+             profile_limit);
   endtask
 
   // injections keep the bank busy for some cycles, so that no idle-slot scrub rewrites the row
@@ -1696,6 +1752,216 @@ module qdm_tb;
     drain(queues);
     settle();
     read_queues(queues, 2, 3);
+  endtask
+
+
+  // reconciliation of lists changed while they wait, M8 to M10
+  task automatic run_reconcile();
+    int long_queue;
+    int lost;
+    int broken;
+    int rewalked;
+    int reads_before;
+    int total;
+    int dropped;
+    longint limit;
+    strict_latency = 0;
+    stall_allowance = 24;
+    watchdog_cycles = 40000;
+
+    // errors at notice-flag indices 67 and 309, whose flag decode shares terms with index 301
+    label = "notice flags of one bank";
+    begin
+      int flagged[$];
+      flagged.push_back(queue_of(3, 67));
+      flagged.push_back(queue_of(3, 309));
+      flagged.push_back(queue_of(3, 301));
+      fill(flagged[0:1], 3);
+      go(30);
+      for (int i = 0; i < 2; i++) begin
+        inject(flagged[i], 0, 35, 44);
+        dequeue_now(0, flagged[i]);
+        wait_reconciles(6000);
+      end
+      read_queues(flagged, 2, 3);
+    end
+    $display("CHECK [notice flags] errors at indices 67 and 309 of one bank, each reconciled alone");
+
+    // a pointer check with one flip in the tail, so that the pointers are corrected
+    label = "pointer check corrects the tail";
+    begin
+      int corrected[$];
+      for (int i = 0; i < 8; i++)
+        corrected.push_back(fresh_queue(i));
+      fill(corrected, 4);
+      go(30);
+      foreach (corrected[i]) begin
+        inject(corrected[i], 0, 25, 40);
+        dequeue_now(0, corrected[i]);
+        go(2);
+      end
+      wait_reconciles(20000);
+      read_queues(corrected, 0, 3);
+    end
+    $display("CHECK [pointer check] double errors with tail bit 8 and a length bit in every bank, tail corrected");
+
+    // twelve dequeues of long queues of one bank in consecutive cycles use twelve pending-head entries
+    label = "pending-head entries of one bank";
+    begin
+      int burst[$];
+      for (int i = 0; i < 12; i++)
+        burst.push_back(fresh_queue(5));
+      fill(burst, 5);
+      go(30);
+      for (int round = 0; round < 2; round++) begin
+        foreach (burst[i])
+          plan_step(i, STEP_DEQUEUE, i % 4, burst[i]);
+        play();
+        go(40);
+      end
+      drain(burst);
+      settle();
+      read_queues(burst, 2, 3);
+    end
+    $display("CHECK [pending-head entries] 2 bursts of 12 dequeues of 5-cell queues in one bank, one per cycle");
+
+    // M9 enqueues between a lost list and its notice, while another walk holds the reconciler
+    label = "M9 enqueues before the notice of a lost list";
+    long_queue = fresh_queue(0);
+    lost = fresh_queue(3);
+    begin
+      int one[$];
+      one.push_back(long_queue);
+      fill(one, 200);
+      one.delete();
+      one.push_back(lost);
+      fill(one, 4);
+    end
+    go(30);
+    inject(long_queue, 0, 35, 44);
+    dequeue_now(0, long_queue);
+    reads_before = walk_reads;
+    limit = cycle_count + 200;
+    while (walk_reads == reads_before && cycle_count < limit)
+      go();
+    inject(lost, 0, 3, 9);
+    for (int i = 0; i < 5; i++) begin
+      enqueue_now(1, lost);
+      go(3);
+    end
+    go(20);
+    if (!q_reconcile[long_queue] || !q_failed[lost])
+      fail("the walk of the long queue ended before the lost list's enqueues, or no error was found");
+    wait_reconciles(20000);
+    read_queue(lost, 1, 3);
+    $display("CHECK [M9] 5 enqueues on a lost list of 4 cells before its notice, adjustment %0d", last_delta);
+
+    // M8 enqueues in every cycle across the notice and the failing fix of a lost list
+    label = "M8 enqueues across a failing fix";
+    broken = fresh_queue(5);
+    begin
+      int one[$];
+      one.push_back(broken);
+      fill(one, 3);
+    end
+    go(30);
+    inject(broken, 0, 20, 30);
+    watched = broken;
+    watched_cells.delete();
+    watched_linked.delete();
+    q_delta_free[broken] = 1;
+    q_credit_unknown[broken] = 1;
+    limit = cycle_count + 600;
+    while ((watched_cells.size() == 0 || q_reconcile[broken]) && cycle_count < limit) begin
+      if (!enq_present[1])
+        put_enqueue(1, broken, allocate_cell());
+      go();
+    end
+    repeat (20) begin
+      if (!enq_present[1])
+        put_enqueue(1, broken, allocate_cell());
+      go();
+    end
+    while (enq_present[1])
+      go();
+    go(30);
+    watched = -1;
+    total = watched_cells.size();
+    dropped = -last_delta - 3;
+    if (q_reconcile[broken] || dropped < 1 || dropped >= total) begin
+      fail($sformatf("lost list: adjustment %0d does not split %0d enqueues at a notice", last_delta, total));
+    end else begin
+      for (int i = 0; i < total; i++)
+        if (watched_linked[i] != (i != 0 && i != dropped))
+          fail($sformatf("lost list: enqueue %0d of %0d %s a link write, the notice came after %0d", i, total,
+                         watched_linked[i] ? "made" : "lacks", dropped));
+      q_head[broken] = watched_cells[dropped];
+      q_tail[broken] = watched_cells[total - 1];
+      q_length[broken] = total - dropped;
+      q_nonempty[broken] = 1;
+      q_failed[broken] = 1;
+      q_paused[broken] = 0;
+      q_pointers_known[broken] = 1;
+      for (int i = dropped; i + 1 < total; i++)
+        link_next[watched_cells[i]] = watched_cells[i + 1];
+    end
+    read_queue(broken, 0, 3);
+    dequeue_now(0, broken);
+    go(20);
+    $display("CHECK [M8] %0d enqueues across a failing fix, %0d reported and %0d kept", total, dropped,
+             total - dropped);
+
+    // M10 a second error in the queue under walk, found after enqueues that follow the notice. Its
+    // first fix follows the failing fix above and must not take its fail flag.
+    label = "M10 second error during a walk";
+    rewalked = fresh_queue(7);
+    begin
+      int one[$];
+      one.push_back(rewalked);
+      fill(one, 100);
+    end
+    go(30);
+    inject(rewalked, 0, 36, 45);
+    dequeue_now(0, rewalked);
+    reads_before = walk_reads;
+    limit = cycle_count + 200;
+    while (walk_reads == reads_before && cycle_count < limit)
+      go();
+    q_stored_length[rewalked] = 0;
+    for (int i = 0; i < 3; i++) begin
+      enqueue_now(1, rewalked);
+      go(3);
+    end
+    inject(rewalked, 0, 35, 37);
+    enqueue_now(1, rewalked);
+    go(20);
+    if (!q_rewalk[rewalked] || !q_reconcile[rewalked])
+      fail("the second error was not met while the first walk ran");
+    // dequeues stay PAUSED from the first fix until the second walk starts
+    limit = cycle_count + 3000;
+    while (q_rewalk[rewalked] && cycle_count < limit) begin
+      dequeue_now(2, rewalked);
+      go(4);
+    end
+    reads_before = walk_reads;
+    limit = cycle_count + 200;
+    while (walk_reads == reads_before && cycle_count < limit) begin
+      dequeue_now(2, rewalked);
+      go(4);
+    end
+    wait_reconciles(20000);
+    read_queue(rewalked, 1, 3);
+    $display("CHECK [M10] second error during the walk of a queue of 100 cells, walked again");
+
+    label = "M8 to M10 contents";
+    begin
+      int all[$];
+      all.push_back(long_queue);
+      all.push_back(rewalked);
+      drain(all);
+      settle();
+      read_queues(all, 2, 3);
+    end
   endtask
 
   // each reset alone in mid-traffic
@@ -2076,6 +2342,7 @@ module qdm_tb;
       "resets": run_resets();
       "scrub": run_scrub();
       "review": run_review();
+      "reconcile": run_reconcile();
       default: fail({"unknown run ", test_name});
     endcase
 
