@@ -45,7 +45,7 @@ signoff-early: bank-ci
 	$(MAKE) top-synth $(TOP_CI_ARGS)
 	signoff run signoff/qdm_bank.toml -j $(CI_CORES) --out build/early/bank \
 	  --early $(BANK_CI_RESULTS)/3_5_place_dp.odb
-	signoff run signoff/qdm_top.toml -j $(CI_CORES) --out build/early/top \
+	signoff run signoff/qdm_top.toml -j $(CI_CORES) --out build/early/top -D views=$(TOP_CI_WORK)/views \
 	  --early $(TOP_CI_WORK)/results/asap7/qdm_top/base/1_2_yosys.v
 
 ci: lint unit signoff-function

@@ -8,14 +8,16 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # test controls
 # Both are held low in this mode. The flow reads this file with
-# FLOW_SCAN_EN_FREE set and leaves them free, so that the scan paths take
-# part in repair.
+# FLOW_SCAN_EN_FREE set and leaves scan_en free, so that the shift paths take
+# part in repair. test_mode stays held there too, because its reset bypass
+# would otherwise time rst_n across the die to every masked output at the
+# functional period.
 if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
   # scan shift is off in functional operation
   set_case_analysis 0 [get_ports scan_en]
-  # the reset synchroniser bypass is off in functional operation
-  set_case_analysis 0 [get_ports test_mode]
 }
+# the reset synchroniser bypass is off in functional operation
+set_case_analysis 0 [get_ports test_mode]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

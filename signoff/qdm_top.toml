@@ -1,5 +1,8 @@
-include = "signoff/qdm_top.limits.toml"
+include = ["signoff/qdm_top.limits.toml", "signoff/qdm_top.power.toml"]
 design = "designs/qdm_top.json"
+
+[vars]
+views = "build/orfs/top/views"
 
 [files]
 synth = "build/orfs/top/results/asap7/qdm_top/base/1_2_yosys.v"
@@ -28,9 +31,9 @@ model = ["model/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "qdm_bank"
-lef = "build/orfs/top/views/qdm_bank.lef"
+lef = "$views/qdm_bank.lef"
 gds = "build/orfs/bank/results/asap7/qdm_bank/base/6_final.gds"
-lib = { slow = "build/orfs/top/views/qdm_bank_SS.lib", typical = "build/orfs/top/views/qdm_bank_TT.lib", fast = "build/orfs/top/views/qdm_bank_FF.lib" }
+lib = { slow = "$views/qdm_bank_SS.lib", typical = "$views/qdm_bank_TT.lib", fast = "$views/qdm_bank_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,3 +1,6 @@
+# scan chains, stitched by placement before the tree so that repair sees them
+source $::env(FLOW_BANK)/scan_stitch.tcl
+
 set block [ord::get_db_block]
 
 # The SRAMs' clock pins leave the clock net while the tree is built, so that the builder makes no

@@ -30,8 +30,13 @@ read_sdc $::env(BANK_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_all set_driving_cell
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# extracted parasitics of the routed bank, or estimates before routing
+if {$::env(BANK_SPEF) ne ""} {
+  read_spef $::env(BANK_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 if {$::env(VIEW_CLOCK_TREE)} {
   set_propagated_clock [all_clocks]
 }

@@ -2,7 +2,7 @@
 
 # clock tree
 TOP_LAYOUT_ARGS = CTS_BUF_LIST=BUFx12_ASAP7_75t_L \
-	POST_CTS_TCL=$(TOP_HOME)/../common/cts_repair.tcl \
+	POST_CTS_TCL=$(TOP_HOME)/cts_post.tcl \
 	SKIP_CTS_REPAIR_TIMING=1 \
 	FLOW_SDC=$(TOP_SDC) \
 	FLOW_COMMON=$(TOP_HOME)/../common \

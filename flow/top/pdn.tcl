@@ -11,7 +11,8 @@ add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M8} -width {1.2} -spacing {1.2} -pitch {4.8} -offset {0.6}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {8.4} -pitch {20.0} -offset {2.0}
+# M9 straps run under the bump columns: VDD at x = 10 + 40i um and VSS 20 um east of it
+add_pdn_stripe -grid {top} -layer {M9} -width {3.2} -spacing {16.8} -pitch {40.0} -offset {7.32}
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
 add_pdn_connect -grid {top} -layers {M5 M8}

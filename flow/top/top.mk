@@ -5,9 +5,10 @@ include $(TOP_HOME)/../common/asap7.mk
 TOP_WORK ?= $(TOP_ROOT)/build/orfs/top
 TOP_VIEWS ?= $(TOP_WORK)/views
 TOP_CORES ?= 4
-TOP_BANK_ODB ?= $(TOP_ROOT)/build/orfs/bank/results/asap7/qdm_bank/base/3_place.odb
+TOP_BANK_ODB ?= $(TOP_ROOT)/build/orfs/bank/results/asap7/qdm_bank/base/6_final.odb
+TOP_BANK_SPEF ?= $(patsubst %.odb,%.spef,$(TOP_BANK_ODB))
 TOP_BANK_SDC ?= $(TOP_ROOT)/constraints/qdm_bank.func.sdc
-TOP_BANK_CLOCK_TREE ?= 0
+TOP_BANK_CLOCK_TREE ?= 1
 TOP_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/qdm_top/base
 TOP_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -37,7 +38,7 @@ $(TOP_VIEWS)/qdm_bank_%.lib: $(TOP_BANK_ODB) $(call content_stamp,bank_views,$(T
 	mkdir -p $(TOP_VIEWS)
 	VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) VIEW_LIBS='$(call top_view_libs,$*)' \
 	VIEW_CLOCK_PORTS=clk VIEW_CLOCK_TREE=$(TOP_BANK_CLOCK_TREE) VIEW_LEF_CORNER=SS \
-	BANK_ODB=$(TOP_BANK_ODB) BANK_SDC=$(TOP_BANK_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	BANK_ODB=$(TOP_BANK_ODB) BANK_SPEF=$(TOP_BANK_SPEF) BANK_SDC=$(TOP_BANK_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -exit -threads $(TOP_CORES) $(TOP_HOME)/bank_views.tcl > $(TOP_VIEWS)/qdm_bank_$*.log 2>&1
 
 $(TOP_VIEWS)/qdm_bank.lef: $(TOP_VIEWS)/qdm_bank_SS.lib
@@ -96,7 +97,7 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 
 # clock tree, routing and the final database
 include $(TOP_HOME)/layout.mk
-TOP_CTS_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/../common/cts_repair.tcl
+TOP_CTS_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/cts_post.tcl $(TOP_HOME)/../common/cts_repair.tcl
 TOP_FINISH_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/final_rc.tcl
 
 .PHONY: top-cts top-grt-stage top-route top-final
