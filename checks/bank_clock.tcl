@@ -27,6 +27,10 @@ if {[llength $views] != 1} {
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
+
+# Clocks are propagated first: estimate_parasitics leaves the nets of an
+# ideal clock without wires.
+set_propagated_clock [all_clocks]
 set spef [file rootname $::env(CHECK_DB)].spef
 if {[file exists $spef]} {
   read_spef $spef
@@ -35,7 +39,6 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
-set_propagated_clock [all_clocks]
 puts "clock arrivals at SS, func, parasitics $parasitics"
 
 # the bank's own insertion: the middle of the earliest and latest register
