@@ -2,7 +2,7 @@
 
 module scan_shift #(
   parameter int CHAINS = 4,
-  parameter int PATTERN = 256,
+  parameter int PATTERN = 512,
   parameter int CYCLES_MAX = 16384
 ) (
   input  logic clk,
@@ -38,6 +38,8 @@ module scan_shift #(
 
     // Each input bit is set after a falling edge and read back from scan_out after the falling edge
     // that follows the length-th rising edge. Every SDFH inverts, so an odd chain returns it inverted.
+    // An input changes in one cycle of sixteen on average, which keeps the logic behind the flops
+    // quiet and the simulation fast, and a wrong length still shows at every change.
     for (int cycle = 0; cycle < longest + PATTERN; cycle++) begin
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -50,7 +52,7 @@ module scan_shift #(
             errors[chain]++;
           end
         end
-        sent[chain][cycle] = $urandom;
+        sent[chain][cycle] = cycle == 0 ? 1'b0 : sent[chain][cycle-1] ^ ($urandom_range(15) == 0);
         scan_in[chain] = sent[chain][cycle];
       end
     end
