@@ -60,7 +60,7 @@ set ts_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFL* $master]} {
-    utl::error FLW 941 "[$inst getName] ($master) samples on the falling edge and cannot join a chain"
+    utl::error FLW 951 "[$inst getName] ($master) samples on the falling edge and cannot join a chain"
   }
   if {![string match SDFH* $master]} {
     continue
@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
   switch -- $clock {
     clk {lappend clk_flops $inst}
     ts_clk {lappend ts_flops $inst}
-    default {utl::error FLW 942 "[$inst getName] is clocked from $clock, neither clk nor ts_clk"}
+    default {utl::error FLW 952 "[$inst getName] is clocked from $clock, neither clk nor ts_clk"}
   }
 }
 
@@ -83,7 +83,7 @@ foreach first $clk_flops {
   foreach second $clk_flops {
     if {[source_of [$second findITerm D] 0] eq $first} {
       dict set follower $first $second
-      utl::info FLW 943 "synchronizer [$first getName] is followed by [$second getName]"
+      utl::info FLW 953 "synchronizer [$first getName] is followed by [$second getName]"
     }
   }
 }
@@ -147,7 +147,7 @@ foreach mterm [[[lindex $upper 0] getMaster] getMTerms] {
   }
 }
 if {$columns != 4 || [llength $lower] != 4} {
-  utl::error FLW 944 "expected two rows of four banks, found [llength $upper] and [llength $lower]"
+  utl::error FLW 954 "expected two rows of four banks, found [llength $upper] and [llength $lower]"
 }
 
 set by_x [lsort -integer -index 1 $pool]
@@ -246,7 +246,7 @@ for {set column 0} {$column < $columns} {incr column} {
 set chain $share_count
 set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
 if {[llength $ts_flops] == 0} {
-  utl::error FLW 946 "no scan flop is clocked by ts_clk"
+  utl::error FLW 956 "no scan flop is clocked by ts_clk"
 }
 set ts_pool {}
 foreach inst $ts_flops {
@@ -295,5 +295,5 @@ set channel [open [file join $::env(REPORTS_DIR) scan_chains_order.rpt] w]
 puts $channel [join $order_lines \n]
 close $channel
 
-utl::info FLW 945 "scan stitch: [llength $clk_flops] clk and [llength $ts_flops] ts_clk flops in\
+utl::info FLW 955 "scan stitch: [llength $clk_flops] clk and [llength $ts_flops] ts_clk flops in\
   [expr {$share_count + 1}] chains, [expr {2 * $share_count}] lockup latches, see $report_file"

@@ -9,9 +9,10 @@ IVERILOG ?= iverilog
 VVP ?= vvp
 THREADS ?= 2
 
-# Placed databases. The stitch scripts run here on the placed databases while they are not yet
-# flow hooks. Once they are, point BANK_DB and TOP_DB at the stitched databases, set BANK_STITCH
-# and TOP_STITCH empty, and BANK_CHAINS and TOP_CHAINS to the flow's own reports.
+# The stitch scripts run here on the placed databases, as the flow runs them at the start of the
+# clock tree stage, so the chains are the flow's own. For a database that has its chains already,
+# set BANK_STITCH or TOP_STITCH empty and point BANK_CHAINS or TOP_CHAINS at that run's
+# scan_chains.rpt.
 BANK_DB ?= $(ROOT)/build/orfs/bank/results/asap7/qdm_bank/base/3_place.odb
 TOP_DB ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/base/3_place.odb
 BANK_STITCH ?= $(ROOT)/flow/bank/scan_stitch.tcl
