@@ -48,8 +48,8 @@ $(BANK_CHAINS): $(BUILD)/bank/qdm_bank.v
 $(TOP_CHAINS): $(BUILD)/top/qdm_top.v
 
 # The kit models only its RVT cells, so LVT and SLVT are the same models renamed. Flop and latch
-# outputs get 50 ps, because with zero delays a flop behind a clock gate or buffer would take the
-# new value of the flop ahead of it in the same time step.
+# outputs get 50 ps, so that a flop whose clock passes more buffers or a clock gate can never take
+# the new value of the flop ahead of it in the same time step.
 .SECONDEXPANSION:
 $(BUILD)/cells/%: $(KIT_VERILOG)/$$(notdir $$*)
 	mkdir -p $(@D)
