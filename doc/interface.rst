@@ -291,10 +291,10 @@ come in the order of the beats and never in a cycle that carries a lane-0
 dequeue response. An answer is on the pins in the first cycle that is at
 least 12 cycles after its acceptance, follows the previous answer and
 carries no lane-0 dequeue response. When no request waits for its bank,
-this is 12 cycles if no lane-0 dequeue was accepted one cycle after the
-beat and 13 cycles otherwise, because ``deq_ready[0]`` is low for one cycle
+this is at most 13 cycles, because ``deq_ready[0]`` is low for one cycle
 after the beat is granted and no lane-0 dequeue is accepted two cycles after
-it. Requests that wait for their bank can delay an answer further.
+it. Under full dequeue traffic it is 13 cycles. Requests that wait for their
+bank can delay an answer further.
 
 .. list-table::
    :header-rows: 1
