@@ -40,3 +40,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the seventeen chains stitched by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the flow's scan stitch puts where a chain enters a bank, so that shift holds across the skew between the top's tree and the bank's"
