@@ -43,10 +43,6 @@ if {$::env(VIEW_CLOCK_TREE)} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name qdm_bank_$corner -cell_name qdm_bank $views/qdm_bank_$corner.lib
-if {$corner ne $::env(VIEW_LEF_CORNER)} {
-  return
-}
-
 # The abstract blocks M1 to M5 over the whole bank, but on M6 only the bank's own wires, so that the
 # top can run horizontal wires over the banks between them. The channels alone overflowed at global
 # route.
@@ -72,32 +68,34 @@ proc obstructions {file} {
   return $found
 }
 
-write_abstract_lef -bloat_occupied_layers $views/qdm_bank.bloated.lef
-write_abstract_lef $views/qdm_bank.exact.lef
-set bloated [obstructions $views/qdm_bank.bloated.lef]
-set exact [obstructions $views/qdm_bank.exact.lef]
-if {![dict exists $bloated M6] || ![dict exists $exact M6]} {
-  error "the bank's abstract has no M6 obstruction to replace"
-}
-
-set input [open $views/qdm_bank.bloated.lef]
-set output [open $views/qdm_bank.lef w]
-while {[gets $input line] >= 0} {
-  if {[string trim $line] eq "OBS"} {
-    puts $output $line
-    dict for {layer boxes} $bloated {
-      if {$layer eq "M6"} {
-        set boxes [dict get $exact M6]
-      }
-      puts $output "    LAYER $layer ;"
-      foreach box $boxes {
-        puts $output "     RECT  $box ;"
-      }
-    }
-    while {[gets $input line] >= 0 && [string trim $line] ne "END"} {}
+if {$corner eq $::env(VIEW_LEF_CORNER)} {
+  write_abstract_lef -bloat_occupied_layers $views/qdm_bank.bloated.lef
+  write_abstract_lef $views/qdm_bank.exact.lef
+  set bloated [obstructions $views/qdm_bank.bloated.lef]
+  set exact [obstructions $views/qdm_bank.exact.lef]
+  if {![dict exists $bloated M6] || ![dict exists $exact M6]} {
+    error "the bank's abstract has no M6 obstruction to replace"
   }
-  puts $output $line
+
+  set input [open $views/qdm_bank.bloated.lef]
+  set output [open $views/qdm_bank.lef w]
+  while {[gets $input line] >= 0} {
+    if {[string trim $line] eq "OBS"} {
+      puts $output $line
+      dict for {layer boxes} $bloated {
+        if {$layer eq "M6"} {
+          set boxes [dict get $exact M6]
+        }
+        puts $output "    LAYER $layer ;"
+        foreach box $boxes {
+          puts $output "     RECT  $box ;"
+        }
+      }
+      while {[gets $input line] >= 0 && [string trim $line] ne "END"} {}
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  file delete $views/qdm_bank.bloated.lef $views/qdm_bank.exact.lef
 }
-close $input
-close $output
-file delete $views/qdm_bank.bloated.lef $views/qdm_bank.exact.lef
