@@ -21,10 +21,11 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# The tester's ports get 20% of the shift period each way.
+# The top's ports get 20% of the shift period each way. Every bank input still leaves a top
+# register or lockup latch, so its earliest arrival is 50 ps after the clock, as in func.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 2000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 50 $inputs
 
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

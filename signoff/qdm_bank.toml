@@ -22,11 +22,11 @@ modes = ["func"]
 input_ns = [0.05, 0.7]
 output_ns = [0.0, 0.7]
 
-# every port in scan shift
+# every port in scan shift, inputs from the same top registers as in func
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0, 20]
+input_pct = [0.5, 20]
 output_pct = [0, 20]
 
 [[timing.port]]

@@ -38,7 +38,7 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb $(call content_stam
 	$(call bank_orfs,$(BANK_WORK)) do-place
 
 include $(BANK_HOME)/layout.mk
-BANK_CTS_SCRIPTS = $(BANK_HOME)/layout.mk $(BANK_HOME)/scan_stitch.tcl $(BANK_HOME)/cts_pre.tcl $(BANK_HOME)/cts_post.tcl $(BANK_HOME)/../common/cts_repair.tcl
+BANK_CTS_SCRIPTS = $(BANK_HOME)/layout.mk $(BANK_HOME)/scan_stitch.tcl $(BANK_HOME)/../common/port_buffers.tcl $(BANK_HOME)/cts_pre.tcl $(BANK_HOME)/cts_post.tcl $(BANK_HOME)/../common/cts_repair.tcl
 BANK_ROUTE_SCRIPTS = $(BANK_HOME)/layout.mk
 BANK_FINISH_SCRIPTS = $(BANK_HOME)/layout.mk
 

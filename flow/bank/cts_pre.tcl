@@ -1,5 +1,6 @@
 # scan chains, stitched by placement before the tree so that repair sees them
 source $::env(FLOW_BANK)/scan_stitch.tcl
+source $::env(FLOW_COMMON)/port_buffers.tcl
 
 set block [ord::get_db_block]
 
@@ -16,4 +17,4 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-utl::info FLW 921 "[llength $::sram_clock_pins] SRAM clock pins held off the tree"
+utl::info FLW 925 "[llength $::sram_clock_pins] SRAM clock pins held off the tree"

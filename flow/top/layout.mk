@@ -2,7 +2,7 @@
 
 # clock tree
 TOP_LAYOUT_ARGS = CTS_BUF_LIST=BUFx12_ASAP7_75t_L \
-	PRE_CTS_TCL=$(TOP_HOME)/scan_stitch.tcl \
+	PRE_CTS_TCL=$(TOP_HOME)/cts_pre.tcl FLOW_TOP=$(TOP_HOME) \
 	POST_CTS_TCL=$(TOP_HOME)/cts_post.tcl \
 	SKIP_CTS_REPAIR_TIMING=1 \
 	FLOW_SDC=$(TOP_SDC) \
