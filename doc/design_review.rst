@@ -256,7 +256,9 @@ Model findings
        captured, to the entry and to every register that holds the pending
        mark, and never inferred from the entry's state later.
      - ``hazards`` (dequeue, enqueue one slot behind, after a drained
-       entry), model ``pipeline-response-entry``
+       entry), model ``pipeline-response-entry`` with the entry kept six
+       cycles after its row write as first planned. With the entry leaving
+       at its row write the model finds no counterexample to this rule.
    * - M3
      - serious
      - A dequeue of an empty queue and an enqueue of it one slot later. In
@@ -301,12 +303,13 @@ Model findings
      - An entry that leaves the tag compare two cycles after its row write
        lets an operation that read the row before the write take the stale
        macro data in prepare.
-     - The entry leaves the tag compare at its row write, and every result
-       in flight still marked as parked in it goes to the macro (S1). The
-       pipeline model checks the first planned rule, six cycles in the tag
-       compare after the row write.
-     - ``hazards`` (enqueue pairs 1 to 37 cycles after a dequeue), model
-       ``pipeline-drain2``
+     - Operations are compared with the entry at the read stage, and the
+       entry leaves the tag compare at its row write. An operation that
+       matched it before then takes its contents, and every result in
+       flight still marked as parked in it goes to the macro (S1).
+     - ``hazards`` (enqueue pairs 1 to 37 cycles after a dequeue), models
+       ``pipeline`` (this rule), ``pipeline-drain2`` and
+       ``pipeline-tag-prepare`` (entry compared in prepare)
    * - M8
      - serious
      - A pointer error makes the walk impossible, or a walk passes its step

@@ -485,7 +485,7 @@ Protocol models
 ---------------
 
 The rules of the bank pipeline and of the reconciliation were model-checked
-with Rumur (``make model``, each run under five minutes on four threads).
+with Rumur (``make model``, each run under five minutes on three threads).
 Each model carries a reference that applies operations atomically in
 acceptance order, and every rule of the design is a constant that can be set
 back to its first form. The design passes. Each rule set back gives a
@@ -498,7 +498,11 @@ the macro's old-data read, the pending-head table, link-read responses at a
 latency of 1 to 4 cycles, scrub slots, ticks and one injected double error.
 Queue 0 takes enqueues, dequeues, scrubs and the injection. Queue 1 shares
 its macro and takes scrubs, whose write-backs compete with the entry's row
-write for the write port. Queue 0 starts with 0 to 3 cells, and four
+write for the write port. As in the design, an operation is compared with
+the pending-head entry at the read stage, and the entry leaves the tag
+compare at its row write. An operation that matched it before then takes
+the entry's contents in prepare, and a result that was bound for the entry
+goes to the macro. Queue 0 starts with 0 to 3 cells, and four
 commands are issued in any order and spacing. After every execute the result
 is compared with the reference (pointers, length, credit, time stamp,
 paused, returned cell), a link read must return the reference's next head, a
@@ -530,131 +534,136 @@ in a credit adjustment, and that no state stops with a queue paused
    * - ``pipeline``
      - none (design)
      - no error
-     - 19,761,279
-     - 142 s
+     - 17,841,572
+     - 181 s
    * - ``pipeline-r1``
      - no merge in refill (R1)
      - length
-     - 1,732,237
+     - 1,553,911
      - 8 s
    * - ``pipeline-r2``
      - entry not in the tag compare (R2)
      - length
-     - 14,322,119
-     - 98 s
+     - 11,585,712
+     - 95 s
    * - ``pipeline-r3-read``
      - RETRY at the read stage (R3)
      - RETRY after an answer
-     - 14,793,426
-     - 102 s
+     - 12,269,320
+     - 112 s
    * - ``pipeline-r3-latency6``
      - link-read latency up to 6 (R3)
      - RETRY after an answer
-     - 15,001,340
-     - 103 s
+     - 12,451,827
+     - 113 s
    * - ``pipeline-r8``
      - forwarded codeword 0 acts (R8)
      - error acted on twice
-     - 12,652,073
-     - 88 s
-   * - ``pipeline-drain-entry-only``
-     - drain writes the entry only (S1)
-     - drained macro
-     - 14,610,185
+     - 11,757,238
      - 97 s
+   * - ``pipeline-drain-entry-only``
+     - entry kept six cycles after its row write, results into the
+       entry only (S1)
+     - drained macro
+     - 13,403,743
+     - 118 s
    * - ``pipeline-elapsed``
      - elapsed from the stored stamp (S2)
      - credit
-     - 798,477
+     - 708,990
      - 4 s
    * - ``pipeline-entry-word0``
      - entry holds codeword 0 only (S3)
      - pointer check
-     - 14,284,393
-     - 94 s
+     - 10,820,939
+     - 90 s
    * - ``pipeline-acts-prepare``
      - error action decided in prepare (M1)
      - error acted on twice
-     - 12,606,411
-     - 89 s
-   * - ``pipeline-response-entry``
-     - head filled from a resolved entry (M2)
-     - head
-     - 14,800,923
+     - 11,772,673
      - 102 s
+   * - ``pipeline-response-entry``
+     - head filled from a resolved entry kept six cycles after its row
+       write (M2)
+     - head
+     - 14,310,313
+     - 136 s
    * - ``pipeline-nochange-stamp``
      - no-change statuses keep the stamp (M3)
      - credit
-     - 981,549
-     - 5 s
+     - 1,233,663
+     - 6 s
    * - ``pipeline-near-dequeue``
      - no RETRY behind a dequeue (M4)
      - pending head returned
-     - 885,752
-     - 4 s
+     - 1,640,559
+     - 9 s
    * - ``pipeline-same-edge``
      - row write beside its own write-back (M5)
      - drained macro
-     - 14,711,813
-     - 97 s
+     - 12,282,645
+     - 106 s
    * - ``pipeline-forward5``
      - forwarding five ahead (M6)
      - length
-     - 8,689,850
+     - 7,483,780
      - 59 s
    * - ``pipeline-drain2``
-     - drain of two cycles (M7)
+     - entry compared in prepare and kept two cycles after its row
+       write (M7)
      - length
-     - 14,355,396
-     - 101 s
+     - 13,127,842
+     - 118 s
+   * - ``pipeline-tag-prepare``
+     - entry compared in prepare (M7)
+     - length
+     - 12,404,987
+     - 109 s
    * - ``reconcile``
      - none (design)
      - no error
      - 1,308,536
-     - 5 s
+     - 7 s
    * - ``reconcile-push``
      - notice pushed, length zeroed at the error (S4)
      - length
-     - 1,051
+     - 876
      - 0 s
    * - ``reconcile-push-deadlock``
      - as above, one fault per queue (S4)
      - deadlock
-     - 44,901
+     - 3,556
      - 0 s
    * - ``reconcile-word1-kept``
      - codeword 1 error re-encoded (S5)
      - wrong profile
-     - 355
+     - 357
      - 0 s
    * - ``reconcile-fail-zeroes``
      - failing fix clears the list (M8)
      - unreported cells
-     - 18,398
+     - 20,415
      - 0 s
    * - ``reconcile-length-one``
      - enqueue on empty sets length 1 (M9)
      - unreported cells
-     - 8,187
+     - 5,812
      - 0 s
    * - ``reconcile-no-rewalk``
      - no second walk (M10)
      - length
-     - 13,979
+     - 53,036
      - 0 s
 
 A result other than "no error" names the check that failed. For a failing
 run the states are those explored before the first counterexample, which
-vary a little from run to run with thread timing. Times are on four threads,
-and ``make -j2 model`` takes 12 minutes.
+vary a little from run to run with thread timing. Times are on three threads,
+and ``make model`` runs them one after another in about 28 minutes.
 
 The models leave out the following. The pipeline model has one bank, one
 queue with a pending head at a time, no configuration operations except the
 error injection, no reconciliation slots and a pending-head table that never
-fills. It keeps a resolved entry in the tag compare for six cycles after its
-row write, as first planned, while the design takes the entry out at the row
-write (section Pending-head table), so that rule rests on the testbench run
-``hazards``. Length, credit and time are small (length 4, credit -2 to 3,
+fills. Length, credit and time are small (length 4, credit -2 to 3,
 time modulo 3) and the rate is one credit unit per tick. The message model
 treats each bank operation as atomic, so it relies on the pipeline model for
 everything within a bank. It has no walk step limit, no link-memory faults

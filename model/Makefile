@@ -17,7 +17,7 @@ set = -e 's/^  $(1) : .*;/  $(1) : $(2);/'
 
 pipeline_runs := pipeline pipeline-r1 pipeline-r2 pipeline-r3-read pipeline-r3-latency6 pipeline-r8 \
 	pipeline-drain-entry-only pipeline-elapsed pipeline-entry-word0 pipeline-same-edge \
-	pipeline-nochange-stamp pipeline-near-dequeue pipeline-forward5 pipeline-drain2 \
+	pipeline-nochange-stamp pipeline-near-dequeue pipeline-forward5 pipeline-drain2 pipeline-tag-prepare \
 	pipeline-acts-prepare pipeline-response-entry
 reconcile_runs := reconcile reconcile-push reconcile-push-deadlock reconcile-fail-zeroes reconcile-length-one \
 	reconcile-no-rewalk reconcile-word1-kept
@@ -51,7 +51,7 @@ pipeline-r8:
 	$(call run,bank_pipeline,$@,$(call set,MACRO_READ_ACTS,0),stuttering,R8: one error acted on twice)
 
 pipeline-drain-entry-only:
-	$(call run,bank_pipeline,$@,$(call set,DRAIN_WRITES_BOTH,0),stuttering,drained macro matches the reference)
+	$(call run,bank_pipeline,$@,$(call set,DRAIN,6) $(call set,DRAIN_WRITES_BOTH,0),stuttering,drained macro matches the reference)
 
 pipeline-elapsed:
 	$(call run,bank_pipeline,$@,$(call set,NEAR_TIME_FORWARD,0),stuttering,credit differs from the reference)
@@ -72,13 +72,16 @@ pipeline-forward5:
 	$(call run,bank_pipeline,$@,$(call set,FORWARD_DEPTH,5),stuttering,length differs from the reference)
 
 pipeline-drain2:
-	$(call run,bank_pipeline,$@,$(call set,DRAIN,2),stuttering,differs from the reference)
+	$(call run,bank_pipeline,$@,$(call set,DRAIN,2) $(call set,TAG_AT_READ,0),stuttering,differs from the reference)
+
+pipeline-tag-prepare:
+	$(call run,bank_pipeline,$@,$(call set,TAG_AT_READ,0),stuttering,differs from the reference)
 
 pipeline-acts-prepare:
 	$(call run,bank_pipeline,$@,$(call set,ACTS_AT_EXECUTE,0),stuttering,R8: one error acted on twice)
 
 pipeline-response-entry:
-	$(call run,bank_pipeline,$@,$(call set,RESPONSE_ONCE,0),stuttering,head differs from the reference)
+	$(call run,bank_pipeline,$@,$(call set,DRAIN,6) $(call set,RESPONSE_ONCE,0),stuttering,head differs from the reference)
 
 # banks, reconciler and link memory
 reconcile:

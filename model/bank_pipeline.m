@@ -9,7 +9,7 @@ const
   OPERATIONS : 4;
   LATENCY_MIN : 1;
   LATENCY_MAX : 4;
-  DRAIN : 6;
+  DRAIN : 0;
   FORWARD_DEPTH : 6;
 
   -- design rules, 1 as specified, 0 as first planned
@@ -25,6 +25,7 @@ const
   NEAR_DEQUEUE_RETRY : 1;
   ACTS_AT_EXECUTE : 1;
   RESPONSE_ONCE : 1;
+  TAG_AT_READ : 1;
 
 type
   queue_t : 0..QUEUES-1;
@@ -58,6 +59,7 @@ type
     cell : cell_t;
     spaced : boolean;
     early_retry : boolean;
+    entry_hit : boolean;
     data : descriptor_t;
     macro_error : boolean;
     source : source_t;
@@ -208,13 +210,17 @@ var base : time_t;
 begin
   q := s.queue;
   s.source := FROM_MACRO;
-  if ENTRY_FORWARD = 1 & entry[q].state != FREE then
+  if TAG_AT_READ = 0 then
+    s.entry_hit := entry[q].state != FREE;
+  end;
+  if ENTRY_FORWARD = 1 & s.entry_hit then
     copy_word0(s.data, entry[q].data);
     if ENTRY_BOTH_WORDS = 1 then
       copy_word1(s.data, entry[q].data);
     end;
     s.source := FROM_ENTRY;
   end;
+  undefine s.entry_hit;
   if FORWARD_DEPTH >= 6 then
     take(s, history[3]);
   end;
@@ -305,6 +311,9 @@ begin
     if entry[q].state = FREE then
       s.writes := true;
       s.flips := true;
+      -- the write-back encodes the pointer check from the fields, also for an
+      -- injection whose head was filled in after it left the entry
+      seal(s.data);
     end;
   elsif s.retry then
     check_reference(s);
@@ -447,6 +456,7 @@ var next_stage : array [1..7] of stage_t;
 var macro_busy : boolean;
 var own_busy : boolean;
 var written : boolean;
+var needed : boolean;
 var q : queue_t;
 var c : 0..CELLS;
 var i : 1..7;
@@ -498,6 +508,7 @@ begin
     next_stage[2].data := macro[q].data;
     next_stage[2].macro_error := macro[q].faulty;
     next_stage[2].early_retry := entry[q].state = PENDING;
+    next_stage[2].entry_hit := entry[q].state != FREE;
   end;
   next_stage[3] := stage[2];
   next_stage[4] := stage[3];
@@ -534,8 +545,14 @@ begin
         end;
         macro[q].faulty := false;
         if entry[q].state = RESOLVED then
-          entry[q].state := DRAINING;
-          entry[q].age := 0;
+          if DRAIN = 0 then
+            entry[q].state := FREE;
+            undefine entry[q].age;
+            undefine entry[q].successor;
+          else
+            entry[q].state := DRAINING;
+            entry[q].age := 0;
+          end;
         end;
       end;
     end;
@@ -550,8 +567,9 @@ begin
     if old[q].state = DRAINING & entry[q].state = DRAINING then
       entry[q].age := entry[q].age + 1;
       if entry[q].age >= DRAIN then
-        undefine entry[q];
         entry[q].state := FREE;
+        undefine entry[q].age;
+        undefine entry[q].successor;
       end;
     end;
   end;
@@ -593,6 +611,25 @@ begin
 
   stage := next_stage;
   now := (now + tick) % TIME_STEPS;
+
+  -- an entry out of the tag compare keeps its contents until the last operation
+  -- that matched it at the read stage has taken them in prepare
+  for q := 0 to QUEUES - 1 do
+    if entry[q].state = FREE then
+      needed := false;
+      for i := 2 to 4 do
+        if stage[i].op != NONE then
+          if stage[i].queue = q & stage[i].entry_hit then
+            needed := true;
+          end;
+        end;
+      end;
+      if !needed then
+        undefine entry[q];
+        entry[q].state := FREE;
+      end;
+    end;
+  end;
 end;
 
 function allowed(command : 0..5) : boolean;
