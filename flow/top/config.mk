@@ -21,7 +21,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/qdm_bank_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/qdm_bank_FF.lib
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # floorplan
 export DIE_AREA := $(shell tclsh $(TOP_ROOT)/flow/top/outline.tcl $(TOP_VIEWS)/qdm_bank.lef die)

@@ -97,7 +97,7 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 
 # clock tree, routing and the final database
 include $(TOP_HOME)/layout.mk
-TOP_CTS_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/cts_pre.tcl $(TOP_HOME)/scan_stitch.tcl $(TOP_HOME)/../common/port_buffers.tcl $(TOP_HOME)/cts_post.tcl $(TOP_HOME)/../common/cts_repair.tcl
+TOP_CTS_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/cts_pre.tcl $(TOP_HOME)/cts_balance.tcl $(TOP_HOME)/scan_stitch.tcl $(TOP_HOME)/../common/port_buffers.tcl $(TOP_HOME)/cts_post.tcl $(TOP_HOME)/../common/cts_repair.tcl
 TOP_FINISH_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/final_rc.tcl
 
 .PHONY: top-cts top-grt-stage top-route top-final
