@@ -8,9 +8,10 @@ THREADS ?= 2
 BANK_RESULTS ?= $(ROOT)/build/orfs/bank/results/asap7/qdm_bank/base
 TOP_RESULTS ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/base
 
-# the routed database where there is one, else the placed one, with its
-# clock tree once built
-latest = $(firstword $(wildcard $(1)/6_final.odb $(1)/4_cts.odb) $(1)/3_place.odb)
+# The newest of the routed, clock-tree and placed databases: a later stage
+# left from an earlier run is older than the stage rebuilt before it.
+stages = $(wildcard $(1)/6_final.odb $(1)/4_cts.odb $(1)/3_place.odb)
+latest = $(if $(call stages,$(1)),$(shell ls -t $(call stages,$(1)) | head -1),$(1)/3_place.odb)
 BANK_DB ?= $(call latest,$(BANK_RESULTS))
 TOP_DB ?= $(call latest,$(TOP_RESULTS))
 
