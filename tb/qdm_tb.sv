@@ -8,6 +8,7 @@ module qdm_tb;
   localparam int BEAT_DELAY = 4;
   localparam int TIME_DELAY_MIN = 1;
   localparam int TIME_DELAY_MAX = 14;
+  localparam int BURST = 15;
 
   // clocks and resets
 
@@ -1315,6 +1316,26 @@ module qdm_tb;
     go(40);
     $display("CHECK [M2] 16 dequeues 14 to 29 cycles after a first one, each with an enqueue one slot behind");
 
+    // a dequeue one slot behind a RETRY, three behind the dequeue that caused it, is answered
+    label = "M4 dequeue behind a RETRY";
+    scenario_queue.delete();
+    for (int s = 0; s < 8; s++) begin
+      int q = fresh_queue(s);
+      scenario_queue.push_back(q);
+      queues.push_back(q);
+    end
+    fill(scenario_queue, 2);
+    go(40);
+    foreach (scenario_queue[s]) begin
+      t = longint'(s) * 6;
+      plan_step(t, STEP_DEQUEUE, 0, scenario_queue[s]);
+      plan_step(t + 2, STEP_DEQUEUE, 1, scenario_queue[s]);
+      plan_step(t + 3, STEP_DEQUEUE, 2, scenario_queue[s]);
+    end
+    play();
+    go(40);
+    $display("CHECK [M4] 8 dequeues one slot behind a RETRY and three behind the first dequeue");
+
     // R4 one queue on several lanes
     label = "R4 lanes in one cycle";
     strict_latency = 0;
@@ -1769,48 +1790,53 @@ module qdm_tb;
     stall_allowance = 24;
     watchdog_cycles = 40000;
 
-    // errors at notice-flag indices 67 and 309, whose flag decode shares terms with index 301
+    // errors at notice-flag indices 67, 309, 96, 380 and 32, whose flag decode shares terms with
+    // other indices
     label = "notice flags of one bank";
     begin
       int flagged[$];
       flagged.push_back(queue_of(3, 67));
       flagged.push_back(queue_of(3, 309));
+      flagged.push_back(queue_of(3, 96));
+      flagged.push_back(queue_of(3, 380));
+      flagged.push_back(queue_of(3, 32));
       flagged.push_back(queue_of(3, 301));
-      fill(flagged[0:1], 3);
+      fill(flagged[0:4], 3);
       go(30);
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < 5; i++) begin
         inject(flagged[i], 0, 35, 44);
         dequeue_now(0, flagged[i]);
         wait_reconciles(6000);
       end
       read_queues(flagged, 2, 3);
     end
-    $display("CHECK [notice flags] errors at indices 67 and 309 of one bank, each reconciled alone");
+    $display("CHECK [notice flags] errors at indices 67, 309, 96, 380 and 32 of one bank, each reconciled alone");
 
-    // a pointer check with one flip in the tail, so that the pointers are corrected
-    label = "pointer check corrects the tail";
+    // a pointer check with one flip in head or tail, so that the pointers are corrected
+    label = "pointer check corrects one pointer bit";
     begin
       int corrected[$];
+      int pointer_bits[] = '{29, 30, 2, 10, 20, 33, 25, 16};
       for (int i = 0; i < 8; i++)
         corrected.push_back(fresh_queue(i));
       fill(corrected, 4);
       go(30);
       foreach (corrected[i]) begin
-        inject(corrected[i], 0, 25, 40);
+        inject(corrected[i], 0, pointer_bits[i], 40);
         dequeue_now(0, corrected[i]);
         go(2);
       end
       wait_reconciles(20000);
       read_queues(corrected, 0, 3);
     end
-    $display("CHECK [pointer check] double errors with tail bit 8 and a length bit in every bank, tail corrected");
+    $display("CHECK [pointer check] double errors with one head or tail bit and a length bit in every bank, pointer corrected");
 
-    // twelve dequeues of long queues of one bank in consecutive cycles use twelve pending-head entries
+    // dequeues of long queues of one bank in consecutive cycles use as many pending-head entries
     label = "pending-head entries of one bank";
-    begin
+    for (int b = 0; b < 8; b += 5) begin
       int burst[$];
-      for (int i = 0; i < 12; i++)
-        burst.push_back(fresh_queue(5));
+      for (int i = 0; i < BURST; i++)
+        burst.push_back(fresh_queue(b));
       fill(burst, 5);
       go(30);
       for (int round = 0; round < 2; round++) begin
@@ -1823,7 +1849,8 @@ module qdm_tb;
       settle();
       read_queues(burst, 2, 3);
     end
-    $display("CHECK [pending-head entries] 2 bursts of 12 dequeues of 5-cell queues in one bank, one per cycle");
+    $display("CHECK [pending-head entries] in banks 0 and 5, 2 bursts of %0d dequeues of 5-cell queues, one per cycle",
+             BURST);
 
     // M9 enqueues between a lost list and its notice, while another walk holds the reconciler
     label = "M9 enqueues before the notice of a lost list";
