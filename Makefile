@@ -8,9 +8,10 @@ RTL_BANK := $(sort $(wildcard rtl/bank/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $
 RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
 SRAM_MODEL := model/fakeregfile_128x64.sv
 
-.PHONY: all ci lint unit model signoff-function signoff-early clean
+.PHONY: all ci lint unit model signoff-function signoff-early checks signoff clean
 
-all: bank-place top-place
+# both levels to GDS
+all: bank-final top-final
 
 -include flow/bank/bank.mk
 -include flow/top/top.mk
@@ -51,6 +52,19 @@ signoff-early: bank-ci
 ci: lint unit signoff-function
 	$(MAKE) -C tests/xcheck
 	$(MAKE) signoff-early
+
+# the project's own checks on the built levels
+checks:
+	$(MAKE) -C tests/xcheck
+	$(MAKE) -C tests/scan scan-sim
+	$(MAKE) -C checks targets
+	$(MAKE) -C checks flat-sta
+
+# every level from the sources to GDS, then the whole sign-off and the own checks; hours
+signoff: all
+	signoff run signoff/qdm_bank.toml
+	signoff run signoff/qdm_top.toml
+	$(MAKE) checks
 
 clean:
 	rm -rf build/*
