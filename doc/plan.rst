@@ -714,8 +714,11 @@ SECDED decoder of each group sit under it with the SRAM input hold buffers
 beside them, the execute stage, shaper and profile table in the middle, and
 the ports along the south edge.
 
-The top routes M1 to M7 and uses M7 vertically over the partitions, so
-horizontal wires run only in the channels. Traffic is split by function
+The top routes M1 to M7 and uses M7 vertically over the partitions. The
+bank routes its signals on M2 to M6, and the bank's abstract blocks M1 to M5
+over the whole partition but M6 only under the bank's own M6 shapes (its
+supply straps and few signal wires), so the top also runs horizontal wires
+on M6 over the banks. Traffic is split by function
 between the spine and the two outer margins. Lower-row link writes cross the
 spine and the upper bank on M7 to the north margin, and upper-row link reads
 cross to the south margin the same way. Top cells in the spine are kept to a
@@ -827,12 +830,25 @@ Clocks
 ``clk`` enters at the middle of the south edge and runs north in the
 central column channel to the spine. The top tree branches along the spine
 and into the margins, and reaches each bank's clock pin at the middle of its
-pin edge. Each bank builds its own tree, with the SRAM clock pins on the
-register tree, and the top balances its own registers against the insertion
-delay in the bank's timing view. ``ts_clk`` reaches only the timestamp
-counter and the first synchronizer stage. Clock gates are the kit's ICG
-behind ``qdm_clock_gate``, with the test enable tied to ``scan_en``. Every
-profile-table entry has its own clock gate.
+pin edge. ``ts_clk`` reaches only the timestamp counter and the first
+synchronizer stage. Clock gates are the kit's ICG behind
+``qdm_clock_gate``, with the test enable tied to ``scan_en``. Every
+profile-table entry has its own clock gate. Clock wires are estimated on M5
+(19 ohm/um) during placement and repair.
+
+Each bank builds its own tree. The SRAM clock pins are held off the clock net
+while the tree is built, because the tree builder would otherwise give the
+macros a tree of their own. Each SRAM then gets a buffer of the leaf size in
+its pin channel, fed from the net above the nearest leaf buffer of the
+ungated register tree, so that the SRAM is clocked at the depth of the
+registers around it.
+
+The top balances the banks against its own registers. After the tree is
+built, each bank's clock pin gets delay buffers until the pin's arrival plus
+the insertion delay in the bank's timing view (the midpoint of its minimum
+and maximum clock tree paths) reaches the mean arrival of the top's ``clk``
+registers. The tree's buffers are held in place through the repair that
+follows, so that hold buffers do not push them out of the channels.
 
 Power grid
 ----------
@@ -840,9 +856,11 @@ Power grid
 Each bank has M1 and M2 rails, M5 straps over the logic and the SRAM band,
 and M6 straps that are its supply pins. The top has an M8 and M9 mesh over
 the whole die, joined to the banks' M6 pins through M7, and rails in the
-channels joined to M8 by via stacks. The mesh is fed at the chip's bump
-sites on M9, VDD and VSS each on a 40 um grid offset from each other by half
-a pitch.
+channels joined to M8 by via stacks. The M9 straps, 3.2 um wide,
+run under the bump columns, VDD at x = 10 + 40\ *i* um and VSS 20 um east of
+it. The mesh is fed at the chip's bump sites on M9, VDD at (10 + 40\ *i*, 10
++ 40\ *j*) um and VSS at (30 + 40\ *i*, 30 + 40\ *j*) um, 72 sites each,
+which the top's sign-off configuration lists as the supplies' sources.
 
 Scan
 ----
@@ -853,6 +871,16 @@ Each bank has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top forms
 with lockup latches where a chain leaves a partition, and one ``ts_clk``
 chain. No chain ends on the first stage of a synchronizer. Shift runs at
 100 MHz.
+
+The flow stitches the chains by placement at the start of the clock-tree
+stage. A bank's four chains each take a strip of equal flop count and snake
+north and back, so both ends lie near the scan pins. In the top, each
+chain's share of the top's flops is walked nearest first, then passes a
+lockup latch (``DLLx1``, open while the clock is low) into the upper bank's
+chain and a second one into the lower bank's chain. The first latch is on
+the top's tree. The second is clocked from the upper bank's clock pin, ahead
+of that bank's own tree, so that it closes before the upper chain's last
+flop changes. Every scan port has its own buffer.
 
 ECO revision
 ------------

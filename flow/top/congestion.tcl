@@ -1,10 +1,16 @@
 # global route of the placed top for congestion, and the wires that cross
 # each bank column in the spine and in the two outer margins
 read_db $::env(TOP_ODB)
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -allow_congestion -congestion_report_file $::env(TOP_REPORTS)/congestion.rpt -verbose
-write_guides $::env(TOP_REPORTS)/congestion.guide
+# the flow's own guides once it has routed globally, else a route of this database
+if {[info exists ::env(TOP_GUIDE)]} {
+  set guide $::env(TOP_GUIDE)
+} else {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -allow_congestion -congestion_report_file $::env(TOP_REPORTS)/congestion.rpt -verbose
+  set guide $::env(TOP_REPORTS)/congestion.guide
+  write_guides $guide
+}
 
 set block [ord::get_db_block]
 lassign [ord::get_die_area] west south east north
@@ -25,11 +31,12 @@ foreach inst [$block getInsts] {
     set upper_top [ord::dbu_to_microns [$box yMax]]
   }
 }
-set channels [list spine $spine_low $spine_high north $upper_top $north south $south $lower_bottom]
+set channels [list spine $spine_low $spine_high north $upper_top $north south $south $lower_bottom \
+  upper $spine_high $upper_top lower $lower_bottom $spine_low]
 
 # guides on the horizontal layers that cross a cut at the middle of each
 # column, counted once a net and layer
-set file [open $::env(TOP_REPORTS)/congestion.guide]
+set file [open $guide]
 set crossings {}
 set net ""
 while {[gets $file line] >= 0} {

@@ -82,9 +82,10 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call content_stamp,
 top-place-report: $(TOP_RESULTS)/3_place.odb
 	$(TOP_PLACE_REPORT)
 
-# global route of the placed top, for congestion only
-top-grt: $(TOP_RESULTS)/3_place.odb
-	TOP_ODB=$< TOP_REPORTS=$(TOP_REPORTS) openroad -no_init -exit -threads $(TOP_CORES) \
+# wires across each channel and bank row at the middle of every bank column, from the flow's
+# global route
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+	TOP_ODB=$< TOP_GUIDE=$(TOP_RESULTS)/route.guide TOP_REPORTS=$(TOP_REPORTS) openroad -no_init -exit \
 		$(TOP_HOME)/congestion.tcl > $(TOP_REPORTS)/congestion.log 2>&1
 
 # layout picture of the placed top
