@@ -5,6 +5,9 @@ source $::env(FLOW_TOP)/cts_balance.tcl
 # delay in fewer cells than buffers.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
+# the balance buffers are legalised before the tree is held
+detailed_placement
+
 # The top's own cells share the channels and margins with the tree. Its buffers are held in place
 # through repair, so that the legaliser makes room for hold buffers by moving data cells, and the
 # port registers keep the arrivals that the tree builder balanced.
