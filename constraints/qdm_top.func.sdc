@@ -58,10 +58,22 @@ set_input_delay {*}$core -max 530 $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
 
 # scan chains, idle in this mode, at 20% of the period as in scan shift
-set_input_delay {*}$core -max 235 [get_ports scan_in]
-set_input_delay {*}$core -min 0 [get_ports scan_in]
-set_output_delay {*}$core -max 235 [get_ports scan_out]
-set_output_delay {*}$core -min 0 [get_ports scan_out]
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 235 $clk_scan_in
+set_input_delay {*}$core -min 0 $clk_scan_in
+set_output_delay {*}$core -max 235 $clk_scan_out
+set_output_delay {*}$core -min 0 $clk_scan_out
+# chain 16 shifts the ts_clk flops, so its ports count from that clock, at 20% of its period
+set timestamp [at_mean_arrival ts_clk]
+set_input_delay {*}$timestamp -max 640 [get_ports {scan_in[16]}]
+set_input_delay {*}$timestamp -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$timestamp -max 640 [get_ports {scan_out[16]}]
+set_output_delay {*}$timestamp -min 0 [get_ports {scan_out[16]}]
 
 # asynchronous resets
 set_input_delay {*}$core 0 [get_ports rst_n]

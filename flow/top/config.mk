@@ -35,6 +35,7 @@ export PDN_TCL = $(TOP_ROOT)/flow/top/pdn.tcl
 # placement regions (regions.tcl) are left out: with them global placement
 # diverged at its first iteration (GPL-0304)
 export PRE_IO_PLACEMENT_TCL = $(TOP_ROOT)/flow/top/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/top/margins.tcl
 export PLACE_PINS_ARGS = -exclude top:*
 
 # routing: M1 to M7 for signals, M8 and M9 for power
