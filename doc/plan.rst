@@ -535,130 +535,130 @@ in a credit adjustment, and that no state stops with a queue paused
      - none (design)
      - no error
      - 17,841,572
-     - 181 s
+     - 173 s
    * - ``pipeline-r1``
      - no merge in refill (R1)
      - length
-     - 1,553,911
+     - 1,558,321
      - 8 s
    * - ``pipeline-r2``
      - entry not in the tag compare (R2)
      - length
-     - 11,585,712
-     - 95 s
+     - 11,597,333
+     - 89 s
    * - ``pipeline-r3-read``
      - RETRY at the read stage (R3)
      - RETRY after an answer
-     - 12,269,320
-     - 112 s
+     - 12,284,793
+     - 100 s
    * - ``pipeline-r3-latency6``
      - link-read latency up to 6 (R3)
      - RETRY after an answer
-     - 12,451,827
-     - 113 s
+     - 12,397,902
+     - 106 s
    * - ``pipeline-r8``
      - forwarded codeword 0 acts (R8)
      - error acted on twice
-     - 11,757,238
-     - 97 s
+     - 11,786,775
+     - 91 s
    * - ``pipeline-drain-entry-only``
      - entry kept six cycles after its row write, results into the
        entry only (S1)
      - drained macro
-     - 13,403,743
-     - 118 s
+     - 13,463,597
+     - 115 s
    * - ``pipeline-elapsed``
      - elapsed from the stored stamp (S2)
      - credit
-     - 708,990
-     - 4 s
+     - 712,933
+     - 3 s
    * - ``pipeline-entry-word0``
      - entry holds codeword 0 only (S3)
      - pointer check
-     - 10,820,939
-     - 90 s
+     - 10,961,682
+     - 87 s
    * - ``pipeline-acts-prepare``
      - error action decided in prepare (M1)
      - error acted on twice
-     - 11,772,673
-     - 102 s
+     - 11,768,223
+     - 94 s
    * - ``pipeline-response-entry``
      - head filled from a resolved entry kept six cycles after its row
        write (M2)
      - head
-     - 14,310,313
-     - 136 s
+     - 14,354,716
+     - 130 s
    * - ``pipeline-nochange-stamp``
      - no-change statuses keep the stamp (M3)
      - credit
-     - 1,233,663
+     - 1,209,875
      - 6 s
    * - ``pipeline-near-dequeue``
      - no RETRY behind a dequeue (M4)
      - pending head returned
-     - 1,640,559
+     - 1,620,385
      - 9 s
    * - ``pipeline-same-edge``
      - row write beside its own write-back (M5)
      - drained macro
-     - 12,282,645
-     - 106 s
+     - 12,354,079
+     - 105 s
    * - ``pipeline-forward5``
      - forwarding five ahead (M6)
      - length
-     - 7,483,780
+     - 7,517,177
      - 59 s
    * - ``pipeline-drain2``
      - entry compared in prepare and kept two cycles after its row
        write (M7)
      - length
-     - 13,127,842
-     - 118 s
+     - 13,129,099
+     - 117 s
    * - ``pipeline-tag-prepare``
      - entry compared in prepare (M7)
      - length
-     - 12,404,987
-     - 109 s
+     - 12,335,238
+     - 107 s
    * - ``reconcile``
      - none (design)
      - no error
      - 1,308,536
-     - 7 s
+     - 5 s
    * - ``reconcile-push``
      - notice pushed, length zeroed at the error (S4)
      - length
-     - 876
+     - 7,476
      - 0 s
    * - ``reconcile-push-deadlock``
      - as above, one fault per queue (S4)
      - deadlock
-     - 3,556
+     - 24,532
      - 0 s
    * - ``reconcile-word1-kept``
      - codeword 1 error re-encoded (S5)
      - wrong profile
-     - 357
+     - 204
      - 0 s
    * - ``reconcile-fail-zeroes``
      - failing fix clears the list (M8)
      - unreported cells
-     - 20,415
+     - 11,677
      - 0 s
    * - ``reconcile-length-one``
      - enqueue on empty sets length 1 (M9)
      - unreported cells
-     - 5,812
+     - 5,950
      - 0 s
    * - ``reconcile-no-rewalk``
      - no second walk (M10)
      - length
-     - 53,036
+     - 19,970
      - 0 s
 
 A result other than "no error" names the check that failed. For a failing
 run the states are those explored before the first counterexample, which
 vary a little from run to run with thread timing. Times are on three threads,
-and ``make model`` runs them one after another in about 28 minutes.
+and ``make model`` ran them one after another in 26 minutes.
 
 The models leave out the following. The pipeline model has one bank, one
 queue with a pending head at a time, no configuration operations except the
