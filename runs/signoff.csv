@@ -1,0 +1,21 @@
+name,figure,value
+qdm_bank,bench_cycles,4779
+qdm_bank,bench_deq_latency_cycles,11
+qdm_bank,bench_deq_per_cycle,4
+qdm_bank,bench_enq_per_cycle,4
+qdm_bank,bench_random_requests_per_cycle,3.92
+qdm_bank,bench_scrub_enq_per_cycle,3.99976
+qdm_bank,bench_workload_end_ns,5299.1
+qdm_bank,bench_workload_start_ns,595.1
+qdm_bank,cell_area_um2,4068.14
+qdm_bank,core_area_um2,10831.5
+qdm_bank,die_area_um2,11288.9
+qdm_bank,excepted_endpoints,0
+qdm_bank,exceptions,2
+qdm_bank,hold_slack_ns,0.007516
+qdm_bank,period_ns,1.176
+qdm_bank,power_mw,62.817
+qdm_bank,setup_slack_ns,0.029241
+qdm_bank,synth_cells,23558
+qdm_bank,timed_endpoints,20558
+qdm_bank,wire_length_um,177540
