@@ -28,10 +28,13 @@ unit:
 model:
 	$(MAKE) -C model
 
-# sign-off groups that need only the sources
+# sign-off groups that need only the sources, coverage and mutants among them
+FUNCTION_JOBS ?= 8
 signoff-function:
-	signoff run signoff/qdm_bank.toml --only lock,design,bench
-	signoff run signoff/qdm_top.toml --only lock,design,bench
+	signoff run signoff/qdm_bank.toml -j $(FUNCTION_JOBS) --out build/function/bank \
+	  --only lock,design,bench,coverage,mutants
+	signoff run signoff/qdm_top.toml -j $(FUNCTION_JOBS) --out build/function/top \
+	  --only lock,design,bench,coverage,mutants
 
 # early sign-off on the bank that bank-ci places and on the top, synthesised in a work area of its
 # own against that bank's views. The CI bank is placed only, so its views are written with
