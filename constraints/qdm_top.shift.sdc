@@ -34,14 +34,16 @@ set_output_delay {*}$core -min 0 $outputs
 # asynchronous resets
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival ts_clk] 0 [get_ports ts_rst_n]
-# rst_n is asynchronous and in this mode reaches the flops through the test
-# bypass, so it is only bounded, by 20% of the period as for the other ports
-set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous and in this mode reaches the flops and the masked
+# ready and valid outputs through the test bypass, so it is only bounded. The
+# bound leaves a path to an output the 60% of the period between the input's
+# and the output's 20%, as for any port-to-port path in this mode.
+set_max_delay 8000 -ignore_clock_latency -from [get_ports rst_n]
 # a reset pulse is held far longer than any skew, so hold has no meaning
 set_false_path -hold -from [get_ports rst_n]
 # ts_rst_n also reaches its flops through the test bypass in this mode, so it
 # gets the same bound as rst_n
-set_max_delay 2000 -ignore_clock_latency -from [get_ports ts_rst_n]
+set_max_delay 8000 -ignore_clock_latency -from [get_ports ts_rst_n]
 # its pulse is likewise held far longer than any skew
 set_false_path -hold -from [get_ports ts_rst_n]
 
