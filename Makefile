@@ -55,6 +55,7 @@ signoff-early: bank-ci
 ci: lint unit signoff-function
 	$(MAKE) -C tests/xcheck
 	$(MAKE) signoff-early
+	$(MAKE) -C tests/scan bank BANK_DB=$(BANK_CI_RESULTS)/3_5_place_dp.odb BUILD=$(CURDIR)/build/scan_ci
 
 # the project's own checks on the built levels
 checks:
