@@ -98,6 +98,7 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 
 # clock tree, routing and the final database
 include $(TOP_HOME)/layout.mk
+include $(TOP_HOME)/route.mk
 TOP_CTS_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/cts_pre.tcl $(TOP_HOME)/cts_balance.tcl $(TOP_HOME)/scan_stitch.tcl $(TOP_HOME)/../common/port_buffers.tcl $(TOP_HOME)/cts_post.tcl $(TOP_HOME)/../common/cts_repair.tcl
 TOP_FINISH_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/final_rc.tcl
 
@@ -108,12 +109,12 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,top_ct
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) do-cts
 
 top-grt-stage: $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) do-5_1_grt
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,top_route,$(TOP_HOME)/route.mk)
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_ROUTE_ARGS) do-5_1_grt
 
 top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_ROUTE_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call content_stamp,top_final,$(TOP_FINISH_SCRIPTS))
