@@ -136,8 +136,10 @@ Plan review
      - Command buses that drop off at each column, one tick wire, link
        writes and notices in the north margin, link reads and fixes in the
        south margin, spine cells in a band.
-     - Open: no global route of the top yet, so the channel usage is not
-       measured (top placement stops at detailed placement)
+     - Open: the merges and the reconciler are moved into the margins after
+       global placement and the banks leave M6 open between their own
+       wires (runs top-route-1 and top-route-2); global route still kept
+       1,623 overflow after twenty rounds, at the east end of the spine
    * - R13
      - minor
      - The eight macros take 66.9 of 100 um, leaving four pin channels of

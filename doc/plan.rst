@@ -754,7 +754,8 @@ Die
 Four partitions of width *W* with three channels and two margins give a die
 width of 4\ *W* + 60 um. Two rows of height *H* with one channel and two
 margins give 2\ *H* + 36 um. A 2:1 die needs 2\ *H* + 36 = 2\ *W* + 30, so
-*H* = *W* - 3, and the die is 491.04 x 245.52 um.
+*H* = *W* - 3. Rounded up to whole sites and rows, the die is 491.076 x
+245.700 um (1.999 to 1).
 
 The top's own logic is 13,516 cells after synthesis and 15,630 placed (run
 top-place). The placed top has a worst setup slack of +75 ps at SS with a
@@ -794,6 +795,14 @@ A command bus is valid, operation (2), lane (2), index (9), cell (17) and
 slot grant, 32 wires. Each lane of the link writes, dequeue responses and
 link reads is driven by one bank in a cycle, so the lanes are merged at
 every column and the merged buses do not grow toward the east.
+
+A trial global route of the top's tree-stage database (run top-route-1)
+counted the nets that cross a cut at the middle of each bank column, on M2,
+M4 and M6. With the merges and the reconciler moved into the margins, the
+spine carried 261 to 347 nets, the north margin 74 to 217, the south margin
+153 to 385, and M6 over a bank row at most 21. The overflow that remained
+lay at the east end of the spine and in the east margin, where the
+link-write and response buses meet their egress registers and pins.
 
 Power
 ~~~~~
