@@ -3,6 +3,7 @@
 # placement put them, along the spine, their buses overflowed the spine's horizontal tracks and the
 # M6 over the banks. Each cell keeps its x, so every bank's bus runs straight up or down over the
 # bank on M7 and along the margin. Legalisation follows in the flow.
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set side [ord::microns_to_dbu 14.0]
@@ -27,7 +28,10 @@ proc into_margin {block modules x_min x_max y_min y_max} {
       continue
     }
     lassign [$inst getLocation] x y
-    set x [expr {min(max($x, $x_min), $x_max - [[$inst getMaster] getWidth])}]
+    # cells that global placement put in the west or east margin, beside their pins, stay there
+    if {$x < $x_min || $x > $x_max - [[$inst getMaster] getWidth]} {
+      continue
+    }
     # spread over the margin's height by the old distance from the spine
     set y [expr {$y_min + ($y % $height) - ($y % $height) % 270}]
     set y [expr {min($y, $y_max - [[$inst getMaster] getHeight])}]
