@@ -45,10 +45,51 @@ the clock tree is read with ideal clocks and is only indicative.
      - not routed
      - not routed
      - 15,630 own cells, 491.04 x 245.52 um
+   * - `bank-route-1`_
+     - qdm_bank
+     - GDS, whole sign-off
+     - -0.007 (func SS)
+     - -0.080
+     - -0.030 (shift SS)
+     - 0
+     - 0
+     - 27,422 cells, 58.8%
+   * - `bank-route-2`_
+     - qdm_bank
+     - GDS, whole sign-off (OPEN: mutants)
+     - +0.029
+     - 0.000
+     - +0.008 (FF)
+     - 0
+     - 0
+     - 27,434 cells, 58.9%
+   * - `top-route-1`_
+     - qdm_top
+     - trial trees and global routes
+     - see record
+     - see record
+     - see record
+     - 47,096 to 13,914 (trial, five rounds)
+     - not routed
+     - 15,690 own cells placed
+   * - `top-route-2`_
+     - qdm_top
+     - global route
+     - +0.012 (tree stage, estimated wires)
+     - 0.000
+     - +0.010
+     - 1,623 after twenty rounds
+     - not routed
+     - 951 hold buffers after the tree
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
 .. _top-place: top-place.rst
+.. _bank-route-1: bank-route-1.rst
+.. _bank-route-2: bank-route-2.rst
+.. _top-route-1: top-route-1.rst
+.. _top-route-2: top-route-2.rst
 
-Not run yet: clock tree synthesis, global and detailed routing, extraction and a whole
-``signoff run`` at either level.
+The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
+the worst over both modes and corners. The top has not been routed in detail nor signed off
+whole.

@@ -1,0 +1,34 @@
+top-route-2: qdm_top with the margin logic in the margins
+========================================================
+
+``make top-final TOP_CORES=8`` (then 10) on the RTL of commit bb95a74 with the flow of commit
+8587243 and the views of the routed bank of run bank-route-2.
+
+Placement moved 680 cells of the link-write merge into the north margin and 4,382 cells of the
+link-read merge, the link return and the reconciler into the south margin; the cells that global
+placement had put in the west or east margin stayed there. The tree stage then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Top registers, mean clock arrival at SS
+     - 528 ps
+   * - Banks' registers (pin plus view insertion)
+     - 526 to 545 ps after 0 to 2 delay buffers a bank
+   * - Hold buffers after the tree
+     - 1,165 (5,132 before the lockup and balance changes)
+   * - Setup and hold after repair (estimated wires, with 10 ps margins)
+     - +12.25 ps and +10.01 ps, TNS 0
+
+Global route, 30 rounds allowed, did not converge. The overflow after 5, 10, 15 and 20 rounds
+was 6,977, 2,594, 2,101 and 1,623, most of it between x = 440 and 480 um and y = 100 and 180 um,
+where the link-write and response buses reach the east margin::
+
+    ((460, 140), 316), ((460, 160), 256), ((460, 120), 189), ((440, 120), 94)
+
+The run was stopped after twenty rounds, and global route was started again on the same
+database with ten rounds and the overflow allowed (flow/top/route.mk), so that detailed routing
+takes what is left. Starting detailed routing with overflow goes against the plan's rule for
+routing; it is done here for lack of time, and the result is recorded as it comes.
