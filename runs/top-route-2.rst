@@ -32,3 +32,17 @@ The run was stopped after twenty rounds, and global route was started again on t
 database with ten rounds and the overflow allowed (flow/top/route.mk), so that detailed routing
 takes what is left. Starting detailed routing with overflow goes against the plan's rule for
 routing; it is done here for lack of time, and the result is recorded as it comes.
+
+The second global route took 29 minutes 39 seconds, most of it in rounds that dropped the
+non-default rule of one clock net at a time (GRT-0273), and ended with 2,237 overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              913846        355370           38.89%             2 /  0 / 69
+    M4              861021        245841           28.55%             3 /  0 / 186
+    M6             1001260        104407           10.43%             3 /  0 / 366
+    M7             1447564         45249            3.13%             0 /  5 / 1602
+    Total          6190645       1229595           19.86%             8 /  7 / 2237
+
+Most of it is vertical on M7, whose usage is only 3%, so the router's capacity over the banks'
+east ends deserves a closer look. repair_design on the global-route parasitics then found 550
+slew violations and inserted 769 buffers in 520 nets.
