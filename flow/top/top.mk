@@ -109,7 +109,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,top_ct
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) do-cts
 
 top-grt-stage: $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,top_route,$(TOP_HOME)/route.mk)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,top_route,$(TOP_HOME)/route.mk $(TOP_HOME)/grt_pre.tcl)
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_ROUTE_ARGS) do-5_1_grt
 
 top-route: $(TOP_RESULTS)/5_route.odb
