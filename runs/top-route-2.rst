@@ -46,3 +46,10 @@ non-default rule of one clock net at a time (GRT-0273), and ended with 2,237 ove
 Most of it is vertical on M7, whose usage is only 3%, so the router's capacity over the banks'
 east ends deserves a closer look. repair_design on the global-route parasitics then found 550
 slew violations and inserted 769 buffers in 520 nets.
+
+The incremental global route after that repair had not ended after 23 minutes, again dropping
+non-default rules. The run was stopped. Global route now starts with the tree's rules taken off
+(eight nets, flow/top/grt_pre.tcl); it then took 6 minutes 57 seconds and ended with 2,303
+overflow after ten rounds, and the flow went on to repair and detailed routing. Not run at the
+time of this record: detailed routing, extraction, GDS, ``signoff run`` at the top and flat
+timing on the routed top.

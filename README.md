@@ -12,7 +12,7 @@ reads and credit adjustments leave on the east edge. The design is **not signed 
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
 | `qdm_bank` | routed, GDS | SIGNOFF OPEN: 26 groups pass, the mutant bar (23 of 30 caught, 26 needed) is open and listed | runs/bank-route-2, commit db11226 |
-| `qdm_top` | global route with overflow, detailed routing under way | not run whole | runs/top-route-1 |
+| `qdm_top` | global route with 2,303 overflow allowed; detailed routing started, not finished | not run whole | runs/top-route-1, runs/top-route-2 |
 
 RTL freeze: the RTL is frozen as of commit bb95a74 and unchanged since. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
@@ -37,8 +37,10 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 
 ## Open
 
-- `qdm_top` has not been routed in detail nor signed off whole; its global route kept 1,623
-  overflow at the east end of the spine after twenty rounds (runs/top-route-1).
+- `qdm_top` has not been routed in detail nor signed off whole. Its global route kept 1,623
+  overflow at the east end of the spine after twenty rounds, and is now left with its overflow
+  for detailed routing to take, against the plan's rule (runs/top-route-2). Review finding R12
+  stays open.
 - The bank's mutant bar (signoff/pending): seven survivors that no short bench reaches.
 - Flat timing across both levels ran only on the routed bank with the top's tree stage, with
   estimated parasitics for the top (`make -C checks flat-sta`).
