@@ -695,8 +695,9 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle, long side west to east, with the eight
-partitions in two rows of four, 12 um channels between rows and columns and
-12 um margins to the die edge. Upper-row banks are ``u_bank0`` to
+partitions in two rows of four and 12 um channels between rows and columns.
+The margins to the die edge are 12 um on the west, 24 um on the east and
+15 um on the north and south. Upper-row banks are ``u_bank0`` to
 ``u_bank3`` from west to east in orientation R0 with their pins on the
 south edge. Lower-row banks ``u_bank4`` to ``u_bank7`` are mirrored about
 the x axis (MX), so every bank's pins face the central channel, the spine.
@@ -751,11 +752,18 @@ with ideal clocks.
 Die
 ~~~
 
-Four partitions of width *W* with three channels and two margins give a die
-width of 4\ *W* + 60 um. Two rows of height *H* with one channel and two
-margins give 2\ *H* + 36 um. A 2:1 die needs 2\ *H* + 36 = 2\ *W* + 30, so
-*H* = *W* - 3. Rounded up to whole sites and rows, the die is 491.076 x
-245.700 um (1.999 to 1).
+The partition was sized for 12 um margins on every side. Four partitions of
+width *W* with three channels and two margins then give a die width of
+4\ *W* + 60 um, and two rows of height *H* with one channel and two margins
+give 2\ *H* + 36 um. A 2:1 die needs 2\ *H* + 36 = 2\ *W* + 30, so
+*H* = *W* - 3.
+
+The east margin is 24 um wide. It holds the egress registers of every east
+bus and 410 of the pins, and at 12 um global route overflowed along it and
+over the east ends of ``u_bank3`` and ``u_bank7`` (run top-route-2). With
+12 um on the west the die is 4\ *W* + 72 um wide, and the north and south
+margins grow to *W* - *H* + 12 = 15 um to keep the outline at 2:1. Rounded
+up to whole sites and rows, the die is 503.064 x 251.640 um (1.999 to 1).
 
 The top's own logic is 13,516 cells after synthesis and 15,630 placed (run
 top-place). The placed top has a worst setup slack of +75 ps at SS with a

@@ -30,7 +30,10 @@ set columns [list $channel]
 for {set column 1} {$column < 4} {incr column} {
   lappend columns [on_grid [expr {[lindex $columns end] + $width + $channel}]]
 }
-set upper_y [on_grid [expr {2 * $channel + $height}]]
+# the rows sit in the middle of the die's height
+lassign [ord::get_die_area] die_west die_south die_east die_north
+set lower_y [on_grid [expr {($die_north - $die_south - 2 * $height - $channel) / 2}]]
+set upper_y [on_grid [expr {$lower_y + $height + $channel}]]
 
 foreach inst $banks {
   set name [$inst getName]
@@ -43,7 +46,7 @@ foreach inst $banks {
     set y $upper_y
     set orient R0
   } else {
-    set y $channel
+    set y $lower_y
     set orient MX
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orient

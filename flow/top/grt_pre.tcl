@@ -9,3 +9,21 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 981 "$cleared nets routed with the default rule"
+
+# M6 and M7 carry no cell pins at the top, only wires over the banks and
+# through the channels, so they keep more of their tracks than the
+# platform's 25%
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.15
+
+# The flow's incremental routes after repair pass neither -allow_congestion
+# nor a round count. Each then ran 50 rounds against the overflow left at the
+# banks' pin edges, where the abstract blocks M1 to M5 around the M5 pins, and
+# ended on GRT-0116 or had not ended after 30 minutes.
+rename global_route flow_global_route
+proc ::global_route {args} {
+  if {"-end_incremental" in $args} {
+    lappend args -allow_congestion -congestion_iterations 5
+  }
+  flow_global_route {*}$args
+}

@@ -6,11 +6,12 @@
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set side [ord::microns_to_dbu 14.0]
 set inset [ord::microns_to_dbu 1.0]
 
 set upper_top [$core yMin]
 set lower_bottom [$core yMax]
+set west [$core xMax]
+set east [$core xMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "qdm_bank"} {
     continue
@@ -18,6 +19,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set upper_top [expr {max($upper_top, [$box yMax])}]
   set lower_bottom [expr {min($lower_bottom, [$box yMin])}]
+  set west [expr {min($west, [$box xMin])}]
+  set east [expr {max($east, [$box xMax])}]
 }
 
 proc into_margin {block modules x_min x_max y_min y_max} {
@@ -44,8 +47,6 @@ proc into_margin {block modules x_min x_max y_min y_max} {
   utl::info FLW 972 "$moved instances of $modules moved into the margin"
 }
 
-set west [expr {[$core xMin] + $side}]
-set east [expr {[$core xMax] - $side}]
 into_margin $block {u_lwr_merge} $west $east [expr {$upper_top + $inset}] [expr {[$core yMax] - $inset}]
 into_margin $block {u_lrd_merge u_link_return u_reconciler} $west $east \
   [expr {[$core yMin] + $inset}] [expr {$lower_bottom - $inset}]

@@ -1,8 +1,14 @@
 # pin sides: commands west, results east, clocks, resets and scan south near
 # the middle, and nothing north (the ECO moves the link writes there)
 lassign [ord::get_die_area] west south east north
-set middle_x [expr {($west + $east) / 2}]
 set middle_y [expr {($south + $north) / 2}]
+
+# the clock enters under the central column channel, which lies west of the
+# die's middle because the east margin is the wider one
+set block [ord::get_db_block]
+set channel_west [[$block findInst u_bank5] getBBox]
+set channel_east [[$block findInst u_bank6] getBBox]
+set middle_x [expr {([ord::dbu_to_microns [$channel_west xMax]] + [ord::dbu_to_microns [$channel_east xMin]]) / 2}]
 
 # west: enqueue and dequeue lanes with their ready outputs
 set_io_pin_constraint -pin_names {enq_* deq_*} -region left:*
