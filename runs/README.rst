@@ -81,6 +81,15 @@ the clock tree is read with ideal clocks and is only indicative.
      - 1,623 after twenty rounds
      - not routed
      - 951 hold buffers after the tree
+   * - `top-route-3`_
+     - qdm_top
+     - global route and repair (stopped before its database)
+     - -0.008 (global-route parasitics, 10 ps margin)
+     - -0.016
+     - +0.010
+     - 635 (ten rounds), 1,534 (twenty)
+     - not routed
+     - 1,009 hold buffers at global route
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -89,6 +98,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _bank-route-2: bank-route-2.rst
 .. _top-route-1: top-route-1.rst
 .. _top-route-2: top-route-2.rst
+.. _top-route-3: top-route-3.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top has not been routed in detail nor signed off

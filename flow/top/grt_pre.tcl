@@ -10,10 +10,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 981 "$cleared nets routed with the default rule"
 
-# M6 and M7 carry no cell pins at the top, only wires over the banks and
-# through the channels, so they keep more of their tracks than the
-# platform's 25%
-set_global_routing_layer_adjustment M6 0.15
+# M7 carries no cell pins at the top, only wires over the banks and through
+# the channels, so it keeps more of its tracks than the platform's 25%.
+# M6 stays at 25%: at 15% its share of the overflow doubled (run top-route-3).
 set_global_routing_layer_adjustment M7 0.15
 
 # The flow's incremental routes after repair pass neither -allow_congestion
@@ -26,4 +25,9 @@ proc ::global_route {args} {
     lappend args -allow_congestion -congestion_iterations 5
   }
   flow_global_route {*}$args
+  # a copy after each repair, so that a failure later in the stage loses
+  # no repair work
+  if {"-end_incremental" in $args} {
+    write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+  }
 }

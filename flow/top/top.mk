@@ -99,8 +99,9 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 # clock tree, routing and the final database
 include $(TOP_HOME)/layout.mk
 include $(TOP_HOME)/route.mk
+include $(TOP_HOME)/finish.mk
 TOP_CTS_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/cts_pre.tcl $(TOP_HOME)/cts_balance.tcl $(TOP_HOME)/scan_stitch.tcl $(TOP_HOME)/../common/port_buffers.tcl $(TOP_HOME)/cts_post.tcl $(TOP_HOME)/../common/cts_repair.tcl
-TOP_FINISH_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/final_rc.tcl
+TOP_FINISH_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/finish.mk $(TOP_HOME)/final_rc.tcl
 
 .PHONY: top-cts top-grt-stage top-route top-final
 
@@ -117,5 +118,5 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_ROUTE_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: $(TOP_RESULTS)/6_final.gds
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call content_stamp,top_final,$(TOP_FINISH_SCRIPTS))
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) do-finish do-gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_BANK_GDS) $(call content_stamp,top_final,$(TOP_FINISH_SCRIPTS))
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS) do-finish do-gds
