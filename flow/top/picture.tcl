@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
     set kind physical
   } elseif {[regexp {^(u_west|u_steer)/} $name]} {
     set kind west
-  } elseif {[regexp {^(u_rsp_merge|u_lwr_merge|u_lrd_merge)/} $name]} {
+  } elseif {[regexp {^(u_rsp_relay|u_lwr_merge|u_lrd_merge)/} $name]} {
     set kind relay
   } elseif {[regexp {^(u_link_return|u_reconciler)/} $name]} {
     set kind south_east

@@ -88,10 +88,11 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 	TOP_ODB=$< TOP_GUIDE=$(TOP_RESULTS)/route.guide TOP_REPORTS=$(TOP_REPORTS) openroad -no_init -exit \
 		$(TOP_HOME)/congestion.tcl > $(TOP_REPORTS)/congestion.log 2>&1
 
-# layout picture of the placed top
+# layout picture of the placed top, or of another stage's database
 TOP_PICTURE ?= $(TOP_WORK)/qdm_top_place.png
+TOP_PICTURE_DB ?= $(TOP_RESULTS)/3_place.odb
 
-top-picture: $(TOP_RESULTS)/3_place.odb
+top-picture: $(TOP_PICTURE_DB)
 	TOP_ODB=$< PICTURE_BOXES=$(TOP_REPORTS)/3_place_boxes.txt \
 	openroad -no_init -exit $(TOP_HOME)/picture.tcl > $(TOP_REPORTS)/3_place_picture.log 2>&1
 	klayout -zz -r $(TOP_HOME)/picture.py -rd boxes=$(TOP_REPORTS)/3_place_boxes.txt -rd png=$(TOP_PICTURE)
