@@ -874,10 +874,11 @@ Each bank has M1 and M2 rails, M5 straps over the logic and the SRAM band,
 and M6 straps that are its supply pins. The top has an M8 and M9 mesh over
 the whole die, joined to the banks' M6 pins through M7, and rails in the
 channels joined to M8 by via stacks. The M9 straps, 3.2 um wide,
-run under the bump columns, VDD at x = 10 + 40\ *i* um and VSS 20 um east of
-it. The mesh is fed at the chip's bump sites on M9, VDD at (10 + 40\ *i*, 10
-+ 40\ *j*) um and VSS at (30 + 40\ *i*, 30 + 40\ *j*) um, 72 sites each,
-which the top's sign-off configuration lists as the supplies' sources.
+run under the bump columns, VSS centred at x = 8.4 + 40\ *i* um and VDD 20 um
+east of it. The mesh is fed at the chip's bump sites on M9, VSS at (8.4 +
+40\ *i*, 10 + 40\ *j*) um and VDD at (28.4 + 40\ *i*, 30 + 40\ *j*) um,
+91 and 72 sites, which the top's sign-off configuration lists as the
+supplies' sources.
 
 Scan
 ----

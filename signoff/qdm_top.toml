@@ -36,12 +36,31 @@ gds = "build/orfs/bank/results/asap7/qdm_bank/base/6_final.gds"
 lib = { slow = "$views/qdm_bank_SS.lib", typical = "$views/qdm_bank_TT.lib", fast = "$views/qdm_bank_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "qdm_bank/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the seventeen chains stitched by the flow after synthesis"
+reason = "scan flops are swapped in and the seventeen chains stitched by the flow after synthesis, so each bank's scan inputs come from a lockup latch or a top flop in place of the RTL's port or bank; the banks ignore them while scan_en is low"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the flow's scan stitch puts where a chain enters a bank, so that shift holds across the skew between the top's tree and the bank's"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.phase"]
+reason = "the timestamp tick, one bit that toggles every 3.2 ns, enters clk through a two-flop synchronizer and an edge detector; a level lasts 2.7 clk cycles, so every tick is seen once"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.first", "u_core_reset.second"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ts_rst_n"]
+to = ["u_ts_reset.first", "u_ts_reset.second"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizer of ts_clk"

@@ -121,3 +121,18 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_BANK_GDS) $(call content_stamp,top_final,$(TOP_FINISH_SCRIPTS))
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS) do-finish do-gds
+
+# timing ECO on the routed top (eco.tcl), then the final report and GDS of its result
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/eco
+TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS)
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(call content_stamp,top_eco,$(TOP_HOME)/eco.tcl)
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_ECO_ORFS) ECO_RESULTS=$(TOP_ECO_RESULTS) run RUN_SCRIPT=$(TOP_HOME)/eco.tcl RUN_LOG_NAME_STEM=eco
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

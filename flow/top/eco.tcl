@@ -1,0 +1,67 @@
+# timing ECO on the routed top, with the parasitics extracted from it
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set eco_dir $::env(ECO_RESULTS)
+file mkdir $eco_dir
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+report_worst_slack -max
+report_worst_slack -min
+
+# pins and places of every signal net, to find the nets that repair changes
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set block [ord::get_db_block]
+remove_fillers
+set before [net_signatures $block]
+
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+check_placement -verbose
+
+# wires of changed nets go, so that the router connects them again
+set changed 0
+dict for {name pins} [net_signatures $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+utl::info FLW 990 "$changed nets changed by the ECO"
+
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $eco_dir/6_1_fill.odb
+write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
