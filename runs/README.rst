@@ -90,6 +90,15 @@ the clock tree is read with ideal clocks and is only indicative.
      - 635 (ten rounds), 1,534 (twenty)
      - not routed
      - 1,009 hold buffers at global route
+   * - `top-route-4`_
+     - qdm_top
+     - GDS, whole sign-off (FAIL)
+     - -0.074 (func SS)
+     - see record
+     - -0.027 (FF)
+     - 635 (global), 0 (detailed)
+     - DRC deck: M6.W.2, V6.S.1-2-3 in the grid's via stacks
+     - 13,532 own cells synthesised, 503.06 x 251.64 um
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -99,7 +108,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-route-1: top-route-1.rst
 .. _top-route-2: top-route-2.rst
 .. _top-route-3: top-route-3.rst
+.. _top-route-4: top-route-4.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
-the worst over both modes and corners. The top has not been routed in detail nor signed off
-whole.
+the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

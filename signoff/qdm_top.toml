@@ -6,8 +6,9 @@ views = "build/orfs/top/views"
 
 [files]
 synth = "build/orfs/top/results/asap7/qdm_top/base/1_2_yosys.v"
-odb = "build/orfs/top/results/asap7/qdm_top/base/6_final.odb"
-gds = "build/orfs/top/results/asap7/qdm_top/base/6_final.gds"
+# the routed top after its timing ECO (make top-eco)
+odb = "build/orfs/top/results/asap7/qdm_top/eco/6_final.odb"
+gds = "build/orfs/top/results/asap7/qdm_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

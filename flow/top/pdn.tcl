@@ -11,11 +11,14 @@ add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M8} -width {1.2} -spacing {1.2} -pitch {4.8} -offset {0.6}
-# M9 straps run under the bump columns: VDD at x = 10 + 40i um and VSS 20 um east of it
+# M9 straps run under the bump columns, VSS at x = 6.8 + 40i to 10.0 + 40i um and VDD 20 um
+# east of it
 add_pdn_stripe -grid {top} -layer {M9} -width {3.2} -spacing {16.8} -pitch {40.0} -offset {7.32}
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
-add_pdn_connect -grid {top} -layers {M5 M8}
+# The stacks from the channel straps to M8 keep their V6 cuts 46 nm apart and their M6 pads
+# 0.42 um tall. The defaults (34 nm, 1.15 um) broke V6.S.1-2-3 and M6.W.2 (run top-route-4).
+add_pdn_connect -grid {top} -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114}
 
 # banks: M7 straps over each bank join its M6 supply pins to the mesh
