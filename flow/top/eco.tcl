@@ -7,6 +7,7 @@ file mkdir $eco_dir
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
@@ -36,9 +37,16 @@ remove_fillers
 set before [net_signatures $block]
 
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
+
+# The nets that repair makes have no extracted wires, and the first ECO
+# left 274 slew misses of up to 1.1 ns on them. A second pass estimates
+# every wire from placement and mends their slew.
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 detailed_placement
 check_placement -verbose
 
