@@ -99,6 +99,15 @@ the clock tree is read with ideal clocks and is only indicative.
      - 635 (global), 0 (detailed)
      - DRC deck: M6.W.2, V6.S.1-2-3 in the grid's via stacks
      - 13,532 own cells synthesised, 503.06 x 251.64 um
+   * - `top-route-5`_
+     - qdm_top
+     - GDS after the timing ECO, whole sign-off (OPEN)
+     - -0.139 (func SS)
+     - see record
+     - -0.009 (FF)
+     - 635 (global), 0 (detailed, also after the ECO)
+     - 0 (deck, sampled windows)
+     - 19,469 top instances, 503.06 x 251.64 um
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -109,6 +118,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-route-2: top-route-2.rst
 .. _top-route-3: top-route-3.rst
 .. _top-route-4: top-route-4.rst
+.. _top-route-5: top-route-5.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.
