@@ -138,8 +138,10 @@ Plan review
        south margin, spine cells in a band.
      - Open: the merges and the reconciler are moved into the margins after
        global placement and the banks leave M6 open between their own
-       wires (runs top-route-1 and top-route-2); global route still kept
-       1,623 overflow after twenty rounds, at the east end of the spine
+       wires (runs top-route-1 and top-route-2). With the east margin
+       widened to 24 um, global route keeps 635 overflow after ten rounds,
+       at the spine's crossings with the column channels and at the banks'
+       pin edges, and detailed routing ends clean (run top-route-5)
    * - R13
      - minor
      - The eight macros take 66.9 of 100 um, leaving four pin channels of
