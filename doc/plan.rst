@@ -872,13 +872,18 @@ Power grid
 
 Each bank has M1 and M2 rails, M5 straps over the logic and the SRAM band,
 and M6 straps that are its supply pins. The top has an M8 and M9 mesh over
-the whole die, joined to the banks' M6 pins through M7, and rails in the
-channels joined to M8 by via stacks. The M9 straps, 3.2 um wide,
-run under the bump columns, VSS centred at x = 8.4 + 40\ *i* um and VDD 20 um
-east of it. The mesh is fed at the chip's bump sites on M9, VSS at (8.4 +
-40\ *i*, 10 + 40\ *j*) um and VDD at (28.4 + 40\ *i*, 30 + 40\ *j*) um,
-91 and 72 sites, which the top's sign-off configuration lists as the
-supplies' sources.
+the whole die, joined to the banks' M6 pins through M7 straps (0.544 um at
+10.8 um pitch over each bank), and rails in the channels joined to M8 by via
+stacks. M8 carries 2 um straps at 6 um pitch, alternating VDD and VSS. M9
+carries a band of four 2 um straps at 5 um pitch under each bump column, VSS
+centred at x = 8.4 + 40\ *i* um and VDD 20 um east of it. No M8 or M9 strap
+is wider than the kit's 2 um limit.
+
+The mesh is fed at the chip's bump sites, VSS at (8.4 + 40\ *i*, 10 +
+40\ *j*) um and VDD at (28.4 + 40\ *i*, 30 + 40\ *j*) um, 91 and 72 sites.
+Each bump is taken as a 16 um pad that feeds every M9 strap under it, so the
+top's sign-off configuration lists, for each bump, points 3 um apart along
+each of its straps inside the core as the supply's sources.
 
 Scan
 ----

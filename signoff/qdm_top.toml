@@ -3,12 +3,13 @@ design = "designs/qdm_top.json"
 
 [vars]
 views = "build/orfs/top/views"
+# the routed top after its timing ECO (make top-eco); base is the flow's own result
+layout = "build/orfs/top/results/asap7/qdm_top/eco"
 
 [files]
 synth = "build/orfs/top/results/asap7/qdm_top/base/1_2_yosys.v"
-# the routed top after its timing ECO (make top-eco)
-odb = "build/orfs/top/results/asap7/qdm_top/eco/6_final.odb"
-gds = "build/orfs/top/results/asap7/qdm_top/eco/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"

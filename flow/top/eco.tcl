@@ -39,6 +39,8 @@ set before [net_signatures $block]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# 25 ps more hold margin at the banks' inputs, as in the tree stage
+set_clock_uncertainty -hold 35 [get_pins u_bank*/clk]
 repair_timing -hold -hold_margin 5 -verbose
 
 # The nets that repair makes have no extracted wires, and the first ECO

@@ -50,3 +50,6 @@ proc into_margin {block modules x_min x_max y_min y_max} {
 into_margin $block {u_lwr_merge} $west $east [expr {$upper_top + $inset}] [expr {[$core yMax] - $inset}]
 into_margin $block {u_lrd_merge u_link_return u_reconciler} $west $east \
   [expr {[$core yMin] + $inset}] [expr {$lower_bottom - $inset}]
+
+# bank outputs get their buffers once the cells are placed
+source [file join [file dirname [info script]] bank_buffers.tcl]

@@ -10,10 +10,16 @@ define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
-add_pdn_stripe -grid {top} -layer {M8} -width {1.2} -spacing {1.2} -pitch {4.8} -offset {0.6}
-# M9 straps run under the bump columns, VSS at x = 6.8 + 40i to 10.0 + 40i um and VDD 20 um
-# east of it
-add_pdn_stripe -grid {top} -layer {M9} -width {3.2} -spacing {16.8} -pitch {40.0} -offset {7.32}
+add_pdn_stripe -grid {top} -layer {M8} -width {2.0} -spacing {1.0} -pitch {6.0} -offset {1.0}
+# Each bump column stands on a band of four M9 straps at 5 um pitch, VSS centred at x = 8.4 + 40i
+# um and VDD 20 um east of it. Straps of M8 and M9 stay within the kit's 2 um width limit, and
+# pdngen drops a strap that is 2 um or less from another of its net.
+foreach net {VSS VDD} centre {7.32 27.32} {
+  foreach shift {-7.5 -2.5 2.5 7.5} {
+    add_pdn_stripe -grid {top} -layer {M9} -nets $net -width {2.0} -pitch {40.0} \
+      -offset [expr {$centre + $shift}]
+  }
+}
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
 # The stacks from the channel straps to M8 keep their V6 cuts 46 nm apart and their M6 pads

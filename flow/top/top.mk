@@ -58,7 +58,7 @@ TOP_SETTINGS = $(TOP_HOME)/config.mk $(TOP_HOME)/outline.tcl $(TOP_HOME)/../comm
 	$(TOP_HOME)/../common/asap7.mk $(TOP_HOME)/../common/wire_rc.tcl
 TOP_FLOORPLAN_SCRIPTS = $(TOP_HOME)/scan_swap.tcl $(TOP_HOME)/banks.tcl $(TOP_HOME)/keepouts.tcl \
 	$(TOP_HOME)/pdn.tcl
-TOP_PLACE_SCRIPTS = $(TOP_HOME)/pins.tcl $(TOP_HOME)/margins.tcl
+TOP_PLACE_SCRIPTS = $(TOP_HOME)/pins.tcl $(TOP_HOME)/margins.tcl $(TOP_HOME)/bank_buffers.tcl
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-grt top-picture
 
