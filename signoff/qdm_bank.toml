@@ -43,3 +43,10 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the four chains stitched by the flow after synthesis"
+
+# bank alone on its ports, with its time past 2^22 and fixes held over busy slots
+[[extra_bench]]
+top = "qdm_bank_tb"
+files = ["tests/bank/qdm_bank_tb.sv"]
+plusargs = ["+test=bank_time", "+test=bank_fix +link_latency=1"]
+timescale = "1ns/1ps"
