@@ -208,8 +208,9 @@ negative after an OK or LAST dequeue, and 0 otherwise.
      - The queue held no cell
    * - 3
      - RETRY
-     - The head is still waiting for its link-read response, or another
-       dequeue of the queue is one or two bank slots ahead. Nothing changed.
+     - The head is still waiting for its link-read response, another
+       dequeue of the queue is one or two bank slots ahead, or fewer than
+       three of the bank's pending-head entries are free. Nothing changed.
    * - 4
      - PAUSED
      - The queue is paused for reconciliation
