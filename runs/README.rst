@@ -109,6 +109,16 @@ the clock tree is read with ideal clocks and is only indicative.
      - 0 (deck, sampled windows)
      - 19,469 top instances, 503.06 x 251.64 um
 
+   * - `top-route-6`_
+     - qdm_top
+     - GDS after the timing ECO, whole sign-off (FAIL: DRC)
+     - pass (func SS)
+     - 0.000
+     - pass (FF)
+     - 453 (global), 0 (detailed, also after the ECO)
+     - V7.S.1-2-3, 288 markers in the grid
+     - 17,226 top cells placed, 503.06 x 251.64 um
+
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
 .. _top-place: top-place.rst
@@ -119,6 +129,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-route-3: top-route-3.rst
 .. _top-route-4: top-route-4.rst
 .. _top-route-5: top-route-5.rst
+.. _top-route-6: top-route-6.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

@@ -3,11 +3,12 @@ design = "designs/qdm_top.json"
 
 [vars]
 views = "build/orfs/top/views"
-# the routed top after its timing ECO (make top-eco); base is the flow's own result
-layout = "build/orfs/top/results/asap7/qdm_top/eco"
+# the top's flow folder, and in it the routed top after its timing ECO (make top-eco)
+top = "build/orfs/top/results/asap7/qdm_top"
+layout = "$top/eco"
 
 [files]
-synth = "build/orfs/top/results/asap7/qdm_top/base/1_2_yosys.v"
+synth = "$top/base/1_2_yosys.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 

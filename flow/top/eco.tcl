@@ -1,6 +1,6 @@
-# timing ECO on the routed top, with the parasitics extracted from it
+# one round of the timing ECO on the routed top, with the parasitics extracted from its start
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design $::env(ECO_START).odb $::env(ECO_START).sdc
 set eco_dir $::env(ECO_RESULTS)
 file mkdir $eco_dir
 
@@ -9,7 +9,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -max
@@ -37,6 +37,9 @@ remove_fillers
 set before [net_signatures $block]
 
 global_route -start_incremental
+if {$::env(ECO_CLOCK_SPLIT)} {
+  source $::env(FLOW_TOP)/clock_split.tcl
+}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 # 25 ps more hold margin at the banks' inputs, as in the tree stage
@@ -73,5 +76,5 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $eco_dir/6_1_fill.odb
-write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
+write_db $eco_dir/$::env(ECO_OUTPUT).odb
+write_sdc -no_timestamp $eco_dir/$::env(ECO_OUTPUT).sdc

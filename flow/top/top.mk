@@ -57,7 +57,7 @@ TOP_SDC = $(TOP_ROOT)/constraints/qdm_top.func.sdc
 TOP_SETTINGS = $(TOP_HOME)/config.mk $(TOP_HOME)/outline.tcl $(TOP_HOME)/../common/asap7_config.mk \
 	$(TOP_HOME)/../common/asap7.mk $(TOP_HOME)/../common/wire_rc.tcl
 TOP_FLOORPLAN_SCRIPTS = $(TOP_HOME)/scan_swap.tcl $(TOP_HOME)/banks.tcl $(TOP_HOME)/keepouts.tcl \
-	$(TOP_HOME)/pdn.tcl
+	$(TOP_HOME)/pdn.tcl $(TOP_HOME)/pdn_post.tcl
 TOP_PLACE_SCRIPTS = $(TOP_HOME)/pins.tcl $(TOP_HOME)/margins.tcl $(TOP_HOME)/bank_buffers.tcl
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-grt top-picture
@@ -70,7 +70,7 @@ $(TOP_RESULTS)/1_synth.odb: $(call content_stamp,top_synth,$(TOP_SOURCES) $(TOP_
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(call content_stamp,top_floorplan,$(TOP_FLOORPLAN_SCRIPTS))
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-floorplan
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' POST_PDN_TCL=$(TOP_HOME)/pdn_post.tcl do-floorplan
 
 top-place: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call content_stamp,top_place,$(TOP_PLACE_SCRIPTS))
@@ -122,16 +122,29 @@ top-final: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_BANK_GDS) $(call content_stamp,top_final,$(TOP_FINISH_SCRIPTS))
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS) do-finish do-gds
 
-# timing ECO on the routed top (eco.tcl), then the final report and GDS of its result
+# timing ECO on the routed top in two rounds (eco.tcl): the first on the flow's extraction, the
+# second on an extraction of the first round's routing, whose detours left slew misses that the
+# first round's placement estimates had not shown (run top-route-6). Then the final report and GDS.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/eco
-TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS)
+TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS) \
+	ECO_RESULTS=$(TOP_ECO_RESULTS)
+TOP_ECO_SCRIPTS = $(TOP_HOME)/eco.tcl $(TOP_HOME)/clock_split.tcl $(TOP_HOME)/eco_extract.tcl
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(call content_stamp,top_eco,$(TOP_HOME)/eco.tcl)
+$(TOP_ECO_RESULTS)/round1.odb: $(TOP_RESULTS)/6_final.gds $(call content_stamp,top_eco,$(TOP_ECO_SCRIPTS))
 	mkdir -p $(TOP_ECO_RESULTS)
-	$(TOP_ECO_ORFS) ECO_RESULTS=$(TOP_ECO_RESULTS) run RUN_SCRIPT=$(TOP_HOME)/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(TOP_ECO_ORFS) ECO_START=6_final ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_CLOCK_SPLIT=1 \
+		ECO_OUTPUT=round1 run RUN_SCRIPT=$(TOP_HOME)/eco.tcl RUN_LOG_NAME_STEM=eco_round1
+
+$(TOP_ECO_RESULTS)/round1.spef: $(TOP_ECO_RESULTS)/round1.odb
+	$(TOP_ECO_ORFS) ECO_START=../eco/round1 ECO_OUTPUT=round1 \
+		run RUN_SCRIPT=$(TOP_HOME)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/round1.spef
+	$(TOP_ECO_ORFS) ECO_START=../eco/round1 ECO_SPEF=$(TOP_ECO_RESULTS)/round1.spef ECO_CLOCK_SPLIT=0 \
+		ECO_OUTPUT=6_1_fill run RUN_SCRIPT=$(TOP_HOME)/eco.tcl RUN_LOG_NAME_STEM=eco_round2
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
