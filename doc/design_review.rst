@@ -141,7 +141,9 @@ Plan review
        wires (runs top-route-1 and top-route-2). With the east margin
        widened to 24 um, global route keeps 635 overflow after ten rounds,
        at the spine's crossings with the column channels and at the banks'
-       pin edges, and detailed routing ends clean (run top-route-5)
+       pin edges, and detailed routing ends clean (run top-route-5). With
+       a buffer at every bank output, global route keeps 453, most of it
+       on M7, and detailed routing again ends clean (run top-route-6)
    * - R13
      - minor
      - The eight macros take 66.9 of 100 um, leaving four pin channels of

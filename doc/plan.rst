@@ -876,14 +876,22 @@ the whole die, joined to the banks' M6 pins through M7 straps (0.544 um at
 10.8 um pitch over each bank), and rails in the channels joined to M8 by via
 stacks. M8 carries 2 um straps at 6 um pitch, alternating VDD and VSS. M9
 carries a band of four 2 um straps at 5 um pitch under each bump column, VSS
-centred at x = 8.4 + 40\ *i* um and VDD 20 um east of it. No M8 or M9 strap
+centred at x = 15.9 + 40\ *i* um and VDD 20 um east of it. No M8 or M9 strap
 is wider than the kit's 2 um limit.
 
-The mesh is fed at the chip's bump sites, VSS at (8.4 + 40\ *i*, 10 +
-40\ *j*) um and VDD at (28.4 + 40\ *i*, 30 + 40\ *j*) um, 91 and 72 sites.
-Each bump is taken as a 16 um pad that feeds every M9 strap under it, so the
-top's sign-off configuration lists, for each bump, points 3 um apart along
-each of its straps inside the core as the supply's sources.
+The mesh is fed at the chip's bump sites, VSS at (15.9 + 40\ *i*, 16.3 +
+40\ *j*) um and VDD at (35.9 + 40\ *i*, 36.3 + 40\ *j*) um, 78 and 72 sites.
+The die sits on the chip's bump grid so that every bank lies under three rows
+and three columns of bumps of each supply. With the grid 7.5 um further west
+and 6.3 um further south, VSS had only two of each over a bank, and its drop
+there was half as large again as that of VDD (run top-route-7). Each bump is
+taken as a 16 um pad that feeds every M9 strap under it, so the top's sign-off
+configuration lists, for each bump, points 3 um apart along each of its
+straps inside the core as the supply's sources.
+
+The analysis feeds a bank's current into the middle of each of its M6 supply
+pins, so a VDD and a VSS M7 strap stand 0.544 um either side of that point,
+and a second pair 1.632 um out.
 
 Scan
 ----

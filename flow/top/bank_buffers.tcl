@@ -1,8 +1,10 @@
 # Every bank output gets a buffer at its pin, as the top's own ports have. Left to repair, a bank's
 # output drove its whole top wire (87 fF, 393 ps of slew at SS) and the repeater went to the far
-# end (run top-route-5).
+# end (run top-route-5). The buffers stand 2.5 um from the bank, two rows inside the channel,
+# because the VSS rail of the row at the halo's edge has no via to the M5 straps, and at 1.5 um
+# their current dropped 20 mV along it (run top-route-7).
 set block [ord::get_db_block]
-set offset [ord::microns_to_dbu 1.5]
+set offset [ord::microns_to_dbu 2.5]
 set buffered 0
 foreach bank [$block getInsts] {
   if {[[$bank getMaster] getName] ne "qdm_bank"} {

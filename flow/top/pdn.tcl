@@ -11,10 +11,10 @@ add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M8} -width {2.0} -spacing {1.0} -pitch {6.0} -offset {1.0}
-# Each bump column stands on a band of four M9 straps at 5 um pitch, VSS centred at x = 8.4 + 40i
+# Each bump column stands on a band of four M9 straps at 5 um pitch, VSS centred at x = 15.9 + 40i
 # um and VDD 20 um east of it. Straps of M8 and M9 stay within the kit's 2 um width limit, and
 # pdngen drops a strap that is 2 um or less from another of its net.
-foreach net {VSS VDD} centre {7.32 27.32} {
+foreach net {VSS VDD} centre {14.82 34.82} {
   foreach shift {-7.5 -2.5 2.5 7.5} {
     add_pdn_stripe -grid {top} -layer {M9} -nets $net -width {2.0} -pitch {40.0} \
       -offset [expr {$centre + $shift}]
