@@ -41,6 +41,7 @@ if {$::env(ECO_CLOCK_SPLIT)} {
   source $::env(FLOW_TOP)/clock_split.tcl
 }
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+source $::env(FLOW_TOP)/cross_drivers.tcl
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 # 25 ps more hold margin at the banks' inputs, as in the tree stage
 set_clock_uncertainty -hold 35 [get_pins u_bank*/clk]

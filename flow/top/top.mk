@@ -128,7 +128,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_BANK_GDS) $(call co
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/eco
 TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS) \
 	ECO_RESULTS=$(TOP_ECO_RESULTS)
-TOP_ECO_SCRIPTS = $(TOP_HOME)/eco.tcl $(TOP_HOME)/clock_split.tcl $(TOP_HOME)/eco_extract.tcl
+TOP_ECO_SCRIPTS = $(TOP_HOME)/eco.tcl $(TOP_HOME)/clock_split.tcl $(TOP_HOME)/cross_drivers.tcl \
+	$(TOP_HOME)/eco_extract.tcl
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
