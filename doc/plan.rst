@@ -812,6 +812,11 @@ spine carried 261 to 347 nets, the north margin 74 to 217, the south margin
 lay at the east end of the spine and in the east margin, where the
 link-write and response buses meet their egress registers and pins.
 
+Every bank output drives a buffer in the spine 2.5 um from its pin, so the
+bank's own driver sees only a stub. A net that runs over a bank from the
+spine to a margin can have no repeater on that stretch, so its driver at
+the spine end is an x8 buffer or inverter.
+
 Power
 ~~~~~
 
@@ -866,6 +871,14 @@ the insertion delay in the bank's timing view (the midpoint of its minimum
 and maximum clock tree paths) reaches the mean arrival of the top's ``clk``
 registers. The tree's buffers are held in place through the repair that
 follows, so that hold buffers do not push them out of the channels.
+
+Each group of lower lockup latches gets a clock buffer of its own beside it,
+because the tree nets that reach the banks' delay buffers run 100 um along
+the spine. A tree net whose buffer loads lie across a bank from their driver
+gets, in the timing ECO, a buffer at the centre of those loads, so that the
+wire over the bank carries one load. Repair keeps 35 ps of hold uncertainty
+at the banks' clock pins, against 10 ps elsewhere, because flat timing read
+hold into the banks up to 20 ps worse than the banks' timing views.
 
 Power grid
 ----------
