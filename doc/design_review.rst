@@ -143,7 +143,8 @@ Plan review
        at the spine's crossings with the column channels and at the banks'
        pin edges, and detailed routing ends clean (run top-route-5). With
        a buffer at every bank output, global route keeps 453, most of it
-       on M7, and detailed routing again ends clean (run top-route-6)
+       on M7, and detailed routing again ends clean (run top-route-6);
+       367 with the buffers two rows into the channel (run top-route-8)
    * - R13
      - minor
      - The eight macros take 66.9 of 100 um, leaving four pin channels of

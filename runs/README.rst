@@ -119,6 +119,25 @@ the clock tree is read with ideal clocks and is only indicative.
      - V7.S.1-2-3, 288 markers in the grid
      - 17,226 top cells placed, 503.06 x 251.64 um
 
+   * - `top-route-7`_
+     - qdm_top
+     - GDS after the two-round ECO, partial sign-off
+     - -0.061 (func SS)
+     - -0.265
+     - +0.002
+     - 337 (global), 0 (detailed, also after the ECO)
+     - not run (the V7 clash of top-route-6 is in its grid)
+     - VDD IR 1.16%, VSS 1.70% at the banks (before the ECO)
+   * - `top-route-8`_
+     - qdm_top
+     - GDS after the two-round ECO, whole sign-off (VERDICT8)
+     - pass (every mode and corner)
+     - 0.000
+     - pass
+     - 367 (global), 0 (detailed, also after both ECO rounds)
+     - 0 (deck, sampled windows)
+     - 17,192 top cells placed, 19,943 instances after the ECO
+
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
 .. _top-place: top-place.rst
@@ -130,6 +149,8 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-route-4: top-route-4.rst
 .. _top-route-5: top-route-5.rst
 .. _top-route-6: top-route-6.rst
+.. _top-route-7: top-route-7.rst
+.. _top-route-8: top-route-8.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.
