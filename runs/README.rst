@@ -130,7 +130,7 @@ the clock tree is read with ideal clocks and is only indicative.
      - VDD IR 1.16%, VSS 1.70% at the banks (before the ECO)
    * - `top-route-8`_
      - qdm_top
-     - GDS after the two-round ECO, whole sign-off (VERDICT8)
+     - GDS after the two-round ECO, whole sign-off (OPEN: slew, clocks)
      - pass (every mode and corner)
      - 0.000
      - pass

@@ -54,7 +54,7 @@ The first whole run (``-j 10 --record``) ended SIGNOFF FAIL with 25 groups passe
 failures were pending-list bookkeeping. The clock-slew row had been removed after run
 top-route-7, where that check passed, and here it failed again on one register. The V7 row
 was still listed, although DRC now passes. With both rows corrected, the whole run was
-repeated (``-j 14 --record``) and ended RERUN_VERDICT. Setup, hold, IR drop, DRC, LVS,
+repeated (``-j 14 --record``) and ended SIGNOFF OPEN, with 26 groups passed and clocks, electrical and levels open. Setup, hold, IR drop, DRC, LVS,
 equivalence, bench, gate simulation, mutants and routing pass.
 
 .. list-table::

@@ -11,8 +11,8 @@ reads and credit adjustments leave on the east edge. The design is **not signed 
 
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
-| `qdm_bank` | routed, GDS | SIGNOFF OPEN: 26 groups pass, the mutant bar (23 of 30 caught, 26 needed) is open and listed | runs/bank-route-2, commit db11226 |
-| `qdm_top` | routed, timing ECO, GDS with the banks merged | SIGNOFF OPEN: 24 groups pass (DRC, LVS, equivalence, bench, mutants among them); setup, hold, slew, clocks and IR drop miss and are listed | runs/top-route-5, commit d7bd7cc |
+| `qdm_bank` | routed, GDS | SIGNOFF OPEN: 26 groups pass, the mutant bar (24 of 30 caught, 26 needed) is open and listed | runs/bank-route-2, commit db11226; mutants at commit 233e337 |
+| `qdm_top` | routed, two-round timing ECO, GDS with the banks merged | SIGNOFF OPEN: 26 groups pass (setup, hold, IR drop, DRC, LVS, equivalence, bench, mutants among them); slew, clock slew and port-register skew miss and are listed | runs/top-route-8, commit 4143b4e |
 
 RTL freeze: the RTL is frozen as of commit bb95a74 and unchanged since. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
@@ -26,32 +26,36 @@ change needs a reason from a report, a review or a failing test, named in its co
 | bank setup at SS, func (slack at least 0) | +29.2 ps | runs/bank-route-2, 141e5a5 |
 | bank hold at FF, func and shift | +7.5 ps | runs/bank-route-2, 141e5a5 |
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | runs/bank-route-2, 141e5a5 |
-| top setup at SS (slack at least 0) | -139 ps on 7 endpoints, **missed** | runs/top-route-5, d7bd7cc |
-| top hold at FF | -8.9 ps on 6 endpoints, **missed** | runs/top-route-5, d7bd7cc |
-| top static IR drop at most 1.5% | VDD 3.49%, VSS 3.87%, **missed** | runs/top-route-5, d7bd7cc |
-| top DRC and LVS | pass (DRC on 266 sampled windows; LVS traced to cell pins) | runs/top-route-5, d7bd7cc |
-| SLVT at most 25% of instances | bank 7.9%, top 3.6% | `make -C checks targets` on runs/top-route-5, d7bd7cc |
+| top setup and hold at SS, TT and FF, func and shift (slack at least 0) | pass | runs/top-route-8 |
+| top static IR drop at most 1.5% | VDD 1.34%, VSS 1.39% (banks at 62.8 mW each from their own run) | runs/top-route-8 |
+| top DRC and LVS | pass (DRC on 266 sampled windows; LVS traced to cell pins) | runs/top-route-8 |
+| top slew, clock slew and port-register skew | 132 pins over 320 ps (worst 1.10 ns), 97 ps clock slew on 1 register, 71.7 ps skew on 28 port registers, **missed** | runs/top-route-8 |
+| SLVT at most 25% of instances | bank 7.9%, top 2.2% | `make -C checks targets` on runs/top-route-8 |
 | bank about 21,000 cells | 23,558 synthesised with SHAPER_PROFILES 16 (corrected plan) | runs/bank-synth-first, c270bd9 |
-| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-5, d7bd7cc |
-| bank clock against the top's registers | banks at 476 to 517 ps, top registers at 496 ps mean (21 ps) | `make -C checks targets` on runs/top-route-5, d7bd7cc |
-| flat timing across both levels | func SS setup -185.2 ps, FF hold -28.2 ps, **missed** | `make -C checks flat-sta` on runs/top-route-5, d7bd7cc |
-| line and branch coverage at least 90% | 100% and 98.5% (bank bench) | runs/bank-route-2 |
-| mutants 26 of 30 and 14 of 20 in control | bank 23 and 18, top 26 and 19 | bank sign-off; `make signoff-function` |
+| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-8 |
+| bank clock against the top's registers | banks at 482 to 508 ps, top registers at 494 ps mean (13.6 ps) | `make -C checks targets` on runs/top-route-8 |
+| flat timing across both levels | func SS setup -28.9 ps, FF hold -2.0 ps, **missed** | `make -C checks flat-sta` on runs/top-route-8 |
+| line and branch coverage at least 90% | 100% and 99.0% (bank: the top's bench and the bank's own) | `signoff run signoff/qdm_bank.toml --only design,bench,coverage,mutants`, 233e337 |
+| mutants 26 of 30 and 14 of 20 in control | bank 24 and 20 (23 and 18 by the design's own bench, which binds at a release), top 26 and 19 | same run; top sign-off of runs/top-route-8 |
 
 Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) are estimates.
 
 ## Open
 
-- `qdm_top` misses setup (-139 ps) where bank outputs drive long top wires without a buffer at
-  the pin, hold (-8.9 ps), slew (133 pins), port-register skew (2 registers), the lockup
-  latches' clock slew and its IR drop share (3.5 to 3.9% against 1.5%); see runs/top-route-5
-  and signoff/pending. The next pass buffers every bank output at its pin, gives the lockups a
-  clock buffer of their own and widens the M8 and M9 mesh.
-- Global route of the top still ends with 635 overflow, about 270 of it in gcells at the banks'
-  pin edges that the abstract leaves with M7 alone; detailed routing ends clean. Review finding
-  R12 stays open for that reason.
-- The bank's mutant bar (signoff/pending): seven survivors that no short bench reaches.
-- Flat timing across both levels fails (signoff/pending, key flat_timing).
+- `qdm_top` slew: 132 pins over 320 ps at SS, on nets that run from the spine over a bank to a
+  margin with no repeater on the way (worst 1.10 ns). Each ECO round's routing comes out about
+  65 ps and some hundred slew misses worse than the placement estimates it repaired on. The
+  next step is a repeater in the column channel for each such net, placed before the ECO.
+- `qdm_top` clock tree: port-register skew (71.7 ps on 28 registers) and the clock slew of one
+  register that hangs on a fourth-level tree net.
+- Flat timing across both levels misses by -28.9 ps (setup, bank to top) and -2.0 ps (hold)
+  where the top's timing through the banks' views passes (signoff/pending, key flat_timing).
+- The bank's mutant bar: 24 of 30 caught with the bank's own bench, 23 by the design's bench
+  alone, which binds at a release; the six survivors are explained in signoff/pending.
+- Global route of the top keeps 367 overflow, nearly all on M7; detailed routing ends clean.
+  Review finding R12 stays open for that reason.
+- The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
+  2 um. The grid keeps every M8 and M9 strap at 2 um or less.
 - The ECO revision has not been started.
 
 ## Use
