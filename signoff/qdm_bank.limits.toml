@@ -28,3 +28,9 @@ uncertainty_ns = [0.010, 0.035]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.010, 0.035]
+
+# outline at RTL freeze: near square at 54% starting utilisation of the synthesised bank
+[[goal]]
+figure = "die_area_um2"
+min = 11150.0
+max = 11450.0

@@ -75,3 +75,9 @@ min = 4.0
 [[goal]]
 figure = "bench_deq_latency_cycles"
 max = 11
+
+# outline at RTL freeze: two rows of four banks, 12 um channels, 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 126000.0
+max = 127000.0
