@@ -13,9 +13,9 @@ TOP_RESULTS ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/base
 stages = $(wildcard $(1)/6_final.odb $(1)/4_cts.odb $(1)/3_place.odb)
 latest = $(if $(call stages,$(1)),$(shell ls -t $(call stages,$(1)) | head -1),$(1)/3_place.odb)
 BANK_DB ?= $(call latest,$(BANK_RESULTS))
-# the top's timing ECO, once it has been run, gives its final database
-TOP_ECO_DB ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/eco/6_final.odb
-TOP_DB ?= $(if $(wildcard $(TOP_ECO_DB)),$(TOP_ECO_DB),$(call latest,$(TOP_RESULTS)))
+# the top's timing closure, once it has been run, gives its final database
+TOP_CLOSURE_DB ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/closure/6_final.odb
+TOP_DB ?= $(if $(wildcard $(TOP_CLOSURE_DB)),$(TOP_CLOSURE_DB),$(call latest,$(TOP_RESULTS)))
 
 # a script in the flow's environment of a level, with its logs under $(OUT)
 flow_run = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile \

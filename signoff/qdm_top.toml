@@ -3,9 +3,9 @@ design = "designs/qdm_top.json"
 
 [vars]
 views = "build/orfs/top/views"
-# the top's flow folder, and in it the routed top after its timing ECO (make top-eco)
+# the top's flow folder, and in it the routed top after its timing closure (make top-closure)
 top = "build/orfs/top/results/asap7/qdm_top"
-layout = "$top/eco"
+layout = "$top/closure"
 
 [files]
 synth = "$top/base/1_2_yosys.v"

@@ -122,31 +122,31 @@ top-final: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_BANK_GDS) $(call content_stamp,top_final,$(TOP_FINISH_SCRIPTS))
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS) do-finish do-gds
 
-# timing ECO on the routed top in two rounds (eco.tcl): the first on the flow's extraction, the
+# timing closure on the routed top in two rounds (closure.tcl): the first on the flow's extraction, the
 # second on an extraction of the first round's routing, whose detours left slew misses that the
 # first round's placement estimates had not shown (run top-route-6). Then the final report and GDS.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/eco
-TOP_ECO_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS) \
-	ECO_RESULTS=$(TOP_ECO_RESULTS)
-TOP_ECO_SCRIPTS = $(TOP_HOME)/eco.tcl $(TOP_HOME)/clock_split.tcl $(TOP_HOME)/cross_drivers.tcl \
-	$(TOP_HOME)/eco_extract.tcl
+TOP_CLOSURE_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/closure
+TOP_CLOSURE_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS) \
+	CLOSURE_RESULTS=$(TOP_CLOSURE_RESULTS)
+TOP_CLOSURE_SCRIPTS = $(TOP_HOME)/closure.tcl $(TOP_HOME)/clock_split.tcl $(TOP_HOME)/cross_drivers.tcl \
+	$(TOP_HOME)/closure_extract.tcl
 
-.PHONY: top-eco
-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+.PHONY: top-closure
+top-closure: $(TOP_CLOSURE_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/round1.odb: $(TOP_RESULTS)/6_final.gds $(call content_stamp,top_eco,$(TOP_ECO_SCRIPTS))
-	mkdir -p $(TOP_ECO_RESULTS)
-	$(TOP_ECO_ORFS) ECO_START=6_final ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_CLOCK_SPLIT=1 \
-		ECO_OUTPUT=round1 run RUN_SCRIPT=$(TOP_HOME)/eco.tcl RUN_LOG_NAME_STEM=eco_round1
+$(TOP_CLOSURE_RESULTS)/round1.odb: $(TOP_RESULTS)/6_final.gds $(call content_stamp,top_closure,$(TOP_CLOSURE_SCRIPTS))
+	mkdir -p $(TOP_CLOSURE_RESULTS)
+	$(TOP_CLOSURE_ORFS) CLOSURE_START=6_final CLOSURE_SPEF=$(TOP_RESULTS)/6_final.spef CLOSURE_CLOCK_SPLIT=1 \
+		CLOSURE_OUTPUT=round1 run RUN_SCRIPT=$(TOP_HOME)/closure.tcl RUN_LOG_NAME_STEM=closure_round1
 
-$(TOP_ECO_RESULTS)/round1.spef: $(TOP_ECO_RESULTS)/round1.odb
-	$(TOP_ECO_ORFS) ECO_START=../eco/round1 ECO_OUTPUT=round1 \
-		run RUN_SCRIPT=$(TOP_HOME)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
+$(TOP_CLOSURE_RESULTS)/round1.spef: $(TOP_CLOSURE_RESULTS)/round1.odb
+	$(TOP_CLOSURE_ORFS) CLOSURE_START=../closure/round1 CLOSURE_OUTPUT=round1 \
+		run RUN_SCRIPT=$(TOP_HOME)/closure_extract.tcl RUN_LOG_NAME_STEM=closure_extract
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/round1.spef
-	$(TOP_ECO_ORFS) ECO_START=../eco/round1 ECO_SPEF=$(TOP_ECO_RESULTS)/round1.spef ECO_CLOCK_SPLIT=0 \
-		ECO_OUTPUT=6_1_fill run RUN_SCRIPT=$(TOP_HOME)/eco.tcl RUN_LOG_NAME_STEM=eco_round2
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+$(TOP_CLOSURE_RESULTS)/6_1_fill.odb: $(TOP_CLOSURE_RESULTS)/round1.spef
+	$(TOP_CLOSURE_ORFS) CLOSURE_START=../closure/round1 CLOSURE_SPEF=$(TOP_CLOSURE_RESULTS)/round1.spef CLOSURE_CLOCK_SPLIT=0 \
+		CLOSURE_OUTPUT=6_1_fill run RUN_SCRIPT=$(TOP_HOME)/closure.tcl RUN_LOG_NAME_STEM=closure_round2
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_CLOSURE_RESULTS)/5_route.sdc
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
-	$(TOP_ECO_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+$(TOP_CLOSURE_RESULTS)/6_final.gds: $(TOP_CLOSURE_RESULTS)/6_1_fill.odb
+	$(TOP_CLOSURE_ORFS) FLOW_VARIANT=closure do-6_final.sdc do-6_report do-gds

@@ -1,15 +1,15 @@
-# one round of the timing ECO on the routed top, with the parasitics extracted from its start
+# one round of timing closure on the routed top, with the parasitics extracted from its start
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_START).odb $::env(ECO_START).sdc
-set eco_dir $::env(ECO_RESULTS)
-file mkdir $eco_dir
+load_design $::env(CLOSURE_START).odb $::env(CLOSURE_START).sdc
+set closure_dir $::env(CLOSURE_RESULTS)
+file mkdir $closure_dir
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  read_spef -corner $corner $::env(CLOSURE_SPEF)
 }
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -max
@@ -37,7 +37,7 @@ remove_fillers
 set before [net_signatures $block]
 
 global_route -start_incremental
-if {$::env(ECO_CLOCK_SPLIT)} {
+if {$::env(CLOSURE_CLOCK_SPLIT)} {
   source $::env(FLOW_TOP)/clock_split.tcl
 }
 repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -47,7 +47,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 set_clock_uncertainty -hold 35 [get_pins u_bank*/clk]
 repair_timing -hold -hold_margin 5 -verbose
 
-# The nets that repair makes have no extracted wires, and the first ECO
+# The nets that repair makes have no extracted wires, and the first round
 # left 274 slew misses of up to 1.1 ns on them. A second pass estimates
 # every wire from placement and mends their slew.
 source $::env(LAYER_PARASITICS_FILE)
@@ -69,13 +69,13 @@ dict for {name pins} [net_signatures $block] {
   }
   incr changed
 }
-utl::info FLW 990 "$changed nets changed by the ECO"
+utl::info FLW 990 "$changed nets changed by the closure round"
 
 global_route -end_incremental -allow_congestion -congestion_iterations 5
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $eco_dir/$::env(ECO_OUTPUT).odb
-write_sdc -no_timestamp $eco_dir/$::env(ECO_OUTPUT).sdc
+write_db $closure_dir/$::env(CLOSURE_OUTPUT).odb
+write_sdc -no_timestamp $closure_dir/$::env(CLOSURE_OUTPUT).sdc
