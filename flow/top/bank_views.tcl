@@ -9,21 +9,20 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 
-# the view leaves out the driving cell on the clock port, because
-# write_timing_model would add its delay to every arc of the bank
+# The view leaves out the SDC's driving cells, because write_timing_model would add their delay
+# to every arc of the bank. Each port keeps the transition that its BUFx2 gives on the routed
+# bank's pin loads.
+set transitions [dict create \
+  SS {clock 57 data 25} \
+  TT {clock 37 data 17} \
+  FF {clock 27 data 12}]
 set clock_ports [split $::env(VIEW_CLOCK_PORTS)]
 rename set_driving_cell set_driving_cell_all
 proc set_driving_cell {args} {
-  global clock_ports
-  set objects [lindex $args end]
-  set kept {}
-  foreach port [get_ports $objects] {
-    if {[get_name $port] ni $clock_ports} {
-      lappend kept $port
-    }
-  }
-  if {[llength $kept]} {
-    set_driving_cell_all {*}[lrange $args 0 end-1] $kept
+  global clock_ports transitions corner
+  foreach port [get_ports [lindex $args end]] {
+    set kind [expr {[get_name $port] in $clock_ports ? "clock" : "data"}]
+    set_input_transition [dict get $transitions $corner $kind] $port
   }
 }
 read_sdc $::env(BANK_SDC)
@@ -43,6 +42,25 @@ if {$::env(VIEW_CLOCK_TREE)} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name qdm_bank_$corner -cell_name qdm_bank $views/qdm_bank_$corner.lib
+
+# The view's clock-to-output arcs and checks have no transition index, so the clock pin carries
+# its transition as a limit for the top.
+set view $views/qdm_bank_$corner.lib
+set handle [open $view]
+set text [read $handle]
+close $handle
+set limit [dict get $transitions $corner clock]
+foreach port $clock_ports {
+  set start [string first "pin(\"$port\")" $text]
+  set end [string first "\n" $text [string first "capacitance :" $text $start]]
+  if {$start < 0 || $end < 0} {
+    error "no clock pin $port in $view"
+  }
+  set text [string replace $text $end $end "\n      max_transition : $limit;\n"]
+}
+set handle [open $view w]
+puts -nonewline $handle $text
+close $handle
 # The abstract blocks M1 to M5 over the whole bank, but on M6 only the bank's own wires, so that the
 # top can run horizontal wires over the banks between them. The channels alone overflowed at global
 # route.

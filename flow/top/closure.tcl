@@ -36,6 +36,8 @@ set block [ord::get_db_block]
 remove_fillers
 set before [net_signatures $block]
 
+source $::env(FLOW_TOP)/route_layers.tcl
+widen_route_layers
 global_route -start_incremental
 if {$::env(CLOSURE_CLOCK_SPLIT)} {
   source $::env(FLOW_TOP)/clock_split.tcl
@@ -43,8 +45,8 @@ if {$::env(CLOSURE_CLOCK_SPLIT)} {
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 source $::env(FLOW_TOP)/cross_drivers.tcl
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-# 25 ps more hold margin at the banks' inputs, as in the tree stage
-set_clock_uncertainty -hold 35 [get_pins u_bank*/clk]
+# 10 ps more hold margin at the banks' inputs, as in the tree stage
+set_clock_uncertainty -hold 20 [get_pins u_bank*/clk]
 repair_timing -hold -hold_margin 5 -verbose
 
 # The nets that repair makes have no extracted wires, and the first round
@@ -72,7 +74,8 @@ dict for {name pins} [net_signatures $block] {
 utl::info FLW 990 "$changed nets changed by the closure round"
 
 global_route -end_incremental -allow_congestion -congestion_iterations 5
-detailed_route -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -verbose 1
+narrow_route_layers
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect

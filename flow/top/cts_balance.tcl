@@ -33,7 +33,10 @@ foreach latch [$block getInsts] {
 
 # The banks' registers are balanced against the top's: each bank's clock pin gets delay buffers
 # until the pin's arrival plus the insertion in the bank's view reaches the mean arrival of the
-# top's own clk registers.
+# top's own clk registers. The first buffer goes in even where none is needed for delay. Banks fed
+# straight from a trunk net saw 220 ps of clock transition at the pin, which the views cannot
+# carry, and flat timing then read setup 38 ps and hold 11 to 30 ps worse than the views did (run
+# top-route-8).
 proc view_insertion {lib} {
   set handle [open $lib]
   set text [read $handle]
@@ -83,7 +86,7 @@ foreach bank [$block getInsts] {
   set added 0
   while {$added < 12} {
     set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
-    if {$arrival > $target - 15} {
+    if {$added > 0 && $arrival > $target - 15} {
       break
     }
     set net [[$bank findITerm clk] getNet]

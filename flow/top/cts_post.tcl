@@ -41,6 +41,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 946 "$count lockup latch groups buffered"
 
+source $::env(FLOW_TOP)/port_clocks.tcl
+
 # the balance buffers are legalised before the tree is held
 detailed_placement
 
@@ -59,8 +61,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 941 "$held clock tree cells held in place"
 
-# Flat timing read hold into the banks up to 20 ps worse than the top through the banks' views
-# (run top-route-5), so repair keeps 25 ps more hold margin at the banks' inputs.
-set_clock_uncertainty -hold 35 [get_pins u_bank*/clk]
+# The banks' views cannot carry the bank's own derates, which are about 5% of its 170 ps clock
+# insertion at FF, so flat timing reads hold into a bank 3 to 4 ps worse than the views do with the
+# pin buffers in place (run top-route-8, views rewritten). Repair keeps 10 ps more hold margin at
+# the banks' inputs.
+set_clock_uncertainty -hold 20 [get_pins u_bank*/clk]
 
 source $::env(FLOW_COMMON)/cts_repair.tcl

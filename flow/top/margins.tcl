@@ -51,5 +51,6 @@ into_margin $block {u_lwr_merge} $west $east [expr {$upper_top + $inset}] [expr 
 into_margin $block {u_lrd_merge u_link_return u_reconciler} $west $east \
   [expr {[$core yMin] + $inset}] [expr {$lower_bottom - $inset}]
 
-# bank outputs get their buffers once the cells are placed
+# bank outputs get their buffers once the cells are placed, then every crossing its driver
 source [file join [file dirname [info script]] bank_buffers.tcl]
+source [file join [file dirname [info script]] crossings.tcl]

@@ -58,7 +58,7 @@ TOP_SETTINGS = $(TOP_HOME)/config.mk $(TOP_HOME)/outline.tcl $(TOP_HOME)/../comm
 	$(TOP_HOME)/../common/asap7.mk $(TOP_HOME)/../common/wire_rc.tcl
 TOP_FLOORPLAN_SCRIPTS = $(TOP_HOME)/scan_swap.tcl $(TOP_HOME)/banks.tcl $(TOP_HOME)/keepouts.tcl \
 	$(TOP_HOME)/pdn.tcl $(TOP_HOME)/pdn_post.tcl
-TOP_PLACE_SCRIPTS = $(TOP_HOME)/pins.tcl $(TOP_HOME)/margins.tcl $(TOP_HOME)/bank_buffers.tcl
+TOP_PLACE_SCRIPTS = $(TOP_HOME)/pins.tcl $(TOP_HOME)/margins.tcl $(TOP_HOME)/bank_buffers.tcl $(TOP_HOME)/crossings.tcl
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-grt top-picture
 
@@ -101,7 +101,7 @@ top-picture: $(TOP_PICTURE_DB)
 include $(TOP_HOME)/layout.mk
 include $(TOP_HOME)/route.mk
 include $(TOP_HOME)/finish.mk
-TOP_CTS_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/cts_pre.tcl $(TOP_HOME)/cts_balance.tcl $(TOP_HOME)/scan_stitch.tcl $(TOP_HOME)/../common/port_buffers.tcl $(TOP_HOME)/cts_post.tcl $(TOP_HOME)/../common/cts_repair.tcl
+TOP_CTS_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/cts_pre.tcl $(TOP_HOME)/cts_balance.tcl $(TOP_HOME)/port_clocks.tcl $(TOP_HOME)/scan_stitch.tcl $(TOP_HOME)/../common/port_buffers.tcl $(TOP_HOME)/cts_post.tcl $(TOP_HOME)/../common/cts_repair.tcl
 TOP_FINISH_SCRIPTS = $(TOP_HOME)/layout.mk $(TOP_HOME)/finish.mk $(TOP_HOME)/final_rc.tcl
 
 .PHONY: top-cts top-grt-stage top-route top-final
@@ -111,7 +111,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,top_ct
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) do-cts
 
 top-grt-stage: $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,top_route,$(TOP_HOME)/route.mk $(TOP_HOME)/grt_pre.tcl)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,top_route,$(TOP_HOME)/route.mk $(TOP_HOME)/grt_pre.tcl $(TOP_HOME)/grt_post.tcl $(TOP_HOME)/route_layers.tcl)
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_ROUTE_ARGS) do-5_1_grt
 
 top-route: $(TOP_RESULTS)/5_route.odb
@@ -129,7 +129,7 @@ TOP_CLOSURE_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/closure
 TOP_CLOSURE_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS) \
 	CLOSURE_RESULTS=$(TOP_CLOSURE_RESULTS)
 TOP_CLOSURE_SCRIPTS = $(TOP_HOME)/closure.tcl $(TOP_HOME)/clock_split.tcl $(TOP_HOME)/cross_drivers.tcl \
-	$(TOP_HOME)/closure_extract.tcl
+	$(TOP_HOME)/closure_extract.tcl $(TOP_HOME)/route_layers.tcl
 
 .PHONY: top-closure
 top-closure: $(TOP_CLOSURE_RESULTS)/6_final.gds
@@ -150,3 +150,14 @@ $(TOP_CLOSURE_RESULTS)/6_1_fill.odb: $(TOP_CLOSURE_RESULTS)/round1.spef
 
 $(TOP_CLOSURE_RESULTS)/6_final.gds: $(TOP_CLOSURE_RESULTS)/6_1_fill.odb
 	$(TOP_CLOSURE_ORFS) FLOW_VARIANT=closure do-6_final.sdc do-6_report do-gds
+
+# placement estimates against the extraction of the routed top, net by net
+.PHONY: top-rc-correlation
+top-rc-correlation: $(TOP_CLOSURE_RESULTS)/6_final.gds
+	for source in estimate spef; do \
+	  $(TOP_CLOSURE_ORFS) RC_START=../closure/6_final RC_SPEF=$(TOP_CLOSURE_RESULTS)/6_final.spef RC_SOURCE=$$source \
+	    RC_OUTPUT=$(TOP_REPORTS)/rc_$$source.tsv run RUN_SCRIPT=$(TOP_HOME)/rc_correlation.tcl \
+	    RUN_LOG_NAME_STEM=rc_$$source || exit 1; \
+	done
+	tclsh $(TOP_HOME)/rc_compare.tcl $(TOP_REPORTS)/rc_estimate.tsv $(TOP_REPORTS)/rc_spef.tsv \
+		| tee $(TOP_REPORTS)/rc_correlation.txt
