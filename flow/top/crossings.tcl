@@ -4,7 +4,7 @@
 # (grt_pre.tcl). Left to repair on placement estimates, such nets kept weak drivers and ran down
 # the column channels on M3, up to 1.10 ns of slew at SS (run top-route-8).
 set block [ord::get_db_block]
-set offset [ord::microns_to_dbu 2.5]
+set ::offset [ord::microns_to_dbu 2.5]
 set spread_limit [ord::microns_to_dbu 12.0]
 
 # bands from south to north: 0 south margin, 1 lower row, 2 spine, 3 upper row, 4 north margin
@@ -14,45 +14,43 @@ foreach inst [$block getInsts] {
     lappend rows [$inst getOrient] [$inst getBBox]
   }
 }
-set lower_min 1e12
-set lower_max -1e12
-set upper_min 1e12
-set upper_max -1e12
+set ::lower_min 1e12
+set ::lower_max -1e12
+set ::upper_min 1e12
+set ::upper_max -1e12
 set west 1e12
 set east -1e12
 foreach {orient box} $rows {
   if {$orient eq "MX"} {
-    set lower_min [expr {min($lower_min, [$box yMin])}]
-    set lower_max [expr {max($lower_max, [$box yMax])}]
+    set ::lower_min [expr {min($::lower_min, [$box yMin])}]
+    set ::lower_max [expr {max($::lower_max, [$box yMax])}]
   } else {
-    set upper_min [expr {min($upper_min, [$box yMin])}]
-    set upper_max [expr {max($upper_max, [$box yMax])}]
+    set ::upper_min [expr {min($::upper_min, [$box yMin])}]
+    set ::upper_max [expr {max($::upper_max, [$box yMax])}]
   }
   set west [expr {min($west, [$box xMin])}]
   set east [expr {max($east, [$box xMax])}]
 }
 
 proc band {y} {
-  global lower_min lower_max upper_min upper_max
-  if {$y < $lower_min} { return 0 }
-  if {$y <= $lower_max} { return 1 }
-  if {$y < $upper_min} { return 2 }
-  if {$y <= $upper_max} { return 3 }
+  if {$y < $::lower_min} { return 0 }
+  if {$y <= $::lower_max} { return 1 }
+  if {$y < $::upper_min} { return 2 }
+  if {$y <= $::upper_max} { return 3 }
   return 4
 }
 
 # the edge of the row next to a band, just outside the row, in that band
 proc edge {from to} {
-  global lower_min lower_max upper_min upper_max offset
   if {$to > $from} {
-    return [expr {$from == 0 ? $lower_min - $offset : $upper_min - $offset}]
+    return [expr {$from == 0 ? $::lower_min - $::offset : $::upper_min - $::offset}]
   }
-  return [expr {$from == 4 ? $upper_max + $offset : $lower_max + $offset}]
+  return [expr {$from == 4 ? $::upper_max + $::offset : $::lower_max + $::offset}]
 }
 
 # a buffer that takes the given loads off the net
 proc split_net {net pins master name x y} {
-  global block
+  set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
   set branch [odb::dbNet_create $block $name]
   foreach iterm $pins {

@@ -1,16 +1,19 @@
 # per-net wire figures of the routed top, from placement estimates or from the extraction
 # (RC_SOURCE = estimate or spef), for rc_compare.tcl
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(RC_START).odb $::env(RC_START).sdc
+foreach lib $::env(RC_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(RC_DB)
+set ::clock_tree_built 1
+read_sdc $::env(RC_SDC)
 set_propagated_clock [all_clocks]
 if {$::env(RC_SOURCE) eq "spef"} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RC_SPEF)
-  }
+  read_spef $::env(RC_SPEF)
 } else {
   source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
 }
+report_worst_slack -max
 
 # signal nets whose pins lie more than 40 um apart
 set block [ord::get_db_block]

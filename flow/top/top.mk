@@ -151,13 +151,15 @@ $(TOP_CLOSURE_RESULTS)/6_1_fill.odb: $(TOP_CLOSURE_RESULTS)/round1.spef
 $(TOP_CLOSURE_RESULTS)/6_final.gds: $(TOP_CLOSURE_RESULTS)/6_1_fill.odb
 	$(TOP_CLOSURE_ORFS) FLOW_VARIANT=closure do-6_final.sdc do-6_report do-gds
 
-# placement estimates against the extraction of the routed top, net by net
+# placement estimates against the extraction of the routed top, net by net, at SS
 .PHONY: top-rc-correlation
 top-rc-correlation: $(TOP_CLOSURE_RESULTS)/6_final.gds
 	for source in estimate spef; do \
-	  $(TOP_CLOSURE_ORFS) RC_START=../closure/6_final RC_SPEF=$(TOP_CLOSURE_RESULTS)/6_final.spef RC_SOURCE=$$source \
-	    RC_OUTPUT=$(TOP_REPORTS)/rc_$$source.tsv run RUN_SCRIPT=$(TOP_HOME)/rc_correlation.tcl \
-	    RUN_LOG_NAME_STEM=rc_$$source || exit 1; \
+	  RC_SOURCE=$$source RC_LIBS='$(TOP_REPORT_LIBS)' RC_DB=$(TOP_CLOSURE_RESULTS)/6_final.odb RC_SDC=$(TOP_SDC) \
+	  RC_SPEF=$(TOP_CLOSURE_RESULTS)/6_final.spef RC_OUTPUT=$(TOP_REPORTS)/rc_$$source.tsv \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYER_PARASITICS_FILE=$(TOP_HOME)/../common/wire_rc.tcl \
+	  openroad -no_init -exit -threads $(TOP_CORES) $(TOP_HOME)/rc_correlation.tcl > $(TOP_REPORTS)/rc_$$source.log 2>&1 \
+	  || exit 1; \
 	done
 	tclsh $(TOP_HOME)/rc_compare.tcl $(TOP_REPORTS)/rc_estimate.tsv $(TOP_REPORTS)/rc_spef.tsv \
 		| tee $(TOP_REPORTS)/rc_correlation.txt
