@@ -75,7 +75,7 @@ utl::info FLW 990 "$changed nets changed by the closure round"
 
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 narrow_route_layers
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
