@@ -385,6 +385,16 @@ package qdm_ref_model;
     end
   endfunction
 
+  // an upset in the macro itself, with no operation of the queue in flight, is met at once
+  // because a scrub may read the row before any command does
+  function automatic void upset(int q, int word, logic [63:0] flips);
+    if (q_fault_word[q] >= 0)
+      bench_fault($sformatf("upset on queue %0d with an injected fault still in the macro", q));
+    q_fault_word[q] = word;
+    q_fault_flips[q] = flips;
+    meet_fault(q);
+  endfunction
+
   // operations within six slots of an injection take the clean value by forwarding and
   // rewrite the row, so the fault is gone
   function automatic void touch(int q, longint slot_low, longint slot_high);

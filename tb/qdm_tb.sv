@@ -1563,6 +1563,59 @@ module qdm_tb;
     go(24);
   endtask
 
+  // storage upsets in the macros themselves, which land with the row write of the pending-head
+  // entry that a dequeue of the queue parks; dequeues of empty queues on lane 1 take every slot
+  // of the bank meanwhile, so that no scrub of the queue writes its row around the upset
+  int busy_serial = 0;
+
+  task automatic busy_cycle(int bank);
+    if (!deq_present[1]) begin
+      put_dequeue(1, queue_of(bank, 496 + busy_serial % 14));
+      busy_serial++;
+    end
+    go();
+  endtask
+
+  function automatic string macro_scope(int q, int word);
+    return $sformatf("*.u_bank%0d.*g_macro[%0d]*", q & 7, word * 4 + (q >> 3) / 128);
+  endfunction
+
+  task automatic upset_after_row_write(int q, int lane, logic [63:0] flips0, logic [63:0] flips1);
+    int b = q & 7;
+    int unsigned first = fakeregfile_128x64_upset::applied;
+    int unsigned wanted = 0;
+    longint limit;
+    repeat (10)
+      busy_cycle(b);
+    while (deq_present[lane])
+      busy_cycle(b);
+    put_dequeue(lane, q);
+    if (flips0 != 0) begin
+      fakeregfile_128x64_upset::request(macro_scope(q, 0), 7'((q >> 3) % 128), flips0, 1);
+      wanted++;
+      busy_cycle(b);
+    end
+    if (flips1 != 0) begin
+      fakeregfile_128x64_upset::request(macro_scope(q, 1), 7'((q >> 3) % 128), flips1, 1);
+      wanted++;
+      busy_cycle(b);
+    end
+    limit = cycle_count + 80;
+    while (fakeregfile_128x64_upset::applied - first < wanted && cycle_count < limit)
+      busy_cycle(b);
+    repeat (8)
+      busy_cycle(b);
+    if (fakeregfile_128x64_upset::applied - first != wanted) begin
+      fail($sformatf("%0d of %0d upsets of queue %0d landed with its row write",
+                     fakeregfile_128x64_upset::applied - first, wanted, q));
+      return;
+    end
+    if (flips0 != 0)
+      upset(q, 0, flips0);
+    if (flips1 != 0)
+      upset(q, 1, flips1);
+  endtask
+
   task automatic run_ecc();
     int queues[$];
     int singles[$];
@@ -1766,6 +1819,42 @@ module qdm_tb;
     $display("CHECK [review case 5] double errors in profile, credit, timestamp and pointer check bits of codeword 1");
     foreach (others[i])
       queues.push_back(others[i]);
+
+    // a double error in codeword 0 after a row write is resolved by the pointer check that the
+    // row write stored, one pointer bit corrected or two found
+    label = "R9 double errors after a row write";
+    others.delete();
+    others.push_back(fresh_queue(0));
+    others.push_back(fresh_queue(0));
+    others.push_back(fresh_queue(3));
+    fill(others, 6);
+    go(30);
+    upset_after_row_write(others[0], 2, (64'd1 << 3) | (64'd1 << 40), 0);
+    upset_after_row_write(others[1], 2, (64'd1 << 25) | (64'd1 << 47), 0);
+    upset_after_row_write(others[2], 0, (64'd1 << 2) | (64'd1 << 20), 0);
+    foreach (others[i]) begin
+      dequeue_now(2, others[i]);
+      go(2);
+    end
+    wait_reconciles(8000);
+    $display("CHECK [R9] double errors in codeword 0 after a row write, pointers restored from its check");
+    foreach (others[i])
+      queues.push_back(others[i]);
+
+    // single errors in both codewords of a row write, on stored check bits
+    label = "R8/R9 single errors after a row write";
+    others.delete();
+    others.push_back(queue_of(0, 160));
+    fill(others, 5);
+    go(30);
+    upset_after_row_write(others[0], 2, 64'd1 << 61, 64'd1 << 60);
+    settle();
+    read_queue(others[0], 0, 7);
+    dequeue_now(2, others[0]);
+    go(14);
+    read_queue(others[0], 2, 3);
+    $display("CHECK [R8/R9] single errors in both codewords of a row write corrected without a trace");
+    queues.push_back(others[0]);
 
     label = "ECC contents";
     settle();

@@ -658,6 +658,7 @@ module qdm_bank_tb;
     int paced;
     int filler;
     longint target;
+    int unsigned landed;
     queue = 165;
     paced = 300;
     filler = 3;
@@ -684,10 +685,18 @@ module qdm_bank_tb;
     if (ticks != target)
       fail($sformatf("%0d ticks given, %0d planned", ticks, target));
 
-    // the dequeue parks the row in an entry, whose row write carries the new time stamp
+    // the dequeue parks the row in an entry, whose row write carries the new time stamp, and
+    // a single upset of a stored check bit of codeword 1 lands with that row write
     label = "late dequeue";
     dequeue(queue, 2);
-    fill(filler, 40);
+    fill(filler, 8);
+    landed = fakeregfile_128x64_upset::applied;
+    fakeregfile_128x64_upset::request($sformatf("*.g_macro[%0d]*", 4 + queue / 128), 7'(queue % 128), 64'd1 << 60,
+                                      1);
+    fill(filler, 32);
+    if (fakeregfile_128x64_upset::applied - landed != 1)
+      fail($sformatf("%0d upsets landed with the row write of queue %0d, expected 1",
+                     fakeregfile_128x64_upset::applied - landed, queue));
     read_all(queue);
     dequeue(paced, 1);
     read_all(paced);
