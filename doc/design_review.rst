@@ -205,10 +205,12 @@ Second review
        fail or "correct" a sound head.
      - The entry parks both codewords, forwards both, and writes both rows
        with the pointer check recomputed.
-     - Model ``pipeline-entry-word0``. The ``ecc`` case (double error in
-       the length after a dequeue that waited) runs the sequence but cannot
-       show the fault, because INJECT_ERROR rewrites the row with a fresh
-       pointer check.
+     - Model ``pipeline-entry-word0``. The ``ecc`` case lands double
+       errors in codeword 0 at the storage of the SRAM model, on the row
+       write of an entry that waited, so the pointer check written with it
+       decides the outcome (one pointer bit corrected, two marking the queue
+       failed). INJECT_ERROR alone could not show the fault, because it
+       rewrites the row with a fresh pointer check.
    * - S4
      - serious
      - While the reconciler walks a long list, uncorrectable errors in

@@ -813,9 +813,20 @@ lay at the east end of the spine and in the east margin, where the
 link-write and response buses meet their egress registers and pins.
 
 Every bank output drives a buffer in the spine 2.5 um from its pin, so the
-bank's own driver sees only a stub. A net that runs over a bank from the
-spine to a margin can have no repeater on that stretch, so its driver at
-the spine end is an x8 buffer or inverter.
+bank's own driver sees only a stub. A net that runs over a bank row between
+the spine and a margin is a planned crossing. After global placement each
+crossing gets an x8 buffer at the row's edge on its driver's side, or its
+existing buffer there is made x8, and a repeater at the far edge where its
+loads spread more than 12 um. No cell can stand over a bank, so the
+crossing runs unbuffered and straight over the bank on M7.
+
+Global route takes M8 into its layer range with no capacity. With M7 as its
+top layer it gave M7 over the banks almost no capacity and sent the
+crossings down the column channels on M3, where they reached 1.10 ns of
+slew (run top-route-8). In global route the column channels keep only M7
+for vertical wires, and the strips along each bank's sides that its
+abstract leaves open are obstructed on M3 and M5. The detailed router keeps
+M2 to M7.
 
 Power
 ~~~~~
@@ -866,19 +877,33 @@ ungated register tree, so that the SRAM is clocked at the depth of the
 registers around it.
 
 The top balances the banks against its own registers. After the tree is
-built, each bank's clock pin gets delay buffers until the pin's arrival plus
-the insertion delay in the bank's timing view (the midpoint of its minimum
-and maximum clock tree paths) reaches the mean arrival of the top's ``clk``
-registers. The tree's buffers are held in place through the repair that
+built, each bank's clock pin gets a buffer beside it, and further delay
+buffers until the pin's arrival plus the insertion delay in the bank's
+timing view (the midpoint of its minimum and maximum clock tree paths)
+reaches the mean arrival of the top's ``clk`` registers. The first buffer
+keeps the pin's clock transition near the 57 ps at SS that the bank is
+closed under, which its timing view cannot represent. Banks fed straight
+from a trunk net saw 220 ps, and flat timing read them up to 38 ps worse than
+the views (run top-route-8). The view gives that transition as the clock
+pin's limit.
+
+The banks' timing views are written one corner a session from the routed
+bank, without the driving cells of the bank's constraints but with the
+transitions that those cells give at the bank's pins. The tree's buffers are held in place through the repair that
 follows, so that hold buffers do not push them out of the channels.
 
 Each group of lower lockup latches gets a clock buffer of its own beside it,
 because the tree nets that reach the banks' delay buffers run 100 um along
 the spine. A tree net whose buffer loads lie across a bank from their driver
-gets, in the timing ECO, a buffer at the centre of those loads, so that the
-wire over the bank carries one load. Repair keeps 35 ps of hold uncertainty
-at the banks' clock pins, against 10 ps elsewhere, because flat timing read
-hold into the banks up to 20 ps worse than the banks' timing views.
+gets, in the timing closure stage, a buffer at the centre of those loads, so
+that the wire over the bank carries one load. Repair keeps 20 ps of hold
+uncertainty at the banks' clock pins, against 10 ps elsewhere, because the
+views cannot carry the bank's own derates, about 5% of its 170 ps clock
+insertion at FF.
+
+No register hangs on a tree net above the leaves. The flow moves any that
+the tree builder put there to the nearest leaf of that net, and reports the
+arrivals of each interface's port registers against their common mean.
 
 Power grid
 ----------
