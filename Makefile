@@ -15,6 +15,8 @@ all: bank-final top-closure
 
 -include flow/bank/bank.mk
 -include flow/top/top.mk
+-include eco/eco.mk
+-include flow/handoff/handoff.mk
 
 # static checks of the rtl
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
