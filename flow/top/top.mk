@@ -122,8 +122,8 @@ top-final: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_BANK_GDS) $(call content_stamp,top_final,$(TOP_FINISH_SCRIPTS))
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS) do-finish do-gds
 
-# timing closure on the routed top in two rounds (closure.tcl): the first on the flow's extraction, the
-# second on an extraction of the first round's routing, whose detours left slew misses that the
+# timing closure on the routed top in three rounds (closure.tcl): the first on the flow's extraction,
+# each later one on an extraction of the round before, whose detours left slew misses that the
 # first round's placement estimates had not shown (run top-route-6). Then the final report and GDS.
 TOP_CLOSURE_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/closure
 TOP_CLOSURE_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS) \
@@ -143,9 +143,21 @@ $(TOP_CLOSURE_RESULTS)/round1.spef: $(TOP_CLOSURE_RESULTS)/round1.odb
 	$(TOP_CLOSURE_ORFS) CLOSURE_START=../closure/round1 CLOSURE_OUTPUT=round1 \
 		run RUN_SCRIPT=$(TOP_HOME)/closure_extract.tcl RUN_LOG_NAME_STEM=closure_extract
 
-$(TOP_CLOSURE_RESULTS)/6_1_fill.odb: $(TOP_CLOSURE_RESULTS)/round1.spef
+$(TOP_CLOSURE_RESULTS)/round2.odb: $(TOP_CLOSURE_RESULTS)/round1.spef
 	$(TOP_CLOSURE_ORFS) CLOSURE_START=../closure/round1 CLOSURE_SPEF=$(TOP_CLOSURE_RESULTS)/round1.spef CLOSURE_CLOCK_SPLIT=0 \
-		CLOSURE_OUTPUT=6_1_fill run RUN_SCRIPT=$(TOP_HOME)/closure.tcl RUN_LOG_NAME_STEM=closure_round2
+		CLOSURE_OUTPUT=round2 run RUN_SCRIPT=$(TOP_HOME)/closure.tcl RUN_LOG_NAME_STEM=closure_round2
+
+# A third round on the extraction of the second, which left 30 setup misses of up to 23 ps and
+# 18 slew misses after its routing (run top-route-9, first sign-off). Then the net names.
+$(TOP_CLOSURE_RESULTS)/round2.spef: $(TOP_CLOSURE_RESULTS)/round2.odb
+	$(TOP_CLOSURE_ORFS) CLOSURE_START=../closure/round2 CLOSURE_OUTPUT=round2 \
+		run RUN_SCRIPT=$(TOP_HOME)/closure_extract.tcl RUN_LOG_NAME_STEM=closure_extract2
+
+$(TOP_CLOSURE_RESULTS)/6_1_fill.odb: $(TOP_CLOSURE_RESULTS)/round2.spef $(call content_stamp,top_names,$(TOP_HOME)/closure_names.tcl)
+	$(TOP_CLOSURE_ORFS) CLOSURE_START=../closure/round2 CLOSURE_SPEF=$(TOP_CLOSURE_RESULTS)/round2.spef CLOSURE_CLOCK_SPLIT=0 \
+		CLOSURE_OUTPUT=round3 run RUN_SCRIPT=$(TOP_HOME)/closure.tcl RUN_LOG_NAME_STEM=closure_round3
+	$(TOP_CLOSURE_ORFS) CLOSURE_START=../closure/round3 CLOSURE_OUTPUT=6_1_fill \
+		run RUN_SCRIPT=$(TOP_HOME)/closure_names.tcl RUN_LOG_NAME_STEM=closure_names
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_CLOSURE_RESULTS)/5_route.sdc
 
 $(TOP_CLOSURE_RESULTS)/6_final.gds: $(TOP_CLOSURE_RESULTS)/6_1_fill.odb
