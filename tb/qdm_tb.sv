@@ -1576,8 +1576,10 @@ module qdm_tb;
     go();
   endtask
 
+  // the pattern starts the bank's name with * and not with a dot, because the netlist
+  // simulation renames every instance of a flattened netlist with a u_ prefix (u_u_bank0)
   function automatic string macro_scope(int q, int word);
-    return $sformatf("*.u_bank%0d.*g_macro[%0d]*", q & 7, word * 4 + (q >> 3) / 128);
+    return $sformatf("*u_bank%0d.*g_macro[%0d]*", q & 7, word * 4 + (q >> 3) / 128);
   endfunction
 
   task automatic upset_after_row_write(int q, int lane, logic [63:0] flips0, logic [63:0] flips1);
