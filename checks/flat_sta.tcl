@@ -57,7 +57,9 @@ if {$top_tree && $bank_tree} {
 } else {
   set clocks "ideal (clock tree: top [expr {$top_tree ? {built} : {none}}], bank [expr {$bank_tree ? {built} : {none}}])"
 }
-read_sdc $root/constraints/qdm_top.$mode.sdc
+# the top's sign-off constraints, whose func file sources the flow's from the project's root
+cd $root
+read_sdc [expr {$mode eq "func" ? "constraints/qdm_top.base.func.sdc" : "constraints/qdm_top.$mode.sdc"}]
 
 # The SRAM has a typical view only, so its delays take twice the margin, as in
 # the bank's own constraints.

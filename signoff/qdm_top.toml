@@ -14,7 +14,7 @@ gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/qdm_top.func.sdc"]
+sdc = ["constraints/qdm_top.base.func.sdc"]
 
 [[mode]]
 name = "shift"
