@@ -136,7 +136,7 @@ Plan review
      - Command buses that drop off at each column, one tick wire, link
        writes and notices in the north margin, link reads and fixes in the
        south margin, spine cells in a band.
-     - Open: the merges and the reconciler are moved into the margins after
+     - Closed: the merges and the reconciler are moved into the margins after
        global placement and the banks leave M6 open between their own
        wires (runs top-route-1 and top-route-2). With the east margin
        widened to 24 um, global route keeps 635 overflow after ten rounds,
@@ -144,7 +144,9 @@ Plan review
        pin edges, and detailed routing ends clean (run top-route-5). With
        a buffer at every bank output, global route keeps 453, most of it
        on M7, and detailed routing again ends clean (run top-route-6);
-       367 with the buffers two rows into the channel (run top-route-8)
+       367 with the buffers two rows into the channel (run top-route-8).
+       With M8 in global route's range at no capacity, M7 over the banks
+       takes the crossings and the overflow falls to 6 (run top-route-9)
    * - R13
      - minor
      - The eight macros take 66.9 of 100 um, leaving four pin channels of

@@ -137,6 +137,24 @@ the clock tree is read with ideal clocks and is only indicative.
      - 367 (global), 0 (detailed, also after both ECO rounds)
      - 0 (deck, sampled windows)
      - 17,192 top cells placed, 19,943 instances after the ECO
+   * - `bank-signoff-3`_
+     - qdm_bank
+     - whole sign-off of bank-route-2's layout, SIGNOFF PASS
+     - +0.029
+     - 0.000
+     - +0.0075
+     - 0 (detailed)
+     - 0 (deck)
+     - as bank-route-2
+   * - `top-route-9`_
+     - qdm_top
+     - GDS after three closure rounds, whole sign-off (FAIL: setup; OPEN: slew, clocks, routing)
+     - -0.038
+     - -0.038
+     - pass
+     - 6 (global), 3 M6 markers (detailed)
+     - 0 (deck, sampled windows)
+     - 17,244 top cells placed
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -151,6 +169,8 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-route-6: top-route-6.rst
 .. _top-route-7: top-route-7.rst
 .. _top-route-8: top-route-8.rst
+.. _bank-signoff-3: bank-signoff-3.rst
+.. _top-route-9: top-route-9.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.
