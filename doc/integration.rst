@@ -604,12 +604,12 @@ drop in the package and bumps is outside them.
      - bank-route-2
    * - ``qdm_top``
      - 1.5% (10.5 mV)
-     - VDD 1.34%, VSS 1.39% (9.76 mV), each bank at its own 62.8 mW
-     - top-route-8
+     - VDD 1.34% (9.37 mV), VSS 1.30% (9.13 mV), each bank at its own 62.8 mW
+     - top-route-9
    * - Both
      - 2.5%
-     - 2.24% at most (sum)
-     - bank-route-2 and top-route-8
+     - 2.19% at most (sum)
+     - bank-route-2 and top-route-9
 
 Estimates from the SRAM model
 -----------------------------
@@ -630,11 +630,11 @@ models passes through an SRAM.
 Open items at hand-off
 ----------------------
 
-The hand-off goes ahead from the best routed databases, which are not signed
-off. From run top-route-8, the top misses the slew limit on 132 pins at SS
-(worst 1.10 ns on nets from the spine to a margin), the port-register skew
-(71.7 ps on 28 registers) and the clock slew of one register (97 ps at TT).
-Flat timing across both levels misses func setup at SS by 28.9 ps and hold at
-FF by 2.0 ps where the top's timing through the banks' models passes. The
-bank misses its mutant bar (run bank-route-2). The list with causes is in
-``signoff/pending``.
+The hand-off goes ahead from the best routed databases, which are not all
+signed off. The bank is signed off (run bank-signoff-3), but its release bar on
+mutants is unmet. From run top-route-9, the top misses setup at SS by 38.3 ps
+on one path from ``u_bank4`` into the link-read merge, the slew limit on 18
+pins at SS (worst 565 ps), the port-register skew (70.8 ps on 120 registers)
+and the clock slew of one register (65 ps at TT), and keeps three M6 markers
+over ``u_bank6``. Flat timing across both levels reads the same setup path at
+-36.0 ps. The list with causes is in ``signoff/pending``.
