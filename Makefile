@@ -3,6 +3,9 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
+# content stamps of every stage; the included makefiles would otherwise place them beside the last one read
+STAMP_DIR := $(CURDIR)/build/stamps
+
 RTL_COMMON := rtl/common/qdm_pkg.sv $(filter-out rtl/common/qdm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 RTL_BANK := $(sort $(wildcard rtl/bank/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/bank/*.sv)))
 RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
@@ -11,7 +14,7 @@ SRAM_MODEL := model/fakeregfile_128x64.sv
 .PHONY: all ci lint unit model signoff-function signoff-early checks signoff clean
 
 # both levels to GDS
-all: bank-final top-closure
+all: bank-final top-repair
 
 -include flow/bank/bank.mk
 -include flow/top/top.mk

@@ -13,8 +13,8 @@ TOP_RESULTS ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/base
 stages = $(wildcard $(1)/6_final.odb $(1)/4_cts.odb $(1)/3_place.odb)
 latest = $(if $(call stages,$(1)),$(shell ls -t $(call stages,$(1)) | head -1),$(1)/3_place.odb)
 BANK_DB ?= $(call latest,$(BANK_RESULTS))
-# the top's timing closure, once it has been run, gives its final database
-TOP_CLOSURE_DB ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/closure/6_final.odb
+# the top's repair on its closure, once it has been run, gives its final database
+TOP_CLOSURE_DB ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/repair/6_final.odb
 TOP_DB ?= $(if $(wildcard $(TOP_CLOSURE_DB)),$(TOP_CLOSURE_DB),$(call latest,$(TOP_RESULTS)))
 
 # a script in the flow's environment of a level, with its logs under $(OUT)
@@ -55,3 +55,25 @@ flat-sta:
 	  sed -n '/^flat timing of/,/^clocks:/p; /^== summary/,$$p' $(OUT)/flat_sta/$$run.log; \
 	done; \
 	exit $$status
+
+# ECO revision targets, on the revision's database and constraints and on both
+# levels' sign-off runs of the revision. ECO_EDIT names a script that spoils
+# them first, for a test.
+ECO_RESULTS ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/eco
+ECO_START ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/repair/6_final.odb
+ECO_VIEWS ?= $(ROOT)/build/orfs/top/views
+ECO_BANK_DB ?= $(BANK_RESULTS)/6_final.odb
+ECO_SIGNOFF ?= $(ROOT)/build/signoff
+ECO_TOP_REPORT ?= $(ECO_SIGNOFF)/qdm_top_eco/report.json
+ECO_BANK_REPORT ?= $(ECO_SIGNOFF)/qdm_bank_eco/report.json
+ECO_LEVELS = $(ECO_TOP_REPORT) $(ECO_START) $(ECO_RESULTS)/6_final.odb \
+	$(ECO_BANK_REPORT) $(ECO_BANK_DB) $(ECO_BANK_DB)
+
+.PHONY: eco-targets
+eco-targets:
+	mkdir -p $(OUT)
+	CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_SDC=$(ECO_RESULTS)/qdm_top_eco.func.sdc \
+	CHECK_LEVELS='$(ECO_LEVELS)' CHECK_EDIT=$(ECO_EDIT) TOP_VIEWS=$(ECO_VIEWS) \
+	$(call flow_run,top,$(CHECKS)/eco_targets.tcl) > $(OUT)/eco_targets.log 2>&1 \
+	|| { grep -E '^[a-z_]+ .*(PASS|FAIL)$$|ECO targets|rror' $(OUT)/eco_targets.log; exit 1; }
+	grep -E '^[a-z_]+ .*(PASS|FAIL)$$|ECO targets' $(OUT)/eco_targets.log
