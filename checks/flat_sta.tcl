@@ -115,6 +115,39 @@ foreach {group through} $groups {
   }
 }
 
+# Slew at the banks' first cells, which the views do not judge: their data pins carry no
+# transition limit, and nets into them reached 1.26 ns at SS on run top-route-10's first repair.
+set slew_limit 320.0
+set worst_slew 0.0
+set worst_load ""
+set slow_loads 0
+foreach pin $bank_inputs {
+  set net [get_nets -quiet [get_full_name $pin]]
+  if {$net eq ""} {
+    continue
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set name [get_full_name $load]
+    if {![string match u_bank* $name]} {
+      continue
+    }
+    set slew [get_property $load slew_max]
+    if {$slew > $slew_limit} {
+      incr slow_loads
+    }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_load $name
+    }
+  }
+}
+if {$worst_load eq ""} {
+  result bank_input_slew "no cell behind a bank input" "<= $slew_limit ps" 0
+} else {
+  result bank_input_slew [format "%.1f ps at %s, %d over" $worst_slew $worst_load $slow_loads] \
+    "<= $slew_limit ps" [expr {$slow_loads == 0}]
+}
+
 puts "\n== summary, $mode $corner"
 puts [join $summary \n]
 if {$failures} {

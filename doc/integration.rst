@@ -108,7 +108,7 @@ Revisions
      - Base
      - ECO
    * - ``qdm_top`` database
-     - ``build/orfs/top/results/asap7/qdm_top/closure``
+     - ``build/orfs/top/results/asap7/qdm_top/repair``
      - ``build/orfs/top/results/asap7/qdm_top/eco``
    * - ``qdm_bank`` database
      - ``build/orfs/bank/results/asap7/qdm_bank/base``
@@ -632,9 +632,9 @@ Open items at hand-off
 
 The hand-off goes ahead from the best routed databases, which are not all
 signed off. The bank is signed off (run bank-signoff-3), but its release bar on
-mutants is unmet. From run top-route-9, the top misses setup at SS by 38.3 ps
-on one path from ``u_bank4`` into the link-read merge, the slew limit on 18
-pins at SS (worst 565 ps), the port-register skew (70.8 ps on 120 registers)
-and the clock slew of one register (65 ps at TT), and keeps three M6 markers
-over ``u_bank6``. Flat timing across both levels reads the same setup path at
--36.0 ps. The list with causes is in ``signoff/pending``.
+mutants is unmet. From run top-route-10, the top misses setup at SS by 26.1 ps
+on a path from ``u_bank4`` into the link-read merge, the slew limit on 7 pins at
+SS and 18 at FF (worst 565 ps), and keeps three M6 markers over ``u_bank6`` and
+four open nets of delay buffers at early port registers. The clock checks pass.
+Nets into the banks reach 1.26 ns at their input pins, which the views do not
+limit, and flat timing reads the setup path at -23.8 ps. The list with causes is in ``signoff/pending``.

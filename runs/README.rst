@@ -155,6 +155,15 @@ the clock tree is read with ideal clocks and is only indicative.
      - 6 (global), 3 M6 markers (detailed)
      - 0 (deck, sampled windows)
      - 17,244 top cells placed
+   * - `top-route-10`_
+     - qdm_top
+     - GDS after a repair on its own extraction, whole sign-off (FAIL: 4 open nets; OPEN: setup, slew, routing)
+     - -0.026
+     - -0.026
+     - +0.007
+     - 3 M6 markers, 4 open nets (detailed)
+     - 0 (deck, sampled windows)
+     - 21,545 placed
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -171,6 +180,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-route-8: top-route-8.rst
 .. _bank-signoff-3: bank-signoff-3.rst
 .. _top-route-9: top-route-9.rst
+.. _top-route-10: top-route-10.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

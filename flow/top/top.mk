@@ -163,6 +163,44 @@ $(TOP_CLOSURE_RESULTS)/6_1_fill.odb: $(TOP_CLOSURE_RESULTS)/round2.spef $(call c
 $(TOP_CLOSURE_RESULTS)/6_final.gds: $(TOP_CLOSURE_RESULTS)/6_1_fill.odb
 	$(TOP_CLOSURE_ORFS) FLOW_VARIANT=closure do-6_final.sdc do-6_report do-gds
 
+# repair on the closure's own extraction (repair.tcl), then the final report and GDS
+TOP_REPAIR_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/repair
+TOP_REPAIR_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS)
+TOP_REPAIR_SCRIPTS = $(TOP_HOME)/repair.tcl $(TOP_HOME)/repair_clocks.tcl $(TOP_HOME)/route_layers.tcl
+
+.PHONY: top-repair top-repair-final
+top-repair: $(TOP_REPAIR_RESULTS)/6_final.gds
+
+$(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_CLOSURE_RESULTS)/6_final.gds $(call content_stamp,top_repair,$(TOP_REPAIR_SCRIPTS))
+	mkdir -p $(TOP_REPAIR_RESULTS)
+	$(TOP_REPAIR_ORFS) REPAIR_RESULTS=$(TOP_REPAIR_RESULTS) REPAIR_START=../closure/6_final \
+		REPAIR_SPEF=$(TOP_CLOSURE_RESULTS)/6_final.spef \
+		REPAIR_OUTPUT=6_1_fill run RUN_SCRIPT=$(TOP_HOME)/repair.tcl RUN_LOG_NAME_STEM=repair
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_REPAIR_RESULTS)/5_route.sdc
+
+$(TOP_REPAIR_RESULTS)/6_final.gds: $(TOP_REPAIR_RESULTS)/6_1_fill.odb
+	$(TOP_REPAIR_ORFS) FLOW_VARIANT=repair do-6_final.sdc do-6_report do-gds
+
+# A second repair on the first one's extraction (repair_final.tcl), not yet part of the top's
+# result: its detailed route had 18,199 markers at a tenth of its first pass and was stopped
+# (run top-route-10).
+TOP_REPAIR_FINAL_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/repair_final
+top-repair-final: $(TOP_REPAIR_FINAL_RESULTS)/6_final.gds
+
+$(TOP_REPAIR_FINAL_RESULTS)/start.spef: $(TOP_REPAIR_RESULTS)/6_1_fill.odb
+	mkdir -p $(TOP_REPAIR_FINAL_RESULTS)
+	$(TOP_REPAIR_ORFS) CLOSURE_RESULTS=$(TOP_REPAIR_FINAL_RESULTS) CLOSURE_START=../repair/6_1_fill CLOSURE_OUTPUT=start \
+		run RUN_SCRIPT=$(TOP_HOME)/closure_extract.tcl RUN_LOG_NAME_STEM=repair_extract
+
+$(TOP_REPAIR_FINAL_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_FINAL_RESULTS)/start.spef $(call content_stamp,top_repair_final,$(TOP_HOME)/repair_final.tcl)
+	$(TOP_REPAIR_ORFS) REPAIR_RESULTS=$(TOP_REPAIR_FINAL_RESULTS) REPAIR_START=../repair/6_1_fill \
+		REPAIR_SPEF=$(TOP_REPAIR_FINAL_RESULTS)/start.spef REPAIR_DRC_REPORT=$(TOP_REPORTS)/repair_route_drc.rpt \
+		REPAIR_OUTPUT=6_1_fill run RUN_SCRIPT=$(TOP_HOME)/repair_final.tcl RUN_LOG_NAME_STEM=repair_final
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_REPAIR_FINAL_RESULTS)/5_route.sdc
+
+$(TOP_REPAIR_FINAL_RESULTS)/6_final.gds: $(TOP_REPAIR_FINAL_RESULTS)/6_1_fill.odb
+	$(TOP_REPAIR_ORFS) FLOW_VARIANT=repair_final do-6_final.sdc do-6_report do-gds
+
 # placement estimates against the extraction of the routed top, net by net, at SS
 .PHONY: top-rc-correlation
 top-rc-correlation: $(TOP_CLOSURE_RESULTS)/6_final.gds

@@ -11,8 +11,8 @@ reads and credit adjustments leave on the east edge. The design is **not signed 
 
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
-| `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups). The release bar on mutants is unmet: the design's own bench catches 24 of 30, 26 needed | runs/bank-signoff-3, commit cf2d70c |
-| `qdm_top` | routed, three closure rounds, GDS with the banks merged | SIGNOFF FAIL: 25 groups pass (hold, IR drop, DRC, LVS, equivalence, bench, gate simulation, mutants among them); setup misses by -38.3 ps on one endpoint, slew, clock slew, port-register skew and three M6 markers are open and listed | runs/top-route-9 |
+| `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups). `signoff run --release` fails on mutants only: the design's own bench catches 24 of 30 (80%, 85% needed) | runs/bank-signoff-3, commit cf2d70c; release run at this commit |
+| `qdm_top` | routed, three closure rounds and a repair on its own extraction, GDS with the banks merged | SIGNOFF FAIL: 23 groups pass (hold, clocks, IR drop, DRC, equivalence, bench, gate simulation, mutants among them); 4 nets of delay buffers are open (routing, LVS, parasitics); setup misses by -26.1 ps on two endpoints, slew and three M6 markers are open and listed | runs/top-route-10 |
 
 RTL freeze: the RTL is frozen as of commit bb95a74 and unchanged since. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
@@ -21,55 +21,61 @@ change needs a reason from a report, a review or a failing test, named in its co
 
 | target | measured | run, commit |
 |---|---|---|
-| 4 enqueues and 4 dequeues per cycle | 4.000 and 4.000 | bench `workload`, runs/bank-signoff-3 and runs/top-route-9 |
+| 4 enqueues and 4 dequeues per cycle | 4.000 and 4.000 | bench `workload`, runs/bank-signoff-3 and runs/top-route-10 |
 | dequeue latency at most 11 cycles | 11 | same runs |
 | bank setup at SS, func (slack at least 0) | +29.2 ps | runs/bank-route-2, 141e5a5; signed off in runs/bank-signoff-3 |
 | bank hold at FF, func and shift | +7.5 ps | same |
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | runs/bank-route-2 |
-| top setup at SS, func and shift | -38.3 ps on 1 of 5,800 endpoints, **missed** | runs/top-route-9 |
-| top hold at FF, func and shift | pass | runs/top-route-9 |
-| top static IR drop at most 1.5% | VDD 1.34%, VSS 1.30% (banks at 62.8 mW each from their own run) | runs/top-route-9 |
-| top DRC and LVS | pass (DRC on sampled windows; LVS traced to cell pins) | runs/top-route-9 |
-| top slew | 18 pins over 320 ps at SS (worst 565 ps), **missed** (132 and 1.10 ns in top-route-8) | runs/top-route-9 |
-| top clock slew and port-register skew | 65 ps on 1 register, 70.8 ps on 120 of 874 port registers, **missed** | runs/top-route-9 |
+| top setup at SS, func and shift | -26.1 ps on 2 of 5,800 endpoints, **missed** | runs/top-route-10 |
+| top hold at FF, func and shift | +7.0 ps | runs/top-route-10 |
+| top static IR drop at most 1.5% | 1.34% (banks at 62.8 mW each from their own run) | runs/top-route-10 |
+| top DRC and LVS | DRC pass on sampled windows; LVS traced to cell pins finds 4 open nets, **missed** | runs/top-route-10 |
+| top slew | 7 pins over 320 ps at SS and 18 at FF (worst 565 ps), **missed** (18 and 27 in top-route-9) | runs/top-route-10 |
+| top clock slew and port-register skew | 35.9 ps (limit 60), 51.8 ps (limit 58.8) | runs/top-route-10 |
 | top global route overflow | 6 (367 in top-route-8) | runs/top-route-9 |
 | SLVT at most 25% of instances | bank 7.9%, top 1.2% | `make -C checks targets` on runs/top-route-9 |
 | bank about 21,000 cells | 23,558 synthesised with SHAPER_PROFILES 16 (corrected plan) | runs/bank-synth-first, c270bd9 |
 | 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-9 |
 | bank clock against the top's registers | banks at 540 to 595 ps, top registers at 580.9 ps mean (40.4 ps, limit 50) | same |
-| flat timing across both levels | func SS setup -36.0 ps (the views read -38.3 ps on the same path), hold pass, **missed** | `make -C checks flat-sta` on runs/top-route-9 |
+| flat timing across both levels | func SS setup -23.8 ps (the views read -26.1 ps on the same path), slew at the banks' first cells up to 1,260 ps, **missed**; only func SS run | `make -C checks flat-sta` on runs/top-route-10 |
 | line and branch coverage at least 90% | 100% and 99.0% | runs/bank-signoff-3 |
-| mutants 26 of 30 and 14 of 20 in control | bank 26 and 20 (24 and 18 by the design's own bench, which binds at a release), top 26 and 19 | runs/bank-signoff-3, runs/top-route-9 |
+| mutants 26 of 30 and 14 of 20 in control | bank 26 and 20 (24 and 18 by the design's own bench, which binds at a release), top 26 and 19 | runs/bank-signoff-3, runs/top-route-10 |
 
 Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) are estimates.
 
 ## Open
 
-- `qdm_top` setup: one bank-to-top path (u_bank4 `lrd_valid` into the link-read merge) misses by
-  -38.3 ps after the third closure round. The banks' clocks sit up to 65 ps after the top
-  registers because the buffer now placed at every bank clock pin adds delay where the tree
-  reached the bank late; a delay at the register tree's root is the next step.
-- The closure rounds read their constraints before the extraction, so the port budgets'
-  reference register is picked on unannotated timing and the flow saw the west inputs 32 ps
-  better than sign-off does.
-- `qdm_top` slew: 18 pins over 320 ps at SS inside the margins (worst 565 ps).
-- `qdm_top` clock tree: port-register skew (70.8 ps on 120 registers) and one register's clock
-  slew (65 ps). The port registers do not have leaf clusters of their own yet.
-- Three M6 markers over u_bank6 that the detailed router leaves in every pass.
-- Flat timing misses on the same setup path as the views (-36.0 ps); views and flat timing now
-  agree within 2.3 ps.
-- The bank's release bar on mutants: 24 of 30 by the design's own bench.
+- `qdm_top` open nets: the repair put seven delay buffers at early port registers in ahead of
+  the incremental global route, which routes only the nets that the resizer changes after it
+  starts, and four of their nets stayed open. A second repair (`make top-repair-final`) takes
+  them out and puts them in after the route's start; it was stopped in detailed routing with
+  18,199 markers at a tenth of its first pass and is not part of the result.
+- `qdm_top` setup: the path from u_bank4 `lrd_valid` into the link-read merge misses by
+  -26.1 ps. The second repair reached +10.2 ps on it by sizing alone.
+- `qdm_top` slew: 7 pins over 320 ps at SS and 18 at FF, one a 148 um net behind a BUFx16f and the
+  rest the inputs of 34 leaf buffers behind two clock trunk nets routed on M2. Repeaters on the
+  trunk mend the slew but move the clock sinks' mean enough to break the port-register skew.
+  The clock tree is estimated on M5 but its long trunk nets were routed on M2; routing the
+  trunk on M4 and above needs the tree and the route again.
+- Nets into the banks reach 1.26 ns at SS at the banks' input pins, whose views carry no
+  transition limit, so sign-off does not judge them. Flat timing now checks them and fails.
+- Three M6 markers over u_bank6, where the bank's abstract has notches in its M6 obstruction.
+- The bank's release bar on mutants: 24 of 30 by the design's own bench. Of the six survivors,
+  two need bank time past 2^22 ticks (415 s or more of simulation a run, against a 40 s
+  budget) and four were read as unreachable from the top's ports (not proved).
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
-- The ECO revision's scripts are in progress and have not landed; no revision has been signed
-  off, and the release is not tagged.
+- The ECO revision (`make eco-top`, eco/) routed on a copy of run top-route-9's base with only
+  that base's three M6 markers, and its own targets check passed there. It has not been run on
+  the repaired base, no revision has been signed off, and the release is not tagged.
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: lint, unit tests, sign-off of function, coverage and mutants at both levels, the four-state reset check, `signoff run --early` on both levels, the bank's scan chains |
-| `make all` | both levels from the sources to GDS, the top through its timing closure, each stage restarting only when its inputs' content changes |
+| `make all` | both levels from the sources to GDS, the top through its timing closure and repair, each stage restarting only when its inputs' content changes |
+| `make eco-top` | the ECO revision from the routed base: link-write pins to the north edge, the revision's constraints, one detailed route |
 | `make handoff` | the hand-off views of each level and revision under build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and a pin table (doc/integration.rst) |
 | `make top-rc-correlation` | placement estimates against the extraction of the routed top, net by net |
 | `make signoff` | `make all`, then `signoff run` at both levels and `make checks` (hours) |
