@@ -123,7 +123,9 @@ Whole sign-off of the repair's database, SIGNOFF FAIL (23 groups pass, 4 N/A):
 
 ``make -C checks flat-sta FLAT_RUNS=func_SS`` on the same database: setup -23.8 ps on the same
 path, hold +28.1 ps, and the new slew check at the banks' first cells fails (1,260 ps, 525 cells
-over 320 ps). The other three flat runs and ``make -C checks targets`` were not run on it.
+over 320 ps). The other three flat runs were not run on it. ``make -C checks targets`` passed,
+with the banks' clocks at 544.5 to 598.6 ps against the top registers' 579.0 ps (34.5 ps, limit
+50 ps) and SLVT at 1.7% of the top's instances.
 
 Not done: a tree whose trunk is routed on M4 and above. The tree is built on M5's resistance
 (wire_rc.tcl) but its long trunk nets were routed on M2, which is the cause of both the late

@@ -33,10 +33,10 @@ change needs a reason from a report, a review or a failing test, named in its co
 | top slew | 7 pins over 320 ps at SS and 18 at FF (worst 565 ps), **missed** (18 and 27 in top-route-9) | runs/top-route-10 |
 | top clock slew and port-register skew | 35.9 ps (limit 60), 51.8 ps (limit 58.8) | runs/top-route-10 |
 | top global route overflow | 6 (367 in top-route-8) | runs/top-route-9 |
-| SLVT at most 25% of instances | bank 7.9%, top 1.2% | `make -C checks targets` on runs/top-route-9 |
+| SLVT at most 25% of instances | bank 7.9%, top 1.7% | `make -C checks targets` on runs/top-route-10 |
 | bank about 21,000 cells | 23,558 synthesised with SHAPER_PROFILES 16 (corrected plan) | runs/bank-synth-first, c270bd9 |
-| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-9 |
-| bank clock against the top's registers | banks at 540 to 595 ps, top registers at 580.9 ps mean (40.4 ps, limit 50) | same |
+| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-10 |
+| bank clock against the top's registers | banks at 544.5 to 598.6 ps, top registers at 579.0 ps mean (34.5 ps, limit 50) | same |
 | flat timing across both levels | func SS setup -23.8 ps (the views read -26.1 ps on the same path), slew at the banks' first cells up to 1,260 ps, **missed**; only func SS run | `make -C checks flat-sta` on runs/top-route-10 |
 | line and branch coverage at least 90% | 100% and 99.0% | runs/bank-signoff-3 |
 | mutants 26 of 30 and 14 of 20 in control | bank 26 and 20 (24 and 18 by the design's own bench, which binds at a release), top 26 and 19 | runs/bank-signoff-3, runs/top-route-10 |
