@@ -2071,6 +2071,72 @@ module qdm_tb;
     read_queue(rewalked, 1, 3);
     $display("CHECK [M10] second error during the walk of a queue of 100 cells, walked again");
 
+    // a fix held in a bank that has no free slot, while a failing fix of another bank goes out
+    // on the shared fix bus. Dequeues of empty queues and enqueues of one filler queue keep every
+    // lane queued for bank 0, so the steer finds no idle cycle in which to give its slot.
+    label = "fix held across another bank's fix";
+    begin
+      int held;
+      int other;
+      int filler;
+      int one[$];
+      int serial;
+      int stall_saved;
+      bit closed;
+      held = fresh_queue(0);
+      other = fresh_queue(3);
+      filler = queue_of(0, 480);
+      one.push_back(held);
+      fill(one, 12);
+      one.delete();
+      one.push_back(other);
+      fill(one, 3);
+      go(30);
+      inject(held, 0, 35, 44);
+      inject(other, 0, 20, 30);
+      stall_saved = stall_allowance;
+      stall_allowance = 40;
+      dequeue_now(0, held);
+      reads_before = walk_reads;
+      limit = cycle_count + 200;
+      while (walk_reads == reads_before && cycle_count < limit)
+        go();
+      if (!q_reconcile_walk[held])
+        fail("the walk of the queue in bank 0 did not start");
+      dequeue_now(1, other);
+      serial = 0;
+      closed = 0;
+      limit = cycle_count + 1500;
+      while (!closed && cycle_count < limit) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (!deq_present[lane]) begin
+            put_dequeue(lane, queue_of(0, 496 + serial % 14));
+            serial++;
+          end
+          if (lane != 0 && !enq_present[lane])
+            put_enqueue(lane, filler, allocate_cell());
+        end
+        go();
+        closed = !q_reconcile[held] && !q_reconcile[other];
+      end
+      if (!closed)
+        fail("the reconciliations of banks 0 and 3 did not both end while bank 0 was busy");
+      while (!lanes_idle())
+        go();
+      go(60);
+      stall_allowance = stall_saved;
+      read_queue(held, 1, 3);
+      read_queue(other, 1, 3);
+      one.delete();
+      one.push_back(held);
+      one.push_back(other);
+      one.push_back(filler);
+      drain(one);
+      settle();
+      read_queues(one, 2, 3);
+    end
+    $display("CHECK [held fix] fix of a 12-cell queue held in busy bank 0 while bank 3's failing fix went out, applied after");
+
     label = "M8 to M10 contents";
     begin
       int all[$];
