@@ -39,7 +39,7 @@ change needs a reason from a report, a review or a failing test, named in its co
 | bank clock against the top's registers | banks at 544.5 to 598.6 ps, top registers at 579.0 ps mean (34.5 ps, limit 50) | same |
 | flat timing across both levels | func SS setup -23.8 ps (the views read -26.1 ps on the same path), slew at the banks' first cells up to 1,260 ps, **missed**; only func SS run | `make -C checks flat-sta` on runs/top-route-10 |
 | line and branch coverage at least 90% | 100% and 99.0% | runs/bank-signoff-3 |
-| mutants 26 of 30 and 14 of 20 in control | bank 26 and 20 (24 and 18 by the design's own bench, which binds at a release), top 26 and 19 | runs/bank-signoff-3, runs/top-route-10 |
+| mutants 26 of 30 and 14 of 20 in control | bank 26 and 20 (24 and 19 by the design's own bench, which binds at a release), top 26 and 19 | runs/bank-signoff-3, runs/top-route-10 |
 
 Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) are estimates.
 
@@ -60,9 +60,14 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 - Nets into the banks reach 1.26 ns at SS at the banks' input pins, whose views carry no
   transition limit, so sign-off does not judge them. Flat timing now checks them and fails.
 - Three M6 markers over u_bank6, where the bank's abstract has notches in its M6 obstruction.
-- The bank's release bar on mutants: 24 of 30 by the design's own bench. Of the six survivors,
-  two need bank time past 2^22 ticks (415 s or more of simulation a run, against a 40 s
-  budget) and four were read as unreachable from the top's ports (not proved).
+- The bank's release bar on mutants: 24 of 30 by the design's own bench, against 26. The six
+  survivors were read in the RTL, and none of these readings is a proof. Survivors 14 and 20 need
+  bank time at or past 2^22 ticks. The bank counts at most one tick a cycle and no port sets the
+  time, so a run needs 4,194,304 cycles, or 112 to 214 s of bench time against 40 s for all runs.
+  Survivor 18 changes `notice_index` only while `notice_valid` is low during initialisation, and
+  the reconciler reads no notice field then. Survivors 2, 23 and 24 change state that no later
+  cycle uses. The bench gained a test of a fix held in a busy bank while another bank's failing
+  fix goes out, which catches control mutant 96 (19 of 20 in control).
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
 - The ECO revision (`make eco-top`, eco/) routed on a copy of run top-route-9's base with only
