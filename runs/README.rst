@@ -164,6 +164,15 @@ the clock tree is read with ideal clocks and is only indicative.
      - 3 M6 markers, 4 open nets (detailed)
      - 0 (deck, sampled windows)
      - 21,545 placed
+   * - `top-route-11`_
+     - qdm_top
+     - rebuild from the sources, repair with its buffers after the route's start (sign-off running)
+     - not yet read
+     - not yet read
+     - not yet read
+     - 0 markers, 0 nets without a wire (detailed)
+     - not yet read
+     - 144,201 instances with fill
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -181,6 +190,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _bank-signoff-3: bank-signoff-3.rst
 .. _top-route-9: top-route-9.rst
 .. _top-route-10: top-route-10.rst
+.. _top-route-11: top-route-11.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

@@ -61,18 +61,68 @@ proc net_signatures {block} {
 remove_fillers
 set before [net_signatures $block]
 
-# clock edits ahead of the incremental global route, which routes every net as it then stands
+# Reconnects go ahead of the incremental global route. New buffers follow its start, since it
+# routes only the nets that the resizer makes afterwards: the delay buffers put in ahead of it left
+# four nets open (run top-route-10).
 retap_late_branches
 rehang_far_registers
-delay_early_port_registers
 report_port_clocks
 
 source $::env(FLOW_TOP)/route_layers.tcl
 widen_route_layers
 global_route -start_incremental
+delay_early_port_registers
+report_port_clocks
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
+
+# Sizing alone then mends what buffering left. On the extraction of this repair's first run it
+# took u_bank4 lrd_valid into the link-read merge from -26.1 to +10.2 ps (run top-route-10).
+repair_timing -setup -setup_margin 15 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap -verbose
+
+# repair_design reads wire loads here (EST-0027) and misses the slew that the extraction gives,
+# so a cell load over the limit gets a repeater halfway from its driver (net13791 ran 148 um from
+# a BUFx16f with 565 ps at place7418/A in run top-route-10). Clock nets and the banks' pins are
+# left out.
+set repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set worst ""
+  set worst_slew 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [string match clkload* [$inst getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && [get_property $pin slew_max] > $worst_slew} {
+      set worst $iterm
+      set worst_slew [get_property $pin slew_max]
+    }
+  }
+  if {$driver eq "" || $worst_slew <= 290.0 || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$worst getAvgXY] found load_x load_y
+  set location [list [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]] \
+    [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
+    -load_pins [get_pins [[$worst getInst] getName]/[[$worst getMTerm] getName]] -location $location \
+    -buffer_name slew_repeater_$repeaters -net_name slew_repeater_net_$repeaters
+  utl::info FLW 973 [format "%s: %.0f ps at %s, a repeater" [$net getName] $worst_slew [[$worst getInst] getName]]
+  incr repeaters
+}
+utl::info FLW 974 "$repeaters repeaters on slow nets"
 set_clock_uncertainty -hold 20 [get_pins u_bank*/clk]
 repair_timing -hold -hold_margin 5 -verbose
 
@@ -105,7 +155,70 @@ utl::info FLW 964 "$changed nets changed by the repair"
 
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 narrow_route_layers
+
+# A net that the closure's route left with a marker against a bank's obstruction gets M6 and M7
+# guides over that bank 1.2 um wider than its M7 columns, and is routed again. Its guides stepped
+# between M7 columns on M6 in gcells where the bank's M6 obstruction leaves only notches and
+# slivers. With the wider guides the two nets of the three M6 markers over u_bank6 routed clean
+# in a scratch run on the base route (run top-route-11).
+set marked {}
+set report [open $::env(REPORTS_DIR)/closure_route_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[regexp {srcs: (.*)} $line found sources]} {
+    foreach {found bank} [regexp -all -inline {inst:(u_bank\d+)} $sources] {
+      foreach {found name} [regexp -all -inline {net:(\S+)} $sources] {
+        dict set marked $name $bank
+      }
+    }
+  }
+}
+close $report
+set tech [ord::get_db_tech]
+set widening [ord::microns_to_dbu 1.2]
+dict for {name bank} $marked {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::warn FLW 987 "marked net $name is gone"
+    continue
+  }
+  set bank_box [[$block findInst $bank] getBBox]
+  set columns {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[[$guide getLayer] getName] eq "M7" && [$box xMax] > [$bank_box xMin] && [$box xMin] < [$bank_box xMax]
+        && [$box yMax] > [$bank_box yMin] && [$box yMin] < [$bank_box yMax]} {
+      lappend columns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $columns] == 0} {
+    utl::warn FLW 988 "$name has no M7 guide over $bank, its route is kept"
+    continue
+  }
+  set x0 [expr {[tcl::mathfunc::min {*}[lmap box $columns {lindex $box 0}]] - $widening}]
+  set y0 [tcl::mathfunc::min {*}[lmap box $columns {lindex $box 1}]]
+  set x1 [expr {[tcl::mathfunc::max {*}[lmap box $columns {lindex $box 2}]] + $widening}]
+  set y1 [tcl::mathfunc::max {*}[lmap box $columns {lindex $box 3}]]
+  foreach layer {M6 M7} {
+    set routing_layer [$tech findLayer $layer]
+    odb::dbGuide_create $net $routing_layer $routing_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 989 "$name: M6 and M7 guides over $bank widened to [lmap value [list $x0 $y0 $x1 $y1] {ord::dbu_to_microns $value}]"
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt -verbose 1
+
+set open {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1
+      && [$net getWire] eq "NULL"} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open] > 0} {
+  utl::warn FLW 986 "[llength $open] nets without wires after routing: [lrange $open 0 9]"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

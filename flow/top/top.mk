@@ -4,7 +4,7 @@ include $(TOP_HOME)/../common/asap7.mk
 
 TOP_WORK ?= $(TOP_ROOT)/build/orfs/top
 TOP_VIEWS ?= $(TOP_WORK)/views
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 TOP_BANK_ODB ?= $(TOP_ROOT)/build/orfs/bank/results/asap7/qdm_bank/base/6_final.odb
 TOP_BANK_SPEF ?= $(patsubst %.odb,%.spef,$(TOP_BANK_ODB))
 TOP_BANK_SDC ?= $(TOP_ROOT)/constraints/qdm_bank.func.sdc

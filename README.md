@@ -14,6 +14,11 @@ reads and credit adjustments leave on the east edge. The design is **not signed 
 | `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups). `signoff run --release` fails on mutants only: the design's own bench catches 24 of 30 (80%, 85% needed) | runs/bank-signoff-3, commit cf2d70c; release run at this commit |
 | `qdm_top` | routed, three closure rounds and a repair on its own extraction, GDS with the banks merged | SIGNOFF FAIL: 23 groups pass (hold, clocks, IR drop, DRC, equivalence, bench, gate simulation, mutants among them); 4 nets of delay buffers are open (routing, LVS, parasitics); setup misses by -26.1 ps on two endpoints, slew and three M6 markers are open and listed | runs/top-route-10 |
 
+Run top-route-11 rebuilt both levels from the sources on an empty build folder and repaired the
+top with its new buffers after the start of the incremental route. Its detailed route ended with
+no marker and no net without a wire. Its whole sign-off had not ended at this commit, so the
+figures below are still run top-route-10's.
+
 RTL freeze: the RTL is frozen as of commit bb95a74 and unchanged since. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
 
