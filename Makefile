@@ -14,7 +14,7 @@ SRAM_MODEL := model/fakeregfile_128x64.sv
 .PHONY: all ci lint unit model signoff-function signoff-early checks signoff clean
 
 # both levels to GDS
-all: bank-final top-repair
+all: bank-final top-swap
 
 -include flow/bank/bank.mk
 -include flow/top/top.mk

@@ -14,7 +14,7 @@ stages = $(wildcard $(1)/6_final.odb $(1)/4_cts.odb $(1)/3_place.odb)
 latest = $(if $(call stages,$(1)),$(shell ls -t $(call stages,$(1)) | head -1),$(1)/3_place.odb)
 BANK_DB ?= $(call latest,$(BANK_RESULTS))
 # the top's repair on its closure, once it has been run, gives its final database
-TOP_CLOSURE_DB ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/repair/6_final.odb
+TOP_CLOSURE_DB ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/swap/6_final.odb
 TOP_DB ?= $(if $(wildcard $(TOP_CLOSURE_DB)),$(TOP_CLOSURE_DB),$(call latest,$(TOP_RESULTS)))
 
 # a script in the flow's environment of a level, with its logs under $(OUT)
@@ -60,7 +60,7 @@ flat-sta:
 # levels' sign-off runs of the revision. ECO_EDIT names a script that spoils
 # them first, for a test.
 ECO_RESULTS ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/eco
-ECO_START ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/repair/6_final.odb
+ECO_START ?= $(ROOT)/build/orfs/top/results/asap7/qdm_top/swap/6_final.odb
 ECO_VIEWS ?= $(ROOT)/build/orfs/top/views
 ECO_BANK_DB ?= $(BANK_RESULTS)/6_final.odb
 ECO_SIGNOFF ?= $(ROOT)/build/signoff

@@ -108,7 +108,7 @@ Revisions
      - Base
      - ECO
    * - ``qdm_top`` database
-     - ``build/orfs/top/results/asap7/qdm_top/repair``
+     - ``build/orfs/top/results/asap7/qdm_top/swap``
      - ``build/orfs/top/results/asap7/qdm_top/eco``
    * - ``qdm_bank`` database
      - ``build/orfs/bank/results/asap7/qdm_bank/base``
@@ -631,10 +631,9 @@ Open items at hand-off
 ----------------------
 
 The hand-off goes ahead from the best routed databases, which are not all
-signed off. The bank is signed off (run bank-signoff-3), but its release bar on
-mutants is unmet. From run top-route-10, the top misses setup at SS by 26.1 ps
-on a path from ``u_bank4`` into the link-read merge, the slew limit on 7 pins at
-SS and 18 at FF (worst 565 ps), and keeps three M6 markers over ``u_bank6`` and
-four open nets of delay buffers at early port registers. The clock checks pass.
-Nets into the banks reach 1.26 ns at their input pins, which the views do not
-limit, and flat timing reads the setup path at -23.8 ps. The list with causes is in ``signoff/pending``.
+signed off. The bank is signed off, but its release bar on mutants is unmet.
+From run top-route-11, the top passes setup (+7.5 ps) and hold (+7.4 ps),
+routing, LVS and DRC, and misses the slew limit at 5 clock leaf-buffer inputs at
+SS and 17 at FF (worst 340.4 ps), behind two trunk nets routed on M2. Nets into
+the banks reach 1.27 ns at their input pins, which the views do not limit, and
+flat timing reads hold -3.9 ps at FF on one west lane register. The list with causes is in ``signoff/pending``.

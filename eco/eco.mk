@@ -6,7 +6,7 @@ ECO_ROOT := $(abspath $(ECO_HOME)/..)
 # The base's work folder holds the routed start and the bank's views, and the
 # revision writes its results beside the base's, as flow variant eco.
 ECO_BASE_WORK ?= $(ECO_ROOT)/build/orfs/top
-ECO_START ?= $(ECO_BASE_WORK)/results/asap7/qdm_top/repair/6_final.odb
+ECO_START ?= $(ECO_BASE_WORK)/results/asap7/qdm_top/swap/6_final.odb
 ECO_SPEF ?= $(patsubst %.odb,%.spef,$(ECO_START))
 ECO_RESULTS = $(ECO_BASE_WORK)/results/asap7/qdm_top/eco
 ECO_CORES ?= $(TOP_CORES)

@@ -166,12 +166,12 @@ the clock tree is read with ideal clocks and is only indicative.
      - 21,545 placed
    * - `top-route-11`_
      - qdm_top
-     - rebuild from the sources, repair with its buffers after the route's start (sign-off running)
-     - not yet read
-     - not yet read
-     - not yet read
-     - 0 markers, 0 nets without a wire (detailed)
-     - not yet read
+     - rebuild from the sources, repair with its buffers after the route's start, one Vt swap, whole sign-off (OPEN: clock leaf slew)
+     - +0.007
+     - 0.000
+     - +0.007
+     - 0 markers, 0 open nets (detailed)
+     - 0 (deck, 266 of 1,326 windows)
      - 144,201 instances with fill
 
 .. _bank-synth-first: bank-synth-first.rst

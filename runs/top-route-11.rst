@@ -2,9 +2,10 @@ top-route-11: rebuild from the sources, repair with its buffers after the route'
 ====================================================================================
 
 ``make bank-final`` and ``make top-repair`` on an empty build folder, with the flow of this
-commit, the RTL of commit bb95a74 and the top's stages at 8 threads (TOP_CORES). Then
-``signoff run signoff/qdm_top.toml -j 8 --record`` on the repair's database and ``make eco-top``
-beside it. The bank took 47 minutes to GDS and the top 4 hours 33 minutes from the bank's views
+commit, the RTL of commit bb95a74 and the top's stages at 8 threads (TOP_CORES). Then a first
+``signoff run signoff/qdm_top.toml -j 8 --record`` on the repair's database, ``make -C checks
+flat-sta`` on it, a Vt swap stage (``make top-swap``) and the whole sign-off again on the swap's
+database. The bank took 47 minutes to GDS and the top 4 hours 33 minutes from the bank's views
 to the repair's GDS, of which the base route to GDS took 78 minutes, the three closure rounds
 2 hours 20 minutes and the repair 55 minutes.
 
@@ -65,7 +66,69 @@ with a marker against a bank, and its detailed route ended with none::
      - 4
      - 0
 
+Vt swap
+-------
+
+The first sign-off, on the repair's database, passed routing, LVS and parasitics, and failed
+only on the pending rows of the open nets and the M6 markers, which nothing failed under any
+more. Setup missed by 1.7 ps on the same path as before, through six LVT cells, and the flow's
+own extraction read the same. A last stage (flow/top/swap.tcl) gives the LVT cell with the most
+delay on the worst path its SLVT twin, which has the same footprint and pins, until setup reads
+5 ps or hold would fall. One cell was enough::
+
+    worst slack max -1.69
+    [INFO FLW-0992] u_lrd_merge/u_select/_0825_: AO32x1_ASAP7_75t_L to AO32x1_ASAP7_75t_SL, worst setup 7.5 ps
+    worst slack max 7.47
+    worst slack min 7.44
+
 Sign-off
 --------
 
-The whole sign-off of the repair's database had not ended when this record was written.
+Whole sign-off of the swap's database, SIGNOFF FAIL: 26 groups pass, electrical is open on the
+listed slew, and two groups fail on bookkeeping. Slack failed only because the pending row of
+the setup miss was still in force and nothing failed under it (the row is removed). Levels
+failed because no sign-off run of the bank had judged the bank's GDS of this rebuild. The bank's
+whole sign-off and a third run of the top's were started after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route-10
+     - top-route-11
+   * - setup at SS
+     - -26.1 ps, 2 endpoints
+     - +7.5 ps
+   * - hold at FF
+     - +7.0 ps
+     - +7.4 ps
+   * - slew over 320 ps
+     - 7 pins at SS, 18 at FF, worst 565 ps
+     - 5 at SS, 17 at FF, all clock leaf-buffer inputs, worst 340.4 ps
+   * - clocks (clock slew, port-register skew)
+     - pass
+     - pass
+   * - routing
+     - 3 M6 markers, 4 open nets
+     - pass
+   * - LVS, parasitics
+     - the same 4 open nets
+     - pass
+   * - DRC (266 of 1,326 windows), IR drop, mutants
+     - pass
+     - pass
+
+``make -C checks flat-sta`` on the repair's database, before the swap, read setup +0.6 ps at func
+SS, where the views read -1.7 ps. Slew at the banks' first cells still fails in every run (1,266
+ps at SS at u_bank7/input542/A, 525 cells over 320 ps). Hold fails at FF by 3.9 ps in func and 2.4
+ps in shift at u_west/g_enq[2].u_lane/entry1_data[15], an input path of the top, where sign-off's
+worst hold over all endpoints is +7.4 ps. The launch there is referred to u_steer's registers on
+clkbuf_leaf_36 and the capture comes from clkbuf_leaf_66, whose leaf takes 129 ps. Why sign-off's
+port budgets pass it was not traced.
+
+``make eco-top`` ran once on the repair's database, before the swap stage existed: 140 cells
+added, 0 moved, and its detailed route ended with no marker after 50 minutes. Its run from the
+swap's database was stopped to free the cores for the sign-off runs, and no revision was signed
+off.
+
+Not done: the clock trunk on M4 and above, which the remaining slew needs.

@@ -3,9 +3,9 @@ design = "designs/qdm_top.json"
 
 [vars]
 views = "build/orfs/top/views"
-# the top's flow folder, and in it the routed top after its timing closure and repair (make top-repair)
+# the top's flow folder, and in it the routed top after its timing closure, repair and Vt swaps (make top-swap)
 top = "build/orfs/top/results/asap7/qdm_top"
-layout = "$top/repair"
+layout = "$top/swap"
 
 [files]
 synth = "$top/base/1_2_yosys.v"

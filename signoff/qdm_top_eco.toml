@@ -25,7 +25,7 @@ name = "shift"
 sdc = ["$layout/qdm_top_eco.shift.sdc"]
 
 [frozen]
-start = "$top/repair/6_final.odb"
+start = "$top/swap/6_final.odb"
 keep = ["logic", "clock_tree", "placement", "outline", "pins"]
 except = ["lwr_*"]
 reason = "the ECO revision moves only the link-write pins, to the north edge, with a port buffer below each; the netlist's function, both clock trees, the place of every base cell and bank, the outline and every other pin stay as in the base"

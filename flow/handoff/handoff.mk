@@ -8,7 +8,7 @@ HANDOFF_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # final databases, each a folder with 6_final.odb, 6_final.gds and 6_final.spef
 HANDOFF_BASE_BANK ?= $(HANDOFF_ROOT)/build/orfs/bank/results/asap7/qdm_bank/base
-HANDOFF_BASE_TOP ?= $(HANDOFF_ROOT)/build/orfs/top/results/asap7/qdm_top/repair
+HANDOFF_BASE_TOP ?= $(HANDOFF_ROOT)/build/orfs/top/results/asap7/qdm_top/swap
 HANDOFF_ECO_BANK ?= $(HANDOFF_BASE_BANK)
 HANDOFF_ECO_TOP ?= $(HANDOFF_ROOT)/build/orfs/top/results/asap7/qdm_top/eco
 

@@ -213,3 +213,21 @@ top-rc-correlation: $(TOP_CLOSURE_RESULTS)/6_final.gds
 	done
 	tclsh $(TOP_HOME)/rc_compare.tcl $(TOP_REPORTS)/rc_estimate.tsv $(TOP_REPORTS)/rc_spef.tsv \
 		| tee $(TOP_REPORTS)/rc_correlation.txt
+
+# Vt swaps for the last setup misses on the repaired top (swap.tcl), then the final report and GDS
+TOP_SWAP_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/swap
+
+.PHONY: top-swap
+top-swap: $(TOP_SWAP_RESULTS)/6_final.gds
+
+$(TOP_SWAP_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.gds $(call content_stamp,top_swap,$(TOP_HOME)/swap.tcl)
+	mkdir -p $(TOP_SWAP_RESULTS)
+	$(TOP_REPAIR_ORFS) SWAP_RESULTS=$(TOP_SWAP_RESULTS) SWAP_START=../repair/6_final \
+		SWAP_SPEF=$(TOP_REPAIR_RESULTS)/6_final.spef \
+		SWAP_OUTPUT=6_1_fill run RUN_SCRIPT=$(TOP_HOME)/swap.tcl RUN_LOG_NAME_STEM=swap
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_SWAP_RESULTS)/5_route.sdc
+
+$(TOP_SWAP_RESULTS)/6_final.gds: $(TOP_SWAP_RESULTS)/6_1_fill.odb
+	$(TOP_REPAIR_ORFS) FLOW_VARIANT=swap do-6_final.sdc do-6_report do-gds
+
+$(TOP_SWAP_RESULTS)/6_final.odb $(TOP_SWAP_RESULTS)/6_final.spef: $(TOP_SWAP_RESULTS)/6_final.gds ;

@@ -12,12 +12,7 @@ reads and credit adjustments leave on the east edge. The design is **not signed 
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
 | `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups). `signoff run --release` fails on mutants only: the design's own bench catches 24 of 30 (80%, 85% needed) | runs/bank-signoff-3, commit cf2d70c; release run at this commit |
-| `qdm_top` | routed, three closure rounds and a repair on its own extraction, GDS with the banks merged | SIGNOFF FAIL: 23 groups pass (hold, clocks, IR drop, DRC, equivalence, bench, gate simulation, mutants among them); 4 nets of delay buffers are open (routing, LVS, parasitics); setup misses by -26.1 ps on two endpoints, slew and three M6 markers are open and listed | runs/top-route-10 |
-
-Run top-route-11 rebuilt both levels from the sources on an empty build folder and repaired the
-top with its new buffers after the start of the incremental route. Its detailed route ended with
-no marker and no net without a wire. Its whole sign-off had not ended at this commit, so the
-figures below are still run top-route-10's.
+| `qdm_top` | routed, three closure rounds, a repair on its own extraction and one Vt swap, GDS with the banks merged | SIGNOFF FAIL: 26 groups pass (setup, hold, routing, LVS, DRC, IR drop, clocks and mutants among them). Electrical is open on the listed slew (clock leaf-buffer inputs up to 325.5 ps at SS and 340.4 ps at FF, limit 320). Slack failed only on the pending row of the mended setup miss, since removed, and levels because no bank run had judged the rebuilt bank's GDS | runs/top-route-11 |
 
 RTL freeze: the RTL is frozen as of commit bb95a74 and unchanged since. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
@@ -31,18 +26,18 @@ change needs a reason from a report, a review or a failing test, named in its co
 | bank setup at SS, func (slack at least 0) | +29.2 ps | runs/bank-route-2, 141e5a5; signed off in runs/bank-signoff-3 |
 | bank hold at FF, func and shift | +7.5 ps | same |
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | runs/bank-route-2 |
-| top setup at SS, func and shift | -26.1 ps on 2 of 5,800 endpoints, **missed** | runs/top-route-10 |
-| top hold at FF, func and shift | +7.0 ps | runs/top-route-10 |
-| top static IR drop at most 1.5% | 1.34% (banks at 62.8 mW each from their own run) | runs/top-route-10 |
-| top DRC and LVS | DRC pass on sampled windows; LVS traced to cell pins finds 4 open nets, **missed** | runs/top-route-10 |
-| top slew | 7 pins over 320 ps at SS and 18 at FF (worst 565 ps), **missed** (18 and 27 in top-route-9) | runs/top-route-10 |
-| top clock slew and port-register skew | 35.9 ps (limit 60), 51.8 ps (limit 58.8) | runs/top-route-10 |
+| top setup at SS, func and shift | +7.5 ps | runs/top-route-11 |
+| top hold at FF, func and shift | +7.4 ps | runs/top-route-11 |
+| top static IR drop at most 1.5% | 1.34% (banks at 62.8 mW each from their own run); run top-route-11's IR group passed | runs/top-route-10, runs/top-route-11 |
+| top DRC and LVS | DRC pass on 266 of 1,326 windows; LVS traced to cell pins passes, and the detailed route ends with no marker | runs/top-route-11 |
+| top slew | 5 pins over 320 ps at SS and 17 at FF, all clock leaf-buffer inputs (worst 340.4 ps), **missed** (7 and 18 in top-route-10, worst 565 ps) | runs/top-route-11 |
+| top clock slew and port-register skew | 35.9 ps (limit 60), 51.8 ps (limit 58.8); both pass again in run top-route-11 | runs/top-route-10, runs/top-route-11 |
 | top global route overflow | 6 (367 in top-route-8) | runs/top-route-9 |
-| SLVT at most 25% of instances | bank 7.9%, top 1.7% | `make -C checks targets` on runs/top-route-10 |
+| SLVT at most 25% of instances | bank 7.9%, top 1.7% | `make -C checks targets` on runs/top-route-11 |
 | bank about 21,000 cells | 23,558 synthesised with SHAPER_PROFILES 16 (corrected plan) | runs/bank-synth-first, c270bd9 |
-| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-10 |
-| bank clock against the top's registers | banks at 544.5 to 598.6 ps, top registers at 579.0 ps mean (34.5 ps, limit 50) | same |
-| flat timing across both levels | func SS setup -23.8 ps (the views read -26.1 ps on the same path), slew at the banks' first cells up to 1,260 ps, **missed**; only func SS run | `make -C checks flat-sta` on runs/top-route-10 |
+| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-11 |
+| bank clock against the top's registers | banks at 545.9 to 601.2 ps, top registers at 580.0 ps mean (34.1 ps, limit 50) | `make -C checks targets` on runs/top-route-11 |
+| flat timing across both levels | setup passes (+0.6 ps at func SS before the Vt swap); hold -3.9 ps at FF at a west lane register, slew at the banks' first cells up to 1,266 ps, **missed** | `make -C checks flat-sta` on run top-route-11's repair, before its Vt swap |
 | line and branch coverage at least 90% | 100% and 99.0% | runs/bank-signoff-3 |
 | mutants 26 of 30 and 14 of 20 in control | bank 26 and 20 (24 and 19 by the design's own bench, which binds at a release), top 26 and 19 | runs/bank-signoff-3, runs/top-route-10 |
 
@@ -50,21 +45,15 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 
 ## Open
 
-- `qdm_top` open nets: the repair put seven delay buffers at early port registers in ahead of
-  the incremental global route, which routes only the nets that the resizer changes after it
-  starts, and four of their nets stayed open. A second repair (`make top-repair-final`) takes
-  them out and puts them in after the route's start; it was stopped in detailed routing with
-  18,199 markers at a tenth of its first pass and is not part of the result.
-- `qdm_top` setup: the path from u_bank4 `lrd_valid` into the link-read merge misses by
-  -26.1 ps. The second repair reached +10.2 ps on it by sizing alone.
-- `qdm_top` slew: 7 pins over 320 ps at SS and 18 at FF, one a 148 um net behind a BUFx16f and the
-  rest the inputs of 34 leaf buffers behind two clock trunk nets routed on M2. Repeaters on the
-  trunk mend the slew but move the clock sinks' mean enough to break the port-register skew.
-  The clock tree is estimated on M5 but its long trunk nets were routed on M2; routing the
-  trunk on M4 and above needs the tree and the route again.
+- `qdm_top` slew: 5 clock leaf-buffer inputs over 320 ps at SS and 17 at FF (up to 340.4 ps),
+  behind two clock trunk nets routed on M2. Repeaters on the trunk mend the slew but move the
+  clock sinks' mean enough to break the port-register skew. The clock tree is estimated on M5 but
+  its long trunk nets were routed on M2; routing the trunk on M4 and above needs the tree and the
+  route again.
+- Flat timing reads hold -3.9 ps at FF at `u_west/g_enq[2].u_lane/entry1_data[15]`, behind the
+  late leaf clkbuf_leaf_66, where sign-off's views pass. The difference was not traced.
 - Nets into the banks reach 1.26 ns at SS at the banks' input pins, whose views carry no
   transition limit, so sign-off does not judge them. Flat timing now checks them and fails.
-- Three M6 markers over u_bank6, where the bank's abstract has notches in its M6 obstruction.
 - The bank's release bar on mutants: 24 of 30 by the design's own bench, against 26. The six
   survivors were read in the RTL, and none of these readings is a proof. Survivors 14 and 20 need
   bank time at or past 2^22 ticks. The bank counts at most one tick a cycle and no port sets the
@@ -75,9 +64,10 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   fix goes out, which catches control mutant 96 (19 of 20 in control).
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
-- The ECO revision (`make eco-top`, eco/) routed on a copy of run top-route-9's base with only
-  that base's three M6 markers, and its own targets check passed there. It has not been run on
-  the repaired base, no revision has been signed off, and the release is not tagged.
+- The ECO revision (`make eco-top`, eco/) routed with no marker in 50 minutes on run
+  top-route-11's repaired base, before the Vt swap stage existed. Its run from the swap's
+  database, which `make` now takes, was not finished at this commit. No revision has been signed
+  off, and the release is not tagged.
 
 ## Use
 
