@@ -88,7 +88,12 @@ Whole sign-off of the swap's database, SIGNOFF FAIL: 26 groups pass, electrical 
 listed slew, and two groups fail on bookkeeping. Slack failed only because the pending row of
 the setup miss was still in force and nothing failed under it (the row is removed). Levels
 failed because no sign-off run of the bank had judged the bank's GDS of this rebuild. The bank's
-whole sign-off and a third run of the top's were started after it.
+whole sign-off, ``signoff run signoff/qdm_bank.toml -j 7 --record``, then passed (SIGNOFF PASS,
+28 groups), and a third run of the top's was started beside it. The third run read SIGNOFF FAIL
+with 27 groups passing, electrical open on the same slew, and levels failing again, most
+likely because the check is made when a run begins and the bank's run was still going then. ``signoff run
+signoff/qdm_top.toml --only lock,levels --out build/signoff_levels/qdm_top`` after the bank's run
+passed levels. The only class left at the top is the clock leaf-buffer slew.
 
 .. list-table::
    :header-rows: 1

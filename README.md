@@ -11,8 +11,8 @@ reads and credit adjustments leave on the east edge. The design is **not signed 
 
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
-| `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups). `signoff run --release` fails on mutants only: the design's own bench catches 24 of 30 (80%, 85% needed) | runs/bank-signoff-3, commit cf2d70c; release run at this commit |
-| `qdm_top` | routed, three closure rounds, a repair on its own extraction and one Vt swap, GDS with the banks merged | SIGNOFF FAIL: 26 groups pass (setup, hold, routing, LVS, DRC, IR drop, clocks and mutants among them). Electrical is open on the listed slew (clock leaf-buffer inputs up to 325.5 ps at SS and 340.4 ps at FF, limit 320). Slack failed only on the pending row of the mended setup miss, since removed, and levels because no bank run had judged the rebuilt bank's GDS | runs/top-route-11 |
+| `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups), again on the bank rebuilt in run top-route-11. `signoff run --release` fails on mutants only: the design's own bench catches 24 of 30 (80%, 85% needed) | runs/bank-signoff-3, commit cf2d70c; runs/top-route-11 |
+| `qdm_top` | routed, three closure rounds, a repair on its own extraction and one Vt swap, GDS with the banks merged | SIGNOFF FAIL: 27 groups pass (setup, hold, routing, LVS, DRC, IR drop, clocks and mutants among them). Electrical is open on the listed slew (clock leaf-buffer inputs up to 325.5 ps at SS and 340.4 ps at FF, limit 320). Levels failed only because the bank's own run of the rebuilt GDS was still going when the top's began; a run of lock and levels alone after it passes | runs/top-route-11 |
 
 RTL freeze: the RTL is frozen as of commit bb95a74 and unchanged since. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
