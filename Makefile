@@ -69,11 +69,13 @@ checks:
 	$(MAKE) -C checks targets
 	$(MAKE) -C checks flat-sta
 
-# every level from the sources to GDS, then the whole sign-off and the own checks; hours
+# every level from the sources to GDS, then the whole sign-off and the own checks, then the ECO
+# revision from the routed base with its own sign-off and targets; hours
 signoff: all
 	signoff run signoff/qdm_bank.toml
 	signoff run signoff/qdm_top.toml
 	$(MAKE) checks
+	$(MAKE) eco-signoff
 
 clean:
 	rm -rf build/*

@@ -173,6 +173,15 @@ the clock tree is read with ideal clocks and is only indicative.
      - 0 markers, 0 open nets (detailed)
      - 0 (deck, 266 of 1,326 windows)
      - 144,201 instances with fill
+   * - `top-route-12`_
+     - qdm_top
+     - repeaters on the two clock trunk nets, Vt trims, Vt swaps for setup and hold, whole sign-off (electrical failed only on its stale pending row)
+     - +0.011
+     - 0.000
+     - +0.001
+     - 0 markers (detailed)
+     - DRC group passes
+     - 2 cells added to top-route-11
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -191,6 +200,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-route-9: top-route-9.rst
 .. _top-route-10: top-route-10.rst
 .. _top-route-11: top-route-11.rst
+.. _top-route-12: top-route-12.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

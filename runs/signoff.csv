@@ -19,6 +19,26 @@ qdm_bank,setup_slack_ns,0.029241
 qdm_bank,synth_cells,23558
 qdm_bank,timed_endpoints,20558
 qdm_bank,wire_length_um,177540
+qdm_bank_eco,bench_cycles,4779
+qdm_bank_eco,bench_deq_latency_cycles,11
+qdm_bank_eco,bench_deq_per_cycle,4
+qdm_bank_eco,bench_enq_per_cycle,4
+qdm_bank_eco,bench_random_requests_per_cycle,3.92
+qdm_bank_eco,bench_scrub_enq_per_cycle,3.99976
+qdm_bank_eco,bench_workload_end_ns,5299.1
+qdm_bank_eco,bench_workload_start_ns,595.1
+qdm_bank_eco,cell_area_um2,4068.14
+qdm_bank_eco,core_area_um2,10831.5
+qdm_bank_eco,die_area_um2,11288.9
+qdm_bank_eco,excepted_endpoints,0
+qdm_bank_eco,exceptions,2
+qdm_bank_eco,hold_slack_ns,0.007516
+qdm_bank_eco,period_ns,1.176
+qdm_bank_eco,power_mw,62.817
+qdm_bank_eco,setup_slack_ns,0.029241
+qdm_bank_eco,synth_cells,23558
+qdm_bank_eco,timed_endpoints,20558
+qdm_bank_eco,wire_length_um,177540
 qdm_top,bench_cycles,4779
 qdm_top,bench_deq_latency_cycles,11
 qdm_top,bench_deq_per_cycle,4
@@ -27,16 +47,16 @@ qdm_top,bench_random_requests_per_cycle,3.92
 qdm_top,bench_scrub_enq_per_cycle,3.99976
 qdm_top,bench_workload_end_ns,5299.1
 qdm_top,bench_workload_start_ns,595.1
-qdm_top,cell_area_um2,2862.97
+qdm_top,cell_area_um2,2863.21
 qdm_top,core_area_um2,124966
 qdm_top,die_area_um2,126591
 qdm_top,excepted_endpoints,826
 qdm_top,exceptions,16
-qdm_top,hold_slack_ns,0.007438
+qdm_top,hold_slack_ns,0.001443
 qdm_top,max_delays_ns,22.376
 qdm_top,period_ns,1.176
-qdm_top,power_mw,16.7575
-qdm_top,setup_slack_ns,0.007468
+qdm_top,power_mw,519.196
+qdm_top,setup_slack_ns,0.010957
 qdm_top,synth_cells,13532
 qdm_top,timed_endpoints,12358
-qdm_top,wire_length_um,655331
+qdm_top,wire_length_um,655329

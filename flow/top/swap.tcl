@@ -1,4 +1,5 @@
-# Last setup misses on the routed top are mended by Vt alone: an LVT cell on the worst path takes
+# The trunk repeaters are trimmed by Vt first (see below). Last setup misses on the routed top are
+# then mended by Vt alone: an LVT cell on the worst path takes
 # its SLVT twin, which has the same footprint and pins, so no wire changes. Run top-route-11 missed
 # by 1.7 ps on u_bank4 lrd_valid into u_lrd_merge relay_data[87], through six LVT cells.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -17,6 +18,58 @@ report_worst_slack -min
 proc worst {kind} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
 }
+
+# Trim of the trunk repeaters on this extraction (trunk.tcl): each repeater and the tree buffer
+# before it take LVT or SLVT, which share footprint and pins, whichever of the four pairs brings
+# the trunk's delay, from the tree buffer's input to the mean of its leaf inputs, nearest to the
+# delay that the trunk had before its repeater.
+set ::trunk_targets {}
+source $::env(SWAP_TARGETS)
+
+proc trunk_delay {repeater driver} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $repeater/Y]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count - [get_property [get_pins $driver/A] arrival_max_rise]}]
+}
+
+proc vt_cell {inst vt} {
+  set master [get_property [get_lib_cells -of_objects [get_cells $inst]] name]
+  regsub {_(L|SL)$} $master "_$vt" cell
+  return $cell
+}
+
+dict for {repeater target} $::trunk_targets {
+  set driver [dict get $target driver]
+  set goal [dict get $target delay]
+  set best ""
+  foreach repeater_vt {L SL} {
+    foreach driver_vt {L SL} {
+      replace_cell $repeater [vt_cell $repeater $repeater_vt]
+      replace_cell $driver [vt_cell $driver $driver_vt]
+      set delay [trunk_delay $repeater $driver]
+      utl::info FLW 1007 [format "%s %s, %s %s: trunk delay %.1f ps against %.1f ps" \
+        $repeater $repeater_vt $driver $driver_vt $delay $goal]
+      if {$best eq "" || abs($delay - $goal) < [lindex $best 0]} {
+        set best [list [expr {abs($delay - $goal)}] $repeater_vt $driver_vt]
+      }
+    }
+  }
+  lassign $best miss repeater_vt driver_vt
+  replace_cell $repeater [vt_cell $repeater $repeater_vt]
+  replace_cell $driver [vt_cell $driver $driver_vt]
+  utl::info FLW 1008 [format "%s takes %s and %s takes %s, %.1f ps from the trunk's delay before its repeater" \
+    $repeater [vt_cell $repeater $repeater_vt] $driver [vt_cell $driver $driver_vt] $miss]
+}
+source $::env(FLOW_TOP)/repair_clocks.tcl
+report_port_clocks
+report_worst_slack -max
+report_worst_slack -min
 
 set setup_target 5.0
 set hold_floor [expr {min([worst min], 5.0)}]
@@ -61,6 +114,60 @@ while {[worst max] < $setup_target && $swapped < 20} {
   incr swapped
 }
 utl::info FLW 993 "$swapped cells swapped to SLVT"
+report_worst_slack -max
+report_worst_slack -min
+
+# Hold misses are mended the other way: the cell with the most delay on the worst hold path, the
+# launching register among them, takes the next slower Vt (SLVT to LVT, LVT to RVT) with the same
+# footprint, unless that takes setup below its floor. The trunk repeaters of run
+# top-route-12 brought 34 east leaves 37 ps earlier at FF and left u_rsp_relay relay_data[7]
+# into rsp_cell[7] at -13.2 ps; its setup slack is +935 ps.
+set hold_target 5.0
+set setup_floor [expr {min([worst max], $setup_target)}]
+set kept {}
+set slowed 0
+while {[worst min] < $hold_target && $slowed < 40} {
+  set path [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
+  set best ""
+  set best_delay 0.0
+  set previous_arrival 0.0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set delay [expr {$arrival - $previous_arrival}]
+    set previous_arrival $arrival
+    if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} inst] || $inst eq ""} {
+      continue
+    }
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master found stem vt] || [get_full_name $inst] in $kept} {
+      continue
+    }
+    set twin [get_lib_cells -quiet */$stem[dict get {SL L L R} $vt]]
+    if {$twin ne "" && $delay > $best_delay} {
+      set best $inst
+      set best_delay $delay
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 1009 "no cell left to slow on the worst hold path"
+    break
+  }
+  set name [get_full_name $best]
+  set master [get_property [get_lib_cells -of_objects $best] name]
+  regexp {^(.*_ASAP7_75t_)(SL|L)$} $master found stem vt
+  set twin $stem[dict get {SL L L R} $vt]
+  replace_cell $best $twin
+  if {[worst max] < $setup_floor} {
+    replace_cell $best $master
+    lappend kept $name
+    utl::info FLW 1010 "$name keeps $master, $twin would break setup"
+    continue
+  }
+  utl::info FLW 1011 [format "%s: %s to %s, worst hold %.1f ps" $name $master $twin [worst min]]
+  incr slowed
+}
+utl::info FLW 1012 "$slowed cells swapped to a slower Vt for hold"
 report_worst_slack -max
 report_worst_slack -min
 

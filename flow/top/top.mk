@@ -214,16 +214,36 @@ top-rc-correlation: $(TOP_CLOSURE_RESULTS)/6_final.gds
 	tclsh $(TOP_HOME)/rc_compare.tcl $(TOP_REPORTS)/rc_estimate.tsv $(TOP_REPORTS)/rc_spef.tsv \
 		| tee $(TOP_REPORTS)/rc_correlation.txt
 
-# Vt swaps for the last setup misses on the repaired top (swap.tcl), then the final report and GDS
+# repeaters on the clock trunk nets over 300 ps at their leaf inputs (trunk.tcl), then the
+# final report, extraction and GDS
+TOP_TRUNK_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/trunk
+
+.PHONY: top-trunk
+top-trunk: $(TOP_TRUNK_RESULTS)/6_final.gds
+
+$(TOP_TRUNK_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.gds \
+		$(call content_stamp,top_trunk,$(TOP_HOME)/trunk.tcl $(TOP_HOME)/repair_clocks.tcl $(TOP_HOME)/route_layers.tcl)
+	mkdir -p $(TOP_TRUNK_RESULTS)
+	$(TOP_REPAIR_ORFS) TRUNK_RESULTS=$(TOP_TRUNK_RESULTS) TRUNK_START=../repair/6_final \
+		TRUNK_SPEF=$(TOP_REPAIR_RESULTS)/6_final.spef \
+		TRUNK_OUTPUT=6_1_fill run RUN_SCRIPT=$(TOP_HOME)/trunk.tcl RUN_LOG_NAME_STEM=trunk
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_TRUNK_RESULTS)/5_route.sdc
+
+$(TOP_TRUNK_RESULTS)/6_final.gds: $(TOP_TRUNK_RESULTS)/6_1_fill.odb
+	$(TOP_REPAIR_ORFS) FLOW_VARIANT=trunk do-6_final.sdc do-6_report do-gds
+
+# Vt trims of the trunk repeaters and Vt swaps for the last setup misses (swap.tcl), then the
+# final report and GDS
 TOP_SWAP_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/swap
 
 .PHONY: top-swap
 top-swap: $(TOP_SWAP_RESULTS)/6_final.gds
 
-$(TOP_SWAP_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.gds $(call content_stamp,top_swap,$(TOP_HOME)/swap.tcl)
+$(TOP_SWAP_RESULTS)/6_1_fill.odb: $(TOP_TRUNK_RESULTS)/6_final.gds \
+		$(call content_stamp,top_swap,$(TOP_HOME)/swap.tcl $(TOP_HOME)/repair_clocks.tcl)
 	mkdir -p $(TOP_SWAP_RESULTS)
-	$(TOP_REPAIR_ORFS) SWAP_RESULTS=$(TOP_SWAP_RESULTS) SWAP_START=../repair/6_final \
-		SWAP_SPEF=$(TOP_REPAIR_RESULTS)/6_final.spef \
+	$(TOP_REPAIR_ORFS) SWAP_RESULTS=$(TOP_SWAP_RESULTS) SWAP_START=../trunk/6_final \
+		SWAP_SPEF=$(TOP_TRUNK_RESULTS)/6_final.spef SWAP_TARGETS=$(TOP_TRUNK_RESULTS)/trunk_targets.tcl \
 		SWAP_OUTPUT=6_1_fill run RUN_SCRIPT=$(TOP_HOME)/swap.tcl RUN_LOG_NAME_STEM=swap
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_SWAP_RESULTS)/5_route.sdc
 

@@ -12,7 +12,7 @@ reads and credit adjustments leave on the east edge. The design is **not signed 
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
 | `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups), again on the bank rebuilt in run top-route-11. `signoff run --release` fails on mutants only: the design's own bench catches 24 of 30 (80%, 85% needed) | runs/bank-signoff-3, commit cf2d70c; runs/top-route-11 |
-| `qdm_top` | routed, three closure rounds, a repair on its own extraction and one Vt swap, GDS with the banks merged | SIGNOFF FAIL: 27 groups pass (setup, hold, routing, LVS, DRC, IR drop, clocks and mutants among them). Electrical is open on the listed slew (clock leaf-buffer inputs up to 325.5 ps at SS and 340.4 ps at FF, limit 320). Levels failed only because the bank's own run of the rebuilt GDS was still going when the top's began; a run of lock and levels alone after it passes | runs/top-route-11 |
+| `qdm_top` | routed, three closure rounds, a repair on its own extraction, repeaters on two clock trunk nets and Vt swaps for setup and hold, GDS with the banks merged | SIGNOFF FAIL in its last whole run, on one item only: every check passed, slew included, and electrical failed because its pending row (the clock leaf slew) had nothing left to cover. The row is removed at this commit; the whole run without it was started at this commit and its verdict is not in this README | runs/top-route-12 |
 
 RTL freeze: the RTL is frozen as of commit bb95a74 and unchanged since. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
@@ -26,11 +26,11 @@ change needs a reason from a report, a review or a failing test, named in its co
 | bank setup at SS, func (slack at least 0) | +29.2 ps | runs/bank-route-2, 141e5a5; signed off in runs/bank-signoff-3 |
 | bank hold at FF, func and shift | +7.5 ps | same |
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | runs/bank-route-2 |
-| top setup at SS, func and shift | +7.5 ps | runs/top-route-11 |
-| top hold at FF, func and shift | +7.4 ps | runs/top-route-11 |
+| top setup at SS, func and shift | +11.0 ps | runs/top-route-12 |
+| top hold at FF, func and shift | +1.4 ps (after four Vt swaps to slower cells) | runs/top-route-12 |
 | top static IR drop at most 1.5% | 1.34% (banks at 62.8 mW each from their own run); run top-route-11's IR group passed | runs/top-route-10, runs/top-route-11 |
 | top DRC and LVS | DRC pass on 266 of 1,326 windows; LVS traced to cell pins passes, and the detailed route ends with no marker | runs/top-route-11 |
-| top slew | 5 pins over 320 ps at SS and 17 at FF, all clock leaf-buffer inputs (worst 340.4 ps), **missed** (7 and 18 in top-route-10, worst 565 ps) | runs/top-route-11 |
+| top slew | no pin over 320 ps at SS, TT or FF (5, 8 and 17 clock leaf-buffer inputs up to 340.4 ps in top-route-11) | runs/top-route-12 |
 | top clock slew and port-register skew | 35.9 ps (limit 60), 51.8 ps (limit 58.8); both pass again in run top-route-11 | runs/top-route-10, runs/top-route-11 |
 | top global route overflow | 6 (367 in top-route-8) | runs/top-route-9 |
 | SLVT at most 25% of instances | bank 7.9%, top 1.7% | `make -C checks targets` on runs/top-route-11 |
@@ -45,11 +45,12 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 
 ## Open
 
-- `qdm_top` slew: 5 clock leaf-buffer inputs over 320 ps at SS and 17 at FF (up to 340.4 ps),
-  behind two clock trunk nets routed on M2. Repeaters on the trunk mend the slew but move the
-  clock sinks' mean enough to break the port-register skew. The clock tree is estimated on M5 but
-  its long trunk nets were routed on M2; routing the trunk on M4 and above needs the tree and the
-  route again.
+- `qdm_top`: the clock leaf slew is mended by a repeater on each of the two trunk nets (run
+  top-route-12). The repeaters make the 34 east leaves 19 ps earlier at SS and 37 ps earlier at
+  FF, since the leaves run faster with a sharp input slew; the swap stage's trim matched the
+  delay at the leaf inputs instead of the leaf outputs. Hold is +1.4 ps after four swaps to
+  slower Vt cells, a thin margin. The whole sign-off run without the stale pending row had not
+  finished at this commit.
 - Flat timing reads hold -3.9 ps at FF at `u_west/g_enq[2].u_lane/entry1_data[15]`, behind the
   late leaf clkbuf_leaf_66, where sign-off's views pass. The difference was not traced.
 - Nets into the banks reach 1.26 ns at SS at the banks' input pins, whose views carry no
@@ -64,10 +65,11 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   fix goes out, which catches control mutant 96 (19 of 20 in control).
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
-- The ECO revision (`make eco-top`, eco/) routed with no marker in 50 minutes on run
-  top-route-11's repaired base, before the Vt swap stage existed. Its run from the swap's
-  database, which `make` now takes, was not finished at this commit. No revision has been signed
-  off, and the release is not tagged.
+- The ECO revision: the bank's revision (the base bank) passes its whole sign-off (SIGNOFF PASS
+  qdm_bank_eco, run top-route-12). `make eco-top` from run top-route-12's base added 140 cells,
+  moved none and routed with no marker, but the top revision's sign-off and its own targets check
+  (`make -C checks eco-targets`) were not run, `make handoff` was not run on this base, and the
+  release is not tagged.
 
 ## Use
 
@@ -78,7 +80,7 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 | `make eco-top` | the ECO revision from the routed base: link-write pins to the north edge, the revision's constraints, one detailed route |
 | `make handoff` | the hand-off views of each level and revision under build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and a pin table (doc/integration.rst) |
 | `make top-rc-correlation` | placement estimates against the extraction of the routed top, net by net |
-| `make signoff` | `make all`, then `signoff run` at both levels and `make checks` (hours) |
+| `make signoff` | `make all`, then `signoff run` at both levels, `make checks`, and the ECO revision with its sign-off and targets (`make eco-signoff`) (hours) |
 | `make checks` | the project's own checks: four-state reset, scan shift through every chain, floorplan and mission targets, flat timing |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
 
