@@ -55,7 +55,10 @@ Result
 Whole sign-off of the swap's database: SIGNOFF FAIL, 28 groups pass, among them setup +11.0 ps,
 hold +1.4 ps, DRC, LVS, routing, parasitics, IR drop, clocks, levels and mutants. Electrical
 passes every item, slew included; it failed only on its pending row, which found nothing left
-to cover and was removed. A second whole run without the row was started at this commit.
+to cover and was removed. The second whole run, ``signoff run signoff/qdm_top.toml -j 7`` with
+the row removed (commit f22fde4), gave::
+
+    SIGNOFF PASS qdm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The bank's ECO revision (the base bank) passed its whole sign-off: SIGNOFF PASS qdm_bank_eco,
 29 groups, with its figures recorded. ``make eco-top`` from the new swap database added 140

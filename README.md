@@ -12,7 +12,7 @@ reads and credit adjustments leave on the east edge. The design is **not signed 
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
 | `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups), again on the bank rebuilt in run top-route-11. `signoff run --release` fails on mutants only: the design's own bench catches 24 of 30 (80%, 85% needed) | runs/bank-signoff-3, commit cf2d70c; runs/top-route-11 |
-| `qdm_top` | routed, three closure rounds, a repair on its own extraction, repeaters on two clock trunk nets and Vt swaps for setup and hold, GDS with the banks merged | SIGNOFF FAIL in its last whole run, on one item only: every check passed, slew included, and electrical failed because its pending row (the clock leaf slew) had nothing left to cover. The row is removed at this commit; the whole run without it was started at this commit and its verdict is not in this README | runs/top-route-12 |
+| `qdm_top` | routed, three closure rounds, a repair on its own extraction, repeaters on two clock trunk nets and Vt swaps for setup and hold, GDS with the banks merged | **SIGNOFF PASS** (30 groups) on run top-route-12's database, in a whole run after its stale pending row was removed (commit f22fde4) | runs/top-route-12 |
 
 RTL freeze: the RTL is frozen as of commit bb95a74 and unchanged since. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
@@ -49,8 +49,7 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   top-route-12). The repeaters make the 34 east leaves 19 ps earlier at SS and 37 ps earlier at
   FF, since the leaves run faster with a sharp input slew; the swap stage's trim matched the
   delay at the leaf inputs instead of the leaf outputs. Hold is +1.4 ps after four swaps to
-  slower Vt cells, a thin margin. The whole sign-off run without the stale pending row had not
-  finished at this commit.
+  slower Vt cells, a thin margin. Flat timing was not rerun on this database.
 - Flat timing reads hold -3.9 ps at FF at `u_west/g_enq[2].u_lane/entry1_data[15]`, behind the
   late leaf clkbuf_leaf_66, where sign-off's views pass. The difference was not traced.
 - Nets into the banks reach 1.26 ns at SS at the banks' input pins, whose views carry no
