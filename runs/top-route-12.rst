@@ -62,5 +62,10 @@ the row removed (commit f22fde4), gave::
 
 The bank's ECO revision (the base bank) passed its whole sign-off: SIGNOFF PASS qdm_bank_eco,
 29 groups, with its figures recorded. ``make eco-top`` from the new swap database added 140
-cells, moved none and routed with no marker; its sign-off and ``make -C checks eco-targets`` were
-not run at this commit.
+cells, moved none and routed with no marker. ``signoff run signoff/qdm_top_eco.toml -j 7 --record``
+on it gave SIGNOFF FAIL, 29 groups pass; slack fails hold at FF by 0.5 ps in both modes on
+u_rsp_relay relay_data[7] into rsp_cell[7], the base's +1.4 ps path, moved by the revision's
+route. The item is listed in signoff/pending. ``make -C checks eco-targets`` then passed::
+
+    qdm_top_changed        140 added, 0 moved, 0.649%                   at most 3% of 21572                      PASS
+    ECO targets: pass

@@ -64,11 +64,14 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   fix goes out, which catches control mutant 96 (19 of 20 in control).
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
-- The ECO revision: the bank's revision (the base bank) passes its whole sign-off (SIGNOFF PASS
-  qdm_bank_eco, run top-route-12). `make eco-top` from run top-route-12's base added 140 cells,
-  moved none and routed with no marker, but the top revision's sign-off and its own targets check
-  (`make -C checks eco-targets`) were not run, `make handoff` was not run on this base, and the
-  release is not tagged.
+- The ECO revision (run top-route-12): the bank's revision (the base bank) passes its whole
+  sign-off (SIGNOFF PASS qdm_bank_eco). `make eco-top` from run top-route-12's base added 140
+  cells, moved none and routed with no marker. The top revision's whole sign-off passes 29
+  groups and fails hold by 0.5 ps at FF on the same path as the base's thin hold
+  (u_rsp_relay relay_data[7] into rsp_cell[7]); that item is listed in signoff/pending, and the
+  run was not repeated with the row. `make -C checks eco-targets` passes (612 ps and 588 ps
+  budgets, 140 link-write pins on the north edge's eastern half, 0.649% of the top's instances
+  changed). `make handoff` was not run on this base, and the release is not tagged.
 
 ## Use
 
