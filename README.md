@@ -71,7 +71,7 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   (u_rsp_relay relay_data[7] into rsp_cell[7]); that item is listed in signoff/pending, and the
   run was not repeated with the row. `make -C checks eco-targets` passes (612 ps and 588 ps
   budgets, 140 link-write pins on the north edge's eastern half, 0.649% of the top's instances
-  changed). `make handoff` was not run on this base, and the release is not tagged.
+  changed). `make handoff` then built both revisions' views from this base (exit 0): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and pin tables. `signoff run --release` was not run, and the release is not tagged.
 
 ## Use
 
