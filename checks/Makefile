@@ -52,7 +52,7 @@ flat-sta:
 	  FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_} FLAT_DIR=$(OUT)/flat FLAT_EDIT=$(FLAT_EDIT) \
 	    sta -no_init -no_splash -exit $(CHECKS)/flat_sta.tcl > $(OUT)/flat_sta/$$run.log 2>&1 \
 	    || { echo "$$run: sta exit $$?, report in $(OUT)/flat_sta/$$run.log"; status=1; }; \
-	  sed -n '/^flat timing of/,/^clocks:/p; /^== summary/,$$p' $(OUT)/flat_sta/$$run.log; \
+	  sed -n '/^flat timing of/,/^clocks:/p; /^port reference:/p; /^== summary/,$$p' $(OUT)/flat_sta/$$run.log; \
 	done; \
 	exit $$status
 

@@ -82,6 +82,30 @@ puts "flat timing of qdm_top with eight qdm_bank, mode $mode, corner $corner"
 puts "parasitics: [join $provenance {; }]"
 puts "clocks: $clocks"
 
+# Port budgets count from the register nearest the mean clock arrival. Flat, that mean takes in
+# every bank register, where the top's sign-off sees the top's registers and the banks' clock pins.
+if {$clocks eq "propagated"} {
+  set arrival [dict get {SS arrival_max_rise FF arrival_min_rise} $corner]
+  set top_sum 0.0
+  set top_count 0
+  set bank_sum 0.0
+  set bank_count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set time [get_property $pin $arrival]
+    if {[string match u_bank* [get_full_name $pin]]} {
+      set bank_sum [expr {$bank_sum + $time}]
+      incr bank_count
+    } else {
+      set top_sum [expr {$top_sum + $time}]
+      incr top_count
+    }
+  }
+  set reference [lindex [at_mean_arrival clk] end]
+  puts [format "port reference: %s at %.1f ps; mean clock arrival %.1f ps over %d top registers, %.1f ps over %d bank registers" \
+    [get_full_name $reference] [get_property $reference $arrival] [expr {$top_sum / $top_count}] $top_count \
+    [expr {$bank_sum / $bank_count}] $bank_count]
+}
+
 # inter-level paths: into the banks and out of them
 set bank_pins [lmap bank $banks {expr {"$bank/*"}}]
 set bank_inputs {}

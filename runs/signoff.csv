@@ -52,11 +52,11 @@ qdm_top,core_area_um2,124966
 qdm_top,die_area_um2,126591
 qdm_top,excepted_endpoints,826
 qdm_top,exceptions,16
-qdm_top,hold_slack_ns,0.001443
+qdm_top,hold_slack_ns,0.005085
 qdm_top,max_delays_ns,22.376
 qdm_top,period_ns,1.176
-qdm_top,power_mw,519.196
-qdm_top,setup_slack_ns,0.010957
+qdm_top,power_mw,519.2
+qdm_top,setup_slack_ns,0.01586
 qdm_top,synth_cells,13532
 qdm_top,timed_endpoints,12358
 qdm_top,wire_length_um,655329

@@ -20,51 +20,59 @@ proc worst {kind} {
 }
 
 # Trim of the trunk repeaters on this extraction (trunk.tcl): each repeater and the tree buffer
-# before it take LVT or SLVT, which share footprint and pins, whichever of the four pairs brings
-# the trunk's delay, from the tree buffer's input to the mean of its leaf inputs, nearest to the
-# delay that the trunk had before its repeater.
+# before it take RVT, LVT or SLVT, which share footprint and pins, whichever of the nine pairs
+# brings the delay from the tree buffer's input to the mean of the leaf outputs nearest to the
+# delay before the repeater, judged by the larger miss of SS and FF. A Vt step moves the FF delay
+# by a third of the SS one, so the leaves stay early at FF (run top-route-13).
 set ::trunk_targets {}
 source $::env(SWAP_TARGETS)
 
-proc trunk_delay {repeater driver} {
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $repeater/Y]]] {
-    if {[get_property $pin direction] eq "input"} {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-      incr count
+proc leaf_delays {repeater driver} {
+  set delays {}
+  foreach kind {max min} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $repeater/Y]]] {
+      if {[get_property $pin direction] eq "input"} {
+        set output [get_pins [get_full_name [get_cells -of_objects $pin]]/Y]
+        set sum [expr {$sum + [get_property $output arrival_${kind}_rise]}]
+        incr count
+      }
     }
+    lappend delays [expr {$sum / $count - [get_property [get_pins $driver/A] arrival_${kind}_rise]}]
   }
-  return [expr {$sum / $count - [get_property [get_pins $driver/A] arrival_max_rise]}]
+  return $delays
 }
 
 proc vt_cell {inst vt} {
   set master [get_property [get_lib_cells -of_objects [get_cells $inst]] name]
-  regsub {_(L|SL)$} $master "_$vt" cell
+  regsub {_(R|L|SL)$} $master "_$vt" cell
   return $cell
 }
 
 dict for {repeater target} $::trunk_targets {
   set driver [dict get $target driver]
-  set goal [dict get $target delay]
+  set goal_slow [dict get $target slow]
+  set goal_fast [dict get $target fast]
   set best ""
-  foreach repeater_vt {L SL} {
-    foreach driver_vt {L SL} {
+  foreach repeater_vt {R L SL} {
+    foreach driver_vt {R L SL} {
       replace_cell $repeater [vt_cell $repeater $repeater_vt]
       replace_cell $driver [vt_cell $driver $driver_vt]
-      set delay [trunk_delay $repeater $driver]
-      utl::info FLW 1007 [format "%s %s, %s %s: trunk delay %.1f ps against %.1f ps" \
-        $repeater $repeater_vt $driver $driver_vt $delay $goal]
-      if {$best eq "" || abs($delay - $goal) < [lindex $best 0]} {
-        set best [list [expr {abs($delay - $goal)}] $repeater_vt $driver_vt]
+      lassign [leaf_delays $repeater $driver] slow fast
+      set miss [expr {max(abs($slow - $goal_slow), abs($fast - $goal_fast))}]
+      utl::info FLW 1007 [format "%s %s, %s %s: leaf outputs %.1f ps at SS and %.1f ps at FF against %.1f and %.1f ps" \
+        $repeater $repeater_vt $driver $driver_vt $slow $fast $goal_slow $goal_fast]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $repeater_vt $driver_vt $slow $fast]
       }
     }
   }
-  lassign $best miss repeater_vt driver_vt
+  lassign $best miss repeater_vt driver_vt slow fast
   replace_cell $repeater [vt_cell $repeater $repeater_vt]
   replace_cell $driver [vt_cell $driver $driver_vt]
-  utl::info FLW 1008 [format "%s takes %s and %s takes %s, %.1f ps from the trunk's delay before its repeater" \
-    $repeater [vt_cell $repeater $repeater_vt] $driver [vt_cell $driver $driver_vt] $miss]
+  utl::info FLW 1008 [format "%s takes %s and %s takes %s, %+.1f ps at SS and %+.1f ps at FF from the leaf outputs before its repeater" \
+    $repeater [vt_cell $repeater $repeater_vt] $driver [vt_cell $driver $driver_vt] [expr {$slow - $goal_slow}] [expr {$fast - $goal_fast}]]
 }
 source $::env(FLOW_TOP)/repair_clocks.tcl
 report_port_clocks

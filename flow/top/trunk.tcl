@@ -6,7 +6,8 @@
 # skew, since the tree was balanced with the slow trunk (extraction with the trunk's resistance
 # halved, run top-route-11). A BUFx4f 7 um west of the sinks keeps the trunk's delay: placement
 # estimates scaled to the trunk's extraction give 135.6 ps against 130.3 ps without it, with
-# 172 ps of slew at the leaves. The swap stage trims the rest on the extraction (swap.tcl).
+# 172 ps of slew at the leaves. The swap stage trims the rest on the extraction (swap.tcl), to
+# the delay from the driver's input to the leaf outputs that the trunk has here, at SS and at FF.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TRUNK_START).odb $::env(TRUNK_START).sdc
 set block [ord::get_db_block]
@@ -48,12 +49,18 @@ foreach net [$block getNets] {
   if {$driver eq "" || $worst <= $slew_limit} {
     continue
   }
-  set arrivals [lmap pin $loads {get_property $pin arrival_max_rise}]
+  # late arrivals are the slow corner's, early ones the fast corner's
   set input [get_pins [[$driver getInst] getName]/A]
-  set delay [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [get_property $input arrival_max_rise]}]
-  utl::info FLW 1001 [format "%s: %d leaf inputs, worst slew %.1f ps, %.1f ps from its driver's input" \
-    [$net getName] [llength $loads] $worst $delay]
-  lappend trunks [list $net $driver $loads $delay]
+  set outputs [lmap pin $loads {get_pins [get_full_name [get_cells -of_objects $pin]]/Y}]
+  set delays {}
+  foreach {pins kind} [list $loads max $outputs max $outputs min] {
+    set arrivals [lmap pin $pins {get_property $pin arrival_${kind}_rise}]
+    lappend delays [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [get_property $input arrival_${kind}_rise]}]
+  }
+  lassign $delays delay slow fast
+  utl::info FLW 1001 [format "%s: %d leaf inputs, worst slew %.1f ps, %.1f ps from its driver's input to the leaf inputs, %.1f ps at SS and %.1f ps at FF to the leaf outputs" \
+    [$net getName] [llength $loads] $worst $delay $slow $fast]
+  lappend trunks [list $net $driver $loads $slow $fast]
 }
 if {[llength $trunks] == 0} {
   utl::warn FLW 1002 "no clock trunk net over $slew_limit ps"
@@ -82,13 +89,15 @@ widen_route_layers
 global_route -start_incremental
 
 # The repeater sits on its driver's row, 7 um short of the sinks' bounding box.
-# The trunk's delay from its driver's input to the mean of its leaf inputs is the swap stage's
-# target for the repeater's trim.
+# The trunk's delay from its driver's input to the mean of its leaf outputs, at SS and FF, is the
+# swap stage's target for the repeater's trim. The leaves' own delay counts because it follows
+# their input slew, which the repeater sharpens (run top-route-12 trimmed to the leaf inputs and
+# left the leaf outputs 19 ps early at SS and 37 ps at FF).
 set targets [open $::env(TRUNK_RESULTS)/trunk_targets.tcl w]
-puts $targets "# written by flow/top/trunk.tcl: trunk delay before the repeater, in ps"
+puts $targets "# written by flow/top/trunk.tcl: delay to the leaf outputs before the repeater, in ps"
 set index 0
 foreach trunk $trunks {
-  lassign $trunk net driver loads delay
+  lassign $trunk net driver loads slow fast
   lassign [$driver getAvgXY] found driver_x driver_y
   set xs {}
   foreach pin $loads {
@@ -116,7 +125,7 @@ foreach trunk $trunks {
   $repeater_net setSigType CLOCK
   utl::info FLW 1003 [format "%s: %s %s at %.2f %.2f um before its %d leaf inputs" [$net getName] \
     $name $repeater_cell [ord::dbu_to_microns $x] [ord::dbu_to_microns $driver_y] [llength $loads]]
-  puts $targets [format "dict set ::trunk_targets %s {driver %s delay %.2f}" $name [[$driver getInst] getName] $delay]
+  puts $targets [format "dict set ::trunk_targets %s {driver %s slow %.2f fast %.2f}" $name [[$driver getInst] getName] $slow $fast]
   incr index
 }
 close $targets
