@@ -92,6 +92,9 @@ if {$clocks eq "propagated"} {
   set bank_count 0
   foreach pin [all_registers -clock clk -clock_pins] {
     set time [get_property $pin $arrival]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+      continue
+    }
     if {[string match u_bank* [get_full_name $pin]]} {
       set bank_sum [expr {$bank_sum + $time}]
       incr bank_count
@@ -100,10 +103,13 @@ if {$clocks eq "propagated"} {
       incr top_count
     }
   }
+  set means {}
+  foreach {sum count level} [list $top_sum $top_count top $bank_sum $bank_count bank] {
+    lappend means [expr {$count ? [format "%.1f ps over %d %s registers" [expr {$sum / $count}] $count $level] : "no timed $level register"}]
+  }
   set reference [lindex [at_mean_arrival clk] end]
-  puts [format "port reference: %s at %.1f ps; mean clock arrival %.1f ps over %d top registers, %.1f ps over %d bank registers" \
-    [get_full_name $reference] [get_property $reference $arrival] [expr {$top_sum / $top_count}] $top_count \
-    [expr {$bank_sum / $bank_count}] $bank_count]
+  puts [format "port reference: %s at %.1f ps; mean clock arrival %s" \
+    [get_full_name $reference] [get_property $reference $arrival] [join $means ", "]]
 }
 
 # inter-level paths: into the banks and out of them

@@ -630,10 +630,12 @@ models passes through an SRAM.
 Open items at hand-off
 ----------------------
 
-The hand-off goes ahead from the best routed databases, which are not all
-signed off. The bank is signed off, but its release bar on mutants is unmet.
-From run top-route-11, the top passes setup (+7.5 ps) and hold (+7.4 ps),
-routing, LVS and DRC, and misses the slew limit at 5 clock leaf-buffer inputs at
-SS and 17 at FF (worst 340.4 ps), behind two trunk nets routed on M2. Nets into
-the banks reach 1.27 ns at their input pins, which the views do not limit, and
-flat timing reads hold -3.9 ps at FF on one west lane register. The list with causes is in ``signoff/pending``.
+The hand-off goes ahead from the routed databases of run top-route-13. The
+bank is signed off, but its release bar on mutants is unmet (24 of 30 caught
+by the design's own bench, 26 needed). The top is signed off, with setup at
++15.9 ps and hold at +5.1 ps. Flat timing across both levels still fails in
+two ways. Nets from the spine into the banks reach 1.27 ns at SS at 525 bank
+input pins, which the views do not limit, so the top's repair never buffered
+them. Hold reads -4.0 ps at FF on one input port path, because the flat mean
+clock arrival takes in every bank register and so moves the port reference.
+The list with causes is in ``signoff/pending`` and the README.

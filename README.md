@@ -11,8 +11,8 @@ reads and credit adjustments leave on the east edge. The design is **not signed 
 
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
-| `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups), again on the bank rebuilt in run top-route-11. `signoff run --release` fails on mutants only: the design's own bench catches 24 of 30 (80%, 85% needed) | runs/bank-signoff-3, commit cf2d70c; runs/top-route-11 |
-| `qdm_top` | routed, three closure rounds, a repair on its own extraction, repeaters on two clock trunk nets and Vt swaps for setup and hold, GDS with the banks merged | **SIGNOFF PASS** (30 groups) on run top-route-12's database, in a whole run after its stale pending row was removed (commit f22fde4) | runs/top-route-12 |
+| `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups), again on the bank rebuilt in run top-route-11. `signoff run --release` fails on mutants only: the design's own bench catches 24 of 30 (80%, 85% needed), run top-route-13 | runs/bank-signoff-3, commit cf2d70c; runs/top-route-11; runs/top-route-13 |
+| `qdm_top` | routed, three closure rounds, a repair on its own extraction, repeaters on two clock trunk nets trimmed by Vt at SS and FF, and Vt swaps for setup and hold, GDS with the banks merged | **SIGNOFF PASS** (29 groups) on run top-route-13's database (commit e987161) | runs/top-route-13 |
 
 RTL freeze: the RTL is frozen as of commit bb95a74 and unchanged since. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
@@ -26,18 +26,18 @@ change needs a reason from a report, a review or a failing test, named in its co
 | bank setup at SS, func (slack at least 0) | +29.2 ps | runs/bank-route-2, 141e5a5; signed off in runs/bank-signoff-3 |
 | bank hold at FF, func and shift | +7.5 ps | same |
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | runs/bank-route-2 |
-| top setup at SS, func and shift | +11.0 ps | runs/top-route-12 |
-| top hold at FF, func and shift | +1.4 ps (after four Vt swaps to slower cells) | runs/top-route-12 |
+| top setup at SS, func and shift | +15.9 ps | runs/top-route-13, e987161 |
+| top hold at FF, func and shift | +5.1 ps (after four Vt swaps to slower cells) | runs/top-route-13, e987161 |
 | top static IR drop at most 1.5% | 1.34% (banks at 62.8 mW each from their own run); run top-route-11's IR group passed | runs/top-route-10, runs/top-route-11 |
 | top DRC and LVS | DRC pass on 266 of 1,326 windows; LVS traced to cell pins passes, and the detailed route ends with no marker | runs/top-route-11 |
 | top slew | no pin over 320 ps at SS, TT or FF (5, 8 and 17 clock leaf-buffer inputs up to 340.4 ps in top-route-11) | runs/top-route-12 |
 | top clock slew and port-register skew | 35.9 ps (limit 60), 51.8 ps (limit 58.8); both pass again in run top-route-11 | runs/top-route-10, runs/top-route-11 |
 | top global route overflow | 6 (367 in top-route-8) | runs/top-route-9 |
-| SLVT at most 25% of instances | bank 7.9%, top 1.7% | `make -C checks targets` on runs/top-route-11 |
+| SLVT at most 25% of instances | bank 7.9%, top 1.7% | `make -C checks targets` on runs/top-route-13 |
 | bank about 21,000 cells | 23,558 synthesised with SHAPER_PROFILES 16 (corrected plan) | runs/bank-synth-first, c270bd9 |
-| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-11 |
-| bank clock against the top's registers | banks at 545.9 to 601.2 ps, top registers at 580.0 ps mean (34.1 ps, limit 50) | `make -C checks targets` on runs/top-route-11 |
-| flat timing across both levels | setup passes (+0.6 ps at func SS before the Vt swap); hold -3.9 ps at FF at a west lane register, slew at the banks' first cells up to 1,266 ps, **missed** | `make -C checks flat-sta` on run top-route-11's repair, before its Vt swap |
+| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-13 |
+| bank clock against the top's registers | banks at 545.9 to 601.2 ps, top registers at 582.1 ps mean (36.2 ps, limit 50) | `make -C checks targets` on runs/top-route-13 |
+| flat timing across both levels | setup passes (+18.1 ps at func SS); hold -4.0 ps at FF on an input port path into a west lane register, slew at the banks' first cells up to 1,266 ps, **missed** | `make -C checks flat-sta` on run top-route-13 |
 | line and branch coverage at least 90% | 100% and 99.0% | runs/bank-signoff-3 |
 | mutants 26 of 30 and 14 of 20 in control | bank 26 and 20 (24 and 19 by the design's own bench, which binds at a release), top 26 and 19 | runs/bank-signoff-3, runs/top-route-10 |
 
@@ -45,15 +45,21 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 
 ## Open
 
-- `qdm_top`: the clock leaf slew is mended by a repeater on each of the two trunk nets (run
-  top-route-12). The repeaters make the 34 east leaves 19 ps earlier at SS and 37 ps earlier at
-  FF, since the leaves run faster with a sharp input slew; the swap stage's trim matched the
-  delay at the leaf inputs instead of the leaf outputs. Hold is +1.4 ps after four swaps to
-  slower Vt cells, a thin margin. Flat timing was not rerun on this database.
-- Flat timing reads hold -3.9 ps at FF at `u_west/g_enq[2].u_lane/entry1_data[15]`, behind the
-  late leaf clkbuf_leaf_66, where sign-off's views pass. The difference was not traced.
-- Nets into the banks reach 1.26 ns at SS at the banks' input pins, whose views carry no
-  transition limit, so sign-off does not judge them. Flat timing now checks them and fails.
+- `qdm_top`: the repeaters on the two clock trunk nets (run top-route-12) sharpen the slew at
+  the 34 east leaf buffers, which then run faster. The swap stage now trims each repeater and its
+  tree buffer by Vt to the leaf outputs at SS and FF (run top-route-13). A Vt step moves the FF
+  delay by about a third of the SS one, so the east leaves stay 15 and 29 ps early at FF and
+  come 13 ps late at SS. Hold is +5.1 ps.
+- Flat timing reads hold -4.0 ps at FF on the input port path into
+  `u_west/g_enq[2].u_lane/entry1_data[15]`, where sign-off passes. Port budgets count from the
+  register nearest the mean clock arrival. Flat, that mean takes in the 37,800 bank registers
+  (298.7 ps at FF against 328.9 ps over the 2,291 top registers), so the port reference comes
+  28 ps early (run top-route-13).
+- Nets into the banks reach 1.27 ns at SS at the banks' input pins (525 pins on 217 nets), whose
+  views carry no transition limit, so neither the top's repair nor sign-off judges them. Flat
+  timing checks them and fails. A repeater stage on these nets (`make top-inputs`) gave a
+  global route with detours and -1.56 ns of setup on its estimates, and is not part of the
+  result (run top-route-13). The views should carry the limit at the next rebuild of the top.
 - The bank's release bar on mutants: 24 of 30 by the design's own bench, against 26. The six
   survivors were read in the RTL, and none of these readings is a proof. Survivors 14 and 20 need
   bank time at or past 2^22 ticks. The bank counts at most one tick a cycle and no port sets the
@@ -61,7 +67,15 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   Survivor 18 changes `notice_index` only while `notice_valid` is low during initialisation, and
   the reconciler reads no notice field then. Survivors 2, 23 and 24 change state that no later
   cycle uses. The bench gained a test of a fix held in a busy bank while another bank's failing
-  fix goes out, which catches control mutant 96 (19 of 20 in control).
+  fix goes out, which catches control mutant 96 (19 of 20 in control). No run can be added,
+  because the bench already has twelve, the most that sign-off allows. The `ecc` run already injects a
+  double error in codeword 0 after a pending-head row write and single errors just after a row
+  write, at the SRAM model's storage; the second catches survivor 14 only with the time stamp's
+  high bits set, so after 2^22 ticks. The top bench runs about 16,400 cycles a second, so that
+  needs about 256 s, against the 13 to 14 s that the mutant runs allow. A scratch probe of the
+  pending-head tables (not committed) saw the state that survivor 23 needs in none of the twelve
+  runs, and the state of survivor 24 11,815 times with no write following. The bank's release run
+  in run top-route-13 fails on this bar alone (80%, 85% needed).
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
 - The ECO revision (run top-route-12): the bank's revision (the base bank) passes its whole
