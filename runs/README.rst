@@ -182,6 +182,15 @@ the clock tree is read with ideal clocks and is only indicative.
      - 0 markers (detailed)
      - DRC group passes
      - 2 cells added to top-route-11
+   * - `top-route-13`_
+     - qdm_top
+     - trunk repeaters trimmed at the leaf outputs at SS and FF, Vt swaps for setup and hold, whole sign-off (SIGNOFF PASS); a bank-input repeater stage tried and left out
+     - +0.016
+     - 0.000
+     - +0.005
+     - 0 markers (detailed)
+     - DRC group passes
+     - as top-route-12
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -201,6 +210,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-route-10: top-route-10.rst
 .. _top-route-11: top-route-11.rst
 .. _top-route-12: top-route-12.rst
+.. _top-route-13: top-route-13.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

@@ -50,6 +50,34 @@ port registers about the mean  -39.6 to +58.7 ps   -44.4 to +53.8 ps
 cells swapped by Vt            4 + 4 + 4 trims     2 + 4 + 4 trims
 =============================  ==================  ==================
 
+Whole sign-off of the swap's database::
+
+    SIGNOFF PASS qdm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make eco-top`` from it added 140 cells, moved none, and routed with no marker (739, then 4, 3
+and 0 in the router's passes). The revision's whole sign-off, run after its hold row was removed
+from signoff/pending (a ``--only slack`` run found nothing under it), gave::
+
+    SIGNOFF PASS qdm_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with the same setup and hold as the base, and ``make -C checks eco-targets`` passed (140 added,
+0 moved, 0.649%). The release runs, each with an --out of its own::
+
+    SIGNOFF FAIL qdm_bank (not signed off): 28 passed; failed: mutants
+    SIGNOFF FAIL qdm_top (not signed off): 29 passed; failed: levels
+
+The bank's own bench catches 24 of 30 mutants (80%, 85% needed). The top's levels check fails
+only because the bank's release run fails.
+
+``make -C checks flat-sta`` on this database: setup +18.1 ps at func SS; hold -4.0 ps at FF in
+func and -3.2 ps in shift on the input port path into u_west/g_enq[2].u_lane/entry1_data[15];
+bank input slew 1,266 ps at SS (525 over). The check now prints its port reference::
+
+    port reference: u_steer/cmd_index[48]$_DFF_P_/CLK at 300.7 ps; mean clock arrival 328.9 ps over 2291 top registers, 298.7 ps over 37800 bank registers
+
+Flat, the mean takes in the bank registers and puts the reference 28 ps before the top's mean,
+which the top's sign-off uses, so every input's early arrival moves by as much.
+
 Repeaters on the nets into the banks (not in the result)
 --------------------------------------------------------
 

@@ -3,7 +3,8 @@
 Queue-descriptor store for a switch traffic manager: 4,096 queues in eight hardened bank
 partitions (`qdm_bank`, eight two-port SRAMs each) under `qdm_top`, in ASAP7 at 850 MHz. Four
 enqueue and four dequeue lanes enter on the west edge; dequeue responses, link writes, link
-reads and credit adjustments leave on the east edge. The design is **not signed off**.
+reads and credit adjustments leave on the east edge. Both levels give SIGNOFF PASS in both revisions, but the design is
+**not signed off as a release**: the bank's mutant bar and flat timing are missed (see Open).
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -78,14 +79,17 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   in run top-route-13 fails on this bar alone (80%, 85% needed).
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
-- The ECO revision (run top-route-12): the bank's revision (the base bank) passes its whole
-  sign-off (SIGNOFF PASS qdm_bank_eco). `make eco-top` from run top-route-12's base added 140
-  cells, moved none and routed with no marker. The top revision's whole sign-off passes 29
-  groups and fails hold by 0.5 ps at FF on the same path as the base's thin hold
-  (u_rsp_relay relay_data[7] into rsp_cell[7]); that item is listed in signoff/pending, and the
-  run was not repeated with the row. `make -C checks eco-targets` passes (612 ps and 588 ps
-  budgets, 140 link-write pins on the north edge's eastern half, 0.649% of the top's instances
-  changed). `make handoff` then built both revisions' views from this base (exit 0): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and pin tables. `signoff run --release` was not run, and the release is not tagged.
+- The ECO revision (run top-route-13): the bank's revision (the base bank) passes its whole
+  sign-off (SIGNOFF PASS qdm_bank_eco, run top-route-12). `make eco-top` from run
+  top-route-13's base added 140 cells, moved none and routed with no marker. The top revision's
+  whole sign-off gives SIGNOFF PASS qdm_top_eco (30 groups, setup +15.9 ps, hold +5.1 ps).
+  `make -C checks eco-targets` passes (612 ps and 588 ps budgets, 140 link-write pins on the
+  north edge's eastern half, 0.649% of the top's instances changed). `make handoff` then built
+  both revisions' views from these databases (exit 0).
+- Release: `signoff run --release` fails at `qdm_bank` on the mutants bar alone, and at
+  `qdm_top` on levels alone, because the bank's release run fails; every other bar of the top
+  passes (run top-route-13). The release runs of the ECO revision are in the run record.
+  **The design is not signed off as a release.**
 
 ## Use
 
