@@ -67,7 +67,15 @@ with the same setup and hold as the base, and ``make -C checks eco-targets`` pas
     SIGNOFF FAIL qdm_top (not signed off): 29 passed; failed: levels
 
 The bank's own bench catches 24 of 30 mutants (80%, 85% needed). The top's levels check fails
-only because the bank's release run fails.
+only because the bank's release run fails. The ECO revision's release runs::
+
+    SIGNOFF FAIL qdm_bank_eco (not signed off): 29 passed; failed: mutants
+    SIGNOFF PASS qdm_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The revision's configuration reads the bank revision's report from its plain sign-off run
+(build/signoff/qdm_bank_eco), which passes. With ``-D bank_report=`` naming the release run's
+report, ``--only levels`` fails (``report.json says FAIL``), so the revision is not released
+either.
 
 ``make -C checks flat-sta`` on this database: setup +18.1 ps at func SS; hold -4.0 ps at FF in
 func and -3.2 ps in shift on the input port path into u_west/g_enq[2].u_lane/entry1_data[15];

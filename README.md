@@ -88,8 +88,10 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   both revisions' views from these databases (exit 0).
 - Release: `signoff run --release` fails at `qdm_bank` on the mutants bar alone, and at
   `qdm_top` on levels alone, because the bank's release run fails; every other bar of the top
-  passes (run top-route-13). The release runs of the ECO revision are in the run record.
-  **The design is not signed off as a release.**
+  passes (run top-route-13). In the ECO revision, `qdm_bank_eco` fails on mutants alone.
+  `qdm_top_eco` gives SIGNOFF PASS (31 groups), but its levels check reads the bank revision's
+  plain sign-off run. Pointed at the bank revision's release run (`-D bank_report=...
+  --only levels`), levels fails. **The design is not signed off as a release.**
 
 ## Use
 
