@@ -34,3 +34,38 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_LIB)
+
+# Every data input carries the transition limit of the level's first cells (the kit's 320 ps at
+# every corner), which write_timing_model leaves out, so that the level above repairs its nets
+# into the block. The clock ports keep no limit here.
+set data_limit 320
+set handle [open $::env(VIEW_LIB)]
+set text [read $handle]
+close $handle
+set lines {}
+set pin ""
+set input 0
+set limited 0
+foreach line [split $text "\n"] {
+  lappend lines $line
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
+    set pin $name
+    set input 0
+  } elseif {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+    set input 0
+  } elseif {$pin ne "" && [regexp {^\s*direction : input;} $line]} {
+    set input [expr {$pin ni $clock_ports}]
+  } elseif {$input && [regexp {^\s*capacitance :} $line]} {
+    lappend lines "      max_transition : $data_limit;"
+    set input 0
+    incr limited
+  }
+}
+if {$limited == 0} {
+  error "no data input pin in $::env(VIEW_LIB)"
+}
+puts "data inputs given max_transition $data_limit: $limited"
+set handle [open $::env(VIEW_LIB) w]
+puts -nonewline $handle [join $lines "\n"]
+close $handle

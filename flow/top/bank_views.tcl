@@ -58,6 +58,38 @@ foreach port $clock_ports {
   }
   set text [string replace $text $end $end "\n      max_transition : $limit;\n"]
 }
+
+# Each data input carries the transition limit of the bank's first cells (the kit's 320 ps at
+# every corner), so that the top's repair buffers the nets into the bank. Without it the views set
+# no limit there, and flat timing read 1,266 ps at SS on u_bank7 cmd_index[8], whose BUFx5 stood
+# 370 um from the pin (run top-route-13); the bank's wire from a pin to its input buffer added
+# under 1 ps to that.
+set data_limit 320
+set lines {}
+set pin ""
+set input 0
+set limited 0
+foreach line [split $text "\n"] {
+  lappend lines $line
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
+    set pin $name
+    set input 0
+  } elseif {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+    set input 0
+  } elseif {$pin ne "" && [regexp {^\s*direction : input;} $line]} {
+    set input [expr {$pin ni $clock_ports}]
+  } elseif {$input && [regexp {^\s*capacitance :} $line]} {
+    lappend lines "      max_transition : $data_limit;"
+    set input 0
+    incr limited
+  }
+}
+if {$limited == 0} {
+  error "no data input pin in $view"
+}
+puts "data inputs given max_transition $data_limit: $limited"
+set text [join $lines "\n"]
 set handle [open $view w]
 puts -nonewline $handle $text
 close $handle

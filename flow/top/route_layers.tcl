@@ -5,8 +5,12 @@
 # route straight over the banks on M7, and the overflow on that run's tree database fell from 367
 # to 1. The detailed router keeps M2 to M7, since the block's layer range is narrowed again after
 # global route.
+# Clock nets keep the platform's M4 as their lowest layer. Given M2 like the signals, run
+# top-route-13's tree had 4,069 um of its 8,930 um of clock wire on M2 and 2,082 on M3 (46 and 36
+# ohm/um, where the tree was built on M5's 19), and the leaf of the west port registers of enqueue
+# lane 2 came 129 ps after its feed at FF, over 69 um of M2 and 57 um of M3.
 proc widen_route_layers {} {
-  set_routing_layers -signal M2-M8 -clock M2-M8
+  set_routing_layers -signal M2-M8 -clock M4-M8
   set_global_routing_layer_adjustment M8 1.0
 
   # the column channels keep only M7 for vertical wires
@@ -34,5 +38,5 @@ proc widen_route_layers {} {
 }
 
 proc narrow_route_layers {} {
-  set_routing_layers -signal M2-M7 -clock M2-M7
+  set_routing_layers -signal M2-M7 -clock M4-M7
 }
