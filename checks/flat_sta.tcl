@@ -145,8 +145,9 @@ foreach {group through} $groups {
   }
 }
 
-# Slew at the banks' first cells, which the views do not judge: their data pins carry no
-# transition limit, and nets into them reached 1.26 ns at SS on run top-route-10's first repair.
+# Slew at the banks' first cells. The views carry the cells' limit on their data pins, but they
+# judge it at the bank's pin, ahead of the bank's own wire to its first cell. Before the views
+# had the limit, nets into the banks reached 1.27 ns at SS (run top-route-13).
 set slew_limit 320.0
 set worst_slew 0.0
 set worst_load ""

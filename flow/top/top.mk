@@ -232,25 +232,6 @@ $(TOP_TRUNK_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.gds \
 $(TOP_TRUNK_RESULTS)/6_final.gds: $(TOP_TRUNK_RESULTS)/6_1_fill.odb
 	$(TOP_REPAIR_ORFS) FLOW_VARIANT=trunk do-6_final.sdc do-6_report do-gds
 
-# Repeaters on the nets into the banks' data inputs over 320 ps (inputs.tcl), then the final
-# report, extraction and GDS. The stage is not part of the top's result: its incremental global
-# route took 30 minutes and left setup at -1.56 ns on estimates (run top-route-13).
-TOP_INPUTS_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/inputs
-
-.PHONY: top-inputs
-top-inputs: $(TOP_INPUTS_RESULTS)/6_final.gds
-
-$(TOP_INPUTS_RESULTS)/6_1_fill.odb: $(TOP_TRUNK_RESULTS)/6_final.gds \
-		$(call content_stamp,top_inputs,$(TOP_HOME)/inputs.tcl $(TOP_HOME)/route_layers.tcl)
-	mkdir -p $(TOP_INPUTS_RESULTS)
-	$(TOP_REPAIR_ORFS) INPUTS_RESULTS=$(TOP_INPUTS_RESULTS) INPUTS_START=../trunk/6_final \
-		INPUTS_SPEF=$(TOP_TRUNK_RESULTS)/6_final.spef \
-		INPUTS_OUTPUT=6_1_fill run RUN_SCRIPT=$(TOP_HOME)/inputs.tcl RUN_LOG_NAME_STEM=inputs
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_INPUTS_RESULTS)/5_route.sdc
-
-$(TOP_INPUTS_RESULTS)/6_final.gds: $(TOP_INPUTS_RESULTS)/6_1_fill.odb
-	$(TOP_REPAIR_ORFS) FLOW_VARIANT=inputs do-6_final.sdc do-6_report do-gds
-
 # Vt trims of the trunk repeaters and Vt swaps for the last setup misses (swap.tcl), then the
 # final report and GDS
 TOP_SWAP_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/swap
