@@ -62,6 +62,14 @@ the SDC's BUFx2 left on ``clk``, the SS model of the base top (database of run
 top-route-8) had every clock-to-output arc 47 ps longer, for example 850.5
 instead of 803.6 ps on ``rsp_valid[0]`` at 1.44 fF.
 
+``write_timing_model`` gives a data input no transition limit. Each model's
+data inputs therefore carry ``max_transition : 320`` at every corner, the
+limit of the kit's cells behind them, added to the written file, so that the
+level above buffers its nets into the block. The clock ports carry no limit
+in the hand-off models. Within the project, the top's own copies of the bank's
+models carry the same 320 ps on the data inputs and the bank's clock
+transition at its clock pin.
+
 The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 (0.77 V, 0 C). The top's models read the bank's model of the same corner and
 revision, so paths inside the banks do not appear in them. ``scan_en`` and
