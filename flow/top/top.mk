@@ -88,6 +88,15 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 	TOP_ODB=$< TOP_GUIDE=$(TOP_RESULTS)/route.guide TOP_REPORTS=$(TOP_REPORTS) openroad -no_init -exit \
 		$(TOP_HOME)/congestion.tcl > $(TOP_REPORTS)/congestion.log 2>&1
 
+# routed wire length by layer of the clock nets and of the nets into the banks (wire_layers.tcl)
+TOP_WIRE_DB ?= $(TOP_WORK)/results/asap7/qdm_top/swap/6_final.odb
+
+.PHONY: top-wire-layers
+top-wire-layers: $(TOP_WIRE_DB)
+	TOP_ODB=$< openroad -no_init -exit $(TOP_HOME)/wire_layers.tcl > $(TOP_WORK)/wire_layers.txt 2>&1 \
+		|| { tail -n 20 $(TOP_WORK)/wire_layers.txt; exit 1; }
+	grep -v '^\(OpenROAD\|Features\|This program\|Components\)' $(TOP_WORK)/wire_layers.txt
+
 # layout picture of the placed top, or of another stage's database
 TOP_PICTURE ?= $(TOP_WORK)/qdm_top_place.png
 TOP_PICTURE_DB ?= $(TOP_RESULTS)/3_place.odb
