@@ -179,5 +179,78 @@ utl::info FLW 1012 "$slowed cells swapped to a slower Vt for hold"
 report_worst_slack -max
 report_worst_slack -min
 
+# A register that hangs on a tree net above the leaf level moves to the nearest leaf buffer, and
+# the nets it leaves and joins are routed again. The tree stage of run top-route-14 left
+# u_steer slot_req_relay[3] on clknet_4_8_0_clk_regs, 73 um from that net's buffer and 14 um from
+# clkbuf_leaf_72_clk_regs, with 60.4 ps of clock slew at TT against sign-off's 60. Only the
+# clk tree's own nets count: port delay buffers and the ts_clk tree keep their registers.
+proc rehang_tree_registers {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[string match clknet_leaf_*_clk_regs [$net getName]]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend leaves [list $net {*}[lrange [$iterm getAvgXY] 1 2]]
+        }
+      }
+    }
+  }
+  if {[llength $leaves] == 0} {
+    utl::error FLW 1013 "no leaf net of the clk tree"
+  }
+  set changed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![string match clknet_*_clk_regs $name] || [string match clknet_leaf_* $name]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found register_x register_y
+      set best ""
+      set best_distance ""
+      foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_x leaf_y
+        set distance [expr {abs($register_x - $leaf_x) + abs($register_y - $leaf_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf_net
+          set best_distance $distance
+        }
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      disconnect_pin $name $pin
+      connect_pin [$best getName] $pin
+      utl::info FLW 1014 "[[$iterm getInst] getName] moved from $name to [$best getName], [format %.0f [ord::dbu_to_microns $best_distance]] um from its buffer"
+      lappend changed $name [$best getName]
+    }
+  }
+  utl::info FLW 1015 "[expr {[llength $changed] / 2}] registers moved from tree nets above the leaves"
+  return [lsort -unique $changed]
+}
+
+remove_fillers
+source $::env(FLOW_TOP)/route_layers.tcl
+widen_route_layers
+global_route -start_incremental
+set rehung [rehang_tree_registers]
+foreach name $rehung {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+if {[llength $rehung] > 0} {
+  narrow_route_layers
+  detailed_route -output_drc $::env(REPORTS_DIR)/swap_route_drc.rpt -verbose 1
+  utl::info FLW 1016 "[detailed_route_num_drvs] routing violations after the detailed route"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
 write_db $::env(SWAP_RESULTS)/$::env(SWAP_OUTPUT).odb
 write_sdc -no_timestamp $::env(SWAP_RESULTS)/$::env(SWAP_OUTPUT).sdc

@@ -249,7 +249,7 @@ TOP_SWAP_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/swap
 top-swap: $(TOP_SWAP_RESULTS)/6_final.gds
 
 $(TOP_SWAP_RESULTS)/6_1_fill.odb: $(TOP_TRUNK_RESULTS)/6_final.gds \
-		$(call content_stamp,top_swap,$(TOP_HOME)/swap.tcl $(TOP_HOME)/repair_clocks.tcl)
+		$(call content_stamp,top_swap,$(TOP_HOME)/swap.tcl $(TOP_HOME)/repair_clocks.tcl $(TOP_HOME)/route_layers.tcl)
 	mkdir -p $(TOP_SWAP_RESULTS)
 	$(TOP_REPAIR_ORFS) SWAP_RESULTS=$(TOP_SWAP_RESULTS) SWAP_START=../trunk/6_final \
 		SWAP_SPEF=$(TOP_TRUNK_RESULTS)/6_final.spef SWAP_TARGETS=$(TOP_TRUNK_RESULTS)/trunk_targets.tcl \

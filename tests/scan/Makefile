@@ -32,13 +32,13 @@ all: scan-sim
 scan-sim: bank top
 
 # stitched netlists
-$(BUILD)/bank/qdm_bank.v: $(BANK_DB) $(BANK_STITCH)
+$(BUILD)/bank/qdm_bank.v: $(BANK_DB) $(BANK_STITCH) netlist.tcl
 	mkdir -p $(@D)
 	SCAN_DB=$(BANK_DB) SCAN_STITCH=$(BANK_STITCH) SCAN_NETLIST=$@ REPORTS_DIR=$(@D) \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) netlist.tcl > $(@D)/netlist.log 2>&1 \
 	  || { tail -20 $(@D)/netlist.log; rm -f $@; exit 1; }
 
-$(BUILD)/top/qdm_top.v: $(TOP_DB) $(TOP_STITCH)
+$(BUILD)/top/qdm_top.v: $(TOP_DB) $(TOP_STITCH) netlist.tcl
 	mkdir -p $(@D)
 	SCAN_DB=$(TOP_DB) SCAN_STITCH=$(TOP_STITCH) SCAN_NETLIST=$@ REPORTS_DIR=$(@D) \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) netlist.tcl > $(@D)/netlist.log 2>&1 \
