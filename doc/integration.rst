@@ -638,12 +638,9 @@ models passes through an SRAM.
 Open items at hand-off
 ----------------------
 
-The hand-off goes ahead from the routed databases of run top-route-13. The
-bank is signed off, but its release bar on mutants is unmet (24 of 30 caught
-by the design's own bench, 26 needed). The top is signed off, with setup at
-+15.9 ps and hold at +5.1 ps. Flat timing across both levels still fails in
-two ways. Nets from the spine into the banks reach 1.27 ns at SS at 525 bank
-input pins, which the views do not limit, so the top's repair never buffered
-them. Hold reads -4.0 ps at FF on one input port path, because the flat mean
-clock arrival takes in every bank register and so moves the port reference.
-The list with causes is in ``signoff/pending`` and the README.
+The hand-off views under build/handoff were last built from the routed databases of run
+top-route-13 and have not been rebuilt on run top-route-14's top, which ``make`` now gives. On
+that top, both levels are signed off and flat timing across them passes, with top hold at
++0.2 ps at FF. The bank's release bar on mutants is unmet (24 of 30 caught by the design's own
+bench, 26 needed), and the ECO revision has not been rebuilt on the new base.
+

@@ -191,6 +191,15 @@ the clock tree is read with ideal clocks and is only indicative.
      - 0 markers (detailed)
      - DRC group passes
      - as top-route-12
+   * - `top-route-14`_
+     - qdm_top
+     - rebuilt from bank views with the 320 ps input limit and clock nets from M4; one register moved off a tree net; whole sign-off (SIGNOFF PASS) and flat timing pass
+     - +0.014
+     - 0.000
+     - +0.000
+     - 22 (global), 0 markers (detailed)
+     - DRC group passes
+     - 2,795 um2 of top cells (sign-off's cell_area_um2)
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -211,6 +220,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-route-11: top-route-11.rst
 .. _top-route-12: top-route-12.rst
 .. _top-route-13: top-route-13.rst
+.. _top-route-14: top-route-14.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

@@ -47,19 +47,19 @@ qdm_top,bench_random_requests_per_cycle,3.92
 qdm_top,bench_scrub_enq_per_cycle,3.99976
 qdm_top,bench_workload_end_ns,5299.1
 qdm_top,bench_workload_start_ns,595.1
-qdm_top,cell_area_um2,2863.21
+qdm_top,cell_area_um2,2795.18
 qdm_top,core_area_um2,124966
 qdm_top,die_area_um2,126591
 qdm_top,excepted_endpoints,826
 qdm_top,exceptions,16
-qdm_top,hold_slack_ns,0.005085
+qdm_top,hold_slack_ns,0.000222
 qdm_top,max_delays_ns,22.376
 qdm_top,period_ns,1.176
-qdm_top,power_mw,519.2
-qdm_top,setup_slack_ns,0.01586
+qdm_top,power_mw,518.9
+qdm_top,setup_slack_ns,0.013777
 qdm_top,synth_cells,13532
 qdm_top,timed_endpoints,12358
-qdm_top,wire_length_um,655329
+qdm_top,wire_length_um,653971
 qdm_top_eco,bench_cycles,4779
 qdm_top_eco,bench_deq_latency_cycles,11
 qdm_top_eco,bench_deq_per_cycle,4

@@ -83,3 +83,29 @@ from its buffer. The swap stage now moves it::
 
     [INFO FLW-1014] u_steer/slot_req_relay\[3\]$_SDFF_PN0_ moved from clknet_4_8_0_clk_regs to clknet_leaf_72_clk_regs, 15 um from its buffer
     [INFO FLW-1015] 1 registers moved from tree nets above the leaves
+
+Whole sign-off of the swap stage's database, run again::
+
+    SIGNOFF PASS qdm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +13.8 ps at SS and hold +0.2 ps at FF (u_link_return lrsp_valid[13], in both modes), against
++13.8 and +5.2 ps in the flow before the register move and its reroute. The clocks group passes
+16 of 16.
+
+On this database, ``make -C checks flat-sta`` passes in both modes at SS and FF::
+
+    flat timing func SS: pass    all_setup +19.2 ps, all_hold +23.8 ps, bank_input_slew 266.2 ps, 0 over
+    flat timing shift SS: pass
+    flat timing func FF: pass    all_hold +0.2 ps at u_link_return/lrsp_valid[13]$_SDFF_PN0_/SI
+    flat timing shift FF: pass   all_hold +0.2 ps at the same pin
+    port reference at FF: 309.7 ps over 2291 top registers, 287.9 ps over 19880 bank registers
+
+``make -C checks targets`` passes (bank clocks 543.6 to 587.4 ps against the top registers' mean
+of 551.0 ps, 36.5 ps against 50; SLVT bank 7.9%, top 1.4%). ``make -C tests/scan scan-sim`` on
+this run's placed databases passes: 17 top chains and 4 bank chains shift 512 bits each with none
+wrong. It had not compiled since the crossing repeaters of run top-route-9: the placed top names
+each repeater's net after the repeater, which the closure stage renames but the scan netlist did
+not.
+
+Not run on this database: ``make eco-signoff`` (the ECO revision; ``make eco-top`` was started
+and not finished in this session), ``make handoff``, and the release runs.

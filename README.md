@@ -3,8 +3,10 @@
 Queue-descriptor store for a switch traffic manager: 4,096 queues in eight hardened bank
 partitions (`qdm_bank`, eight two-port SRAMs each) under `qdm_top`, in ASAP7 at 850 MHz. Four
 enqueue and four dequeue lanes enter on the west edge; dequeue responses, link writes, link
-reads and credit adjustments leave on the east edge. Both levels give SIGNOFF PASS in both revisions, but the design is
-**not signed off as a release**: the bank's mutant bar and flat timing are missed (see Open).
+reads and credit adjustments leave on the east edge. Both levels give SIGNOFF PASS, and flat timing
+across them passes (run top-route-14). The design is **not signed off as a release**: the bank's
+mutant bar is missed, and the ECO revision has not yet been rebuilt on run top-route-14's base
+(see Open).
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -13,7 +15,7 @@ reads and credit adjustments leave on the east edge. Both levels give SIGNOFF PA
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
 | `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups), again on the bank rebuilt in run top-route-11. `signoff run --release` fails on mutants only: the design's own bench catches 24 of 30 (80%, 85% needed), run top-route-13 | runs/bank-signoff-3, commit cf2d70c; runs/top-route-11; runs/top-route-13 |
-| `qdm_top` | routed, three closure rounds, a repair on its own extraction, repeaters on two clock trunk nets trimmed by Vt at SS and FF, and Vt swaps for setup and hold, GDS with the banks merged | **SIGNOFF PASS** (29 groups) on run top-route-13's database (commit e987161) | runs/top-route-13 |
+| `qdm_top` | rebuilt from bank views that carry the input transition limit, clock nets from M4; routed, three closure rounds, a repair on its own extraction, Vt swaps for setup and hold, one register moved off a tree net, GDS with the banks merged | **SIGNOFF PASS** (29 groups) on run top-route-14's database | runs/top-route-14 |
 
 RTL freeze: the RTL is frozen as of commit bb95a74 and unchanged since. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
@@ -27,18 +29,19 @@ change needs a reason from a report, a review or a failing test, named in its co
 | bank setup at SS, func (slack at least 0) | +29.2 ps | runs/bank-route-2, 141e5a5; signed off in runs/bank-signoff-3 |
 | bank hold at FF, func and shift | +7.5 ps | same |
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | runs/bank-route-2 |
-| top setup at SS, func and shift | +15.9 ps | runs/top-route-13, e987161 |
-| top hold at FF, func and shift | +5.1 ps (after four Vt swaps to slower cells) | runs/top-route-13, e987161 |
+| top setup at SS, func and shift | +13.8 ps | runs/top-route-14 |
+| top hold at FF, func and shift | +0.2 ps (after two Vt swaps to slower cells) | runs/top-route-14 |
 | top static IR drop at most 1.5% | 1.34% (banks at 62.8 mW each from their own run); run top-route-11's IR group passed | runs/top-route-10, runs/top-route-11 |
 | top DRC and LVS | DRC pass on 266 of 1,326 windows; LVS traced to cell pins passes, and the detailed route ends with no marker | runs/top-route-11 |
-| top slew | no pin over 320 ps at SS, TT or FF (5, 8 and 17 clock leaf-buffer inputs up to 340.4 ps in top-route-11) | runs/top-route-12 |
-| top clock slew and port-register skew | 35.9 ps (limit 60), 51.8 ps (limit 58.8); both pass again in run top-route-11 | runs/top-route-10, runs/top-route-11 |
-| top global route overflow | 6 (367 in top-route-8) | runs/top-route-9 |
-| SLVT at most 25% of instances | bank 7.9%, top 1.7% | `make -C checks targets` on runs/top-route-13 |
+| top slew | no pin over its limit at SS, TT or FF, the bank views' data inputs (320 ps) now among them; the least margin is u_bank7 clk, 37.8 ps against its 57 ps at SS | sign-off of runs/top-route-14 |
+| top clock slew and port-register skew | the clocks group passes (16 of 16) after one register moved off a tree net (60.4 ps at TT before, limit 60); port registers -36.2 to +49.4 ps about the sinks' mean in the flow (limit 58.8) | runs/top-route-14 |
+| top global route overflow | 22 (6 in top-route-9, 367 in top-route-8); the detailed route ends with no marker | runs/top-route-14 |
+| SLVT at most 25% of instances | bank 7.9%, top 1.4% | `make -C checks targets` on runs/top-route-14 |
 | bank about 21,000 cells | 23,558 synthesised with SHAPER_PROFILES 16 (corrected plan) | runs/bank-synth-first, c270bd9 |
-| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-13 |
-| bank clock against the top's registers | banks at 545.9 to 601.2 ps, top registers at 582.1 ps mean (36.2 ps, limit 50) | `make -C checks targets` on runs/top-route-13 |
-| flat timing across both levels | setup passes (+18.1 ps at func SS); hold -4.0 ps at FF on an input port path into a west lane register, slew at the banks' first cells up to 1,266 ps, **missed** | `make -C checks flat-sta` on run top-route-13 |
+| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-14 |
+| bank clock against the top's registers | banks at 543.6 to 587.4 ps, top registers at 551.0 ps mean (36.5 ps, limit 50) | `make -C checks targets` on runs/top-route-14 |
+| flat timing across both levels | passes at SS and FF in both modes: setup +19.2 ps at func SS, hold +0.2 ps at FF, slew at the banks' first cells at most 266.2 ps (1,266 ps on top-route-13) | `make -C checks flat-sta` on runs/top-route-14 |
+| scan shift through every chain | 17 top chains and 4 bank chains shift 512 bits each with none wrong | `make -C tests/scan scan-sim` on runs/top-route-14's placed databases |
 | line and branch coverage at least 90% | 100% and 99.0% | runs/bank-signoff-3 |
 | mutants 26 of 30 and 14 of 20 in control | bank 26 and 20 (24 and 19 by the design's own bench, which binds at a release), top 26 and 19 | runs/bank-signoff-3, runs/top-route-10 |
 
@@ -46,21 +49,13 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 
 ## Open
 
-- `qdm_top`: the repeaters on the two clock trunk nets (run top-route-12) sharpen the slew at
-  the 34 east leaf buffers, which then run faster. The swap stage now trims each repeater and its
-  tree buffer by Vt to the leaf outputs at SS and FF (run top-route-13). A Vt step moves the FF
-  delay by about a third of the SS one, so the east leaves stay 15 and 29 ps early at FF and
-  come 13 ps late at SS. Hold is +5.1 ps.
-- Flat timing reads hold -4.0 ps at FF on the input port path into
-  `u_west/g_enq[2].u_lane/entry1_data[15]`, where sign-off passes. Port budgets count from the
-  register nearest the mean clock arrival. Flat, that mean takes in the 37,800 bank registers
-  (298.7 ps at FF against 328.9 ps over the 2,291 top registers), so the port reference comes
-  28 ps early (run top-route-13).
-- Nets into the banks reach 1.27 ns at SS at the banks' input pins (525 pins on 217 nets), whose
-  views carry no transition limit, so neither the top's repair nor sign-off judges them. Flat
-  timing checks them and fails. A repeater stage on these nets (`make top-inputs`) gave a
-  global route with detours and -1.56 ns of setup on its estimates, and is not part of the
-  result (run top-route-13). The views should carry the limit at the next rebuild of the top.
+- The ECO revision was built and signed off on run top-route-13's base (below), and has not
+  yet been rebuilt on run top-route-14's base, which `make` now gives. `make eco-signoff` and
+  `make handoff` are still to run on it; until then the revision's figures and the hand-off
+  views belong to run top-route-13.
+- Top hold is thin: +0.2 ps at FF in sign-off and in flat timing (u_link_return
+  lrsp_valid[13] SI, a shift path), against +5.2 ps in the flow before one register was moved off
+  a tree net and the two nets routed again (run top-route-14).
 - The bank's release bar on mutants: 24 of 30 by the design's own bench, against 26. The six
   survivors were read in the RTL, and none of these readings is a proof. Survivors 14 and 20 need
   bank time at or past 2^22 ticks. The bank counts at most one tick a cycle and no port sets the
@@ -79,7 +74,7 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   in run top-route-13 fails on this bar alone (80%, 85% needed).
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
-- The ECO revision (run top-route-13): the bank's revision (the base bank) passes its whole
+- The ECO revision on run top-route-13's base: the bank's revision (the base bank) passes its whole
   sign-off (SIGNOFF PASS qdm_bank_eco, run top-route-12). `make eco-top` from run
   top-route-13's base added 140 cells, moved none and routed with no marker. The top revision's
   whole sign-off gives SIGNOFF PASS qdm_top_eco (30 groups, setup +15.9 ps, hold +5.1 ps).
@@ -88,7 +83,7 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   both revisions' views from these databases (exit 0).
 - Release: `signoff run --release` fails at `qdm_bank` on the mutants bar alone, and at
   `qdm_top` on levels alone, because the bank's release run fails; every other bar of the top
-  passes (run top-route-13). In the ECO revision, `qdm_bank_eco` fails on mutants alone.
+  passed on run top-route-13's top. No release run was made on run top-route-14's top. In the ECO revision, `qdm_bank_eco` fails on mutants alone.
   `qdm_top_eco` gives SIGNOFF PASS (31 groups), but its levels check reads the bank revision's
   plain sign-off run. Pointed at the bank revision's release run (`-D bank_report=...
   --only levels`), levels fails. **The design is not signed off as a release.**
