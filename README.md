@@ -56,6 +56,9 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 - Top hold is thin: +0.2 ps at FF in sign-off and in flat timing (u_link_return
   lrsp_valid[13] SI, a shift path), against +5.2 ps in the flow before one register was moved off
   a tree net and the two nets routed again (run top-route-14).
+- Clock leaf nets still take M2 and M3 near their registers (up to 47 um on one leaf net);
+  only the tree nets above the leaves keep to M4 and up. With clock nets from M4, no trunk net
+  went over 300 ps, so the trunk stage added no repeater in run top-route-14.
 - The bank's release bar on mutants: 24 of 30 by the design's own bench, against 26. The six
   survivors were read in the RTL, and none of these readings is a proof. Survivors 14 and 20 need
   bank time at or past 2^22 ticks. The bank counts at most one tick a cycle and no port sets the
