@@ -146,7 +146,10 @@ Plan review
        on M7, and detailed routing again ends clean (run top-route-6);
        367 with the buffers two rows into the channel (run top-route-8).
        With M8 in global route's range at no capacity, M7 over the banks
-       takes the crossings and the overflow falls to 6 (run top-route-9)
+       takes the crossings and the overflow falls to 6 (run top-route-9).
+       With clock nets held to M4 and up and the repeaters that the views'
+       input limit brings, it is 22, on M4, M6 and M7, and detailed routing
+       again ends clean (run top-route-14)
    * - R13
      - minor
      - The eight macros take 66.9 of 100 um, leaving four pin channels of
