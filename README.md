@@ -100,6 +100,7 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 | `make eco-top` | the ECO revision from the routed base: link-write pins to the north edge, the revision's constraints, one detailed route |
 | `make handoff` | the hand-off views of each level and revision under build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and a pin table (doc/integration.rst) |
 | `make top-rc-correlation` | placement estimates against the extraction of the routed top, net by net |
+| `make top-wire-layers` | routed wire length by layer of the top's clock nets and of the nets into the banks, with the longest on M2 and M3 |
 | `make signoff` | `make all`, then `signoff run` at both levels, `make checks`, and the ECO revision with its sign-off and targets (`make eco-signoff`) (hours) |
 | `make checks` | the project's own checks: four-state reset, scan shift through every chain, floorplan and mission targets, flat timing |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
