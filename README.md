@@ -52,7 +52,11 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 - The ECO revision was built and signed off on run top-route-13's base (below), and has not
   yet been rebuilt on run top-route-14's base, which `make` now gives. `make eco-signoff` and
   `make handoff` are still to run on it; until then the revision's figures and the hand-off
-  views belong to run top-route-13.
+  views belong to run top-route-13. `make eco-top` on the new base added 140 cells and moved
+  none. The revision's first whole sign-off on it failed in the slack group, which passed on
+  run top-route-13's base. Output setup at func SS was -19.0 ps from u_core_reset second to
+  lwr_valid[1], with 2 of 376 endpoints missing, 37.8 ps in all. The sign-off had not finished
+  drc when this was written.
 - Top hold is thin: +0.2 ps at FF in sign-off and in flat timing (u_link_return
   lrsp_valid[13] SI, a shift path), against +5.2 ps in the flow before one register was moved off
   a tree net and the two nets routed again (run top-route-14).
