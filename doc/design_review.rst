@@ -136,7 +136,7 @@ Plan review
      - Command buses that drop off at each column, one tick wire, link
        writes and notices in the north margin, link reads and fixes in the
        south margin, spine cells in a band.
-     - Closed: the merges and the reconciler are moved into the margins after
+     - Open: the merges and the reconciler are moved into the margins after
        global placement and the banks leave M6 open between their own
        wires (runs top-route-1 and top-route-2). With the east margin
        widened to 24 um, global route keeps 635 overflow after ten rounds,
@@ -149,7 +149,14 @@ Plan review
        takes the crossings and the overflow falls to 6 (run top-route-9).
        With clock nets held to M4 and up and the repeaters that the views'
        input limit brings, it is 22, on M4, M6 and M7, and detailed routing
-       again ends clean (run top-route-14)
+       again ends clean (run top-route-14). Its congestion report lists 24
+       global-route cells, each one track over: 18 vertical cells with 4
+       wires on 3 tracks at x = 255.4, 258.8 and 375.1 um from y = 20 to
+       43 um, and three more up to y = 53 um, all over the lower-row banks
+       of the third and fourth columns and carrying their notice buses
+       (``bank_notice_*``) up to the spine, and three horizontal cells with
+       no track, at x = 224.6 and 344.3 um. No global route without
+       overflow has been reached
    * - R13
      - minor
      - The eight macros take 66.9 of 100 um, leaving four pin channels of
