@@ -128,6 +128,7 @@ if {$hold < 0} {
 source $::env(ECO_HOME)/pins.tcl
 
 set added 0
+set port_buffers {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match lwr_* $name]} {
@@ -157,6 +158,7 @@ foreach bterm [$block getBTerms] {
   set y [expr {[[$block getCoreArea] yMax] - [$master getHeight]}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  lappend port_buffers $name $old $buffer
   incr added
 }
 utl::info FLW 912 "$added link-write port buffers added"
@@ -166,6 +168,67 @@ global_connect
 # only the revision's new wires can need it here.
 estimate_parasitics -placement
 repair_design -verbose
+
+# The base's port buffer of a link-write pin was sized for the stub to the
+# east edge, and now drives the wire to the north edge (24.6 fF at
+# lwr_valid[1] on run top-route-14's base, where the pin missed output setup
+# by 19.0 ps at SS in the revision's first sign-off). repair_design leaves it,
+# since its slew is within the limit. The base's cells keep their places
+# ([frozen] placement), so the base's buffer is not resized, which would move
+# it. Where a pin misses the margin on placement estimates, a new buffer beside
+# the base's one takes over the wire, and this driver and then the port buffer
+# are each timed with every size below and keep the one that gives the pin the
+# best setup slack.
+proc port_setup {port} {
+  set worst 1e30
+  foreach path [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set drivers {}
+foreach {name old buffer} $port_buffers {
+  if {[port_setup $name] >= 15} {
+    continue
+  }
+  set plain [string map {[ _ ] {}} $name]
+  set driver [odb::dbInst_create $block [$old getMaster] eco_wire_driver_$plain]
+  set stub [odb::dbNet_create $block eco_link_stub_$plain]
+  set output [$old findITerm Y]
+  set wire [$output getNet]
+  $output disconnect
+  $output connect $stub
+  [$driver findITerm A] connect $stub
+  [$driver findITerm Y] connect $wire
+  $driver setLocation {*}[$old getLocation]
+  $driver setPlacementStatus PLACED
+  lappend drivers $name $driver $buffer
+}
+if {[llength $drivers] > 0} {
+  global_connect
+  estimate_parasitics -placement
+}
+
+set port_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+foreach {name driver buffer} $drivers {
+  set before [port_setup $name]
+  foreach inst [list $driver $buffer] {
+    set best [[$inst getMaster] getName]
+    set best_slack [port_setup $name]
+    foreach master $port_sizes {
+      replace_cell [$inst getName] $master
+      set slack [port_setup $name]
+      if {$slack > $best_slack + 0.5} {
+        set best $master
+        set best_slack $slack
+      }
+    }
+    replace_cell [$inst getName] $best
+  }
+  utl::info FLW 917 "$name: driver [[$driver getMaster] getName], port buffer [[$buffer getMaster] getName], setup slack $before to [port_setup $name] ps"
+}
+utl::info FLW 918 "[expr {[llength $drivers] / 3}] link-write pins were given a wire driver"
 
 # only new, moved and resized cells are legalised, a flavor swap aside
 set held {}
