@@ -141,9 +141,13 @@ the tighter ones. Make variables name each database folder
 ``HANDOFF_ECO_TOP``) and the ECO revision's SDC files
 (``HANDOFF_ECO_TOP_SDC``).
 
-The ECO revision's views are made by the same scripts once its database
-exists. No figure of the ECO revision is given in this document yet, because
-none has been measured.
+The ECO revision's views are made by the same scripts from its database.
+On run top-route-14's base, the revision's edit (``eco/edit.tcl``) added 144
+cells and moved or resized none of the base's: a port buffer below each of
+the 140 link-write pins, and for ``lwr_valid[0]`` to ``lwr_valid[3]``, whose
+paths start at the core reset, a BUFx6f wire driver beside the base's port
+buffer. Its sign-off (``qdm_top_eco``) reads setup +15.7 ps at SS, with
+``lwr_valid[1]`` at +25.0 ps, and hold +0.2 ps at FF, as in the base.
 
 Pin placement
 -------------
@@ -156,7 +160,8 @@ pin tables.
 Base top
 ~~~~~~~~
 
-From the pin table of the database of run top-route-8. Pins on the west and
+From the pin tables of the databases of runs top-route-8 and top-route-14,
+which are the same. Pins on the west and
 east edges are 0.084 x 0.024 um on M4, pins on the south edge 0.024 x
 0.084 um on M5. The north edge has no pins.
 
@@ -411,9 +416,37 @@ ECO revision
 The ECO revision moves the 140 link-write pins (``lwr_valid``,
 ``lwr_addr``, ``lwr_next``) to the eastern half of the north edge, x from
 251.532 to 503.064 um, and keeps every other pin where the base has it. The
-bank's pins do not change. Its pin table is written by ``make handoff-eco``
-from the ECO database, and the spans are not given here until that database
-has been built.
+bank's pins do not change. From the pin table that ``make handoff-eco`` wrote
+from the ECO database on run top-route-14's base, the link-write pins are
+0.024 x 0.084 um on M5, at 0.096 um pitch or more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 10 10 30
+
+   * - Group
+     - Direction
+     - Pins
+     - Layer
+     - Span (x, um)
+   * - ``lwr_valid``
+     - out
+     - 4
+     - M5
+     - 488.076 to 498.684
+   * - ``lwr_addr``
+     - out
+     - 68
+     - M5
+     - 488.172 to 500.316
+   * - ``lwr_next``
+     - out
+     - 68
+     - M5
+     - 489.804 to 501.948
+
+The east edge keeps the base's other groups at the same places, and the
+span from y = 142.860 to 156.204 um that the link writes left is empty.
 
 Port timing
 -----------
@@ -489,9 +522,9 @@ Clocks and resets
        ``clk``
 
 Both clocks enter on the south edge under the central column channel. The
-top's own tree reaches its registers at a mean of 494.0 ps at SS after the
-``clk`` port, and the banks' registers at 481.6 to 507.7 ps (run
-top-route-8, ``make -C checks targets``). The timing models contain these
+top's own tree reaches its registers at a mean of 551.0 ps at SS after the
+``clk`` port, and the banks' registers at 543.6 to 587.4 ps (run
+top-route-14, ``make -C checks targets``). The timing models contain these
 delays, so the chip's tree needs no allowance for them beyond the model's
 arcs. In ``shift`` both clocks run at 10 ns.
 
@@ -591,8 +624,9 @@ and three columns of bumps of each supply only there. Each bump is taken as a
 written by ``flow/top/bumps.tcl``, lists the points 3 um apart along those
 straps that the drop analysis uses as sources.
 
-Power at TT is 62.8 mW for a bank (run bank-route-2) and 518.7 mW for the
-top (run top-route-8), of which 502.5 mW is the eight banks at 62.8 mW each.
+Power at TT is 62.8 mW for a bank (run bank-route-2) and 518.9 mW for the
+top (sign-off of run top-route-14), of which 502.5 mW is the eight banks at
+62.8 mW each.
 
 The static IR budget is 2.5% of the supply per rail, shared out between the
 levels because their drops add. Drops are counted from the bump pads, so the
@@ -612,12 +646,13 @@ drop in the package and bumps is outside them.
      - bank-route-2
    * - ``qdm_top``
      - 1.5% (10.5 mV)
-     - VDD 1.34% (9.37 mV), VSS 1.30% (9.13 mV), each bank at its own 62.8 mW
-     - top-route-9
+     - VDD 1.34% (9.37 mV), VSS 1.48% (10.39 mV, at a clock buffer of the
+       top's tree), each bank at its own 62.8 mW
+     - top-route-14
    * - Both
      - 2.5%
-     - 2.19% at most (sum)
-     - bank-route-2 and top-route-9
+     - 2.33% at most (sum)
+     - bank-route-2 and top-route-14
 
 Estimates from the SRAM model
 -----------------------------
@@ -638,9 +673,12 @@ models passes through an SRAM.
 Open items at hand-off
 ----------------------
 
-The hand-off views under build/handoff were last built from the routed databases of run
-top-route-13 and have not been rebuilt on run top-route-14's top, which ``make`` now gives. On
-that top, both levels are signed off and flat timing across them passes, with top hold at
-+0.2 ps at FF. The bank's release bar on mutants is unmet (24 of 30 caught by the design's own
-bench, 26 needed), and the ECO revision has not been rebuilt on the new base.
-
+The hand-off views under build/handoff were built by ``make handoff-base`` and
+``make handoff-eco`` from the databases of run top-route-14 and its ECO revision,
+and the bank of run top-route-11. Both levels of both revisions give SIGNOFF PASS
+in their plain sign-off runs, and flat timing across the base's levels passes,
+with top hold at +0.2 ps at FF. The design is not signed off as a release: the
+bank's release bar on mutants is unmet (24 of 30 caught by the design's own
+bench, 26 needed), so the bank's release runs fail and the top's fail on their
+levels check. The top's global route keeps 22 overflow, which its detailed
+route clears.

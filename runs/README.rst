@@ -200,6 +200,15 @@ the clock tree is read with ideal clocks and is only indicative.
      - 22 (global), 0 markers (detailed)
      - DRC group passes
      - 2,795 um2 of top cells (sign-off's cell_area_um2)
+   * - `top-route-14`_ (ECO revision)
+     - qdm_top_eco
+     - ``make eco-top`` on this run's base: 140 link-write pins to the north edge, 144 cells added, none moved; whole sign-off (SIGNOFF PASS); ECO targets pass
+     - +0.016
+     - 0.000
+     - +0.000
+     - 0 markers (detailed)
+     - DRC group passes
+     - 2,806 um2 of top cells (sign-off's cell_area_um2)
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst

@@ -68,16 +68,16 @@ qdm_top_eco,bench_random_requests_per_cycle,3.92
 qdm_top_eco,bench_scrub_enq_per_cycle,3.99976
 qdm_top_eco,bench_workload_end_ns,5299.1
 qdm_top_eco,bench_workload_start_ns,595.1
-qdm_top_eco,cell_area_um2,2873.41
+qdm_top_eco,cell_area_um2,2806.26
 qdm_top_eco,core_area_um2,124966
 qdm_top_eco,die_area_um2,126591
 qdm_top_eco,excepted_endpoints,826
 qdm_top_eco,exceptions,16
-qdm_top_eco,hold_slack_ns,0.005085
+qdm_top_eco,hold_slack_ns,0.000222
 qdm_top_eco,max_delays_ns,22.376
 qdm_top_eco,period_ns,1.176
-qdm_top_eco,power_mw,519.324
-qdm_top_eco,setup_slack_ns,0.01586
+qdm_top_eco,power_mw,519.037
+qdm_top_eco,setup_slack_ns,0.01574
 qdm_top_eco,synth_cells,13532
 qdm_top_eco,timed_endpoints,12358
-qdm_top_eco,wire_length_um,666555
+qdm_top_eco,wire_length_um,665589

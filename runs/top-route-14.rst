@@ -107,5 +107,78 @@ wrong. It had not compiled since the crossing repeaters of run top-route-9: the 
 each repeater's net after the repeater, which the closure stage renames but the scan netlist did
 not.
 
-Not run on this database: ``make eco-signoff`` (the ECO revision; ``make eco-top`` was started
-and not finished in this session), ``make handoff``, and the release runs.
+ECO revision on this base
+-------------------------
+
+``make eco-top`` from the swap stage's database (edit at 8 threads), then
+``signoff run signoff/qdm_top_eco.toml -j 8`` with the views and the top folder of this run, and
+``make -C checks eco-targets``. The bank's revision is the base bank, whose sign-off
+(qdm_bank_eco) is unchanged and was not run again.
+
+The first edit added 140 port buffers and nothing else. Its own figure on placement estimates
+already missed, and the edit ran no repair after the pins moved::
+
+    [INFO FLW-0916] revision paths on placement estimates: setup slack -33.598347 ps, hold slack 0.020123 ps
+
+Its whole sign-off failed only in the slack group::
+
+    fail output_setup/func/SS: -0.019038 ns (at least 0), u_core_reset/second$_DFF_PN0_/QN to lwr_valid[1]; 2 of 376 endpoints miss, by 0.03776 ns in all
+
+The path starts at the core reset, whose fan-out gates the link-write valids, and ends with the
+base's port buffer output644, a BUFx2 sized for the stub to the east edge, now driving 24.6 fF
+of wire to the north edge (slew 124 ps), and the new port buffer at 99 ps. A scratch probe of
+the routed revision, timing each size of output644 alone, gave -22.4 ps with BUFx2 and +12.2
+ps with BUFx6f at lwr_valid[1]; the other link-write pins had +369 ps or more.
+
+The edit then sized the base's port buffers of the four lwr_valid pins, which the legaliser
+moved (output644 by 0.16 um, output645 one row, flipped). Its sign-off failed in the frozen
+group, since the revision's [frozen] table keeps every base cell's place::
+
+    fail placement: 2 changes: output644 (was 500.58 153.9 R0, is 500.418 153.9 R0), output645 (was 501.606 157.41 MX, is 501.336 157.68 R0)
+
+That run was stopped. The edit now leaves the base's cells alone: where a link-write pin misses
+15 ps on placement estimates, a new buffer beside the base's port buffer takes the wire, and this
+driver and then the port buffer are sized for the best setup slack::
+
+    [INFO FLW-0917] lwr_valid[0]: driver BUFx6f_ASAP7_75t_L, port buffer BUFx6f_ASAP7_75t_L, setup slack -54.459103 to 49.980576 ps
+    [INFO FLW-0917] lwr_valid[1]: driver BUFx6f_ASAP7_75t_L, port buffer BUFx6f_ASAP7_75t_L, setup slack -47.211456 to 46.975868 ps
+    [INFO FLW-0917] lwr_valid[2]: driver BUFx6f_ASAP7_75t_L, port buffer BUFx6f_ASAP7_75t_L, setup slack -43.224869 to 45.248028 ps
+    [INFO FLW-0917] lwr_valid[3]: driver BUFx6f_ASAP7_75t_L, port buffer BUFx6f_ASAP7_75t_L, setup slack -44.967918 to 46.015305 ps
+    [INFO FLW-0916] revision paths on placement estimates: setup slack 23.30658 ps, hold slack 0.020123 ps
+    [INFO FLW-0913] cells: 144 added, 0 moved, 0 resized, 0 removed of 29891
+
+The detailed route of the 284 changed nets ended with no marker (694, then 3, 2 and 0 in the
+router's passes). Whole sign-off::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  record       22 of 23 items passed
+        fail cell_area_um2: 2806.3, recorded as 2873.4 (within 57.5)
+
+Every group passed except record, whose figures were those of run top-route-13's revision. Run
+again with ``--record``, which wrote this revision's figures to runs/signoff.csv::
+
+    SIGNOFF PASS qdm_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup is +15.7 ps at func SS (u_bank4 to u_lwr_merge relay_data[25]), lwr_valid[1] +25.0 ps,
+and hold +0.2 ps at FF, as in the base. ``make -C checks eco-targets``::
+
+    west_input_delay       173 ports, 0 otherwise                       -max 612 ps from clk                     PASS
+    response_output_delay  89 ports, 0 otherwise                        -max 588 ps from clk                     PASS
+    link_write_pins        140 pins, 0 astray                           140, north edge east of 251.532 um       PASS
+    qdm_top_changed        144 added, 0 moved, 0.708%                   at most 3% of 20329                      PASS
+    qdm_bank_changed       0 added, 0 moved, 0.000%                     at most 3% of 27442                      PASS
+    ECO targets: pass
+
+``make handoff`` built both revisions' views from this run's databases (exit 0).
+
+Release run of the base top (``signoff run signoff/qdm_top.toml --release -j 7`` with an --out of
+its own)::
+
+    SIGNOFF FAIL qdm_top (not signed off): 29 passed; failed: levels
+        fail qdm_bank: .../release/qdm_bank_eco/report.json says FAIL
+
+Every other bar passed, mutants and drc included. The levels check read the bank revision's
+release run of run top-route-13, which fails on mutants alone, as does the base bank's; the bank
+is unchanged since.

@@ -4,9 +4,9 @@ Queue-descriptor store for a switch traffic manager: 4,096 queues in eight harde
 partitions (`qdm_bank`, eight two-port SRAMs each) under `qdm_top`, in ASAP7 at 850 MHz. Four
 enqueue and four dequeue lanes enter on the west edge; dequeue responses, link writes, link
 reads and credit adjustments leave on the east edge. Both levels give SIGNOFF PASS, and flat timing
-across them passes (run top-route-14). The design is **not signed off as a release**: the bank's
-mutant bar is missed, and the ECO revision has not yet been rebuilt on run top-route-14's base
-(see Open).
+across them passes (run top-route-14). The ECO revision, built by script on that base, gives
+SIGNOFF PASS at both levels and meets its own targets. The design is **not signed off as a
+release**: the bank's mutant bar is missed at a release run, in both revisions (see Open).
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -15,7 +15,9 @@ mutant bar is missed, and the ECO revision has not yet been rebuilt on run top-r
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
 | `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups), again on the bank rebuilt in run top-route-11. `signoff run --release` fails on mutants only: the design's own bench catches 24 of 30 (80%, 85% needed), run top-route-13 | runs/bank-signoff-3, commit cf2d70c; runs/top-route-11; runs/top-route-13 |
-| `qdm_top` | rebuilt from bank views that carry the input transition limit, clock nets from M4; routed, three closure rounds, a repair on its own extraction, Vt swaps for setup and hold, one register moved off a tree net, GDS with the banks merged | **SIGNOFF PASS** (29 groups) on run top-route-14's database | runs/top-route-14 |
+| `qdm_top` | rebuilt from bank views that carry the input transition limit, clock nets from M4; routed, three closure rounds, a repair on its own extraction, Vt swaps for setup and hold, one register moved off a tree net, GDS with the banks merged | **SIGNOFF PASS** (29 groups) on run top-route-14's database. `signoff run --release` fails on levels only, because the bank's release run fails | runs/top-route-14 |
+| `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (run top-route-12). `signoff run --release` fails on mutants only, as the base bank | runs/top-route-12, runs/top-route-13 |
+| `qdm_top_eco` | `make eco-top` on run top-route-14's base: link-write pins to the north edge's eastern half, 144 cells added, none moved, one detailed route, GDS | **SIGNOFF PASS** (30 groups) | runs/top-route-14 |
 
 RTL freeze: the RTL is frozen as of commit bb95a74 and unchanged since. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
@@ -31,7 +33,8 @@ change needs a reason from a report, a review or a failing test, named in its co
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | runs/bank-route-2 |
 | top setup at SS, func and shift | +13.8 ps | runs/top-route-14 |
 | top hold at FF, func and shift | +0.2 ps (after two Vt swaps to slower cells) | runs/top-route-14 |
-| top static IR drop at most 1.5% | 1.34% (banks at 62.8 mW each from their own run); run top-route-11's IR group passed | runs/top-route-10, runs/top-route-11 |
+| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | all met: 140 pins from x = 488.1 to 501.9 um, 144 added and 0 moved (0.708% of the top, 0% of the bank); setup +15.7 ps, hold +0.2 ps | `make -C checks eco-targets` and sign-off on runs/top-route-14 |
+| top static IR drop at most 1.5% | VDD 1.34%, VSS 1.48% at clkbuf_3_6_0_clk_regs (banks at 62.8 mW each from their own run) | sign-off of runs/top-route-14 |
 | top DRC and LVS | DRC pass on 266 of 1,326 windows; LVS traced to cell pins passes, and the detailed route ends with no marker | runs/top-route-11 |
 | top slew | no pin over its limit at SS, TT or FF, the bank views' data inputs (320 ps) now among them; the least margin is u_bank7 clk, 37.8 ps against its 57 ps at SS | sign-off of runs/top-route-14 |
 | top clock slew and port-register skew | the clocks group passes (16 of 16) after one register moved off a tree net (60.4 ps at TT before, limit 60); port registers -36.2 to +49.4 ps about the sinks' mean in the flow (limit 58.8) | runs/top-route-14 |
@@ -49,14 +52,6 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 
 ## Open
 
-- The ECO revision was built and signed off on run top-route-13's base (below), and has not
-  yet been rebuilt on run top-route-14's base, which `make` now gives. `make eco-signoff` and
-  `make handoff` are still to run on it; until then the revision's figures and the hand-off
-  views belong to run top-route-13. `make eco-top` on the new base added 140 cells and moved
-  none. The revision's first whole sign-off on it failed in the slack group, which passed on
-  run top-route-13's base. Output setup at func SS was -19.0 ps from u_core_reset second to
-  lwr_valid[1], with 2 of 376 endpoints missing, 37.8 ps in all. The sign-off had not finished
-  drc when this was written.
 - Top hold is thin: +0.2 ps at FF in sign-off and in flat timing (u_link_return
   lrsp_valid[13] SI, a shift path), against +5.2 ps in the flow before one register was moved off
   a tree net and the two nets routed again (run top-route-14).
@@ -79,21 +74,21 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   pending-head tables (not committed) saw the state that survivor 23 needs in none of the twelve
   runs, and the state of survivor 24 11,815 times with no write following. The bank's release run
   in run top-route-13 fails on this bar alone (80%, 85% needed).
+- Global route of the top keeps 22 overflow (review finding R12, open): 24 global-route cells
+  one track over, most of them vertical over the lower-row banks of the third and fourth columns,
+  where the notice buses climb to the spine. The detailed route ends with no marker
+  (run top-route-14).
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
-- The ECO revision on run top-route-13's base: the bank's revision (the base bank) passes its whole
-  sign-off (SIGNOFF PASS qdm_bank_eco, run top-route-12). `make eco-top` from run
-  top-route-13's base added 140 cells, moved none and routed with no marker. The top revision's
-  whole sign-off gives SIGNOFF PASS qdm_top_eco (30 groups, setup +15.9 ps, hold +5.1 ps).
-  `make -C checks eco-targets` passes (612 ps and 588 ps budgets, 140 link-write pins on the
-  north edge's eastern half, 0.649% of the top's instances changed). `make handoff` then built
-  both revisions' views from these databases (exit 0).
-- Release: `signoff run --release` fails at `qdm_bank` on the mutants bar alone, and at
-  `qdm_top` on levels alone, because the bank's release run fails; every other bar of the top
-  passed on run top-route-13's top. No release run was made on run top-route-14's top. In the ECO revision, `qdm_bank_eco` fails on mutants alone.
-  `qdm_top_eco` gives SIGNOFF PASS (31 groups), but its levels check reads the bank revision's
-  plain sign-off run. Pointed at the bank revision's release run (`-D bank_report=...
-  --only levels`), levels fails. **The design is not signed off as a release.**
+- Release: `signoff run --release` fails at `qdm_bank` on the mutants bar alone (run
+  top-route-13; the bank is unchanged since), and at `qdm_top` on levels alone, because the bank's
+  release run fails; every other bar of the top, mutants and DRC included, passed on run
+  top-route-14's top. In the ECO revision, `qdm_bank_eco` fails on mutants alone (run
+  top-route-13), so `qdm_top_eco`'s release run, pointed at that report, fails on levels.
+  **The design is not signed off as a release.**
+- The ECO revision's first edit on run top-route-14's base missed output setup by 19.0 ps at
+  lwr_valid[1]: the base's BUFx2 port buffer drove the new wire to the north edge. The edit now
+  adds a sized wire driver beside it on the four lwr_valid pins (runs/top-route-14).
 
 ## Use
 
