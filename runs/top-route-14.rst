@@ -173,6 +173,10 @@ and hold +0.2 ps at FF, as in the base. ``make -C checks eco-targets``::
 
 ``make handoff`` built both revisions' views from this run's databases (exit 0).
 
+Layout picture of the revision's routed database (``make top-picture`` with
+``TOP_PICTURE_DB`` naming it): qdm_top_eco_route.png. The link-write pins and their port buffers
+are at the north-east corner.
+
 Release run of the base top (``signoff run signoff/qdm_top.toml --release -j 7`` with an --out of
 its own)::
 
