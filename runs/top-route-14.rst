@@ -186,3 +186,12 @@ its own)::
 Every other bar passed, mutants and drc included. The levels check read the bank revision's
 release run of run top-route-13, which fails on mutants alone, as does the base bank's; the bank
 is unchanged since.
+
+Release run of the ECO revision's top (``signoff run signoff/qdm_top_eco.toml --release -j 8``
+with an --out of its own and ``-D bank_report=`` naming the bank revision's release report)::
+
+    SIGNOFF FAIL qdm_top_eco (not signed off): 30 passed; failed: levels
+        fail qdm_bank: .../release/qdm_bank_eco/report.json says FAIL
+
+Every other bar passed, record included (the figures that the ``--record`` run wrote). The bank
+revision's release run was not repeated: its bank is the one of run top-route-11, unchanged.

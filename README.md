@@ -90,6 +90,12 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   lwr_valid[1]: the base's BUFx2 port buffer drove the new wire to the north edge. The edit now
   adds a sized wire driver beside it on the four lwr_valid pins (runs/top-route-14).
 
+## Releases
+
+Tag v1.0 is commit 6edf278, on run top-route-13's base and its ECO revision. Tag v1.0.1 is the
+commit of this README, on run top-route-14's base and its ECO revision. Neither is signed off as a
+release, for the misses under Open.
+
 ## Use
 
 | command | what it does |
