@@ -52,7 +52,7 @@ qdm_top,core_area_um2,124966
 qdm_top,die_area_um2,126591
 qdm_top,excepted_endpoints,826
 qdm_top,exceptions,16
-qdm_top,hold_slack_ns,0.000222
+qdm_top,hold_slack_ns,0.005237
 qdm_top,max_delays_ns,22.376
 qdm_top,period_ns,1.176
 qdm_top,power_mw,518.9

@@ -6,6 +6,8 @@ views = "build/orfs/top/views"
 # the top's flow folder, and in it the routed top after its timing closure, repair and Vt swaps (make top-swap)
 top = "build/orfs/top/results/asap7/qdm_top"
 layout = "$top/swap"
+# the bank's sign-off run, whose power the top's counts
+bank_report = "build/signoff/qdm_bank/report.json"
 
 [files]
 synth = "$top/base/1_2_yosys.v"
@@ -37,6 +39,7 @@ name = "qdm_bank"
 lef = "$views/qdm_bank.lef"
 gds = "build/orfs/bank/results/asap7/qdm_bank/base/6_final.gds"
 lib = { slow = "$views/qdm_bank_SS.lib", typical = "$views/qdm_bank_TT.lib", fast = "$views/qdm_bank_FF.lib" }
+report = "$bank_report"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "qdm_bank/scan_in*" = 0 }

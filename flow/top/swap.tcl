@@ -130,52 +130,73 @@ report_worst_slack -min
 # footprint, unless that takes setup below its floor. The trunk repeaters of run
 # top-route-12 brought 34 east leaves 37 ps earlier at FF and left u_rsp_relay relay_data[7]
 # into rsp_cell[7] at -13.2 ps; its setup slack is +935 ps.
-set hold_target 5.0
-set setup_floor [expr {min([worst max], $setup_target)}]
-set kept {}
-set slowed 0
-while {[worst min] < $hold_target && $slowed < 40} {
-  set path [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
-  set best ""
-  set best_delay 0.0
-  set previous_arrival 0.0
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    set delay [expr {$arrival - $previous_arrival}]
-    set previous_arrival $arrival
-    if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} inst] || $inst eq ""} {
-      continue
-    }
-    set master [get_property [get_lib_cells -of_objects $inst] name]
-    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master found stem vt] || [get_full_name $inst] in $kept} {
-      continue
-    }
-    set twin [get_lib_cells -quiet */$stem[dict get {SL L L R} $vt]]
-    if {$twin ne "" && $delay > $best_delay} {
-      set best $inst
-      set best_delay $delay
-    }
+proc worst_hold_path {registers} {
+  if {$registers} {
+    set paths [find_timing_paths -path_delay min -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+      -sort_by_slack -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1]
   }
-  if {$best eq ""} {
-    utl::warn FLW 1009 "no cell left to slow on the worst hold path"
-    break
-  }
-  set name [get_full_name $best]
-  set master [get_property [get_lib_cells -of_objects $best] name]
-  regexp {^(.*_ASAP7_75t_)(SL|L)$} $master found stem vt
-  set twin $stem[dict get {SL L L R} $vt]
-  replace_cell $best $twin
-  if {[worst max] < $setup_floor} {
-    replace_cell $best $master
-    lappend kept $name
-    utl::info FLW 1010 "$name keeps $master, $twin would break setup"
-    continue
-  }
-  utl::info FLW 1011 [format "%s: %s to %s, worst hold %.1f ps" $name $master $twin [worst min]]
-  incr slowed
+  return [lindex $paths 0]
 }
-utl::info FLW 1012 "$slowed cells swapped to a slower Vt for hold"
+
+proc worst_hold {registers} {
+  if {$registers} {
+    return [get_property [worst_hold_path 1] slack]
+  }
+  return [worst min]
+}
+
+proc mend_hold {setup_floor registers} {
+  set hold_target 5.0
+  set kept {}
+  set slowed 0
+  while {[worst_hold $registers] < $hold_target && $slowed < 40} {
+    set path [worst_hold_path $registers]
+    set best ""
+    set best_delay 0.0
+    set previous_arrival 0.0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set delay [expr {$arrival - $previous_arrival}]
+      set previous_arrival $arrival
+      if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} inst] || $inst eq ""} {
+        continue
+      }
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master found stem vt] || [get_full_name $inst] in $kept} {
+        continue
+      }
+      set twin [get_lib_cells -quiet */$stem[dict get {SL L L R} $vt]]
+      if {$twin ne "" && $delay > $best_delay} {
+        set best $inst
+        set best_delay $delay
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 1009 "no cell left to slow on the worst hold path"
+      break
+    }
+    set name [get_full_name $best]
+    set master [get_property [get_lib_cells -of_objects $best] name]
+    regexp {^(.*_ASAP7_75t_)(SL|L)$} $master found stem vt
+    set twin $stem[dict get {SL L L R} $vt]
+    replace_cell $best $twin
+    if {[worst max] < $setup_floor} {
+      replace_cell $best $master
+      lappend kept $name
+      utl::info FLW 1010 "$name keeps $master, $twin would break setup"
+      continue
+    }
+    utl::info FLW 1011 [format "%s: %s to %s, worst hold %.1f ps" $name $master $twin [worst_hold $registers]]
+    incr slowed
+  }
+  utl::info FLW 1012 "$slowed cells swapped to a slower Vt for hold"
+}
+
+set setup_floor [expr {min([worst max], $setup_target)}]
+mend_hold $setup_floor 0
 report_worst_slack -max
 report_worst_slack -min
 
@@ -247,6 +268,30 @@ if {[llength $rehung] > 0} {
   narrow_route_layers
   detailed_route -output_drc $::env(REPORTS_DIR)/swap_route_drc.rpt -verbose 1
   utl::info FLW 1016 "[detailed_route_num_drvs] routing violations after the detailed route"
+
+  # The rehung clock nets move the arrivals of every register on them. In run top-route-14 the
+  # flow read 5.2 ps of hold slack before the move, and sign-off then read 0.2 ps at FF on
+  # u_link_return lrsp_valid[13] SI. Hold is mended again on an extraction of the new routing,
+  # between registers only: the flow's port delays are not sign-off's port budgets, and on that
+  # run the flow read -0.8 ps from enq_qid[26] where sign-off read +20.4 ps.
+  # The extraction runs in a session of its own on a copy of this database, because
+  # extract_parasitics rewrites the wires of the database it reads. Written after an extraction
+  # in this session, the database lost an M2 shape from its GDS, and the ECO revision's detailed
+  # route on it reported 510,656 violations at a third of its first pass (run top-route-15).
+  set routed $::env(SWAP_OUTPUT)_routed
+  write_db $::env(SWAP_RESULTS)/$routed.odb
+  write_sdc -no_timestamp $::env(SWAP_RESULTS)/$routed.sdc
+  exec env CLOSURE_START=../[file tail $::env(SWAP_RESULTS)]/$routed CLOSURE_RESULTS=$::env(SWAP_RESULTS) \
+    CLOSURE_OUTPUT=$routed openroad -no_init -exit -threads $::env(NUM_CORES) \
+    $::env(FLOW_TOP)/closure_extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SWAP_RESULTS)/$routed.spef
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  mend_hold [expr {min([worst max], $setup_target)}] 1
+  report_worst_slack -max
+  report_worst_slack -min
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,0 +1,80 @@
+top-route-15: hold mended again after the register move
+=========================================================
+
+``make top-swap`` at 8 threads with the flow of this commit, from run top-route-14's trunk stage,
+which is unchanged. Then ``signoff run signoff/qdm_top.toml -j 7 --record``,
+``make -C checks flat-sta`` and ``make -C checks targets``, and the ECO revision on the new base.
+
+Cause
+-----
+
+Sign-off of run top-route-14 read hold +0.2 ps at FF from u_link_return g_list[1] slot[5][4]
+into lrsp_valid[13] SI, a scan path that is timed in both modes. The swap stage had mended hold
+to +5.2 ps on the trunk stage's extraction, and then moved u_steer slot_req_relay[3] off the tree
+net clknet_4_8_0_clk_regs and routed that net and clknet_leaf_72_clk_regs again, with no timing
+read after the reroute. slot[5][4] is clocked from clknet_4_8_0_clk_regs through
+clknet_leaf_178_clk_regs, and lrsp_valid[13] from clknet_4_9_0_clk_regs. On the new routing the launch clock arrives at 289.6
+ps at FF and the capture clock at 346.7 ps, with 25.2 ps of reconvergence credit.
+
+Change
+------
+
+flow/top/swap.tcl now writes the database after the register move and its route, extracts that
+copy in a session of its own (OpenRCX, the platform's rules), reads the result at both corners
+and runs the hold loop again. The loop is the one that
+runs before the move, now a procedure: the cell with the most delay on the worst hold path takes
+the next slower Vt with the same footprint, unless setup falls below its floor. The second pass
+judges register-to-register paths only, because the flow's port delays are not sign-off's port
+budgets. On run top-route-14's database the flow read -0.8 ps from enq_qid[26] into u_west
+g_enq[2] entry1_data[2], where sign-off read +20.4 ps.
+
+First attempt
+-------------
+
+The first version extracted in the swap stage's own session and then wrote its database. The
+stage mended the path with one swap, as below, but the database it wrote was not the one it had
+routed: ``extract_parasitics`` rewrites the wires of the database that it reads. The database
+grew from 92.8 to 108.6 MB, its DEF shrank from 46.0 to 30.4 MB, and sign-off's lvs group
+failed::
+
+    FAIL  lvs          6 of 7 items passed, 437 s
+            fail gds/wires: 1 wires, vias or pins of the database are missing from the GDS: on M2 at 13.116 124.317 um
+
+The ECO revision's detailed route on that database counted 510,656 violations at 30% of its
+first pass, against 694 at the end of that pass on run top-route-14. Both runs were stopped. The
+extraction now runs in a session of its own (flow/top/closure_extract.tcl, as between the closure
+rounds).
+
+Result
+------
+
+The swap stage's log::
+
+    [INFO FLW-1016] 0 routing violations after the detailed route
+    worst slack max 13.78
+    worst slack min 0.22
+    [INFO FLW-1011] u_link_return/g_list[1].u_list/slot[5][4]$_DFFE_PP_: SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, worst hold 5.2 ps
+    [INFO FLW-1012] 1 cells swapped to a slower Vt for hold
+    worst slack max 13.78
+    worst slack min 5.24
+
+The stage took 35 minutes, 30 of them in the detailed route of the two clock nets.
+
+Whole sign-off of the stage's database, with ``--record``::
+
+    SIGNOFF PASS qdm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=======================================  ====================  ====================
+figure (sign-off)                        top-route-14          top-route-15
+=======================================  ====================  ====================
+setup, func SS                           +13.8 ps              +13.8 ps
+hold, func and shift FF                  +0.2 ps               +5.2 ps
+hold, func SS                            +23.8 ps              +23.8 ps
+output hold, FF                          +19.8 ps              +19.8 ps
+IR drop VDD / VSS                        1.34% / 1.48%         1.34% / 1.48%
+power, workload at TT                    518.9 mW              518.9 mW
+=======================================  ====================  ====================
+
+The worst hold path at FF is now u_steer g_order[3].g_other[7] cross_bit into
+g_order[7].g_other[0] cross_bit SI, a scan path. Only hold_slack_ns changed in
+runs/signoff.csv.

@@ -61,19 +61,25 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 - The bank's release bar on mutants: 24 of 30 by the design's own bench, against 26. The six
   survivors were read in the RTL, and none of these readings is a proof. Survivors 14 and 20 need
   bank time at or past 2^22 ticks. The bank counts at most one tick a cycle and no port sets the
-  time, so a run needs 4,194,304 cycles, or 112 to 214 s of bench time against 40 s for all runs.
-  Survivor 18 changes `notice_index` only while `notice_valid` is low during initialisation, and
-  the reconciler reads no notice field then. Survivors 2, 23 and 24 change state that no later
-  cycle uses. The bench gained a test of a fix held in a busy bank while another bank's failing
-  fix goes out, which catches control mutant 96 (19 of 20 in control). No run can be added,
-  because the bench already has twelve, the most that sign-off allows. The `ecc` run already injects a
-  double error in codeword 0 after a pending-head row write and single errors just after a row
-  write, at the SRAM model's storage; the second catches survivor 14 only with the time stamp's
-  high bits set, so after 2^22 ticks. The top bench runs about 16,400 cycles a second, so that
-  needs about 256 s, against the 13 to 14 s that the mutant runs allow. A scratch probe of the
-  pending-head tables (not committed) saw the state that survivor 23 needs in none of the twelve
-  runs, and the state of survivor 24 11,815 times with no write following. The bank's release run
-  in run top-route-13 fails on this bar alone (80%, 85% needed).
+  time, so a run needs 4,194,304 cycles. The top bench runs about 16,400 cycles a second (about
+  256 s), and the bank's own bench, which catches both, took 47.7 s for that run alone, against 40
+  s for all runs. The `ecc` run injects a double error in codeword 0 after a pending-head row
+  write and single errors just after a row write, at the SRAM model's storage, and the second
+  catches survivor 14 only with the time stamp's high bits set. An upset there can also set a
+  stored time stamp's high bits, but every operation that parks a queue samples the bank's time
+  first, so the entry's row write carries the low time again. Survivor 18 changes `notice_index`
+  only while `notice_valid` is low during initialisation, and the reconciler reads no notice field
+  then. Survivor 2 changes the reset value of the pending-head entries' waiting flags, which every
+  allocation sets before they are read. Survivor 23 frees an entry that still waits for its link
+  read, but an entry leaves the tag compare only once its head has arrived, on the edge that
+  clears the flag. Survivor 24 lets the row write choose an entry again in the cycle after it was
+  chosen, which happens only when no other entry is eligible, and that second choice finds the
+  entry already written. A scratch probe of the pending-head tables (not committed) saw the state
+  that survivor 23 needs in none of the twelve runs, and the state of survivor 24 11,815 times
+  with no write following. No run can be added, because the bench already has twelve, the most
+  that sign-off allows. The bench gained a test of a fix held in a busy bank while another bank's
+  failing fix goes out, which catches control mutant 96 (19 of 20 in control). The bank's release
+  run in run top-route-13 fails on this bar alone (80%, 85% needed).
 - Global route of the top keeps 22 overflow (review finding R12, open): 24 global-route cells
   one track over, most of them vertical over the lower-row banks of the third and fourth columns,
   where the notice buses climb to the spine. The detailed route ends with no marker
