@@ -78,3 +78,17 @@ power, workload at TT                    518.9 mW              518.9 mW
 The worst hold path at FF is now u_steer g_order[3].g_other[7] cross_bit into
 g_order[7].g_other[0] cross_bit SI, a scan path. Only hold_slack_ns changed in
 runs/signoff.csv.
+
+``make -C checks flat-sta`` on this database passes in both modes at SS and FF::
+
+    flat timing func SS: pass    all_setup +19.2 ps, all_hold +23.8 ps, bank_input_slew 266.2 ps, 0 over
+    flat timing shift SS: pass
+    flat timing func FF: pass    all_hold +1.9 ps at u_west/g_enq[2].u_lane/entry1_data[2]$_DFFE_PP_/D
+    flat timing shift FF: pass   all_hold +2.5 ps at the same pin
+    port reference at FF: 289.8 ps, mean clock arrival 309.7 ps over 2291 top registers, 288.1 ps over 37800 bank registers
+
+The worst flat hold is now the input port path from enq_qid[26], timed from the check's own port
+reference, which the flow read at -0.8 ps and sign-off at +20.4 ps (its port budget). On run
+top-route-14's first swap database the same pin read +2.4 ps. ``make -C checks targets`` passes
+with the figures of run top-route-14 (SLVT top 1.4%, bank clocks 543.6 to 587.4 ps against the
+top registers' mean of 551.0 ps).

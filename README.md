@@ -4,7 +4,7 @@ Queue-descriptor store for a switch traffic manager: 4,096 queues in eight harde
 partitions (`qdm_bank`, eight two-port SRAMs each) under `qdm_top`, in ASAP7 at 850 MHz. Four
 enqueue and four dequeue lanes enter on the west edge; dequeue responses, link writes, link
 reads and credit adjustments leave on the east edge. Both levels give SIGNOFF PASS, and flat timing
-across them passes (run top-route-14). The ECO revision, built by script on that base, gives
+across them passes (run top-route-15). The ECO revision, built by script on that base, gives
 SIGNOFF PASS at both levels and meets its own targets. The design is **not signed off as a
 release**: the bank's mutant bar is missed at a release run, in both revisions (see Open).
 
@@ -15,7 +15,7 @@ release**: the bank's mutant bar is missed at a release run, in both revisions (
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
 | `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups), again on the bank rebuilt in run top-route-11. `signoff run --release` fails on mutants only: the design's own bench catches 24 of 30 (80%, 85% needed), run top-route-13 | runs/bank-signoff-3, commit cf2d70c; runs/top-route-11; runs/top-route-13 |
-| `qdm_top` | rebuilt from bank views that carry the input transition limit, clock nets from M4; routed, three closure rounds, a repair on its own extraction, Vt swaps for setup and hold, one register moved off a tree net, GDS with the banks merged | **SIGNOFF PASS** (29 groups) on run top-route-14's database. `signoff run --release` fails on levels only, because the bank's release run fails | runs/top-route-14, commit 3ecaeea |
+| `qdm_top` | rebuilt from bank views that carry the input transition limit, clock nets from M4; routed, three closure rounds, a repair on its own extraction, Vt swaps for setup and hold, one register moved off a tree net and hold mended on the extraction of its route, GDS with the banks merged | **SIGNOFF PASS** (29 groups) on run top-route-15's database. `signoff run --release` fails on levels only, because the bank's release run fails | runs/top-route-15, commit 0c574a1 |
 | `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (run top-route-12). `signoff run --release` fails on mutants only, as the base bank | runs/top-route-12, runs/top-route-13 (records f22fde4, e987161) |
 | `qdm_top_eco` | `make eco-top` on run top-route-14's base: link-write pins to the north edge's eastern half, 144 cells added, none moved, one detailed route, GDS | **SIGNOFF PASS** (30 groups) | runs/top-route-14 (ECO revision), commit 830f16d |
 
@@ -31,19 +31,19 @@ change needs a reason from a report, a review or a failing test, named in its co
 | bank setup at SS, func (slack at least 0) | +29.2 ps | runs/bank-route-2, 141e5a5; signed off in runs/bank-signoff-3 |
 | bank hold at FF, func and shift | +7.5 ps | same |
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | runs/bank-route-2 (record 522633e) |
-| top setup at SS, func and shift | +13.8 ps | runs/top-route-14, commit 3ecaeea |
-| top hold at FF, func and shift | +0.2 ps (after two Vt swaps to slower cells) | runs/top-route-14, commit 3ecaeea |
+| top setup at SS, func and shift | +13.8 ps | runs/top-route-15, commit 0c574a1 |
+| top hold at FF, func and shift | +5.2 ps (after three Vt swaps to slower cells, one of them on the extraction after the register move; +0.2 ps without it in run top-route-14) | runs/top-route-15, commit 0c574a1 |
 | ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | all met: 140 pins from x = 488.1 to 501.9 um, 144 added and 0 moved (0.708% of the top, 0% of the bank); setup +15.7 ps, hold +0.2 ps | `make -C checks eco-targets` and sign-off on runs/top-route-14 (ECO revision), commit 830f16d |
-| top static IR drop at most 1.5% | VDD 1.34%, VSS 1.48% at clkbuf_3_6_0_clk_regs (banks at 62.8 mW each from their own run) | sign-off of runs/top-route-14, commit 3ecaeea |
+| top static IR drop at most 1.5% | VDD 1.34%, VSS 1.48% at clkbuf_3_6_0_clk_regs (banks at 62.8 mW each from their own run) | sign-off of runs/top-route-15, commit 0c574a1 |
 | top DRC and LVS | DRC pass on 266 of 1,326 windows; LVS traced to cell pins passes, and the detailed route ends with no marker | runs/top-route-11 (record 6dfe1a8) |
-| top slew | no pin over its limit at SS, TT or FF, the bank views' data inputs (320 ps) now among them; the least margin is u_bank7 clk, 37.8 ps against its 57 ps at SS | sign-off of runs/top-route-14, commit 3ecaeea |
+| top slew | no pin over its limit at SS, TT or FF, the bank views' data inputs (320 ps) now among them; the least margin is u_bank7 clk, 37.8 ps against its 57 ps at SS | sign-off of runs/top-route-15, commit 0c574a1 |
 | top clock slew and port-register skew | the clocks group passes (16 of 16) after one register moved off a tree net (60.4 ps at TT before, limit 60); port registers -36.2 to +49.4 ps about the sinks' mean in the flow (limit 58.8) | runs/top-route-14, commit 3ecaeea |
 | top global route overflow | 22 (6 in top-route-9, 367 in top-route-8); the detailed route ends with no marker | runs/top-route-14, commit 3ecaeea |
-| SLVT at most 25% of instances | bank 7.9%, top 1.4% | `make -C checks targets` on runs/top-route-14, commit 3ecaeea |
+| SLVT at most 25% of instances | bank 7.9%, top 1.4% | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
 | bank about 21,000 cells | 23,558 synthesised with SHAPER_PROFILES 16 (corrected plan) | runs/bank-synth-first, c270bd9 |
-| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-14, commit 3ecaeea |
-| bank clock against the top's registers | banks at 543.6 to 587.4 ps, top registers at 551.0 ps mean (36.5 ps, limit 50) | `make -C checks targets` on runs/top-route-14, commit 3ecaeea |
-| flat timing across both levels | passes at SS and FF in both modes: setup +19.2 ps at func SS, hold +0.2 ps at FF, slew at the banks' first cells at most 266.2 ps (1,266 ps on top-route-13) | `make -C checks flat-sta` on runs/top-route-14, commit 3ecaeea |
+| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
+| bank clock against the top's registers | banks at 543.6 to 587.4 ps, top registers at 551.0 ps mean (36.5 ps, limit 50) | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
+| flat timing across both levels | passes at SS and FF in both modes: setup +19.2 ps at func SS, hold +1.9 ps at FF (an input port path), slew at the banks' first cells at most 266.2 ps (1,266 ps on top-route-13) | `make -C checks flat-sta` on runs/top-route-15, commit 0c574a1 |
 | scan shift through every chain | 17 top chains and 4 bank chains shift 512 bits each with none wrong | `make -C tests/scan scan-sim` on runs/top-route-14's placed databases, commit 3ecaeea |
 | line and branch coverage at least 90% | 100% and 99.0% | runs/bank-signoff-3 (record a7a4808) |
 | mutants 26 of 30 and 14 of 20 in control | bank 26 and 20 (24 and 19 by the design's own bench, which binds at a release), top 26 and 19 | runs/bank-signoff-3, runs/top-route-10 (records a7a4808, 1521d09) |
@@ -52,9 +52,9 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 
 ## Open
 
-- Top hold is thin: +0.2 ps at FF in sign-off and in flat timing (u_link_return
-  lrsp_valid[13] SI, a shift path), against +5.2 ps in the flow before one register was moved off
-  a tree net and the two nets routed again (run top-route-14).
+- Flat timing reads hold +1.9 ps at FF on an input port path (enq_qid[26] into u_west g_enq[2]
+  entry1_data[2]), timed from the flat check's own port reference, where sign-off's port budget
+  gives +20.4 ps (run top-route-15).
 - Clock leaf nets still take M2 and M3 near their registers (up to 47 um on one leaf net);
   only the tree nets above the leaves keep to M4 and up. With clock nets from M4, no trunk net
   went over 300 ps, so the trunk stage added no repeater in run top-route-14.
