@@ -142,12 +142,12 @@ the tighter ones. Make variables name each database folder
 (``HANDOFF_ECO_TOP_SDC``).
 
 The ECO revision's views are made by the same scripts from its database.
-On run top-route-14's base, the revision's edit (``eco/edit.tcl``) added 144
+On run top-route-15's base, the revision's edit (``eco/edit.tcl``) added 144
 cells and moved or resized none of the base's: a port buffer below each of
 the 140 link-write pins, and for ``lwr_valid[0]`` to ``lwr_valid[3]``, whose
 paths start at the core reset, a BUFx6f wire driver beside the base's port
 buffer. Its sign-off (``qdm_top_eco``) reads setup +15.7 ps at SS, with
-``lwr_valid[1]`` at +25.0 ps, and hold +0.2 ps at FF, as in the base.
+``lwr_valid[1]`` at +25.0 ps, and hold +5.2 ps at FF, as in the base.
 
 Pin placement
 -------------
@@ -417,7 +417,7 @@ The ECO revision moves the 140 link-write pins (``lwr_valid``,
 ``lwr_addr``, ``lwr_next``) to the eastern half of the north edge, x from
 251.532 to 503.064 um, and keeps every other pin where the base has it. The
 bank's pins do not change. From the pin table that ``make handoff-eco`` wrote
-from the ECO database on run top-route-14's base, the link-write pins are
+from the ECO database on run top-route-15's base, the link-write pins are
 0.024 x 0.084 um on M5, at 0.096 um pitch or more:
 
 .. list-table::
@@ -524,7 +524,7 @@ Clocks and resets
 Both clocks enter on the south edge under the central column channel. The
 top's own tree reaches its registers at a mean of 551.0 ps at SS after the
 ``clk`` port, and the banks' registers at 543.6 to 587.4 ps (run
-top-route-14, ``make -C checks targets``). The timing models contain these
+top-route-15, ``make -C checks targets``). The timing models contain these
 delays, so the chip's tree needs no allowance for them beyond the model's
 arcs. In ``shift`` both clocks run at 10 ns.
 
@@ -625,7 +625,7 @@ written by ``flow/top/bumps.tcl``, lists the points 3 um apart along those
 straps that the drop analysis uses as sources.
 
 Power at TT is 62.8 mW for a bank (run bank-route-2) and 518.9 mW for the
-top (sign-off of run top-route-14), of which 502.5 mW is the eight banks at
+top (sign-off of run top-route-15), of which 502.5 mW is the eight banks at
 62.8 mW each.
 
 The static IR budget is 2.5% of the supply per rail, shared out between the
@@ -648,11 +648,11 @@ drop in the package and bumps is outside them.
      - 1.5% (10.5 mV)
      - VDD 1.34% (9.37 mV), VSS 1.48% (10.39 mV, at a clock buffer of the
        top's tree), each bank at its own 62.8 mW
-     - top-route-14
+     - top-route-15
    * - Both
      - 2.5%
      - 2.33% at most (sum)
-     - bank-route-2 and top-route-14
+     - bank-route-2 and top-route-15
 
 Estimates from the SRAM model
 -----------------------------

@@ -73,7 +73,7 @@ qdm_top_eco,core_area_um2,124966
 qdm_top_eco,die_area_um2,126591
 qdm_top_eco,excepted_endpoints,826
 qdm_top_eco,exceptions,16
-qdm_top_eco,hold_slack_ns,0.000222
+qdm_top_eco,hold_slack_ns,0.005237
 qdm_top_eco,max_delays_ns,22.376
 qdm_top_eco,period_ns,1.176
 qdm_top_eco,power_mw,519.037

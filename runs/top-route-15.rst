@@ -92,3 +92,28 @@ reference, which the flow read at -0.8 ps and sign-off at +20.4 ps (its port bud
 top-route-14's first swap database the same pin read +2.4 ps. ``make -C checks targets`` passes
 with the figures of run top-route-14 (SLVT top 1.4%, bank clocks 543.6 to 587.4 ps against the
 top registers' mean of 551.0 ps).
+
+ECO revision on this base
+-------------------------
+
+``make eco-top`` from the new swap database (edit and route at 8 threads), then
+``signoff run signoff/qdm_top_eco.toml -j 7 --record`` and ``make -C checks eco-targets``. The
+edit did as on run top-route-14: 140 port buffers and four BUFx6f wire drivers on lwr_valid[0]
+to lwr_valid[3], 144 cells added and none moved, 284 nets changed. Whole sign-off::
+
+    SIGNOFF PASS qdm_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup is +15.7 ps at func SS, lwr_valid[1] +25.0 ps, and hold +5.2 ps at FF on the base's path.
+Only hold_slack_ns changed in runs/signoff.csv. ``make -C checks eco-targets``::
+
+    west_input_delay       173 ports, 0 otherwise                       -max 612 ps from clk                     PASS
+    response_output_delay  89 ports, 0 otherwise                        -max 588 ps from clk                     PASS
+    link_write_pins        140 pins, 0 astray                           140, north edge east of 251.532 um       PASS
+    qdm_top_changed        144 added, 0 moved, 0.708%                   at most 3% of 20329                      PASS
+    qdm_bank_changed       0 added, 0 moved, 0.000%                     at most 3% of 27442                      PASS
+    ECO targets: pass
+
+``make handoff-base handoff-eco`` rebuilt both revisions' views from this run's databases (exit
+0). The layout pictures made by ``make top-picture`` from the base's and the revision's routed
+databases are byte for byte those of run top-route-14 (runs/qdm_top_route.png,
+runs/qdm_top_eco_route.png).

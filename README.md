@@ -17,7 +17,7 @@ release**: the bank's mutant bar is missed at a release run, in both revisions (
 | `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups), again on the bank rebuilt in run top-route-11. `signoff run --release` fails on mutants only: the design's own bench catches 24 of 30 (80%, 85% needed), run top-route-13 | runs/bank-signoff-3, commit cf2d70c; runs/top-route-11; runs/top-route-13 |
 | `qdm_top` | rebuilt from bank views that carry the input transition limit, clock nets from M4; routed, three closure rounds, a repair on its own extraction, Vt swaps for setup and hold, one register moved off a tree net and hold mended on the extraction of its route, GDS with the banks merged | **SIGNOFF PASS** (29 groups) on run top-route-15's database. `signoff run --release` fails on levels only, because the bank's release run fails | runs/top-route-15, commit 0c574a1 |
 | `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (run top-route-12). `signoff run --release` fails on mutants only, as the base bank | runs/top-route-12, runs/top-route-13 (records f22fde4, e987161) |
-| `qdm_top_eco` | `make eco-top` on run top-route-14's base: link-write pins to the north edge's eastern half, 144 cells added, none moved, one detailed route, GDS | **SIGNOFF PASS** (30 groups) | runs/top-route-14 (ECO revision), commit 830f16d |
+| `qdm_top_eco` | `make eco-top` on run top-route-15's base: link-write pins to the north edge's eastern half, 144 cells added, none moved, one detailed route, GDS | **SIGNOFF PASS** (30 groups) | runs/top-route-15 (ECO revision), commit 0c574a1 |
 
 RTL freeze: the RTL is frozen as of commit bb95a74 and unchanged since. After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
@@ -33,7 +33,7 @@ change needs a reason from a report, a review or a failing test, named in its co
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | runs/bank-route-2 (record 522633e) |
 | top setup at SS, func and shift | +13.8 ps | runs/top-route-15, commit 0c574a1 |
 | top hold at FF, func and shift | +5.2 ps (after three Vt swaps to slower cells, one of them on the extraction after the register move; +0.2 ps without it in run top-route-14) | runs/top-route-15, commit 0c574a1 |
-| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | all met: 140 pins from x = 488.1 to 501.9 um, 144 added and 0 moved (0.708% of the top, 0% of the bank); setup +15.7 ps, hold +0.2 ps | `make -C checks eco-targets` and sign-off on runs/top-route-14 (ECO revision), commit 830f16d |
+| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | all met: 140 pins from x = 488.1 to 501.9 um, 144 added and 0 moved (0.708% of the top, 0% of the bank); setup +15.7 ps, hold +5.2 ps | `make -C checks eco-targets` and sign-off on runs/top-route-15 (ECO revision), commit 0c574a1 |
 | top static IR drop at most 1.5% | VDD 1.34%, VSS 1.48% at clkbuf_3_6_0_clk_regs (banks at 62.8 mW each from their own run) | sign-off of runs/top-route-15, commit 0c574a1 |
 | top DRC and LVS | DRC pass on 266 of 1,326 windows; LVS traced to cell pins passes, and the detailed route ends with no marker | runs/top-route-11 (record 6dfe1a8) |
 | top slew | no pin over its limit at SS, TT or FF, the bank views' data inputs (320 ps) now among them; the least margin is u_bank7 clk, 37.8 ps against its 57 ps at SS | sign-off of runs/top-route-15, commit 0c574a1 |
