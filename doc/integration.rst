@@ -674,10 +674,11 @@ Open items at hand-off
 ----------------------
 
 The hand-off views under build/handoff were built by ``make handoff-base`` and
-``make handoff-eco`` from the databases of run top-route-14 and its ECO revision,
+``make handoff-eco`` from the databases of run top-route-15 and its ECO revision,
 and the bank of run top-route-11. Both levels of both revisions give SIGNOFF PASS
-in their plain sign-off runs, and flat timing across the base's levels passes,
-with top hold at +0.2 ps at FF. The design is not signed off as a release: the
+in their plain sign-off runs, with top hold at +5.2 ps at FF, and flat timing
+across the base's levels passes, with hold at +1.9 ps at FF on an input port
+path. The design is not signed off as a release: the
 bank's release bar on mutants is unmet (24 of 30 caught by the design's own
 bench, 26 needed), so the bank's release runs fail and the top's fail on their
 levels check. The top's global route keeps 22 overflow, which its detailed

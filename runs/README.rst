@@ -209,6 +209,24 @@ the clock tree is read with ideal clocks and is only indicative.
      - 0 markers (detailed)
      - DRC group passes
      - 2,806 um2 of top cells (sign-off's cell_area_um2)
+   * - `top-route-15`_
+     - qdm_top
+     - swap stage of run top-route-14 again, with hold mended on the extraction after the register move (one Vt swap); whole sign-off (SIGNOFF PASS) and flat timing pass
+     - +0.014
+     - 0.000
+     - +0.005
+     - 22 (global, run top-route-14), 0 markers (detailed)
+     - DRC group passes
+     - 2,795 um2 of top cells (sign-off's cell_area_um2)
+   * - `top-route-15`_ (ECO revision)
+     - qdm_top_eco
+     - ``make eco-top`` on this run's base: 144 cells added, none moved; whole sign-off (SIGNOFF PASS); ECO targets pass
+     - +0.016
+     - 0.000
+     - +0.005
+     - 0 markers (detailed)
+     - DRC group passes
+     - 2,806 um2 of top cells (sign-off's cell_area_um2)
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -230,6 +248,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-route-12: top-route-12.rst
 .. _top-route-13: top-route-13.rst
 .. _top-route-14: top-route-14.rst
+.. _top-route-15: top-route-15.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

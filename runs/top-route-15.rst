@@ -117,3 +117,23 @@ Only hold_slack_ns changed in runs/signoff.csv. ``make -C checks eco-targets``::
 0). The layout pictures made by ``make top-picture`` from the base's and the revision's routed
 databases are byte for byte those of run top-route-14 (runs/qdm_top_route.png,
 runs/qdm_top_eco_route.png).
+
+Release runs
+------------
+
+``signoff run signoff/qdm_top.toml --release -j 7`` with an --out of its own and
+``-D bank_report=`` naming the base bank's release report (qdm_top.toml now names the bank's
+report, as the revision's configuration does; run top-route-14's base release had read the bank
+revision's report)::
+
+    SIGNOFF FAIL qdm_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+        fail qdm_bank: .../release/qdm_bank/report.json says FAIL
+
+``signoff run signoff/qdm_top_eco.toml --release -j 6`` with ``-D bank_report=`` naming the bank
+revision's release report::
+
+    SIGNOFF FAIL qdm_top_eco (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+        fail qdm_bank: .../release/qdm_bank_eco/report.json says FAIL
+
+Every other bar passed in both, mutants, drc and record included. The bank release runs of run
+top-route-13 fail on mutants alone and were not repeated; the bank is unchanged.

@@ -89,9 +89,9 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 - Release: `signoff run --release` fails at `qdm_bank` on the mutants bar alone (run
   top-route-13; the bank is unchanged since), and at `qdm_top` on levels alone, because the bank's
   release run fails; every other bar of the top, mutants and DRC included, passed on run
-  top-route-14's top. In the ECO revision, `qdm_bank_eco` fails on mutants alone (run
-  top-route-13), so `qdm_top_eco`'s release run, pointed at that report, fails on levels.
-  **The design is not signed off as a release.**
+  top-route-15's top. In the ECO revision, `qdm_bank_eco` fails on mutants alone (run
+  top-route-13), so `qdm_top_eco`'s release run, pointed at that report, fails on levels alone
+  (run top-route-15). **The design is not signed off as a release.**
 - The ECO revision's first edit on run top-route-14's base missed output setup by 19.0 ps at
   lwr_valid[1]: the base's BUFx2 port buffer drove the new wire to the north edge. The edit now
   adds a sized wire driver beside it on the four lwr_valid pins (runs/top-route-14).
