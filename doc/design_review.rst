@@ -153,10 +153,13 @@ Plan review
        global-route cells, each one track over: 18 vertical cells with 4
        wires on 3 tracks at x = 255.4, 258.8 and 375.1 um from y = 20 to
        43 um, and three more up to y = 53 um, all over the lower-row banks
-       of the third and fourth columns and carrying their notice buses
-       (``bank_notice_*``) up to the spine, and three horizontal cells with
-       no track, at x = 224.6 and 344.3 um. No global route without
-       overflow has been reached
+       of the third and fourth columns and carrying notice buses
+       (``bank_notice_*``) down to the reconciler in the south margin, and
+       three horizontal cells with no track, at x = 224.6 and 344.3 um.
+       With the reconciler in the north margin, where the channel plan puts
+       notices, global route keeps 4, and the notice buses' M7 demand moves
+       to the upper row (run top-grt-16, judged at global route and not
+       routed). No global route without overflow has been reached
    * - R13
      - minor
      - The eight macros take 66.9 of 100 um, leaving four pin channels of

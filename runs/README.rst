@@ -227,6 +227,15 @@ the clock tree is read with ideal clocks and is only indicative.
      - 0 markers (detailed)
      - DRC group passes
      - 2,806 um2 of top cells (sign-off's cell_area_um2)
+   * - `top-grt-16`_
+     - qdm_top
+     - global route with its repair, reconciler in the north margin (scratch checkout, not taken)
+     - +0.010 (after repair at global route)
+     - 0.000
+     - +0.010 (after 539 hold buffers)
+     - 4 (global)
+     - not routed
+     - not measured
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -249,6 +258,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-route-13: top-route-13.rst
 .. _top-route-14: top-route-14.rst
 .. _top-route-15: top-route-15.rst
+.. _top-grt-16: top-grt-16.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

@@ -82,8 +82,10 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   run in run top-route-13 fails on this bar alone (80%, 85% needed).
 - Global route of the top keeps 22 overflow (review finding R12, open): 24 global-route cells
   one track over, most of them vertical over the lower-row banks of the third and fourth columns,
-  where the notice buses climb to the spine. The detailed route ends with no marker
-  (run top-route-14).
+  on the notice buses that run down to the reconciler in the south margin. The detailed route
+  ends with no marker (run top-route-14). With the reconciler in the north margin, where the
+  channel plan puts notices, global route keeps 4 but takes 539 hold buffers against 97 (run
+  top-grt-16, not routed, not taken).
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
 - Release: `signoff run --release` fails at `qdm_bank` on the mutants bar alone (run
