@@ -94,15 +94,21 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   top-route-15's top. In the ECO revision, `qdm_bank_eco` fails on mutants alone (run
   top-route-13), so `qdm_top_eco`'s release run, pointed at that report, fails on levels alone
   (run top-route-15). **The design is not signed off as a release.**
+- `make signoff` from an empty build/ has not run in one go. Every stage of the results above was
+  run by make from committed scripts, stage after stage, over several sessions. The top alone took
+  5 h 50 min from synthesis to the end of its swap stage in run top-route-14, seven detailed
+  routes of 17 to 54 min among it, since each routing round on the whole top visits every
+  region even when few nets changed.
 - The ECO revision's first edit on run top-route-14's base missed output setup by 19.0 ps at
   lwr_valid[1]: the base's BUFx2 port buffer drove the new wire to the north edge. The edit now
   adds a sized wire driver beside it on the four lwr_valid pins (runs/top-route-14).
 
 ## Releases
 
-Tag v1.0 is commit 6edf278, on run top-route-13's base and its ECO revision. Tag v1.0.1 is the
-commit of this README, on run top-route-14's base and its ECO revision. Neither is signed off as a
-release, for the misses under Open.
+Tag v1.0 is commit 6edf278, on run top-route-13's base and its ECO revision. Tag v1.0.1 is commit
+f000ed1, on run top-route-14's base and its ECO revision. Tag v1.0.2 is the commit of this README,
+on run top-route-15's base and its ECO revision. None is signed off as a release, for the misses
+under Open.
 
 ## Use
 
