@@ -46,7 +46,10 @@ over are again one track over, three with notice nets on M7 at x = 139.7, 259.9 
 one horizontal cell with no track at x = 224.6 um. The columns use about a tenth of their M7 tracks
 on either side, so the overflow is local. The hold misses at global route took 539 buffers. The
 worst endpoints during that repair were scan inputs in u_reconciler, u_rsp_relay and
-u_lrd_merge, and the cause was not traced.
+u_lrd_merge. A scratch probe of both tree databases, routed globally as the stage does but
+without its repairs, put 186 endpoints under the repair's 10 ps hold margin at FF, against 157
+in run top-route-14 (36 and 29 under 0 ps). The rise to 349 came with the stage's slew and setup
+repairs, and was not traced further.
 
 The change was not taken: a run of the top from placement to sign-off takes longer than this
 session had left, and the hold buffers are unexplained. R12 stays open.
