@@ -159,7 +159,9 @@ Plan review
        With the reconciler in the north margin, where the channel plan puts
        notices, global route keeps 4, and the notice buses' M7 demand moves
        to the upper row (run top-grt-16, judged at global route and not
-       routed). No global route without overflow has been reached
+       routed). With one clock tap of that run moved beside its leaves,
+       the same change keeps 25, so the 4 is no stable gain. No global
+       route without overflow has been reached
    * - R13
      - minor
      - The eight macros take 66.9 of 100 um, leaving four pin channels of

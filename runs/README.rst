@@ -233,7 +233,7 @@ the clock tree is read with ideal clocks and is only indicative.
      - +0.010 (after repair at global route)
      - 0.000
      - +0.010 (after 539 hold buffers)
-     - 4 (global)
+     - 4 (global); 25 with one clock tap moved beside its leaves
      - not routed
      - not measured
 

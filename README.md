@@ -84,8 +84,10 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   one track over, most of them vertical over the lower-row banks of the third and fourth columns,
   on the notice buses that run down to the reconciler in the south margin. The detailed route
   ends with no marker (run top-route-14). With the reconciler in the north margin, where the
-  channel plan puts notices, global route keeps 4 but takes 539 hold buffers against 97 (run
-  top-grt-16, not routed, not taken).
+  channel plan puts notices, global route keeps 4 (run top-grt-16, not routed, not taken). That
+  move also put one clock tap beyond a bank from its leaves, which cost 539 hold buffers against 97.
+  With the tap beside its leaves, hold takes 92 buffers and the overflow is 25, so the move gains
+  nothing stable.
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
 - Release: `signoff run --release` fails at `qdm_bank` on the mutants bar alone (run
