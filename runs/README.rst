@@ -236,6 +236,15 @@ the clock tree is read with ideal clocks and is only indicative.
      - 4 (global); 25 with one clock tap moved beside its leaves
      - not routed
      - not measured
+   * - `rebuild-17`_
+     - both
+     - clean rebuild of commit b285759 from an empty build folder, stopped after the top's first route
+     - as the reference
+     - as the reference
+     - as the reference
+     - 22 (global)
+     - as the reference
+     - 78 result files identical to the signed-off build
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -259,6 +268,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-route-14: top-route-14.rst
 .. _top-route-15: top-route-15.rst
 .. _top-grt-16: top-grt-16.rst
+.. _rebuild-17: rebuild-17.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

@@ -100,7 +100,10 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   run by make from committed scripts, stage after stage, over several sessions. The top alone took
   5 h 50 min from synthesis to the end of its swap stage in run top-route-14, seven detailed
   routes of 17 to 54 min among it, since each routing round on the whole top visits every
-  region even when few nets changed.
+  region even when few nets changed. A clean clone of commit b285759 with an empty build/ ran
+  `make signoff` as far as the top's first detailed route and its GDS (run rebuild-17, stopped by
+  hand): all 78 result files it wrote, the bank from synthesis to GDS, its views and the top to
+  that route, are identical to the signed-off build. The later stages were not rerun that way.
 - The ECO revision's first edit on run top-route-14's base missed output setup by 19.0 ps at
   lwr_valid[1]: the base's BUFx2 port buffer drove the new wire to the north edge. The edit now
   adds a sized wire driver beside it on the four lwr_valid pins (runs/top-route-14).
