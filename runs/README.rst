@@ -245,6 +245,15 @@ the clock tree is read with ideal clocks and is only indicative.
      - 22 (global)
      - as the reference
      - 78 result files identical to the signed-off build
+   * - `top-route-18`_
+     - qdm_top
+     - GDS, whole sign-off (PASS), M7 at full capacity in global route (branch m7-adjust)
+     - +0.020
+     - 0.000
+     - +0.008 (FF)
+     - 0 (global), 0 markers (detailed)
+     - DRC group passes
+     - 2,764 um2 of top cells (sign-off's cell_area_um2)
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -269,6 +278,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-route-15: top-route-15.rst
 .. _top-grt-16: top-grt-16.rst
 .. _rebuild-17: rebuild-17.rst
+.. _top-route-18: top-route-18.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

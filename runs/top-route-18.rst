@@ -1,0 +1,108 @@
+top-route-18: M7 keeps all its tracks in global route
+=====================================================
+
+``make top-swap`` at 8 threads from the top's tree stage of run top-route-15, which is unchanged,
+with two changes to the flow on branch m7-adjust (commits f569d1e and 9b15b5c), in a work tree
+and build folder of its own. Sign-off and the ECO revision on the new base follow below as far as
+they ran.
+
+Cause
+-----
+
+The global route of run top-route-15 keeps 22 overflow (review finding R12). Its cells are one
+track over, 4 wires on 3 tracks on M7 over the lower-row banks, and the detailed route puts the
+same wires there with no marker. flow/top/grt_pre.tcl gave M7 a 15% capacity adjustment. At the
+top M7 carries no cell pin, and the overflow cells lie over the banks, where M7 wires only pass
+through, so the adjustment held back tracks that the detailed router uses. Global route itself warned::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 0%
+
+Judged at global route first, on copies of the tree database at 3 threads (global route with pin
+access, as the stage runs it, and no repair):
+
+=====================  ========  ===================  ==================
+M7 adjustment          overflow  by layer             wire length
+=====================  ========  ===================  ==================
+15% (top-route-15)     22        M4 3, M6 3, M7 16    705,330 um
+5%                     6         M4 4, M7 2           707,842 um
+0%                     0         none                 665,883 um
+=====================  ========  ===================  ==================
+
+Change
+------
+
+- flow/top/grt_pre.tcl sets the M7 adjustment to 0. M6 stays at 25%.
+- flow/top/trunk.tcl skips its detailed route when no net changed. In run top-route-15 that route
+  took 17 min and wrote a DEF identical to its input.
+
+Result
+------
+
+==============================================  ==================  ==================
+figure                                          top-route-15        top-route-18
+==============================================  ==================  ==================
+global route overflow                           22                  0
+global route wire length                        705,330 um          665,883 um
+global route stage                              9 min 14 s          3 min 48 s
+setup at global route before repair, endpoints  -107.6 ps, 34       -67.8 ps, 37
+setup at global route after repair              +17.0 ps            +13.8 ps
+hold buffers at global route (endpoints)        97 (63)             119 (116)
+first detailed route, markers left              4                   0
+first detailed route, elapsed                   53 min 55 s         39 min 27 s
+routed wire length                              652,276 um          625,237 um
+closure round 1 on extraction, setup and hold   -67.5 ps, -23.7 ps  -23.6 ps, -13.8 ps
+closure round 1 hold buffers (endpoints)        278 (261)           37 (30)
+closure round 1 nets changed                    2,107               1,634
+closure round 2 on extraction, setup and hold   +5.6 ps, -1.8 ps    +17.9 ps, +5.9 ps
+closure rounds 2 and 3, nets changed            126 and 12          41 and 0
+closure round 3 on extraction, setup and hold   +5.5 ps, +4.3 ps    +17.8 ps, +5.9 ps
+repair: setup endpoints, Vt swaps, slew nets    10, 45, 14          0, 0, 80
+trunk stage on extraction, setup and hold       +13.8 ps, +4.1 ps   +19.8 ps, +8.1 ps
+swap: hold swaps, registers moved, swaps after  2, 1, 1             0, 1, 0
+global route to the swap stage's GDS            about 5 h 10 min    3 h 24 min
+==============================================  ==================  ==================
+
+With M7 at its full capacity the notice buses take straighter routes over the banks, the routed
+wire length falls by 4%, and the first detailed route ends clean in three quarters of the time.
+The closure rounds have less to mend. The third round changed no net and still ran a detailed
+route of the whole top (closure.tcl has no skip like the trunk stage's). The trunk stage added no
+repeater and, with the new skip, wrote a DEF identical to the repair stage's in under two
+minutes. The swap stage moved u_steer slot_req_relay[3] off a tree net, as in run top-route-15,
+routed it with no marker and read hold +8.1 ps on the extraction of that route, so no Vt swap
+was needed.
+
+The first ``make eco-top`` ran the trunk stage again. Content stamps are taken when make reads
+its makefiles, and trunk.tcl had been edited after ``make top-swap`` started, so the second make
+found the stamp changed. The rerun wrote a DEF and netlist identical to the repair stage's, as
+the first run had, and was stopped in its final report. ``make -t top-swap`` then marked the
+swap stage's results as current, and the ECO revision and sign-off were started again.
+
+Sign-off
+--------
+
+``signoff run signoff/qdm_top.toml -j 7 --record`` in the work tree, against the bank's sign-off
+report of run top-route-11 (the bank is unchanged)::
+
+    PASS  ir           2 of 2 items passed, 454 s
+    PASS  mutants      2 of 2 items passed, 1336 s
+    PASS  drc          3 of 3 items passed, 1785 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS qdm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+========================  ==========================  ==========================
+figure (sign-off)         top-route-15                top-route-18
+========================  ==========================  ==========================
+setup, func SS            +13.8 ps                    +19.8 ps
+hold, FF                  +5.2 ps                     +8.0 ps
+IR drop VDD, VSS          1.34%, 1.48%                1.34%, 1.30%
+power                     518.9 mW                    518.4 mW
+top cell area             2,795.2 um2                 2,763.6 um2
+wire length, on M7        653,971 um, 117,845 um      625,814 um, 130,997 um
+========================  ==========================  ==========================
+
+The worst setup path runs from u_bank4 lrd_lane[0] into u_lrd_merge relay_data[58], and the
+worst hold path from u_steer slot_wait[7] into cmd_op[15] SI at FF.
+
+Not yet run on this base when this record was written: the ECO revision's sign-off, flat
+timing, the mission targets and the hand-off views. Until they pass, the flow change stays on
+branch m7-adjust and main keeps the flow of run top-route-15.

@@ -88,6 +88,12 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   move also put one clock tap beyond a bank from its leaves, which cost 539 hold buffers against 97.
   With the tap beside its leaves, hold takes 92 buffers and the overflow is 25, so the move gains
   nothing stable.
+- Run top-route-18, on branch m7-adjust and not yet in main, gives the M7 layer its full
+  capacity in global route (M7 has no cell pin at the top, and every overflow cell lay over a
+  bank). Global route ends with no overflow, the first detailed route with no marker, and
+  sign-off of that top passes (29 groups) with setup +19.8 ps, hold +8.0 ps at FF and IR drop
+  1.34% on VDD and 1.30% on VSS. The ECO revision, flat timing, targets and hand-off views on
+  that base had not been run when this README was written, so main keeps run top-route-15's flow.
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
 - Release: `signoff run --release` fails at `qdm_bank` on the mutants bar alone (run
