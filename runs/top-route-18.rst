@@ -103,6 +103,39 @@ wire length, on M7        653,971 um, 117,845 um      625,814 um, 130,997 um
 The worst setup path runs from u_bank4 lrd_lane[0] into u_lrd_merge relay_data[58], and the
 worst hold path from u_steer slot_wait[7] into cmd_op[15] SI at FF.
 
-Not yet run on this base when this record was written: the ECO revision's sign-off, flat
-timing, the mission targets and the hand-off views. Until they pass, the flow change stays on
-branch m7-adjust and main keeps the flow of run top-route-15.
+Checks on this base
+-------------------
+
+``make -C checks targets`` passes (top SLVT 1.3%, channels 11.976 to 12.000 um, bank clocks 536.5
+to 572.9 ps against the top registers' mean of 537.0 ps, 35.9 ps apart). ``make handoff`` rebuilt
+every view. ``make -C checks flat-sta`` passes at SS (setup +25.4 ps, hold +20.1 ps) and fails at
+FF in both modes by 0.5 ps on one path from a bank into the top::
+
+    all_hold           -0.5 ps at u_reconciler/waiting_relay[5]$_SDFF_PN0_/D      slack >= 0  FAIL
+    bank_to_top_hold   -0.5 ps at u_reconciler/waiting_relay[5]$_SDFF_PN0_/D      slack >= 0  FAIL
+
+The path starts at u_bank5 u_input.notice_waiting. The same path on the top's database with the
+bank's FF view, in a session of the flow's own loading, reads +12.6 ps:
+
+==========================================  ============  ==============
+path at FF                                  flat          through view
+==========================================  ============  ==============
+top clock to u_bank5/clk                    141.6 ps      141.8 ps
+u_bank5/clk to its notice_waiting pin       174.7 ps      181.4 ps
+arrival at the reconciler register          386.2 ps      392.4 ps
+capture clock at the reconciler register    370.7 ps      363.9 ps
+slack                                       -0.5 ps       +12.6 ps
+==========================================  ============  ==============
+
+Two things differ by about 7 ps each. The view's clock-to-output arc is slower than the bank's
+flat netlist, at clock transitions of 17.0 and 18.6 ps, and the top's register tree is slower in
+the flat check than in the flow's session, although both read the same FF library files and the
+same SPEF of the top. Neither difference was traced to its cause. The
+capture register hangs on the tree repair buffers wire10823 and wire10822 under
+clkbuf_4_3_0_clk_regs, at 363.9 ps the latest of the reconciler's notice registers. The swap
+stage's second hold loop judges register-to-register paths only, so it did not see this one. Not
+traced further in this run.
+
+Because flat timing fails, the flow change stays on branch m7-adjust and main keeps the flow of
+run top-route-15. The ECO revision on this base was routed by ``make eco-top`` (33.5 min); its
+sign-off was still running when this record was written.

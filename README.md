@@ -92,8 +92,10 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   capacity in global route (M7 has no cell pin at the top, and every overflow cell lay over a
   bank). Global route ends with no overflow, the first detailed route with no marker, and
   sign-off of that top passes (29 groups) with setup +19.8 ps, hold +8.0 ps at FF and IR drop
-  1.34% on VDD and 1.30% on VSS. The ECO revision, flat timing, targets and hand-off views on
-  that base had not been run when this README was written, so main keeps run top-route-15's flow.
+  1.34% on VDD and 1.30% on VSS, and the targets pass. Flat timing on that base fails at FF by
+  0.5 ps on one path from u_bank5 notice_waiting into u_reconciler waiting_relay[5], which the
+  top through the bank's view reads at +12.6 ps, so main keeps run top-route-15's flow until
+  that path is closed at its cause.
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
 - Release: `signoff run --release` fails at `qdm_bank` on the mutants bar alone (run
