@@ -137,5 +137,18 @@ stage's second hold loop judges register-to-register paths only, so it did not s
 traced further in this run.
 
 Because flat timing fails, the flow change stays on branch m7-adjust and main keeps the flow of
-run top-route-15. The ECO revision on this base was routed by ``make eco-top`` (33.5 min); its
-sign-off was still running when this record was written.
+run top-route-15.
+
+ECO revision
+------------
+
+``make eco-top`` on this base (33.5 min), then ``signoff run signoff/qdm_top_eco.toml -j 7
+--record`` and ``make -C checks eco-targets``::
+
+    SIGNOFF PASS qdm_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    qdm_top_changed        144 added, 0 moved, 0.719%                   at most 3% of 20018                      PASS
+    ECO targets: pass
+
+Setup +19.8 ps (lwr_valid[1] output setup +58.1 ps), hold +8.0 ps, IR drop 1.34% on VDD and 1.30%
+on VSS. The figures of both sign-off runs and the layout pictures of the new base and its
+revision are committed on branch m7-adjust (afb5fd0), with the flow change.

@@ -92,7 +92,8 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   capacity in global route (M7 has no cell pin at the top, and every overflow cell lay over a
   bank). Global route ends with no overflow, the first detailed route with no marker, and
   sign-off of that top passes (29 groups) with setup +19.8 ps, hold +8.0 ps at FF and IR drop
-  1.34% on VDD and 1.30% on VSS, and the targets pass. Flat timing on that base fails at FF by
+  1.34% on VDD and 1.30% on VSS, and the targets pass. Its ECO revision gives SIGNOFF PASS (30
+  groups) and meets the ECO targets (144 added, 0 moved). Flat timing on that base fails at FF by
   0.5 ps on one path from u_bank5 notice_waiting into u_reconciler waiting_relay[5], which the
   top through the bank's view reads at +12.6 ps, so main keeps run top-route-15's flow until
   that path is closed at its cause.
