@@ -130,7 +130,13 @@ slack                                       -0.5 ps       +12.6 ps
 Two things differ by about 7 ps each. The view's clock-to-output arc is slower than the bank's
 flat netlist, at clock transitions of 17.0 and 18.6 ps, and the top's register tree is slower in
 the flat check than in the flow's session, although both read the same FF library files and the
-same SPEF of the top. Neither difference was traced to its cause. The
+same SPEF of the top. A scratch rerun of flow/top/bank_views.tcl on the routed bank narrowed the
+first. The FF view's arc from clk to notice_waiting is 190.0 ps rising and 190.8 ps falling at
+1.44 fF, before the top's 5% early derate, which gives the 181.4 ps above. The flat bank gives
+about 183.9 ps before derate. The view is written with the clock port at the 27 ps that a BUFx2
+would give, and at the 17 ps that the top's tree delivers the arc is 1.8 ps faster. Removing the
+bank constraints' derates from that session left the arc unchanged. About 5 ps of the first
+difference, and all of the second, were not traced. The
 capture register hangs on the tree repair buffers wire10823 and wire10822 under
 clkbuf_4_3_0_clk_regs, at 363.9 ps the latest of the reconciler's notice registers. The swap
 stage's second hold loop judges register-to-register paths only, so it did not see this one. Not
