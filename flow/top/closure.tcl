@@ -73,9 +73,12 @@ dict for {name pins} [net_signatures $block] {
 }
 utl::info FLW 990 "$changed nets changed by the closure round"
 
-global_route -end_incremental -allow_congestion -congestion_iterations 5
-narrow_route_layers
-detailed_route -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -verbose 1
+# with no net changed the route stands
+if {$changed > 0} {
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  narrow_route_layers
+  detailed_route -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -verbose 1
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

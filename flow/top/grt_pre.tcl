@@ -11,9 +11,11 @@ foreach net [[ord::get_db_block] getNets] {
 utl::info FLW 981 "$cleared nets routed with the default rule"
 
 # M7 carries no cell pins at the top, only wires over the banks and through
-# the channels, so it keeps more of its tracks than the platform's 25%.
+# the channels, so it keeps all its tracks. At 15% the overflow was 22 cells
+# over the lower-row banks, all of them M7 wires that detailed route placed
+# without a marker (run top-route-18).
 # M6 stays at 25%: at 15% its share of the overflow doubled (run top-route-3).
-set_global_routing_layer_adjustment M7 0.15
+set_global_routing_layer_adjustment M7 0.0
 
 # The strip along each bank's sides that its abstract leaves open, and the halo beside it, get
 # obstructions on M3 and M5, so that vertical wires do not run down a bank's edge. An adjustment

@@ -145,10 +145,13 @@ dict for {name pins} [net_signatures $block] {
 }
 utl::info FLW 1004 "$changed nets changed by the trunk repeaters"
 
-global_route -end_incremental -allow_congestion -congestion_iterations 5
-narrow_route_layers
-detailed_route -output_drc $::env(REPORTS_DIR)/trunk_route_drc.rpt -verbose 1
-utl::info FLW 1005 "[detailed_route_num_drvs] routing violations after the detailed route"
+# with no net changed the route stands, and a detailed route of the whole top would take 17 min
+if {$changed > 0} {
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  narrow_route_layers
+  detailed_route -output_drc $::env(REPORTS_DIR)/trunk_route_drc.rpt -verbose 1
+  utl::info FLW 1005 "[detailed_route_num_drvs] routing violations after the detailed route"
+}
 
 set open {}
 foreach net [$block getNets] {
