@@ -24,12 +24,25 @@ set_load 4 [all_outputs]
 
 # every port at 20% of the period
 set core [at_mean_arrival clk]
-set inputs [get_ports -filter "direction == input" {enq_* deq_* lrd_rsp_* scan_in}]
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set inputs [concat [get_ports -filter "direction == input" {enq_* deq_* lrd_rsp_*}] $clk_scan_in]
 set_input_delay {*}$core -max 2000 $inputs
 set_input_delay {*}$core -min 0 $inputs
-set outputs [all_outputs]
+set outputs [concat [get_ports {enq_ready deq_ready rsp_* lwr_* lrd_req_* cadj_*}] $clk_scan_out]
 set_output_delay {*}$core -max 2000 $outputs
 set_output_delay {*}$core -min 0 $outputs
+
+# chain 16 shifts the timestamp flop on ts_clk, so its ports count from that clock
+set timestamp [at_mean_arrival ts_clk]
+set_input_delay {*}$timestamp -max 2000 [get_ports {scan_in[16]}]
+set_input_delay {*}$timestamp -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$timestamp -max 2000 [get_ports {scan_out[16]}]
+set_output_delay {*}$timestamp -min 0 [get_ports {scan_out[16]}]
 
 # asynchronous resets
 set_input_delay {*}$core 0 [get_ports rst_n]

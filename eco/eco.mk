@@ -50,11 +50,19 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 eco-top: $(ECO_RESULTS)/6_final.gds $(ECO_SHIFT_SDC)
 
-# both levels' sign-off of the revision, then its own targets; the bank's run
-# comes first, because the top's levels check reads it
+# both levels' sign-off of the revision, then its own targets and the shift
+# through its chains; the bank's run comes first, because the top's levels
+# check reads it
 ECO_SIGNOFF_VARS = -D views=$(ECO_BASE_WORK)/views -D top=$(ECO_BASE_WORK)/results/asap7/qdm_top
+
+# The revision keeps the base's chains, so they are traced against the base
+# top's chain report, and its bank is the base bank.
+ECO_SCAN_VARS = ECO_TOP_DB=$(ECO_RESULTS)/6_final.odb ECO_SHIFT_SDC=$(ECO_SHIFT_SDC) \
+	FINAL_TOP_REPORTS=$(ECO_BASE_WORK)/reports/asap7/qdm_top/base TOP_VIEWS=$(ECO_BASE_WORK)/views \
+	FINAL_BANK_DB=$(BANK_RESULTS)/6_final.odb FINAL_BANK_REPORTS=$(BANK_WORK)/reports/asap7/qdm_bank/base
 
 eco-signoff: eco-top
 	signoff run signoff/qdm_bank_eco.toml
 	signoff run signoff/qdm_top_eco.toml $(ECO_SIGNOFF_VARS)
 	$(MAKE) -C checks eco-targets ECO_RESULTS=$(ECO_RESULTS) ECO_START=$(ECO_START) ECO_VIEWS=$(ECO_BASE_WORK)/views
+	$(MAKE) -C tests/scan scan-eco $(ECO_SCAN_VARS)

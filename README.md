@@ -44,7 +44,7 @@ change needs a reason from a report, a review or a failing test, named in its co
 | 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
 | bank clock against the top's registers | banks at 543.6 to 587.4 ps, top registers at 551.0 ps mean (36.5 ps, limit 50) | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
 | flat timing across both levels | passes at SS and FF in both modes: setup +19.2 ps at func SS, hold +1.9 ps at FF (an input port path), slew at the banks' first cells at most 266.2 ps (1,266 ps on top-route-13) | `make -C checks flat-sta` on runs/top-route-15, commit 0c574a1 |
-| scan shift through every chain | 17 top chains and 4 bank chains shift 512 bits each with none wrong | `make -C tests/scan scan-sim` on runs/top-route-14's placed databases, commit 3ecaeea |
+| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | not yet run on the final databases | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb, `make -C tests/scan scan-eco` on the ECO revision's |
 | line and branch coverage at least 90% | 100% and 99.0% | runs/bank-signoff-3 (record a7a4808) |
 | mutants 26 of 30 and 14 of 20 in control | bank 26 and 20 (24 and 19 by the design's own bench, which binds at a release), top 26 and 19 | runs/bank-signoff-3, runs/top-route-10 (records a7a4808, 1521d09) |
 
