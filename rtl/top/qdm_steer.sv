@@ -59,6 +59,7 @@ module qdm_steer
   logic [REQUESTS-1:0][BANKS-1:0] grant;
   logic [BANKS-1:0][REQUESTS-1:0] grant_by_bank;
   logic [BANKS-1:0] granted;
+  logic [BANKS-1:0] slot_force;
 
   for (genvar i = 0; i < REQUESTS; i++) begin : g_taken
     for (genvar j = 0; j < REQUESTS; j++) begin : g_other
@@ -71,8 +72,8 @@ module qdm_steer
       end
     end
 
-    assign head_taken[i] = head_valid[i] && !(|(same_head[i] & head_before[i]))
-                           && !(|(same_second[i] & second_before[i]));
+    assign head_taken[i] = head_valid[i] && !slot_force[head_qid[i][2:0]]
+                           && !(|(same_head[i] & head_before[i])) && !(|(same_second[i] & second_before[i]));
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       assign grant[i][bank] = head_taken[i] && head_qid[i][2:0] == 3'(bank);
@@ -84,15 +85,17 @@ module qdm_steer
     assign granted[bank] = |grant_by_bank[bank];
   end
 
-  // Slot requests are looked at again only after the bank has seen the grant. A slot is given only in a
-  // cycle in which the bank has no request. While the bank is busy, every port is held for one cycle,
-  // which leaves the bank idle two cycles later at rated traffic. Taking the slot from a waiting enqueue
-  // instead would leave one request queued behind it for as long as the rated traffic lasts.
+  // Slot requests are looked at again only after the bank has seen the grant. A bank with no request in
+  // this cycle gets its slot at once. Otherwise every port is held for one cycle, never two in a row,
+  // which at rated traffic empties the lanes two cycles later. Every waiting bank gets its slot in that
+  // cycle, and the grants of a bank with requests still held in the lanes wait for one cycle, so that a
+  // backlog cannot hold the slot off.
   logic [BANKS-1:0] slot_req_relay;
   logic [BANKS-1:0][1:0] slot_wait;
   logic [BANKS-1:0] slot_take;
   logic [BANKS-1:0] slot_grant_next;
   logic slot_hold_last;
+  logic slot_hold_before;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -104,6 +107,7 @@ module qdm_steer
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_slot
     assign slot_take[bank] = slot_req_relay[bank] && slot_wait[bank] == 2'd0;
+    assign slot_force[bank] = slot_take[bank] && slot_hold_before;
     assign slot_grant_next[bank] = slot_take[bank] && !granted[bank];
   end
 
@@ -126,8 +130,10 @@ module qdm_steer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_hold_last <= 1'b0;
+      slot_hold_before <= 1'b0;
     end else begin
       slot_hold_last <= slot_hold;
+      slot_hold_before <= slot_hold_last;
     end
   end
 
