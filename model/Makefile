@@ -17,7 +17,7 @@ set = -e 's/^  $(1) : .*;/  $(1) : $(2);/'
 
 pipeline_runs := pipeline pipeline-r1 pipeline-r2 pipeline-r3-read pipeline-r3-latency6 pipeline-r8 \
 	pipeline-drain-entry-only pipeline-elapsed pipeline-entry-word0 pipeline-same-edge \
-	pipeline-nochange-stamp pipeline-near-dequeue pipeline-forward5 pipeline-drain2 pipeline-tag-prepare \
+	pipeline-near-dequeue pipeline-forward5 pipeline-drain2 pipeline-tag-prepare \
 	pipeline-acts-prepare pipeline-response-entry
 reconcile_runs := reconcile reconcile-push reconcile-push-deadlock reconcile-fail-zeroes reconcile-length-one \
 	reconcile-no-rewalk reconcile-word1-kept
@@ -61,9 +61,6 @@ pipeline-entry-word0:
 
 pipeline-same-edge:
 	$(call run,bank_pipeline,$@,$(call set,ENTRY_WAITS_OWN,0),stuttering,drained macro matches the reference)
-
-pipeline-nochange-stamp:
-	$(call run,bank_pipeline,$@,$(call set,EVERY_OP_REFILLS,0),stuttering,credit differs from the reference)
 
 pipeline-near-dequeue:
 	$(call run,bank_pipeline,$@,$(call set,NEAR_DEQUEUE_RETRY,0),stuttering,its head pending)

@@ -59,12 +59,12 @@ type
     cell : cell_t;
     spaced : boolean;
     early_retry : boolean;
+    waiting : boolean;
     entry_hit : boolean;
     data : descriptor_t;
     macro_error : boolean;
     source : source_t;
     acts : boolean;
-    retry : boolean;
     now : time_t;
     elapsed : time_t;
     writes : boolean;
@@ -97,6 +97,8 @@ var
   macro : array [queue_t] of row_t;
   entry : array [queue_t] of entry_t;
   response : array [queue_t] of response_t;
+  -- queue of the dequeue that was not RETRY on each of the last two edges, QUEUES for none
+  dequeued : array [1..2] of 0..QUEUES;
   link : array [0..CELLS-1] of cell_t;
   now : time_t;
   issued : 0..OPERATIONS;
@@ -206,7 +208,6 @@ end;
 
 procedure prepare(var s : stage_t);
 var q : queue_t;
-var base : time_t;
 begin
   q := s.queue;
   s.source := FROM_MACRO;
@@ -234,47 +235,21 @@ begin
     s.acts := s.macro_error & (s.source = FROM_MACRO | MACRO_READ_ACTS = 0);
   end;
 
-  s.retry := false;
+  -- the head waits, as merged here
+  s.waiting := false;
   if s.op = DEQUEUE then
     if s.data.nonempty & s.data.head = CELLS then
-      s.retry := true;
-    end;
-    if NEAR_DEQUEUE_RETRY = 1 then
-      if stage[5].op = DEQUEUE then
-        if stage[5].queue = q & !stage[5].retry then
-          s.retry := true;
-        end;
-      end;
-      if stage[6].op = DEQUEUE then
-        if stage[6].queue = q & !stage[6].retry then
-          s.retry := true;
-        end;
-      end;
+      s.waiting := true;
     end;
     if RETRY_AT_PREPARE = 0 & s.early_retry then
-      s.retry := true;
+      s.waiting := true;
     end;
-    assert !(s.retry & s.spaced) "R3: a dequeue issued after the previous answer gets RETRY";
   end;
   undefine s.early_retry;
-  undefine s.spaced;
 
-  -- elapsed time, from the sample of an operation one or two ahead that refills
+  -- elapsed time from the merged stamp, taken again in execute with the results one and two ahead
   s.now := now;
-  base := s.data.stamp;
-  if NEAR_TIME_FORWARD = 1 then
-    if stage[6].op != NONE then
-      if stage[6].queue = q & stage[6].op != INJECT & !stage[6].retry then
-        base := stage[6].now;
-      end;
-    end;
-    if stage[5].op != NONE then
-      if stage[5].queue = q & stage[5].op != INJECT & !stage[5].retry then
-        base := stage[5].now;
-      end;
-    end;
-  end;
-  s.elapsed := (s.now - base + TIME_STEPS) % TIME_STEPS;
+  s.elapsed := (s.now - s.data.stamp + TIME_STEPS) % TIME_STEPS;
 end;
 
 procedure refill(var s : stage_t);
@@ -285,8 +260,9 @@ begin
   fill_head(s);
 end;
 
-procedure execute(var s : stage_t);
+procedure execute(var s : stage_t; var answered : boolean);
 var q : queue_t;
+var retry : boolean;
 var changes : boolean;
 var cost : 0..1;
 var gone : cell_t;
@@ -303,6 +279,26 @@ begin
   end;
   undefine s.source;
   undefine s.macro_error;
+
+  -- the stamp after the results one and two ahead, which sets it only where they refilled
+  if NEAR_TIME_FORWARD = 1 then
+    s.elapsed := (s.now - s.data.stamp + TIME_STEPS) % TIME_STEPS;
+  end;
+
+  -- RETRY behind a dequeue of the queue one or two ahead that was not RETRY comes before the
+  -- other checks, RETRY for a waiting head after them
+  retry := false;
+  if s.op = DEQUEUE then
+    if NEAR_DEQUEUE_RETRY = 1 & (dequeued[1] = q | dequeued[2] = q) then
+      retry := true;
+    elsif s.waiting & !s.data.paused & !s.acts & s.data.nonempty then
+      retry := true;
+    end;
+    assert !(retry & s.spaced) "R3: a dequeue issued after the previous answer gets RETRY";
+  end;
+  answered := s.op = DEQUEUE & !retry;
+  undefine s.spaced;
+  undefine s.waiting;
   s.writes := false;
   s.link_read := false;
   s.flips := false;
@@ -315,7 +311,7 @@ begin
       -- injection whose head was filled in after it left the entry
       seal(s.data);
     end;
-  elsif s.retry then
+  elsif retry then
     check_reference(s);
   else
     if s.acts then
@@ -393,7 +389,6 @@ begin
 
   undefine s.cell;
   undefine s.acts;
-  undefine s.retry;
   undefine s.now;
   undefine s.elapsed;
   if !s.link_read then
@@ -457,6 +452,7 @@ var macro_busy : boolean;
 var own_busy : boolean;
 var written : boolean;
 var needed : boolean;
+var answered : boolean;
 var q : queue_t;
 var c : 0..CELLS;
 var i : 1..7;
@@ -520,9 +516,15 @@ begin
     next_stage[6] := stage[5];
     refill(next_stage[6]);
   end;
+  answered := false;
   if stage[6].op != NONE then
     next_stage[7] := stage[6];
-    execute(next_stage[7]);
+    execute(next_stage[7], answered);
+  end;
+  dequeued[2] := dequeued[1];
+  dequeued[1] := QUEUES;
+  if answered then
+    dequeued[1] := stage[6].queue;
   end;
 
   -- write-back of the execute register
@@ -709,6 +711,8 @@ ruleset initial : 0..3 do
     for i := 1 to 3 do
       empty_stage(history[i]);
     end;
+    dequeued[1] := QUEUES;
+    dequeued[2] := QUEUES;
     now := 1;
     issued := 0;
     inject_issued := false;

@@ -108,19 +108,21 @@ module qdm_bank
   logic [BURST_WIDTH-1:0] prepare_burst;
   logic [TIME_WIDTH-1:0] prepare_elapsed;
   logic [TIME_WIDTH-1:0] prepare_now;
-  logic prepare_retry;
+  logic prepare_waiting;
   logic prepare_refills;
   logic prepare_repair;
   logic prepare_notice;
   logic execute_sampled;
+  logic execute_dequeue_done;
   logic [1:0] execute_now;
   logic refill_match_ahead1;
+  logic refill_dequeue_ahead2;
   logic [RATE_WIDTH-1:0] refill_rate;
   logic [BURST_WIDTH-1:0] refill_burst;
   logic [20:0] refill_value;
   logic [20:0] refill_value_ahead1;
   logic [TIME_WIDTH-1:0] refill_now;
-  logic refill_retry;
+  logic refill_waiting;
   logic refill_refills;
   logic refill_repair;
   logic refill_notice;
@@ -272,7 +274,6 @@ module qdm_bank
     .history1_descriptor(history1_descriptor),
     .history2_descriptor(history2_descriptor),
     .history3_descriptor(history3_descriptor),
-    .refill_dequeue_done(refill_operation.dequeue && !refill_retry),
     .refill_repair(refill_repair),
     .entry_busy(entry_busy),
     .profile_write(execute_write_rate || execute_write_burst),
@@ -289,7 +290,7 @@ module qdm_bank
     .prepare_burst(prepare_burst),
     .prepare_elapsed(prepare_elapsed),
     .prepare_now(prepare_now),
-    .prepare_retry(prepare_retry),
+    .prepare_waiting(prepare_waiting),
     .prepare_refills(prepare_refills),
     .prepare_repair(prepare_repair),
     .prepare_notice(prepare_notice)
@@ -307,23 +308,25 @@ module qdm_bank
     .prepare_burst(prepare_burst),
     .prepare_elapsed(prepare_elapsed),
     .prepare_now(prepare_now),
-    .prepare_retry(prepare_retry),
+    .prepare_waiting(prepare_waiting),
     .prepare_refills(prepare_refills),
     .prepare_repair(prepare_repair),
     .prepare_notice(prepare_notice),
     .execute_descriptor(execute_descriptor),
     .execute_sampled(execute_sampled),
+    .execute_dequeue_done(execute_dequeue_done),
     .execute_now(execute_now),
     .events(events),
     .refill_operation(refill_operation),
     .refill_match_ahead1(refill_match_ahead1),
+    .refill_dequeue_ahead2(refill_dequeue_ahead2),
     .refill_descriptor(refill_descriptor),
     .refill_rate(refill_rate),
     .refill_burst(refill_burst),
     .refill_value(refill_value),
     .refill_value_ahead1(refill_value_ahead1),
     .refill_now(refill_now),
-    .refill_retry(refill_retry),
+    .refill_waiting(refill_waiting),
     .refill_refills(refill_refills),
     .refill_repair(refill_repair),
     .refill_notice(refill_notice)
@@ -335,13 +338,14 @@ module qdm_bank
     .rst_n(rst_n),
     .refill_operation(refill_operation),
     .refill_match_ahead1(refill_match_ahead1),
+    .refill_dequeue_ahead2(refill_dequeue_ahead2),
     .refill_descriptor(refill_descriptor),
     .refill_rate(refill_rate),
     .refill_burst(refill_burst),
     .refill_value(refill_value),
     .refill_value_ahead1(refill_value_ahead1),
     .refill_now(refill_now),
-    .refill_retry(refill_retry),
+    .refill_waiting(refill_waiting),
     .refill_refills(refill_refills),
     .refill_repair(refill_repair),
     .refill_notice(refill_notice),
@@ -355,6 +359,7 @@ module qdm_bank
     .execute_descriptor(execute_descriptor),
     .execute_check(execute_check),
     .execute_sampled(execute_sampled),
+    .execute_dequeue_done(execute_dequeue_done),
     .execute_now(execute_now),
     .execute_allocate(execute_allocate),
     .execute_supersede(execute_supersede),

@@ -6,13 +6,14 @@ module qdm_bank_execute
   input  logic rst_n,
   input  operation_t refill_operation,
   input  logic refill_match_ahead1,
+  input  logic refill_dequeue_ahead2,
   input  descriptor_t refill_descriptor,
   input  logic [RATE_WIDTH-1:0] refill_rate,
   input  logic [BURST_WIDTH-1:0] refill_burst,
   input  logic [20:0] refill_value,
   input  logic [20:0] refill_value_ahead1,
   input  logic [TIME_WIDTH-1:0] refill_now,
-  input  logic refill_retry,
+  input  logic refill_waiting,
   input  logic refill_refills,
   input  logic refill_repair,
   input  logic refill_notice,
@@ -26,6 +27,7 @@ module qdm_bank_execute
   output descriptor_t execute_descriptor,
   output logic [6:0] execute_check,
   output logic execute_sampled,
+  output logic execute_dequeue_done,
   output logic [1:0] execute_now,
   output logic execute_allocate,
   output logic execute_supersede,
@@ -95,21 +97,30 @@ module qdm_bank_execute
                                refill_descriptor.nonempty, refill_descriptor.length);
   assign check = refill_match_ahead1 ? check_ahead : check_refill;
 
-  // a dequeue found answerable but RETRY in prepare stays RETRY and changes nothing
+  // a dequeue of the queue one or two ahead that was not RETRY gives RETRY before every other
+  // check, since only such a dequeue can leave the head waiting after prepare. A waiting head or
+  // short entries, found in prepare, give RETRY after the other checks.
+  logic dequeue_ahead;
+  logic refused;
+  logic retry;
   logic dequeue_ok;
   logic last;
   logic single;
   logic linked;
+  logic refills;
   logic [2:0] dequeue_status;
 
-  assign dequeue_ok = operation.dequeue && !refill_retry && !check[0] && !check[1] && !check[2] && !check[3];
+  assign dequeue_ahead = refill_dequeue_ahead2 || (refill_match_ahead1 && execute_dequeue_done);
+  assign refused = check[0] || check[1] || check[2] || check[3];
+  assign retry = operation.dequeue && (dequeue_ahead || (!refused && refill_waiting));
+  assign dequeue_ok = operation.dequeue && !dequeue_ahead && !refused && !refill_waiting;
   assign last = check[4];
   assign single = check[5];
   assign linked = check[6];
   assign allocate = dequeue_ok && linked;
 
   always_comb begin
-    if (refill_retry) begin
+    if (dequeue_ahead) begin
       dequeue_status = STATUS_RETRY;
     end else if (check[0]) begin
       dequeue_status = STATUS_FAILED;
@@ -119,6 +130,8 @@ module qdm_bank_execute
       dequeue_status = STATUS_NOPROFILE;
     end else if (check[3]) begin
       dequeue_status = STATUS_EMPTY;
+    end else if (refill_waiting) begin
+      dequeue_status = STATUS_RETRY;
     end else if (last) begin
       dequeue_status = STATUS_LAST;
     end else begin
@@ -152,7 +165,8 @@ module qdm_bank_execute
   logic walk_again;
 
   assign walk_again = walk_rewalk || (execute_notice && execute_index == operation.index) || refill_notice;
-  assign sampled = refill_refills || refill_repair;
+  assign refills = refill_refills && !retry;
+  assign sampled = refills || refill_repair;
 
   // descriptor update
   logic [CELL_WIDTH-1:0] enqueued_cell;
@@ -165,7 +179,7 @@ module qdm_bank_execute
     updated = current;
     if (zero) begin
       updated.credit = '0;
-    end else if (refill_refills) begin
+    end else if (refills) begin
       updated.credit = credit_sum;
     end
     if (sampled) begin
@@ -285,6 +299,7 @@ module qdm_bank_execute
       execute_write_burst <= 1'b0;
       execute_fix <= 1'b0;
       execute_notice <= 1'b0;
+      execute_dequeue_done <= 1'b0;
     end else begin
       execute_live <= operation.live;
       execute_allocate <= allocate;
@@ -294,6 +309,7 @@ module qdm_bank_execute
       execute_write_burst <= operation.write_burst;
       execute_fix <= operation.fix;
       execute_notice <= refill_notice && operation.live;
+      execute_dequeue_done <= operation.dequeue && !retry;
     end
   end
 

@@ -18,7 +18,6 @@ module qdm_bank_prepare
   input  descriptor_t history1_descriptor,
   input  descriptor_t history2_descriptor,
   input  descriptor_t history3_descriptor,
-  input  logic refill_dequeue_done,
   input  logic refill_repair,
   input  logic [PENDING_ENTRIES-1:0] entry_busy,
   input  logic profile_write,
@@ -35,7 +34,7 @@ module qdm_bank_prepare
   output logic [BURST_WIDTH-1:0] prepare_burst,
   output logic [TIME_WIDTH-1:0] prepare_elapsed,
   output logic [TIME_WIDTH-1:0] prepare_now,
-  output logic prepare_retry,
+  output logic prepare_waiting,
   output logic prepare_refills,
   output logic prepare_repair,
   output logic prepare_notice
@@ -160,14 +159,10 @@ module qdm_bank_prepare
 
   assign elapsed = now - merged.ts;
 
-  // retry is settled here: the head waits for its successor, a dequeue of the queue one or two
-  // ahead may be about to make it wait, or fewer than three entries are free, which covers
-  // the two operations ahead and this one
+  // the head waits for its successor, or fewer than three entries are free, which covers the two
+  // operations ahead and this one
   logic [PENDING_ENTRIES-1:0] free;
   logic [1:0] free_count;
-  logic dequeue_ahead;
-  logic answerable;
-  logic retry;
 
   assign free = ~entry_busy;
 
@@ -179,11 +174,6 @@ module qdm_bank_prepare
       end
     end
   end
-
-  assign dequeue_ahead = (correct_tags.match_ahead1 && prepare_operation.dequeue && !prepare_retry)
-                         || (correct_tags.match_ahead2 && refill_dequeue_done);
-  assign answerable = !merged.failed && !merged.paused && merged.profile != PROFILE_LOST && merged.nonempty;
-  assign retry = correct_operation.dequeue && answerable && (merged.pending || dequeue_ahead || free_count != 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,8 +191,8 @@ module qdm_bank_prepare
     prepare_burst <= burst;
     prepare_elapsed <= elapsed;
     prepare_now <= now;
-    prepare_retry <= retry;
-    prepare_refills <= correct_operation.live && !correct_operation.read_queue && !correct_operation.inject && !retry;
+    prepare_waiting <= merged.pending || free_count != 2'd3;
+    prepare_refills <= correct_operation.live && !correct_operation.read_queue && !correct_operation.inject;
     prepare_repair <= act1;
     prepare_notice <= act0;
   end

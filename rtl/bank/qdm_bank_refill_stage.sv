@@ -12,23 +12,25 @@ module qdm_bank_refill_stage
   input  logic [BURST_WIDTH-1:0] prepare_burst,
   input  logic [TIME_WIDTH-1:0] prepare_elapsed,
   input  logic [TIME_WIDTH-1:0] prepare_now,
-  input  logic prepare_retry,
+  input  logic prepare_waiting,
   input  logic prepare_refills,
   input  logic prepare_repair,
   input  logic prepare_notice,
   input  descriptor_t execute_descriptor,
   input  logic execute_sampled,
+  input  logic execute_dequeue_done,
   input  logic [1:0] execute_now,
   input  event_t events,
   output operation_t refill_operation,
   output logic refill_match_ahead1,
+  output logic refill_dequeue_ahead2,
   output descriptor_t refill_descriptor,
   output logic [RATE_WIDTH-1:0] refill_rate,
   output logic [BURST_WIDTH-1:0] refill_burst,
   output logic [20:0] refill_value,
   output logic [20:0] refill_value_ahead1,
   output logic [TIME_WIDTH-1:0] refill_now,
-  output logic refill_retry,
+  output logic refill_waiting,
   output logic refill_refills,
   output logic refill_repair,
   output logic refill_notice
@@ -61,16 +63,18 @@ module qdm_bank_refill_stage
     end
   end
 
-  // merge of the result two ahead from the execute register
+  // merge of the result two ahead from the execute register, and whether that operation is a
+  // dequeue that was not RETRY
   always_ff @(posedge clk) begin
     refill_match_ahead1 <= prepare_match_ahead1;
+    refill_dequeue_ahead2 <= take_ahead2 && execute_dequeue_done;
     refill_descriptor <= resolve(take_ahead2 ? execute_descriptor : prepare_descriptor, events);
     refill_rate <= prepare_rate;
     refill_burst <= prepare_burst;
     refill_value <= (take_ahead2 && execute_sampled) ? refill_ticks(prepare_rate, ticks_ahead2) : product;
     refill_value_ahead1 <= refill_ticks(prepare_rate, ticks_ahead1);
     refill_now <= prepare_now;
-    refill_retry <= prepare_retry;
+    refill_waiting <= prepare_waiting;
     refill_refills <= prepare_refills;
     refill_repair <= prepare_repair;
     refill_notice <= prepare_notice;
