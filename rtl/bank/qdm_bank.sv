@@ -77,7 +77,8 @@ module qdm_bank
   logic [INDEX_WIDTH-1:0] notice_first;
   logic notice_take;
   logic execute_notice;
-  logic rowwrite_waiting;
+  logic flush_waiting;
+  logic [INDEX_WIDTH-1:0] flush_index;
   logic [7:0] read_enable;
   logic [6:0] read_address;
   logic [3:0] read_macro;
@@ -175,7 +176,8 @@ module qdm_bank
     .notice_first(notice_first),
     .notice_flagging(execute_notice),
     .notice_sent(notice_valid),
-    .rowwrite_waiting(rowwrite_waiting),
+    .flush_waiting(flush_waiting),
+    .flush_index(flush_index),
     .issue(issue),
     .notice_take(notice_take),
     .slot_req(slot_req),
@@ -405,7 +407,9 @@ module qdm_bank
     .allocate(allocate),
     .select_entry(data_tags.select_entry),
     .refill_live(refill_operation.live),
-    .refill_macro(refill_operation.index[8:7]),
+    .refill_match_ahead1(refill_match_ahead1),
+    .refill_parked(refill_descriptor.parked),
+    .refill_entry(refill_descriptor.entry),
     .execute_live(execute_live),
     .execute_index(execute_index),
     .execute_descriptor(execute_descriptor),
@@ -418,7 +422,8 @@ module qdm_bank
     .entry_visible(entry_visible),
     .entry_index(entry_index),
     .entry_descriptor(entry_descriptor),
-    .rowwrite_waiting(rowwrite_waiting),
+    .flush_waiting(flush_waiting),
+    .flush_index(flush_index),
     .rowwrite_valid(rowwrite_valid),
     .rowwrite_index(rowwrite_index)
   );

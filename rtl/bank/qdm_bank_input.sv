@@ -22,7 +22,8 @@ module qdm_bank_input
   input  logic [INDEX_WIDTH-1:0] notice_first,
   input  logic notice_flagging,
   input  logic notice_sent,
-  input  logic rowwrite_waiting,
+  input  logic flush_waiting,
+  input  logic [INDEX_WIDTH-1:0] flush_index,
   output operation_t issue,
   output logic notice_take,
   output logic slot_req,
@@ -33,6 +34,10 @@ module qdm_bank_input
   localparam int SCRUB_INTERVAL = 32768;
   localparam int SCRUB_MARGIN = 64;
   localparam logic [14:0] SCRUB_DUE = 15'(SCRUB_INTERVAL - SCRUB_MARGIN);
+
+  // The resolved entry offered for a flush scrub asks for a slot after this many cycles.
+  // Rated traffic writes its entries well within that, so the slot stays a backstop.
+  localparam logic [6:0] FLUSH_DUE = 7'd127;
 
   // bank input register
   logic command_valid;
@@ -91,18 +96,31 @@ module qdm_bank_input
   logic [14:0] scrub_age;
   logic scrub_due;
 
-  assign scrub_due = scrub_age >= SCRUB_DUE;
+  // age of the resolved entry offered for a flush scrub
+  logic [6:0] flush_age;
+  logic flush_due;
+
+  assign flush_due = flush_age >= FLUSH_DUE;
 
   // own work in a slot no command takes
+  // The work is chosen without the slot, to keep ready and command_valid off the index.
+  // A flush scrub is a scrub of the queue parked in a resolved entry, which writes that
+  // entry's row at execute.
   logic slot_free;
+  logic want_notice;
+  logic want_flush;
   logic take_fix;
   logic take_notice;
   logic take_scrub;
+  logic take_flush;
 
   assign slot_free = ready && !command_valid;
+  assign want_notice = !fix_held && notice_owed && !notice_flagging;
+  assign want_flush = !fix_held && !want_notice && !scrub_due && flush_waiting;
   assign take_fix = slot_free && fix_held;
-  assign take_notice = slot_free && !fix_held && notice_owed && !notice_flagging;
-  assign take_scrub = slot_free && !fix_held && !take_notice && (scrub_due || !rowwrite_waiting);
+  assign take_notice = slot_free && want_notice;
+  assign take_flush = slot_free && want_flush;
+  assign take_scrub = slot_free && !fix_held && !want_notice && !want_flush;
   assign notice_take = take_notice;
 
   // command decode
@@ -151,15 +169,19 @@ module qdm_bank_input
 
   always_comb begin
     own = '0;
-    own.live = take_fix || take_notice || take_scrub;
+    own.live = take_fix || take_notice || take_scrub || take_flush;
     own.fix = take_fix;
     own.notice = take_notice;
     own.fix_fail = fix_held_fail;
     if (take_fix) begin
-      own.index = fix_held_index;
       own.payload = fix_held_count;
-    end else if (take_notice) begin
+    end
+    if (fix_held) begin
+      own.index = fix_held_index;
+    end else if (want_notice) begin
       own.index = notice_first;
+    end else if (want_flush) begin
+      own.index = flush_index;
     end else begin
       own.index = scrub_index;
     end
@@ -172,11 +194,13 @@ module qdm_bank_input
   logic notice_owed_next;
   logic notice_busy_next;
   logic [14:0] scrub_age_next;
+  logic [6:0] flush_age_next;
 
   assign fix_held_next = fix_valid || (fix_held && !take_fix);
   assign notice_owed_next = (notice_owed && !take_notice) || (grant_now && !grant_before && notice_any && !notice_busy);
   assign notice_busy_next = (notice_busy || take_notice) && !notice_sent;
   assign scrub_age_next = take_scrub ? 15'd0 : (scrub_due ? scrub_age : scrub_age + 15'd1);
+  assign flush_age_next = (!flush_waiting || take_flush) ? 7'd0 : (flush_due ? flush_age : flush_age + 7'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,6 +209,8 @@ module qdm_bank_input
       notice_busy <= 1'b0;
       scrub_index <= '0;
       scrub_age <= '0;
+      scrub_due <= 1'b0;
+      flush_age <= '0;
       slot_req <= 1'b0;
       notice_waiting <= 1'b0;
     end else begin
@@ -195,8 +221,12 @@ module qdm_bank_input
         scrub_index <= scrub_index + 1'b1;
       end
       scrub_age <= scrub_age_next;
+      // registered, because it steers the index of the own work
+      scrub_due <= scrub_age_next >= SCRUB_DUE;
+      flush_age <= flush_age_next;
       // drop the request on the grant itself, because the steer looks again one cycle later
-      slot_req <= (fix_held_next || notice_owed_next || scrub_age_next >= SCRUB_DUE) && !slot_grant;
+      slot_req <= (fix_held_next || notice_owed_next || scrub_age_next >= SCRUB_DUE || flush_age_next >= FLUSH_DUE)
+                  && !slot_grant;
       notice_waiting <= notice_any && !fix_held_next && !notice_owed_next && !notice_busy_next;
     end
   end

@@ -11,7 +11,9 @@ module qdm_bank_pending
   input  logic allocate,
   input  logic [PENDING_ENTRIES-1:0] select_entry,
   input  logic refill_live,
-  input  logic [1:0] refill_macro,
+  input  logic refill_match_ahead1,
+  input  logic refill_parked,
+  input  logic [ENTRY_WIDTH-1:0] refill_entry,
   input  logic execute_live,
   input  logic [INDEX_WIDTH-1:0] execute_index,
   input  descriptor_t execute_descriptor,
@@ -24,7 +26,8 @@ module qdm_bank_pending
   output logic [PENDING_ENTRIES-1:0] entry_visible,
   output logic [PENDING_ENTRIES*INDEX_WIDTH-1:0] entry_index,
   output descriptor_t entry_descriptor,
-  output logic rowwrite_waiting,
+  output logic flush_waiting,
+  output logic [INDEX_WIDTH-1:0] flush_index,
   output logic rowwrite_valid,
   output logic [INDEX_WIDTH-1:0] rowwrite_index
 );
@@ -48,6 +51,12 @@ module qdm_bank_pending
   end
 
   logic write_back;
+  logic row_written;
+  logic [ENTRY_WIDTH-1:0] row_written_entry;
+  logic go_valid;
+  logic [PENDING_ENTRIES-1:0] go_select;
+  logic [ENTRY_WIDTH-1:0] go_entry;
+  logic [INDEX_WIDTH-1:0] go_index;
 
   // entry state
   logic [PENDING_ENTRIES-1:0] busy;
@@ -61,81 +70,133 @@ module qdm_bank_pending
   descriptor_t [PENDING_ENTRIES-1:0] content;
   logic [PENDING_ENTRIES-1:0] content_pending;
 
-  // row write in two steps: choose an entry whose macro write port is free two edges later
-  // and copy it through the correct-stage read port in a cycle no operation uses that port,
-  // then encode and write; a write-back into the entry on the copy edge is forwarded into the
-  // copy
-  logic [PENDING_ENTRIES-1:0] go_select;
-  logic go_valid;
-  logic [ENTRY_WIDTH-1:0] go_entry;
-  logic [3:0] port_busy;
+  // row write of a resolved entry
+  // An operation whose queue is parked in a resolved entry writes the row itself from the
+  // execute register, so the entry counts as written on the edge that loads that register.
+  // Otherwise the entry is copied through the correct-stage read port in a cycle no operation
+  // uses that port and written on the next edge, unless the execute register writes the same
+  // macro or holds an operation of the same queue. A write-back into the entry on the copy
+  // edge is forwarded into the copy.
   logic [PENDING_ENTRIES-1:0] ready_to_write;
   logic [PENDING_ENTRIES-1:0] eligible;
   logic [PENDING_ENTRIES-1:0] eligible_first;
-  logic [PENDING_ENTRIES-1:0] turn;
   logic [PENDING_ENTRIES-1:0] eligible_late;
   logic [PENDING_ENTRIES-1:0] eligible_early;
-  logic fire;
+  logic [PENDING_ENTRIES-1:0] late;
+  logic [PENDING_ENTRIES-1:0] late_next;
+  logic [PENDING_ENTRIES-1:0] copy_select;
+  logic [ENTRY_WIDTH-1:0] first_entry;
+  logic [INDEX_WIDTH-1:0] first_index;
 
   always_comb begin
-    for (int macro = 0; macro < 4; macro++) begin
-      port_busy[macro] = refill_live && refill_macro == 2'(macro);
-    end
     for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
       ready_to_write[entry] = visible[entry] && !content_pending[entry];
-      eligible[entry] = ready_to_write[entry] && !port_busy[index[entry][8:7]] && !(go_valid && go_select[entry]);
-    end
-    if (select_entry != '0) begin
-      eligible = '0;
+      eligible[entry] = ready_to_write[entry] && !(go_valid && go_select[entry]);
     end
     // round robin from the entry after the last one chosen, because new entries take the
     // lowest free numbers and would otherwise keep the older ones waiting
-    eligible_late = eligible & ~(turn - 1'b1);
-    eligible_early = eligible & (turn - 1'b1);
+    eligible_late = eligible & late;
+    eligible_early = eligible & ~late;
     if (eligible_late != '0) begin
       eligible_first = eligible_late & (~eligible_late + 1'b1);
     end else begin
       eligible_first = eligible_early & (~eligible_early + 1'b1);
+    end
+    first_entry = '0;
+    first_index = '0;
+    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+      if (eligible_first[entry]) begin
+        first_entry = first_entry | ENTRY_WIDTH'(entry);
+        first_index = first_index | index[entry];
+      end
+    end
+  end
+
+  // the port is lent only when no operation selects an entry
+  assign copy_select = select_entry == '0 ? eligible_first : '0;
+
+  // entries after the one chosen, kept as a mask to keep the subtraction off the port select
+  logic chosen_below;
+
+  always_comb begin
+    chosen_below = 1'b0;
+    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+      late_next[entry] = chosen_below || copy_select[PENDING_ENTRIES-1];
+      chosen_below = chosen_below || copy_select[entry];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       go_valid <= 1'b0;
-      turn <= PENDING_ENTRIES'(1);
+      late <= '1;
     end else begin
-      go_valid <= eligible != '0;
-      if (eligible != '0) begin
-        turn <= {eligible_first[PENDING_ENTRIES-2:0], eligible_first[PENDING_ENTRIES-1]};
+      go_valid <= copy_select != '0;
+      if (copy_select != '0) begin
+        late <= late_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    go_select <= eligible_first;
+    go_select <= copy_select;
+    go_entry <= first_entry;
+    go_index <= first_index;
   end
 
-  assign fire = go_valid && (visible & go_select) != '0;
-  assign rowwrite_waiting = ready_to_write != '0;
-  assign rowwrite_valid = fire;
+  // row written by the refill-stage operation, from the descriptor it takes into execute;
+  // both candidates are found before the select to keep the forward select late
+  logic own_from_refill;
+  logic own_from_execute;
+  logic own_write;
+  logic [ENTRY_WIDTH-1:0] own_entry;
 
-  always_comb begin
-    go_entry = '0;
-    rowwrite_index = '0;
-    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
-      if (go_select[entry]) begin
-        go_entry = go_entry | ENTRY_WIDTH'(entry);
-        rowwrite_index = rowwrite_index | index[entry];
+  assign own_from_refill = refill_parked && ready_to_write[refill_entry];
+  assign own_from_execute = execute_descriptor.parked && ready_to_write[execute_descriptor.entry];
+  assign own_write = refill_live && (refill_match_ahead1 ? own_from_execute : own_from_refill);
+  assign own_entry = refill_match_ahead1 ? execute_descriptor.entry : refill_entry;
+
+  // copy written, checked against the execute register
+  // When the refill-stage operation takes the row-written event on the same edge, the copy is
+  // still written to the macro but its entry stays in the table and is written again later.
+  // This keeps the event out of the macro's write enable.
+  logic go_blocked;
+  logic copy_write;
+
+  assign go_blocked = execute_live && (execute_index == go_index
+                                       || (!execute_descriptor.parked && execute_index[8:7] == go_index[8:7]));
+  assign copy_write = go_valid && (visible & go_select) != '0 && !go_blocked;
+
+  assign row_written = own_write || copy_write;
+  assign row_written_entry = own_write ? own_entry : go_entry;
+  assign rowwrite_valid = copy_write;
+  assign rowwrite_index = go_index;
+
+  // entry for the input's flush scrub, scanned one a cycle until it finds one ready
+  logic [ENTRY_WIDTH-1:0] target;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target <= '0;
+      flush_waiting <= 1'b0;
+    end else begin
+      if (!ready_to_write[target]) begin
+        target <= target + 1'b1;
       end
+      flush_waiting <= ready_to_write[target];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_index <= index[target];
   end
 
   always_comb begin
     events.arrive = arrive;
     events.arrive_entry = arrive_entry;
     events.arrive_next = arrive_next;
-    events.written = fire;
-    events.written_entry = go_entry;
+    events.written = row_written;
+    events.written_entry = row_written_entry;
   end
 
   assign entry_busy = busy;
@@ -154,7 +215,7 @@ module qdm_bank_pending
   logic [PENDING_ENTRIES-1:0] port_select;
   logic port_forward;
 
-  assign port_select = select_entry | eligible_first;
+  assign port_select = select_entry | copy_select;
   assign port_forward = write_back && port_select[execute_descriptor.entry];
 
   always_comb begin
@@ -192,7 +253,7 @@ module qdm_bank_pending
     logic allocated_here;
     logic written_here;
     logic retired_here;
-    logic fired_here;
+    logic marked_here;
     logic arrived_here;
     logic [CELL_WIDTH-1:0] arrived_next;
     logic freed_here;
@@ -200,7 +261,7 @@ module qdm_bank_pending
     assign allocated_here = allocate && entry_next == ENTRY_WIDTH'(entry);
     assign written_here = write_back && execute_descriptor.entry == ENTRY_WIDTH'(entry);
     assign retired_here = execute_supersede && execute_old_entry == ENTRY_WIDTH'(entry);
-    assign fired_here = fire && go_select[entry];
+    assign marked_here = row_written && row_written_entry == ENTRY_WIDTH'(entry);
     assign freed_here = retiring[entry] && !waiting[entry];
 
     always_comb begin
@@ -235,7 +296,7 @@ module qdm_bank_pending
         if (written_here && execute_allocate) begin
           visible[entry] <= 1'b1;
           retiring[entry] <= 1'b0;
-        end else if (fired_here || retired_here) begin
+        end else if (marked_here || retired_here) begin
           visible[entry] <= 1'b0;
           retiring[entry] <= 1'b1;
         end else begin
