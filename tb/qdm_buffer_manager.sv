@@ -2,6 +2,7 @@
 
 module qdm_buffer_manager (
   input  logic        clk,
+  input  int          latency,
   input  logic [3:0]  lwr_valid,
   input  logic [67:0] lwr_addr,
   input  logic [67:0] lwr_next,
@@ -13,19 +14,12 @@ module qdm_buffer_manager (
 
   localparam int DEPTH = 16;
 
-  int latency = 1;
   logic [16:0] memory [131072];
   logic [4:0] due_valid [DEPTH];
   logic [84:0] due_next [DEPTH];
   longint edge_count;
 
   initial begin
-    if (!$value$plusargs("lrd_latency=%d", latency))
-      latency = 1;
-    if (latency < 1 || latency > DEPTH - 1) begin
-      $display("BENCH FAIL link-read latency %0d out of range", latency);
-      latency = 1;
-    end
     for (int a = 0; a < 131072; a++)
       memory[a] = '0;
     for (int s = 0; s < DEPTH; s++) begin
@@ -37,7 +31,8 @@ module qdm_buffer_manager (
     lrd_rsp_next = '0;
   end
 
-  // writes of an edge land before its reads
+  // writes of an edge land before its reads. The bench keeps the latency within 1 to DEPTH - 1
+  // and changes it only while no read is outstanding.
   always @(posedge clk) begin
     int slot;
     edge_count <= edge_count + 1;

@@ -415,10 +415,10 @@ package qdm_ref_model;
       bench_fault($sformatf("queue %0d used before its fix had surely landed", q));
   endfunction
 
-  function automatic void enqueue(int q, int pointer, longint accepted, longint now_low, longint now_high,
+  function automatic void enqueue(int q, int pointer, longint slot, longint now_low, longint now_high,
                                   output bit link, output int address, output int next);
     int sign;
-    touch(q, accepted + 2, accepted + 2);
+    touch(q, slot, slot);
     // the sequence keeps these before the notice, which drops them and reports them
     if (q_reconcile[q] && q_reconcile_fail[q])
       q_reconcile_delta[q]--;
@@ -446,13 +446,16 @@ package qdm_ref_model;
     sign = credit_step(q, now_low, now_high, 0);
   endfunction
 
-  // The successor is usable by a dequeue whose prepare register loads two edges after it reaches
-  // the lrd_rsp port register, and prepare loads six edges after acceptance. A dequeue one or two
-  // bank slots behind another dequeue of its queue that was not RETRY is RETRY.
-  function automatic void dequeue(int q, longint accepted, int latency, longint now_low, longint now_high,
-                                  output int status, output int pointer, output int sign, output bit link,
-                                  output int address, output bit sensitive, output int alternative);
-    longint slot = accepted + 2;
+  // A dequeue with a dequeue of its queue that was not RETRY one or two bank slots ahead is RETRY,
+  // ahead of the FAILED, PAUSED, NOPROFILE and EMPTY checks. The successor is usable by a dequeue
+  // whose prepare register loads two edges after it reaches the lrd_rsp port register, four edges
+  // after the bank slot. The slot is the bench's estimate, so the bench settles RETRY against an
+  // answer without a cell (idle_status) from the slots that the answers show, and checks that they
+  // agree with the estimate where a cell was at stake (cell_unless_near).
+  function automatic void dequeue(int q, longint accepted, longint slot, int latency, longint now_low,
+                                  longint now_high, output int status, output int pointer, output int sign, output bit link,
+                                  output int address, output bit sensitive, output bit near,
+                                  output int idle_status, output bit cell_unless_near);
     touch(q, slot, slot);
     check_settled(q, accepted);
     pointer = 0;
@@ -460,25 +463,27 @@ package qdm_ref_model;
     link = 0;
     address = 0;
     sensitive = 0;
-    alternative = -1;
-    if (q_failed[q]) begin
-      status = FAILED;
-    end else if (q_paused[q]) begin
-      status = PAUSED;
-    end else if (q_lost[q]) begin
-      status = NOPROFILE;
-    end else if (!q_nonempty[q]) begin
-      // EMPTY or RETRY, both without a change
-      status = EMPTY;
-      if (slot - q_dequeue_slot[q] <= 2)
-        alternative = RETRY;
-    end else if (slot - q_dequeue_slot[q] <= 2) begin
+    near = slot - q_dequeue_slot[q] <= 2;
+    idle_status = -1;
+    cell_unless_near = 0;
+    if (q_failed[q])
+      idle_status = FAILED;
+    else if (q_paused[q])
+      idle_status = PAUSED;
+    else if (q_lost[q])
+      idle_status = NOPROFILE;
+    else if (!q_nonempty[q])
+      idle_status = EMPTY;
+    if (near) begin
       status = RETRY;
-      sensitive = 1;
-    end else if (accepted + 6 < q_successor_edge[q] + 2) begin
+      cell_unless_near = idle_status < 0 && slot + 4 >= q_successor_edge[q] + 2;
+    end else if (idle_status >= 0) begin
+      status = idle_status;
+    end else if (slot + 4 < q_successor_edge[q] + 2) begin
       status = RETRY;
       sensitive = 1;
     end else begin
+      cell_unless_near = 1;
       pointer = q_head[q];
       if (q_length[q] == 1) begin
         status = LAST;
@@ -491,7 +496,7 @@ package qdm_ref_model;
         if (q_length[q] >= 3) begin
           link = 1;
           address = q_head[q];
-          q_successor_edge[q] = accepted + 11 + latency;
+          q_successor_edge[q] = slot + 9 + latency;
         end
         q_head[q] = link_next[q_head[q]];
         q_length[q]--;

@@ -43,6 +43,7 @@ module qdm_tb;
 
   // design under test
 
+  int latency = 1;
   logic [3:0] enq_valid;
   logic [3:0] enq_ready;
   logic [47:0] enq_qid;
@@ -105,6 +106,7 @@ module qdm_tb;
 
   qdm_buffer_manager buffer_manager (
     .clk(clk),
+    .latency(latency),
     .lwr_valid(lwr_valid),
     .lwr_addr(lwr_addr),
     .lwr_next(lwr_next),
@@ -117,7 +119,6 @@ module qdm_tb;
   // run settings
 
   string test_name = "workload";
-  int latency = 1;
   int seed = 1;
   int traced = -1;
   longint watchdog_cycles = 60000;
@@ -173,6 +174,7 @@ module qdm_tb;
 
   typedef struct {
     longint accepted;
+    longint slot;
     int qid;
     int status;
     int pointer;
@@ -180,7 +182,9 @@ module qdm_tb;
     bit link;
     int address;
     bit sensitive;
-    int alternative;
+    bit near;
+    int idle_status;
+    bit cell_unless_near;
   } response_t;
 
   typedef struct {
@@ -200,6 +204,7 @@ module qdm_tb;
 
   typedef struct {
     longint accepted;
+    longint slot;
     int qid;
     bit link;
     int address;
@@ -221,6 +226,15 @@ module qdm_tb;
   bit dequeue_busy[QUEUES];
   bit cell_live[CELLS];
   int next_cell = 1;
+
+  // bank slots: the earliest each request can take, one per bank per cycle in acceptance and
+  // lane order, and the slot of the last dequeue answered without RETRY, seen at the answers
+  longint bank_slot_next[8];
+  longint answered_slot[QUEUES];
+  longint near_retries = 0;
+
+  // cycles in which every west ready output is low
+  longint ready_drops = 0;
 
   longint cycle_count = -1;
   bit checking = 0;
@@ -247,6 +261,7 @@ module qdm_tb;
   longint total_dequeues = 0;
   longint total_beats = 0;
   longint total_adjustments = 0;
+  longint last_adjustment = -1;
   longint first_accept_after_reset = 0;
   longint beat_accepted_at = -10;
   bit hole_seen = 0;
@@ -458,6 +473,8 @@ module qdm_tb;
     bit negative = rsp_status[lane*4 + 3];
     int pointer = int'(rsp_cell[lane*17 +: 17]);
     longint latency_seen;
+    longint slot;
+    bit near;
     if (response_expect[lane].size() == 0) begin
       fail($sformatf("response on lane %0d with no dequeue outstanding (status %0d cell %0d)", lane, status,
                      pointer));
@@ -469,9 +486,24 @@ module qdm_tb;
       $display("TRACE cycle %0d queue %0d answer lane %0d status %0d cell %0d, accepted %0d", edge_index, traced,
                lane, status, pointer, expected.accepted);
     latency_seen = edge_index - expected.accepted;
-    if (latency_seen < 11 || ((strict_latency || expected.sensitive) && latency_seen != 11))
-      fail($sformatf("dequeue of queue %0d on lane %0d answered after %0d cycles", expected.qid, lane,
-                     latency_seen));
+    slot = edge_index - 9;
+    if (latency_seen < 11 || ((strict_latency || expected.sensitive) && slot != expected.slot))
+      fail($sformatf("dequeue of queue %0d on lane %0d answered after %0d cycles, expected %0d", expected.qid,
+                     lane, latency_seen, expected.slot + 9 - expected.accepted));
+
+    // RETRY behind a dequeue one or two bank slots ahead, from the slots the answers show
+    near = slot - answered_slot[expected.qid] <= 2;
+    if (expected.idle_status >= 0) begin
+      expected.status = near ? RETRY : expected.idle_status;
+    end else if (expected.cell_unless_near && near != expected.near) begin
+      fail($sformatf("dequeue of queue %0d on lane %0d took bank slot %0d, %0d after the last dequeue answered without RETRY, which the bench placed %0s",
+                     expected.qid, lane, slot, slot - answered_slot[expected.qid],
+                     expected.near ? "one or two slots after it" : "further away"));
+    end
+    if (expected.status != RETRY)
+      answered_slot[expected.qid] = slot;
+    else if (near)
+      near_retries++;
     if (window_start >= 0 && expected.accepted >= window_start &&
         (window_end < 0 || expected.accepted < window_end)) begin
       if (latency_seen > latency_max)
@@ -484,7 +516,7 @@ module qdm_tb;
     if (status == RETRY)
       retry_count++;
     status_count[status]++;
-    if (status != expected.status && status != expected.alternative)
+    if (status != expected.status)
       fail($sformatf("dequeue of queue %0d on lane %0d: status %0d, expected %0d", expected.qid, lane,
                      status, expected.status));
     if (pointer != expected.pointer)
@@ -494,10 +526,14 @@ module qdm_tb;
       if ((expected.sign == SIGN_SET && !negative) || (expected.sign == SIGN_CLEAR && negative))
         fail($sformatf("dequeue of queue %0d: credit sign %0d, expected %0d", expected.qid, negative,
                        expected.sign));
-      if (status == expected.status)
-        cell_live[expected.pointer] = 0;
     end else if (negative) begin
       fail($sformatf("dequeue of queue %0d: credit sign set with status %0d", expected.qid, status));
+    end
+    if (status == OK || status == LAST) begin
+      if (!cell_live[pointer])
+        fail($sformatf("dequeue of queue %0d on lane %0d returned cell %0d, which no queue holds", expected.qid,
+                       lane, pointer));
+      cell_live[pointer] = 0;
     end
     if (expected.link) begin
       if (!lrd_req_valid[lane])
@@ -604,8 +640,7 @@ module qdm_tb;
           expected = write_expect[lane].pop_front();
           if (expected.optional)
             watched_linked[expected.serial] = 1;
-          if (edge_index - expected.accepted < 11 ||
-              (strict_latency && edge_index - expected.accepted != 11))
+          if (edge_index - expected.accepted < 11 || (strict_latency && edge_index != expected.slot + 9))
             fail($sformatf("link write of queue %0d after %0d cycles", expected.qid,
                            edge_index - expected.accepted));
           if (int'(lwr_addr[lane*17 +: 17]) != expected.address || int'(lwr_next[lane*17 +: 17]) != expected.next)
@@ -658,6 +693,7 @@ module qdm_tb;
     if (cadj_valid) begin
       int delta = int'({{13{cadj_delta[18]}}, cadj_delta});
       total_adjustments++;
+      last_adjustment = edge_index;
       $display("NOTE cycle %0d [%s] credit adjustment queue %0d delta %0d", edge_index, label, cadj_qid, delta);
       adjustment(int'(cadj_qid), delta, edge_index);
     end
@@ -676,6 +712,14 @@ module qdm_tb;
     if (rsp_valid != 0 || lwr_valid != 0 || lrd_req_valid != 0 || cadj_valid != 0)
       fail($sformatf("an east output is valid while the core is in reset (rsp %b, lwr %b, lrd %b, cadj %b)",
                      rsp_valid, lwr_valid, lrd_req_valid, cadj_valid));
+  endfunction
+
+  function automatic longint bank_slot(int bank, longint edge_index);
+    longint slot = edge_index + 2;
+    if (slot < bank_slot_next[bank])
+      slot = bank_slot_next[bank];
+    bank_slot_next[bank] = slot + 1;
+    return slot;
   endfunction
 
   // requests of one edge take effect in lane order, enqueue lanes first
@@ -701,8 +745,10 @@ module qdm_tb;
           expected.beat = cfg_present_beat;
           expected.opcode = opcode;
           expected.field = data & 7;
-          slot_low = edge_index + 2;
+          slot_low = bank_slot(bank, edge_index);
           slot_high = edge_index + 2 + BEAT_DELAY + stall_allowance;
+          if (slot_high < slot_low)
+            slot_high = slot_low;
           if (opcode == 3 && inject_slot_offset >= 0) begin
             slot_low = edge_index + inject_slot_offset;
             slot_high = slot_low;
@@ -718,13 +764,14 @@ module qdm_tb;
         end else if (qid == watched) begin
           write_t expected;
           expected.accepted = edge_index;
+          expected.slot = bank_slot(qid & 7, edge_index);
           expected.qid = qid;
           expected.link = watched_cells.size() != 0;
           expected.optional = 1;
           expected.address = expected.link ? watched_cells[watched_cells.size() - 1] : 0;
           expected.next = enq_present_cell[lane];
           expected.serial = watched_cells.size();
-          touch(qid, edge_index + 2, edge_index + 2);
+          touch(qid, expected.slot, expected.slot);
           watched_cells.push_back(enq_present_cell[lane]);
           watched_linked.push_back(0);
           write_expect[lane].push_back(expected);
@@ -733,9 +780,10 @@ module qdm_tb;
           write_t expected;
           now_bounds(edge_index + 6, edge_index + 6 + stall_allowance, now_low, now_high);
           expected.accepted = edge_index;
+          expected.slot = bank_slot(qid & 7, edge_index);
           expected.qid = qid;
           expected.optional = 0;
-          enqueue(qid, enq_present_cell[lane], edge_index, now_low, now_high, expected.link, expected.address,
+          enqueue(qid, enq_present_cell[lane], expected.slot, now_low, now_high, expected.link, expected.address,
                   expected.next);
           if (qid == traced)
             $display("TRACE cycle %0d queue %0d enqueue lane %0d cell %0d length %0d", edge_index, qid, lane,
@@ -756,9 +804,11 @@ module qdm_tb;
           first_accept_after_reset = edge_index;
         now_bounds(edge_index + 6, edge_index + 6 + stall_allowance, now_low, now_high);
         expected.accepted = edge_index;
+        expected.slot = bank_slot(qid & 7, edge_index);
         expected.qid = qid;
-        dequeue(qid, edge_index, latency, now_low, now_high, expected.status, expected.pointer, expected.sign,
-                expected.link, expected.address, expected.sensitive, expected.alternative);
+        dequeue(qid, edge_index, expected.slot, latency, now_low, now_high, expected.status, expected.pointer,
+                expected.sign, expected.link, expected.address, expected.sensitive, expected.near,
+                expected.idle_status, expected.cell_unless_near);
         response_expect[lane].push_back(expected);
         if (lane == 0)
           lane0_dequeue[edge_index] = 1;
@@ -789,10 +839,49 @@ module qdm_tb;
         hole_seen = !deq_ready[0];
       if (cycle_count == beat_accepted_at + 2 && deq_ready[0] && !hole_seen)
         fail("deq_ready[0] not low in either of the two cycles after a configuration beat");
+      if (enq_ready == 0 && deq_ready == 0)
+        ready_drops++;
       check_outputs(cycle_count);
       accept(cycle_count);
     end
   end
+
+  // dequeues of empty queues of one bank on lanes 2 and 3, each presented right after the last
+  // is accepted, so that two requests for the bank wait in every cycle
+  int press_bank = -1;
+  int press_first = 440;
+  int press_serial[4];
+
+  always @(negedge clk) begin
+    if (press_bank >= 0 && checking && !in_reset) begin
+      for (int lane = 2; lane < 4; lane++) begin
+        if (!deq_present[lane]) begin
+          put_dequeue(lane, queue_of(press_bank, (press_first + (lane - 2) * 14 + press_serial[lane] % 14) % 512));
+          press_serial[lane]++;
+        end
+      end
+    end
+  end
+
+  task automatic press_stop();
+    press_bank = -1;
+    while (deq_present[2] || deq_present[3])
+      go();
+  endtask
+
+  // requests placed at one falling edge, all to be accepted at the next rising edge
+  task automatic go_accepted(string what);
+    go();
+    if (!lanes_idle())
+      bench_fault({what, " not accepted in the planned cycle"});
+  endtask
+
+  // a new link-read latency, once no read is outstanding
+  task automatic set_link_latency(int value);
+    settle();
+    go(16);
+    latency = value;
+  endtask
 
   // queues, profiles and expectations are lost at a core reset
 
@@ -807,10 +896,14 @@ module qdm_tb;
       answer_done[lost.beat] = 1;
       answer_status[lost.beat] = -1;
     end
-    for (int q = 0; q < QUEUES; q++)
+    for (int q = 0; q < QUEUES; q++) begin
       dequeue_busy[q] = 0;
+      answered_slot[q] = NEVER;
+    end
     for (int c = 0; c < CELLS; c++)
       cell_live[c] = 0;
+    for (int b = 0; b < 8; b++)
+      bank_slot_next[b] = 0;
     walk_last_valid = 0;
   endfunction
 
@@ -1146,22 +1239,36 @@ module qdm_tb;
     profile_limit_known = 1;
   endtask
 
-  // workload at rated traffic
+  // workload at rated traffic, with every queue of a bank in macros 0 and 4
   task automatic run_workload();
     int all[$];
     real start_ns;
     longint cycles;
+    longint retries;
     label = "R5/R11 workload";
     strict_latency = 1;
     stall_allowance = 2;
     watchdog_cycles = 20000;
-    working_set(32, 0, 511);
-    rated_traffic(160, 1, 0);
+    working_set(16, 0, 127);
+    for (int b = 0; b < 8; b++)
+      foreach (working[b][i])
+        all.push_back(working[b][i]);
+    fill(all, 24);
+    retries = retry_count;
     window_start = cycle_count + 200;
     start_ns = $realtime;
     rated_traffic(4200, 1, 1);
     window_end = cycle_count + 1;
     cycles = window_end - window_start;
+    retries = retry_count - retries;
+    if (retries != 0)
+      fail($sformatf("%0d RETRY answers at rated traffic on queues of macros 0 and 4", retries));
+    if (window_enqueues != 4 * cycles || window_dequeues != 4 * cycles)
+      fail($sformatf("%0d enqueues and %0d dequeues accepted in %0d cycles of rated traffic", window_enqueues,
+                     window_dequeues, cycles));
+    else if (retries == 0)
+      $display("CHECK [R5] %0d enqueues and %0d dequeues in %0d cycles on queues of macros 0 and 4, no RETRY",
+               window_enqueues, window_dequeues, cycles);
     $display("FIGURE enq_per_cycle %0.3f", real'(window_enqueues) / real'(cycles));
     $display("FIGURE deq_per_cycle %0.3f", real'(window_dequeues) / real'(cycles));
     $display("FIGURE deq_latency_cycles %0d", latency_max);
@@ -1169,9 +1276,6 @@ module qdm_tb;
              latency_min, latency_max, real'(latency_sum) / real'(latency_count));
     $display("FIGURE workload_start_ns %0.1f", start_ns + 200.0 * period);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
-    for (int b = 0; b < 8; b++)
-      foreach (working[b][i])
-        all.push_back(working[b][i]);
     drain(all);
     settle();
     $display("FIGURE cycles %0d", cycle_count);
@@ -1437,6 +1541,62 @@ module qdm_tb;
     drain(queues);
     settle();
     read_queues(queues, 2, 3);
+    run_deep_reads();
+  endtask
+
+  // a link read in every cycle on one lane at latency 8, then on all four at latency 9
+  task automatic run_deep_reads();
+    int queues[$];
+    int errors_before = errors;
+    strict_latency = 1;
+    stall_allowance = 2;
+
+    label = "R3 link reads at latency 8";
+    set_link_latency(8);
+    for (int k = 0; k < 24; k++)
+      queues.push_back(queue_of(k % 8, 20 + k * 20));
+    fill(queues, 5);
+    go(30);
+    foreach (queues[k])
+      plan_step(k, STEP_DEQUEUE, 0, queues[k]);
+    play();
+    settle();
+    foreach (queues[k])
+      plan_step(23 - k, STEP_DEQUEUE, 0, queues[k]);
+    play();
+    settle();
+    drain(queues);
+    settle();
+    read_queues(queues, 2, 3);
+    if (errors == errors_before)
+      $display("CHECK [R3] 24 dequeues on lane 0 in consecutive cycles at link-read latency 8, each queue again in reverse order");
+
+    // dequeues on four banks of one parity, enqueues on the other four
+    label = "R3 link reads at latency 9 on four lanes";
+    set_link_latency(9);
+    errors_before = errors;
+    queues.delete();
+    for (int k = 0; k < 24; k++)
+      for (int lane = 0; lane < 4; lane++)
+        queues.push_back(queue_of(2 * lane + k % 2, 16 + 40 * (k / 2)));
+    fill(queues, 5);
+    go(30);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 24; k++) begin
+        int t = pass == 0 ? k : 23 - k;
+        for (int lane = 0; lane < 4; lane++) begin
+          plan_step(t, STEP_DEQUEUE, lane, queues[k * 4 + lane]);
+          plan_step(t, STEP_ENQUEUE, lane, queues[((k + 1) % 24) * 4 + (lane + 1) % 4]);
+        end
+      end
+      play();
+      settle();
+    end
+    drain(queues);
+    settle();
+    read_queues(queues, 2, 3);
+    if (errors == errors_before)
+      $display("CHECK [R3] 96 dequeues on four lanes in 24 consecutive cycles at link-read latency 9, with enqueues, each queue again in reverse order");
   endtask
 
   // configuration beats among full traffic
@@ -1677,11 +1837,15 @@ module qdm_tb;
     end
     $display("CHECK [R9] %0d double errors in codeword 0 reconciled, %0d of them marked failed",
              doubles.size(), failed.size());
+    // The enqueue beside the first dequeue takes the bank slot before it, so the second dequeue is
+    // two slots behind the first and RETRY. The third is FAILED with the new cell held.
     label = "R9 failed queues";
     foreach (failed[i]) begin
       dequeue_now(0, failed[i]);
       enqueue_now(0, failed[i]);
       go(3);
+      dequeue_now(0, failed[i]);
+      go(12);
       dequeue_now(0, failed[i]);
       go(12);
       beat(failed[i] & 7, failed[i] >> 3, 2, 0);
@@ -1857,6 +2021,85 @@ module qdm_tb;
     read_queue(others[0], 2, 3);
     $display("CHECK [R8/R9] single errors in both codewords of a row write corrected without a trace");
     queues.push_back(others[0]);
+
+    // dequeues one or two bank slots behind a dequeue that was not RETRY
+    label = "near dequeues";
+    begin
+      int profiled = fresh_queue(4);
+      int empty = fresh_queue(5);
+      int lost = fresh_queue(6);
+      int idle = fresh_queue(7);
+      int paused = fresh_queue(1);
+      longint near_before = near_retries;
+      int errors_before = errors;
+      int cases[$];
+      cases.push_back(profiled);
+      cases.push_back(lost);
+      cases.push_back(paused);
+      fill(cases, 5);
+      go(30);
+
+      // NOPROFILE, then SET_QUEUE_PROFILE and dequeues on lanes 1 and 2 in slots s, s+1 and s+2
+      inject(profiled, 1, 51, 22);
+      dequeue_now(0, profiled);
+      go(14);
+      void'(put_beat(profiled & 7, profiled >> 3, 1, 3));
+      put_dequeue(1, profiled);
+      put_dequeue(2, profiled);
+      go_accepted("SET_QUEUE_PROFILE and two dequeues");
+      go(14);
+
+      // EMPTY, then an enqueue and a dequeue two slots behind
+      put_dequeue(0, empty);
+      go_accepted("dequeue of an empty queue");
+      put_enqueue(2, empty, allocate_cell());
+      put_dequeue(1, empty);
+      go_accepted("enqueue and dequeue");
+      go(14);
+
+      // NOPROFILE two slots apart, then with SET_QUEUE_PROFILE between
+      inject(lost, 1, 51, 22);
+      dequeue_now(0, lost);
+      go(14);
+      put_dequeue(0, lost);
+      go_accepted("dequeue of a NOPROFILE queue");
+      go();
+      put_dequeue(1, lost);
+      go_accepted("dequeue two slots behind");
+      go(14);
+      put_dequeue(0, lost);
+      go_accepted("dequeue of a NOPROFILE queue");
+      void'(put_beat(lost & 7, lost >> 3, 1, 3));
+      put_dequeue(1, lost);
+      go_accepted("SET_QUEUE_PROFILE and dequeue");
+      go(14);
+
+      // EMPTY one slot apart
+      put_dequeue(0, idle);
+      go_accepted("dequeue of an empty queue");
+      put_dequeue(1, idle);
+      go_accepted("dequeue one slot behind");
+      go(14);
+
+      // PAUSED from the dequeue that finds the error
+      inject(paused, 0, 35, 44);
+      put_dequeue(0, paused);
+      go_accepted("dequeue that finds the error");
+      put_dequeue(1, paused);
+      go_accepted("dequeue one slot behind");
+      go(14);
+      wait_reconciles(8000);
+
+      if (near_retries - near_before != 6)
+        bench_fault($sformatf("%0d dequeues one or two slots behind another, 6 planned", near_retries - near_before));
+      else if (errors == errors_before)
+        $display("CHECK [near dequeues] RETRY one or two slots behind a dequeue, ahead of NOPROFILE, EMPTY and PAUSED, and after SET_QUEUE_PROFILE or an enqueue between");
+      cases.push_back(empty);
+      cases.push_back(idle);
+      read_queues(cases, 0, 3);
+      foreach (cases[i])
+        queues.push_back(cases[i]);
+    end
 
     label = "ECC contents";
     settle();
@@ -2137,6 +2380,52 @@ module qdm_tb;
     end
     $display("CHECK [held fix] fix of a 12-cell queue held in busy bank 0 while bank 3's failing fix went out, applied after");
 
+    // Two requests for bank 6 wait in every cycle while it needs slots for a notice and a fix. The
+    // injection goes in first, because a beat that waits for its bank moves the deq_ready[0] hole
+    // that the checks expect.
+    label = "slots under a backlog";
+    begin
+      int backlogged = fresh_queue(6);
+      int one[$];
+      longint drops;
+      longint found;
+      int errors_before = errors;
+      one.push_back(backlogged);
+      fill(one, 5);
+      go(30);
+      inject(backlogged, 0, 36, 45);
+      drops = ready_drops;
+      press_bank = 6;
+      go(20);
+      reads_before = walk_reads;
+      dequeue_now(0, backlogged);
+      go();
+      found = cycle_count;
+      limit = cycle_count + 100;
+      while (walk_reads == reads_before && cycle_count < limit)
+        go();
+      if (walk_reads == reads_before)
+        fail("no walk read within 100 cycles of the dequeue that found the error, while bank 6 had two requests waiting");
+      limit = found + 300;
+      while (q_reconcile[backlogged] && cycle_count < limit)
+        go();
+      if (q_reconcile[backlogged])
+        fail("no credit adjustment within 300 cycles of the dequeue that found the error, while bank 6 had two requests waiting");
+      go(45);
+      dequeue_now(0, backlogged);
+      go(30);
+      if (ready_drops - drops > 2)
+        fail($sformatf("every west ready dropped in %0d cycles for the notice and the fix of bank 6", ready_drops - drops));
+      else if (errors == errors_before)
+        $display("CHECK [slots under a backlog] notice, walk, fix and adjustment of bank 6 with two requests waiting in every cycle, readies dropped in %0d cycles, adjustment %0d cycles after the error",
+                 ready_drops - drops, last_adjustment - found);
+      press_stop();
+      settle();
+      read_queue(backlogged, 0, 3);
+      drain(one);
+      settle();
+    end
+
     label = "M8 to M10 contents";
     begin
       int all[$];
@@ -2346,6 +2635,84 @@ module qdm_tb;
     all.push_back(idle_queue);
     drain(all);
     settle();
+
+    // With two requests for bank 6 waiting in every cycle its only scrub is the forced one, seen in
+    // the time stamp of a queue that nothing else touches. The scrubber stands still while the
+    // bank is busy, so the queues pressed lie half a sweep away from the one it scrubbed last.
+    label = "R6 forced scrub under a backlog";
+    begin
+      int coarse[512];
+      int fine[512];
+      longint stamp[512];
+      longint newest = -1;
+      int last_scrubbed = 0;
+      longint drops;
+      int seen = 0;
+      int first = -1;
+      int errors_before = errors;
+      for (int index = 0; index < 512; index++) begin
+        for (int field = 6; field < 8; field++) begin
+          while (enq_present[0])
+            go();
+          if (field == 6)
+            coarse[index] = put_beat(6, index, 0, field);
+          else
+            fine[index] = put_beat(6, index, 0, field);
+          go();
+        end
+      end
+      wait_answers();
+      for (int index = 0; index < 512; index++) begin
+        stamp[index] = (answer_value[coarse[index]] << 7) | answer_value[fine[index]];
+        if (stamp[index] > newest)
+          newest = stamp[index];
+      end
+      for (int index = 0; index < 512; index++)
+        if (stamp[index] == newest && stamp[(index + 1) % 512] != newest)
+          last_scrubbed = index;
+      press_first = (last_scrubbed + 256) % 512;
+
+      watchdog_cycles = cycle_count + 40000;
+      drops = ready_drops;
+      start_cycle = cycle_count;
+      press_bank = 6;
+      go(34000);
+      press_stop();
+      drops = ready_drops - drops;
+      read_cycle = cycle_count;
+      settle();
+      for (int index = 0; index < 512; index++) begin
+        coarse[index] = -1;
+        if ((index - press_first + 512) % 512 < 28)
+          continue;
+        while (enq_present[0])
+          go();
+        coarse[index] = put_beat(6, index, 0, 6);
+        go();
+      end
+      wait_answers();
+      low_bound = (ticks_bound(edge_time(start_cycle), 1) + 128) >> 7;
+      high_bound = ticks_bound(edge_time(start_cycle + 32768), 1) >> 7;
+      for (int index = 0; index < 512; index++) begin
+        if (coarse[index] < 0)
+          continue;
+        if (answer_status[coarse[index]] == OK && answer_value[coarse[index]] >= low_bound &&
+            answer_value[coarse[index]] <= high_bound) begin
+          seen++;
+          if (first < 0)
+            first = index;
+        end
+      end
+      if (seen == 0)
+        fail($sformatf("bank 6: no scrub in the first 32,768 of %0d cycles with two requests waiting in every cycle, last scrub before them at index %0d",
+                       read_cycle - start_cycle, last_scrubbed));
+      if (drops > 1)
+        fail($sformatf("every west ready dropped in %0d of %0d cycles with two requests for bank 6 waiting",
+                       drops, read_cycle - start_cycle));
+      if (seen != 0 && drops <= 1 && errors == errors_before)
+        $display("CHECK [R6] bank 6 scrubbed queue %0d, after queue %0d, under a backlog of two requests, readies dropped in %0d of %0d cycles",
+                 first, last_scrubbed, drops, read_cycle - start_cycle);
+    end
   endtask
 
   // shaper arithmetic
@@ -2475,6 +2842,10 @@ module qdm_tb;
       test_name = "workload";
     if (!$value$plusargs("lrd_latency=%d", latency))
       latency = 1;
+    if (latency < 1 || latency > 15) begin
+      fail($sformatf("link-read latency %0d outside 1 to 15", latency));
+      latency = 1;
+    end
     if (!$value$plusargs("trace=%d", traced))
       traced = -1;
     if ($value$plusargs("seed=%d", seed))
@@ -2491,12 +2862,18 @@ module qdm_tb;
       deq_present_qid[lane] = 0;
     end
     cfg_present = 0;
-    for (int q = 0; q < QUEUES; q++)
+    for (int q = 0; q < QUEUES; q++) begin
       dequeue_busy[q] = 0;
+      answered_slot[q] = NEVER;
+    end
     for (int c = 0; c < CELLS; c++)
       cell_live[c] = 0;
-    for (int b = 0; b < 8; b++)
+    for (int b = 0; b < 8; b++) begin
       fresh_index[b] = 0;
+      bank_slot_next[b] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      press_serial[lane] = 0;
     for (int i = 0; i < 8; i++)
       status_count[i] = 0;
     latency_min = 1000;
