@@ -117,8 +117,8 @@ Plan review
        bits at once, and a ``clk`` sample can credit one operation with up
        to 140 us of refill.
      - Only the tick crosses, through a two-flop synchronizer, and each
-       bank counts its own time. A time-stamp reset stops ticks and may add
-       or drop one.
+       bank counts its own time. The banks' time misses every tick while
+       ``ts_rst_n`` is low and one or two more at its release.
      - ``resets`` (``ts_rst_n`` alone in mid-traffic, access in the first
        cycle after, refill within one tick)
    * - R11

@@ -157,12 +157,14 @@ while it is low waits. The cycle of acceptance is cycle 0 for every
 latency below.
 
 ``enq_ready`` and ``deq_ready`` are low while ``rst_n`` or its synchronized
-release is active and until every bank has finished its initialisation. A
-lane's ``ready`` is also low while the request it holds waits for its bank,
-and ``deq_ready[0]`` is low for one cycle after a configuration beat is
-granted to its bank. Every ``enq_ready`` and ``deq_ready`` is low for one
-cycle when the steer makes room for a bank's slot request (see Bank
-partition ports).
+release is active and until every bank has finished its initialisation.
+Each lane holds up to two requests and offers them to their banks in order.
+Its ``ready`` for the next cycle is low when, after an edge and not counting
+a beat accepted at it, the lane still holds two requests, or still holds one
+while its ``ready`` was high. ``deq_ready[0]`` is also low for one cycle
+after a configuration beat is granted to its bank. Every ``enq_ready`` and
+``deq_ready`` is low for one cycle when the steer makes room for a bank's
+slot request (see Bank partition ports).
 
 Outputs on the east edge have no handshake. ``rsp_valid``, ``lwr_valid``,
 ``lrd_req_valid`` and ``cadj_valid`` are one-cycle pulses, one transfer per
@@ -175,14 +177,15 @@ An enqueue (``enq_valid[k]`` with ``enq_cfg`` 0 on lane 0) appends
 ``enq_cell`` to the queue. It has no answer. When the queue already holds a
 cell, a link write ``{addr = old tail, next = new cell}`` leaves on
 ``lwr`` lane *k* 11 cycles after acceptance, later by the cycles the
-request waited for its bank.
+request waited for its bank or behind the earlier request of its lane.
 
 A dequeue (``deq_valid[k]``) is answered on ``rsp`` lane *k* exactly 11
-cycles after acceptance when no other request for the same bank was waiting.
-A request that waits for its bank is answered later by the cycles it
-waited, and the answer never leaves its lane. When the queue holds three or
-more cells the dequeue also issues a link read for the returned cell's
-successor on ``lrd_req`` lane *k* in the same cycle as the answer.
+cycles after acceptance when no other request for the same bank and no
+earlier request of its lane was waiting. A request is answered later by the
+cycles it waited for its bank or behind the earlier request of its lane,
+and the answer never leaves its lane. When the queue holds three or more
+cells the dequeue also issues a link read for the returned cell's successor
+on ``lrd_req`` lane *k* in the same cycle as the answer.
 
 Status codes
 ------------
@@ -224,7 +227,9 @@ negative after an OK or LAST dequeue, and 0 otherwise.
      - ERROR
      - Configuration answers only: bad opcode, argument or state
 
-The checks are made in the order FAILED, PAUSED, NOPROFILE, EMPTY, RETRY.
+A dequeue with a dequeue of its queue that was not RETRY one or two bank
+slots ahead is RETRY. Otherwise the checks are made in the order FAILED,
+PAUSED, NOPROFILE, EMPTY, RETRY.
 EMPTY, PAUSED, FAILED and NOPROFILE return no cell and change nothing but the
 refill (credit and time stamp), which every dequeue that is not RETRY
 applies. RETRY changes nothing at all.
@@ -308,7 +313,8 @@ bank can delay an answer further.
    * - 0
      - READ_QUEUE
      - Reads one field of queue arg (table below). ERROR when field 0 is
-       read while the head waits for its link-read response.
+       read while the head waits for its link-read response. The data of
+       that answer is undefined.
      - The field
    * - 1
      - SET_QUEUE_PROFILE
@@ -450,7 +456,8 @@ Where requests meet
    * - Requests of one bank in one cycle, or waiting
      - One enters the bank per cycle, the oldest first, ties in the lane
        order above. A request is never overtaken by a younger one for its
-       bank.
+       bank. While the bank's oldest request waits behind the earlier
+       request of its lane, no request enters that bank.
    * - Enqueue and dequeue of an empty queue in one cycle
      - The enqueue comes first, and the dequeue returns its cell with LAST.
    * - Two dequeues of one queue one or two bank slots apart
@@ -501,10 +508,9 @@ its release every bank writes all 512 descriptors to the empty state in 128
 cycles, the profile tables are 0, and the ready outputs rise together when
 every bank has been seen not ready and then ready.
 
-``ts_rst_n`` alone stops the timestamp ticks while it is low and may add or
-drop one tick at its release. Traffic continues, and the banks' own time
-stops while no tick arrives, so refills after it are short by the time in
-reset.
+``ts_rst_n`` alone stops the timestamp ticks. The banks' time misses every
+tick while it is low and one or two more at its release. Traffic continues,
+so refills after it are short by the ticks missed.
 
 A request may be presented in the first cycle after either reset ends. After
 ``rst_n`` it is accepted when ``ready`` rises, after ``ts_rst_n`` at once.
@@ -649,7 +655,7 @@ every output from a register. Edges are counted from the west port register
    * - ``notice_index``, ``notice_head``, ``notice_tail``
      - out
      - 9, 17, 17
-     - Queue and the list to walk
+     - Queue, and the list to walk as the queue held it before the notice
    * - ``notice_length``
      - out
      - 18

@@ -162,14 +162,14 @@ nonempty to 1. On a queue that holds cells it issues the link write
 the length grows by one, so a length kept for reconciliation is not lost.
 Enqueues are applied to paused, failed and NOPROFILE queues alike.
 
-A dequeue is answered FAILED, PAUSED, NOPROFILE, EMPTY or RETRY, checked in
-that order, or else returns the head. With one cell left the queue becomes
-empty (LAST). With two, head becomes tail. With three or more, the dequeue
-issues a link read of the head's successor on its lane, lowers the length
-and parks the descriptor in the pending-head table until the successor
-arrives. A dequeue is RETRY while the head is pending, and also when a
-dequeue of the same queue that was not RETRY is one or two bank slots ahead
-of it, because that dequeue may be about to set the head pending.
+A dequeue with a dequeue of its queue that was not RETRY one or two bank
+slots ahead is RETRY, because that dequeue may be about to set the head
+pending. Otherwise it is answered FAILED, PAUSED, NOPROFILE, EMPTY or RETRY,
+checked in that order, or else returns the head. With one cell left the
+queue becomes empty (LAST). With two, head becomes tail. With three or more,
+the dequeue issues a link read of the head's successor on its lane, lowers
+the length and parks the descriptor in the pending-head table until the
+successor arrives. A dequeue is RETRY while the head is pending.
 
 A scrub reads one queue, corrects both codewords and writes them back,
 applying the refill.
@@ -336,14 +336,16 @@ edge at which each stage's register loads.
 Forwarding
 ~~~~~~~~~~
 
-The macros capture the write-back on edge 9, and a read on the edge that
-writes the same row returns the old data. An operation therefore reads the
-row before the results of the six operations ahead of it are written, and it
-takes them by forwarding: results three to six ahead in prepare (the
-youngest wins), the result two ahead in refill from the execute register,
-and the result one ahead in execute. Only the execute stage is a one-cycle
-loop. A pending-head entry of the queue ranks above the macro and below the
-results three to six ahead.
+Every operation on a queue, RETRY and READ_QUEUE included, writes its row
+back unless the queue is parked in a pending-head entry. The macros capture
+the write-back on edge 9, and a read on the edge that writes the same row
+returns the old data. An operation therefore reads the row before the
+results of the six operations ahead of it are written, and it takes them by
+forwarding: results three to six ahead in prepare (the youngest wins), the
+result two ahead in refill from the execute register, and the result one
+ahead in execute. Only the execute stage is a one-cycle loop. A pending-head
+entry of the queue ranks above the macro and below the results three to six
+ahead.
 
 Pending-head table
 ~~~~~~~~~~~~~~~~~~
@@ -407,7 +409,8 @@ removed by the write-back. Corrected errors are neither counted nor
 reported. A double error is acted on only by the operation that takes that
 codeword from the macro with no result forwarded to it in prepare, refill or
 execute, and the action is decided in execute. Forwarded data comes from a
-newer write of the row, so the row is rewritten anyway.
+newer write of the row, so the row is rewritten anyway. Any operation can
+act on an error. A READ_QUEUE that acts answers the fields after the action.
 
 .. list-table::
    :header-rows: 1
@@ -416,15 +419,15 @@ newer write of the row, so the row is rewritten anyway.
    * - Double error
      - Action of the operation that finds it
    * - Codeword 0, pointer check clean or corrected
-     - Paused := 1, pointers from the pointer check, length kept. The
-       operation goes on (a dequeue is PAUSED).
+     - Paused := 1, pointers from the pointer check, failed and length as
+       read. The operation goes on (a dequeue is PAUSED).
    * - Codeword 0, pointer check uncorrectable
      - Paused := 1, failed := 1, nonempty := 0, head and tail := 0, length
        kept. The old list is dropped.
    * - Codeword 1, codeword 0 sound
      - Profile := 63, credit := 0, time stamp := now, pointer check bits 2
-       to 6 rebuilt from codeword 0. Dequeues are NOPROFILE until
-       SET_QUEUE_PROFILE.
+       to 6 rebuilt from codeword 0. Dequeues are NOPROFILE, from the
+       operation that finds the error, until SET_QUEUE_PROFILE.
    * - Both codewords
      - The actions for an uncorrectable pointer check and for codeword 1
        together, because half of the pointer check is lost.
@@ -435,10 +438,10 @@ queue under walk. It raises ``notice_waiting`` while a flag is set and no
 fix is held. When idle, the reconciler sends a one-cycle ``notice_grant`` to
 one such bank in round-robin order. The bank then takes the flagged queue of
 lowest index, in a slot of its own, so notices can leave in an order other
-than that in which the errors were found. It zeroes the queue's length and
-sends a notice with the head, tail, nonempty, the length it held and
-``notice_bad`` (the failed bit). For a bad queue the bank also drops the
-list enqueued since the error, whose cells the notice's length includes.
+than that in which the errors were found. It sends a notice with the head,
+tail, nonempty and length that the queue held before the notice, and
+``notice_bad`` (the failed bit). It then zeroes the length and, for a bad
+queue, drops that list.
 
 The reconciler walks the list from head to the notice's tail through
 link-read lane 4, one read at a time. The count is 1 at the head and grows
@@ -477,9 +480,9 @@ not ready and then ready, which the testbench runs see 136 cycles after the
 release. Link-read responses that arrive before then are ignored, because
 the lists of outstanding reads are empty.
 
-A timestamp reset alone stops the ticks while it lasts and may add or drop
-one tick at its release. Traffic continues, and the banks' time stops while
-no tick arrives, so refills taken after it miss the time spent in reset.
+``ts_rst_n`` alone stops the timestamp ticks. The banks' time misses every
+tick while it is low and one or two more at its release. Traffic continues,
+so refills taken after it miss those ticks.
 
 Protocol models
 ---------------
