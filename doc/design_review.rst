@@ -42,8 +42,10 @@ Plan review
        macro, and the entry then writes its parked copy over it, losing d.
        A scrub does the same.
      - While an entry is live, every operation on the queue takes both
-       codewords from it and writes its result into it. The entry alone
-       writes the row.
+       codewords from it and, while the head is pending, writes its result
+       into it. The row is written only from the entry's contents, by the
+       next operation of the queue once the successor is in, or by a copy
+       of the entry.
      - ``hazards`` at link-read latencies 1 and 4, model ``pipeline-r2``
    * - R3
      - serious
@@ -51,8 +53,9 @@ Plan review
        the pins. With the pending head checked at the read stage, a
        successor that arrives at latency 2 to 4 comes too late and every
        second dequeue is RETRY.
-     - RETRY is decided in prepare, after the response has been forwarded.
-       No RETRY occurs up to a link-read latency of 4 cycles.
+     - The pending head is sampled in prepare, after the response has been
+       forwarded, and the RETRY is answered in execute. No RETRY occurs up
+       to a link-read latency of 4 cycles.
      - ``scheduler`` at latency 4 (no RETRY) and 6 (RETRY, no change),
        models ``pipeline-r3-read`` and ``pipeline-r3-latency6``
    * - R4
@@ -78,11 +81,15 @@ Plan review
        runs. A queue idle for 60 ms gets the refill of 6.3 ms after the
        24-bit time stamp wraps at 53.7 ms.
      - A bank asks for a slot when a forced scrub is due, so that it
-       scrubs at least once in every 32,768 cycles. The steer makes room
-       by dropping all eight west readies for one cycle and withholds no
-       accepted request. A sweep takes at most 19.7 ms.
+       scrubs at least once in every 32,768 cycles. The steer gives the
+       slot 2 to 4 cycles after the request. It drops all eight west
+       readies for one cycle when the bank has a request granted, and two
+       cycles later holds the bank's grants for one cycle, so requests
+       waiting in the lanes cannot keep the slot off. A sweep takes at most
+       19.7 ms.
      - ``scrub`` (untouched queues of every bank scrubbed at rated traffic,
-       long-run enqueue rate)
+       long-run enqueue rate, a forced scrub while two requests for the
+       bank wait in every cycle)
    * - R7
      - serious
      - A configuration beat on enqueue lane 0 and a dequeue on lane 0 for
@@ -198,9 +205,10 @@ Second review
        A is lost when the entry expires. If A writes the macro, enqueue B
        seven slots later still hits the entry in the tag compare and takes
        its copy without A.
-     - The entry leaves the tag compare at its row write. At that edge
-       every result in flight that is still marked as parked in the entry
-       loses the mark and goes to the macro. See also M5 and M7.
+     - The entry leaves the tag compare on the edge that marks it written.
+       At that edge every result in flight that is still marked as parked
+       in the entry loses the mark and goes to the macro. See also M5 and
+       M7.
      - ``hazards`` (enqueues seven cycles apart across the successor's
        arrival and the row write), model ``pipeline-drain-entry-only``
    * - S2
@@ -293,17 +301,21 @@ Model findings
        sample and loses the refill since the stored time stamp.
      - Every operation except RETRY, INJECT_ERROR and the read-only or
        profile configuration operations refills the credit and writes the
-       time stamp, whatever its status. RETRY is known in prepare.
+       time stamp, whatever its status. The refill and execute stages take
+       the base from whether the operations one and two ahead refilled.
      - ``review`` (EMPTY or PAUSED dequeue, then an enqueue one and two
-       slots later), model ``pipeline-nochange-stamp``
+       slots later)
    * - M4
      - serious
      - Two dequeues of a queue of three cells one or two slots apart. The
        second passes prepare before the first sets its head pending and
        then returns the pending mark as a cell.
      - A dequeue is answered RETRY when a dequeue of the same queue that
-       was not RETRY is one or two slots ahead of it.
-     - ``hazards`` (dequeue pairs 1 to 30 cycles apart), model
+       was not RETRY is one or two slots ahead of it, before the FAILED,
+       PAUSED, NOPROFILE and EMPTY checks.
+     - ``hazards`` (dequeue pairs 1 to 30 cycles apart), ``ecc`` (RETRY
+       one or two slots behind a dequeue, ahead of NOPROFILE, EMPTY and
+       PAUSED, and after a SET_QUEUE_PROFILE or an enqueue between), model
        ``pipeline-near-dequeue``
    * - M5
      - serious
@@ -311,9 +323,10 @@ Model findings
        of an operation on its own queue, which goes only into the entry.
        The row gets the old copy, and the operation is lost when the entry
        leaves the tag compare.
-     - The row write waits for a cycle in which the write-back stage holds
-       no operation on that macro pair, including one on the entry's own
-       queue.
+     - The entry's copy is written only in a cycle in which the write-back
+       stage writes no row of that macro pair and holds no operation on the
+       entry's own queue, else it is tried again. An operation of the queue
+       that reaches execute once the successor is in writes the row itself.
      - ``hazards`` (enqueues around the row write), model
        ``pipeline-same-edge``
    * - M6
@@ -330,9 +343,10 @@ Model findings
        lets an operation that read the row before the write take the stale
        macro data in prepare.
      - Operations are compared with the entry at the read stage, and the
-       entry leaves the tag compare at its row write. An operation that
-       matched it before then takes its contents, and every result in
-       flight still marked as parked in it goes to the macro (S1).
+       entry leaves the tag compare on the edge that marks it written. An
+       operation that matched it before then takes its contents, and every
+       result in flight still marked as parked in it goes to the macro
+       (S1).
      - ``hazards`` (enqueue pairs 1 to 37 cycles after a dequeue), models
        ``pipeline`` (this rule), ``pipeline-drain2`` and
        ``pipeline-tag-prepare`` (entry compared in prepare)

@@ -163,8 +163,8 @@ Its ``ready`` for the next cycle is low when, after an edge and not counting
 a beat accepted at it, the lane still holds two requests, or still holds one
 while its ``ready`` was high. ``deq_ready[0]`` is also low for one cycle
 after a configuration beat is granted to its bank. Every ``enq_ready`` and
-``deq_ready`` is low for one cycle when the steer makes room for a bank's
-slot request (see Bank partition ports).
+``deq_ready`` is low for one cycle, at most once for each slot request of a
+bank, when the steer makes room for that slot (see Bank partition ports).
 
 Outputs on the east edge have no handshake. ``rsp_valid``, ``lwr_valid``,
 ``lrd_req_valid`` and ``cadj_valid`` are one-cycle pulses, one transfer per
@@ -211,9 +211,10 @@ negative after an OK or LAST dequeue, and 0 otherwise.
      - The queue held no cell
    * - 3
      - RETRY
-     - The head is still waiting for its link-read response, another
-       dequeue of the queue is one or two bank slots ahead, or fewer than
-       three of the bank's pending-head entries are free. Nothing changed.
+     - A dequeue of the queue that was not RETRY is one or two bank slots
+       ahead, or, as seen in the bank's prepare stage, the head is still
+       waiting for its link-read response or fewer than three of the bank's
+       pending-head entries are free. Nothing changed.
    * - 4
      - PAUSED
      - The queue is paused for reconciliation
@@ -296,11 +297,12 @@ status OK or ERROR, and the data in ``rsp_cell[16:0]`` zero-extended. Answers
 come in the order of the beats and never in a cycle that carries a lane-0
 dequeue response. An answer is on the pins in the first cycle that is at
 least 12 cycles after its acceptance, follows the previous answer and
-carries no lane-0 dequeue response. When no request waits for its bank,
-this is at most 13 cycles, because ``deq_ready[0]`` is low for one cycle
-after the beat is granted and no lane-0 dequeue is accepted two cycles after
-it. Under full dequeue traffic it is 13 cycles. Requests that wait for their
-bank can delay an answer further.
+carries no lane-0 dequeue response. When no request waits for its bank or
+behind the earlier request of its lane, this is at most 13 cycles, because
+``deq_ready[0]`` is low for one cycle after the beat is granted and no
+lane-0 dequeue is accepted two cycles after it. Under full dequeue traffic
+it is 13 cycles. Requests that wait for their bank or behind the earlier
+request of their lane can delay an answer further.
 
 .. list-table::
    :header-rows: 1
@@ -461,8 +463,9 @@ Where requests meet
    * - Enqueue and dequeue of an empty queue in one cycle
      - The enqueue comes first, and the dequeue returns its cell with LAST.
    * - Two dequeues of one queue one or two bank slots apart
-     - The second is RETRY. The scheduler keeps one dequeue per queue
-       outstanding, so this arises only from a scheduler that does not.
+     - The second is RETRY unless the first was RETRY, whatever the state
+       of the queue. The scheduler keeps one dequeue per queue outstanding,
+       so this arises only from a scheduler that does not.
    * - Dequeue while the head waits for its link read
      - RETRY. At a link-read latency of 4 cycles or less, a dequeue accepted
        in or after the cycle of the previous answer for its queue is never
@@ -489,7 +492,9 @@ Where requests meet
    * - INJECT_ERROR and commands of that queue
      - The next command that takes the row from the macro finds the error.
        Commands within six bank slots after the injection take the clean
-       value by forwarding, and a write-back among them removes the error.
+       value by forwarding. A row write by one of them, or by the
+       pending-head entry that a dequeue among them parks, removes the
+       error.
    * - Link-read lanes 0 to 3 and lane 4
      - Independent. Lane 4 reads only cells of a paused queue, which no
        dequeue reads.
@@ -677,18 +682,23 @@ answered on the east pins in cycle 11.
 A link-read response in the top's ``lrd_rsp`` port register on edge *r* is
 captured by the bank on edge *r*\ +1 and reaches the prepare stage of an
 operation whose prepare register loads on edge *r*\ +2. The top keeps, per
-dequeue lane, a list of up to 8 ``{bank, entry}`` of outstanding link reads
-in request order and routes each response by it. A response that arrives
-with nothing outstanding is dropped.
+dequeue lane, the ``{bank, entry}`` of every outstanding link read in
+request order and routes each response by it, at any latency. A response
+that arrives with nothing outstanding is dropped.
 
-``slot_req`` is a level. The steer answers it with an empty command slot in
-a cycle when the bank has no request, and asserts ``slot_grant`` with that
-slot. While the bank is busy, every west ready output drops for one cycle,
-so that every lane leaves one slot free at the same time and no accepted
-request is withheld. The steer ignores ``slot_req`` for 2 cycles after a
-grant. The bank may also use every slot with ``cmd_valid`` 0 for its own
-work. A resolved pending-head entry that waits for its row write does not
-raise ``slot_req``, because that write needs no command slot.
+``slot_req`` is a level, high while the bank holds a fix, owes a polled
+notice or has a forced scrub due, and when a resolved pending-head entry
+has waited 127 cycles for a flush scrub (see the specification, sections
+Pending-head table and Scrub and bank slots). The steer answers it with an
+empty command slot and asserts ``slot_grant`` with that slot, 2 to 4 cycles
+after ``slot_req`` rises. When no request is granted to the bank in the
+cycle in which the steer sees ``slot_req``, the slot follows at once.
+Otherwise every west ready output drops for one cycle, and two cycles later
+the bank's grants wait one cycle for the slot. At rated traffic the lanes
+then hold no request, so no accepted request waits. The readies drop at
+most once for each request, and two drops are at least three cycles apart.
+The steer ignores ``slot_req`` for 2 cycles after a grant. The bank may
+also use every slot with ``cmd_valid`` 0 for its own work.
 
 When idle, the reconciler raises ``notice_grant`` for one cycle to one bank
 whose ``notice_waiting`` is high, in round-robin order. That bank sends one

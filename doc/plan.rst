@@ -164,12 +164,13 @@ Enqueues are applied to paused, failed and NOPROFILE queues alike.
 
 A dequeue with a dequeue of its queue that was not RETRY one or two bank
 slots ahead is RETRY, because that dequeue may be about to set the head
-pending. Otherwise it is answered FAILED, PAUSED, NOPROFILE, EMPTY or RETRY,
-checked in that order, or else returns the head. With one cell left the
-queue becomes empty (LAST). With two, head becomes tail. With three or more,
-the dequeue issues a link read of the head's successor on its lane, lowers
-the length and parks the descriptor in the pending-head table until the
-successor arrives. A dequeue is RETRY while the head is pending.
+pending. Otherwise it is answered FAILED, PAUSED, NOPROFILE or EMPTY,
+checked in that order, then RETRY when the head is pending or fewer than
+three pending-head entries are free, both as seen in prepare, or else it
+returns the head. With one cell left the queue becomes empty (LAST). With
+two, head becomes tail. With three or more, the dequeue issues a link read
+of the head's successor on its lane, lowers the length and parks the
+descriptor in the pending-head table until the successor arrives.
 
 A scrub reads one queue, corrects both codewords and writes them back,
 applying the refill.
@@ -194,8 +195,9 @@ beat cannot be freed instead, because ``deq_ready[0]`` for it is loaded on
 the edge that accepts the beat. With a beat in every cycle at most two
 answers are queued. Accepted dequeues keep their latency, and every beat
 gets exactly one answer. A beat or a lane-0 dequeue that waits for its bank
-can delay an answer further. The testbench run ``config`` saw 216 answers
-at 12 cycles and 370 at 13 in 3,000 cycles of rated traffic.
+or behind the earlier request of its lane can delay an answer further. The
+testbench run ``config`` saw 216 answers at 12 cycles and 370 at 13 in
+3,000 cycles of rated traffic.
 
 Shaper
 ~~~~~~
@@ -228,13 +230,16 @@ ERROR applies the refill.
    * - time stamp
      - now, sampled when the operation is in prepare
 
-The exclusions above are known from the opcode, or from RETRY, by the time
-an operation is in prepare, which is what lets the next operation choose
-its base there. An EMPTY, PAUSED, FAILED or NOPROFILE dequeue therefore
-refills the credit and moves the time stamp although it changes nothing
-else. The profile table is read in prepare and written on the write-back
-edge of WRITE_RATE or WRITE_BURST, so commands that enter the bank fewer
-than four slots after the write use the old value.
+Prepare measures the elapsed time from the time stamp it merges. An
+operation on the same queue two slots ahead replaces that base in refill,
+and one slot ahead in execute, with its time sample from the execute
+register and only when it applied the refill. A RETRY, which is decided in
+execute, therefore leaves the base as it was. An EMPTY, PAUSED, FAILED or
+NOPROFILE dequeue also refills the credit and moves the time stamp,
+although it changes nothing else. The profile table is read in prepare and
+written on the write-back edge of WRITE_RATE or WRITE_BURST, so commands
+that enter the bank fewer than four slots after the write use the old
+value.
 
 Ordering and traffic
 --------------------
@@ -251,16 +256,20 @@ again.
 The rated traffic is four enqueues and four dequeues in every cycle with
 the eight requests on eight different banks. The block accepts all of them
 except when a bank asks for a slot (``slot_req``, section Scrub and bank
-slots). The steer gives the slot in a cycle in which that bank has no
-request. While the bank is busy, all eight west ready outputs drop for one
-cycle, so that every lane leaves one slot free at the same time and no
-accepted request is withheld. The steer ignores ``slot_req`` for 2 cycles
-after a grant.
+slots). The steer sees ``slot_req`` one cycle after the bank raises it. When
+no request is granted to that bank in that cycle, the slot is given at once.
+Otherwise all eight west ready outputs drop for one cycle, and two cycles
+after the drop every bank still waiting for its slot gets it while its own
+grants wait that one cycle. At rated traffic the drop has emptied the lanes
+by then, so no accepted request waits. ``slot_grant`` reaches the bank 2 to
+4 cycles after ``slot_req`` rises, the readies drop at most once for each
+request, and two drops are at least three cycles apart. The steer ignores
+``slot_req`` for 2 cycles after a grant.
 
-Each slot therefore costs one cycle of all eight lanes. At rated traffic a
-bank takes one forced scrub in 32,768 cycles, which puts both the enqueue
-and the dequeue long-run rate below 4 by about 8/32,768 per cycle. The
-testbench run ``scrub`` measured 3.9998 enqueues per cycle. The testbench
+Each slot therefore costs at most one cycle of all eight lanes. At rated
+traffic a bank takes one forced scrub in 32,768 cycles, which puts both the
+enqueue and the dequeue long-run rate below 4 by about 8/32,768 per cycle.
+The testbench run ``scrub`` measured 3.9998 enqueues per cycle. The testbench
 run ``workload`` measured 4.000 enqueues and 4.000 dequeues per cycle with
 a dequeue latency of 11 cycles over its window of 4,001 cycles, which ends
 before the first forced slot.
@@ -313,7 +322,8 @@ edge at which each stage's register loads.
      - prepare
      - bank
      - Merge of results three to six ahead and of the pending-head table,
-       profile lookup, elapsed time, RETRY
+       profile lookup, elapsed time, sample of the pending head and of the
+       free entries
    * - 7
      - refill
      - bank
@@ -322,8 +332,8 @@ edge at which each stage's register loads.
      - execute
      - bank
      - Forward select of the result one ahead, 22-bit three-input
-       saturating add, pointer and length update, status, error action,
-       bank output registers
+       saturating add, pointer and length update, status with RETRY, error
+       action, bank output registers
    * - 9
      - relay
      - top
@@ -336,16 +346,19 @@ edge at which each stage's register loads.
 Forwarding
 ~~~~~~~~~~
 
-Every operation on a queue, RETRY and READ_QUEUE included, writes its row
-back unless the queue is parked in a pending-head entry. The macros capture
-the write-back on edge 9, and a read on the edge that writes the same row
-returns the old data. An operation therefore reads the row before the
-results of the six operations ahead of it are written, and it takes them by
-forwarding: results three to six ahead in prepare (the youngest wins), the
-result two ahead in refill from the execute register, and the result one
-ahead in execute. Only the execute stage is a one-cycle loop. A pending-head
-entry of the queue ranks above the macro and below the results three to six
-ahead.
+Every operation on a queue writes its result back, RETRY and READ_QUEUE
+included, except a SET_QUEUE_PROFILE answered ERROR, which writes nothing.
+The result goes into the queue's pending-head entry when the head is still
+pending as the operation enters execute, into a new entry when the
+operation is a dequeue that issues a link read, and otherwise to the row.
+The macros capture the write-back on edge 9, and a read on the edge that
+writes the same row returns the old data. An operation therefore reads the
+row before the results of the six operations ahead of it are written, and
+it takes them by forwarding: results three to six ahead in prepare (the
+youngest wins), the result two ahead in refill from the execute register,
+and the result one ahead in execute. Only the execute stage is a one-cycle
+loop. A pending-head entry of the queue ranks above the macro and below the
+results three to six ahead.
 
 Pending-head table
 ~~~~~~~~~~~~~~~~~~
@@ -353,8 +366,9 @@ Pending-head table
 Each bank has 16 entries. A dequeue that issues a link read parks both
 codewords in an entry, with the head marked pending, and the link read
 carries the entry number. While the entry is live, every operation on the
-queue takes both codewords from it (or from a younger forwarded result) and
-writes its result into it, not into the macro.
+queue takes both codewords from it (or from a younger forwarded result), and
+while the head is pending it writes its result into the entry, not into the
+macro.
 
 A link-read response is captured on edge *r*\ +1 and forwarded on the next
 edge to the entry and to every register in prepare, refill, execute and
@@ -363,32 +377,50 @@ never inferred later from a resolved entry, because a dequeue one slot ahead
 may just have set a new pending mark while the entry still holds the old
 successor.
 
-Once the successor is in, the entry writes both rows, with the pointer
-check recomputed. The row write waits until no write-back on that macro
-falls on its edge, counting one of the entry's own queue, and at most one
-entry writes a macro pair in a cycle. The entry leaves the tag compare at
-its row write. At that edge every result in flight that is still marked as
-parked in the entry loses the mark and goes to the macro (design review,
-S1). The row write needs no command slot, so a waiting entry does not raise
-``slot_req``.
+Once the successor is in, the entry's contents are written to both rows,
+with the pointer check recomputed, in one of three ways:
 
-A dequeue that finds fewer than three free entries in prepare is answered
-RETRY. At a link-read latency of 4 an entry lives about 14 cycles from its
-dequeue's write-back to the end of its drain, so a bank that receives a
-dequeue of a long queue in every cycle keeps about 14 entries.
+* The next operation of the queue to reach execute writes the row with its
+  own result. The entry is marked written on the edge that loads that
+  operation into the execute register.
+* The entry is copied out through the table's read port in a cycle in which
+  the operation in the data stage selects no entry, and written and marked
+  written on the next edge. The copy is cancelled, and tried again later,
+  when the execute register writes the same macro on that edge or holds an
+  operation of the same queue.
+* A scan that visits one entry per cycle offers a resolved entry for a
+  flush scrub, a scrub of its queue in a slot without a command (section
+  Scrub and bank slots), which writes the row as in the first case. When
+  the offered entry has waited 127 cycles, the bank raises ``slot_req`` for
+  it.
+
+At most one entry is marked written per cycle, and no two writes reach one
+macro in a cycle. The offered entry is written within about 135 cycles plus
+the steer's grant time, and every entry within 16 such periods. The entry
+leaves the tag compare on the edge that marks it written. At that edge
+every result in flight that is still marked as parked in the entry loses
+the mark and goes to the macro (design review, S1).
+
+At a link-read latency of 4 an entry lives about 14 cycles from its
+dequeue's write-back to its row write when the row write is not delayed, so
+a bank that receives a dequeue of a long queue in every cycle keeps about
+14 entries.
 
 Scrub and bank slots
 ~~~~~~~~~~~~~~~~~~~~
 
 A bank uses every slot without a command for its own work, in the order: fix
-held from the reconciler, notice when polled, scrub. The scrubber visits
-index 0, 1, 2 and onward from reset, one queue per scrub. When a fix or a
-notice is waiting, or a forced scrub is due, the bank raises ``slot_req``.
-The forced scrub is requested after 32,704 cycles without a scrub, so that
-at least one happens in every 32,768 cycles even when the slot is granted
-late. A full sweep at one forced scrub per 32,768 cycles takes 512 x 32,768
-x 1.176 ns = 19.7 ms, inside the 53.7 ms wrap of the 24-bit time stamp at
-3.2 ns per tick.
+held from the reconciler, notice when polled, forced scrub when due, flush
+scrub of a resolved pending-head entry, scrub. The scrubber visits index 0,
+1, 2 and onward from reset, one queue per scrub. A flush scrub neither
+moves the scrubber nor counts as a scrub for the forced one. When a fix or
+a notice is waiting, a forced scrub is due or the entry offered for a flush
+scrub has waited 127 cycles, the bank raises ``slot_req``. The forced scrub
+is requested after 32,704 cycles without a scrub, which leaves 64 cycles
+for the slot and for a fix or notice that takes a slot first, so that at
+least one scrub happens in every 32,768 cycles. A full sweep at one forced
+scrub per 32,768 cycles takes 512 x 32,768 x 1.176 ns = 19.7 ms, inside the
+53.7 ms wrap of the 24-bit time stamp at 3.2 ns per tick.
 
 Timebase
 --------
@@ -440,8 +472,9 @@ one such bank in round-robin order. The bank then takes the flagged queue of
 lowest index, in a slot of its own, so notices can leave in an order other
 than that in which the errors were found. It sends a notice with the head,
 tail, nonempty and length that the queue held before the notice, and
-``notice_bad`` (the failed bit). It then zeroes the length and, for a bad
-queue, drops that list.
+``notice_bad`` (the failed bit). The length counts the cells enqueued since
+the error, because an enqueue always adds one. The bank then zeroes the
+length and, for a bad queue, drops that list.
 
 The reconciler walks the list from head to the notice's tail through
 link-read lane 4, one read at a time. The count is 1 at the head and grows
@@ -478,7 +511,7 @@ descriptor in 128 cycles, with its eight macros in parallel, and holds
 ``ready`` low until done. The west ports open when every bank has been seen
 not ready and then ready, which the testbench runs see 136 cycles after the
 release. Link-read responses that arrive before then are ignored, because
-the lists of outstanding reads are empty.
+no link read is outstanding.
 
 ``ts_rst_n`` alone stops the timestamp ticks. The banks' time misses every
 tick while it is low and one or two more at its release. Traffic continues,
@@ -488,12 +521,14 @@ Protocol models
 ---------------
 
 The rules of the bank pipeline and of the reconciliation were model-checked
-with Rumur (``make model``, each run under five minutes on three threads).
-Each model carries a reference that applies operations atomically in
-acceptance order, and every rule of the design is a constant that can be set
-back to its first form. The design passes. Each rule set back gives a
-counterexample, which the design review lists with the testbench case that
-covers it.
+with Rumur (``make model``, each run under five minutes). Each model carries
+a reference that applies operations atomically in acceptance order, and
+every rule of the design is a constant that can be set back to its first
+form. The design passes. Each rule set back gives a counterexample, which
+the design review lists with the testbench case that covers it, except the
+refill by dequeues that change nothing (design review, M3). With the base
+taken from the actual outcome of the operations ahead, the model finds no
+error without that rule, so it has no run.
 
 The pipeline model (``model/bank_pipeline.m``) runs one bank edge by edge
 through the seven bank stages and the write-back, with the result history,
@@ -503,7 +538,7 @@ Queue 0 takes enqueues, dequeues, scrubs and the injection. Queue 1 shares
 its macro and takes scrubs, whose write-backs compete with the entry's row
 write for the write port. As in the design, an operation is compared with
 the pending-head entry at the read stage, and the entry leaves the tag
-compare at its row write. An operation that matched it before then takes
+compare when it is written. An operation that matched it before then takes
 the entry's contents in prepare, and a result that was bound for the entry
 goes to the macro. Queue 0 starts with 0 to 3 cells, and four
 commands are issued in any order and spacing. After every execute the result
@@ -537,8 +572,8 @@ in a credit adjustment, and that no state stops with a queue paused
    * - ``pipeline``
      - none (design)
      - no error
-     - 17,841,572
-     - 173 s
+     - 18,201,632
+     - 263 s
    * - ``pipeline-r1``
      - no merge in refill (R1)
      - length
@@ -552,8 +587,8 @@ in a credit adjustment, and that no state stops with a queue paused
    * - ``pipeline-r3-read``
      - RETRY at the read stage (R3)
      - RETRY after an answer
-     - 12,284,793
-     - 100 s
+     - 14,749,287
+     - 194 s
    * - ``pipeline-r3-latency6``
      - link-read latency up to 6 (R3)
      - RETRY after an answer
@@ -573,8 +608,8 @@ in a credit adjustment, and that no state stops with a queue paused
    * - ``pipeline-elapsed``
      - elapsed from the stored stamp (S2)
      - credit
-     - 712,933
-     - 3 s
+     - 765,185
+     - 5 s
    * - ``pipeline-entry-word0``
      - entry holds codeword 0 only (S3)
      - pointer check
@@ -591,16 +626,11 @@ in a credit adjustment, and that no state stops with a queue paused
      - head
      - 14,354,716
      - 130 s
-   * - ``pipeline-nochange-stamp``
-     - no-change statuses keep the stamp (M3)
-     - credit
-     - 1,209,875
-     - 6 s
    * - ``pipeline-near-dequeue``
      - no RETRY behind a dequeue (M4)
      - pending head returned
-     - 1,620,385
-     - 9 s
+     - 1,306,737
+     - 10 s
    * - ``pipeline-same-edge``
      - row write beside its own write-back (M5)
      - drained macro
@@ -660,14 +690,21 @@ in a credit adjustment, and that no state stops with a queue paused
 
 A result other than "no error" names the check that failed. For a failing
 run the states are those explored before the first counterexample, which
-vary a little from run to run with thread timing. Times are on three threads,
-and ``make model`` ran them one after another in 26 minutes.
+vary a little from run to run with thread timing. Times are on three
+threads, except those of ``pipeline``, ``pipeline-r3-read``,
+``pipeline-elapsed`` and ``pipeline-near-dequeue``, which are on two.
 
 The models leave out the following. The pipeline model has one bank, one
 queue with a pending head at a time, no configuration operations except the
 error injection, no reconciliation slots and a pending-head table that never
 fills. Length, credit and time are small (length 4, credit -2 to 3,
-time modulo 3) and the rate is one credit unit per tick. The message model
+time modulo 3) and the rate is one credit unit per tick. A resolved entry
+writes its row straight from the entry, on an edge with no write-back of
+the macro or of its own queue, and an operation on a resolved entry writes
+into the entry, not into the row. The pipeline model therefore has no copy
+through a read port and no edge between copy and write, no flush scrub and
+no slot request, and no case of an operation's own row write and a copy on
+the same edge. The message model
 treats each bank operation as atomic, so it relies on the pipeline model for
 everything within a bank. It has no walk step limit, no link-memory faults
 and no RESET_QUEUE. A length that was itself corrupted before a pointer
@@ -680,13 +717,13 @@ Writing the models settled these points, which the sections above state.
   (design review M1).
 * A link-read response is forwarded once, in the cycle after capture, to
   every register holding the pending mark (M2).
-* Every operation except RETRY and the read-only or profile configuration
-  operations applies the refill, so the next operation can choose its base
-  in prepare (M3).
-* A dequeue with a dequeue of its queue one or two slots ahead is RETRY
-  (M4), and so is a dequeue that finds fewer than three free entries.
-* The entry's row write yields to a write-back of its own queue (M5), and
-  the entry ranks below the results three to six ahead in prepare.
+* Every operation except RETRY, INJECT_ERROR and the read-only or profile
+  configuration operations applies the refill, whatever its status (M3).
+* A dequeue with a dequeue of its queue that was not RETRY one or two slots
+  ahead is RETRY, before the other checks (M4).
+* The entry's row write never shares an edge with a write-back of its own
+  queue (M5), and the entry ranks below the results three to six ahead in
+  prepare.
 * An enqueue always adds one to the length (M9). A failing fix keeps the
   list (M8). A queue with a second error during its walk is walked again
   (M10).
@@ -844,7 +881,8 @@ Latency
 
 The 11-cycle bound is met exactly by the eleven registers from the west
 port register (edge 0) to the egress register (edge 10), with no spare
-stage. A request that waits for its bank is later by the cycles it waits.
+stage. A request that waits for its bank or behind the earlier request of
+its lane is later by the cycles it waits.
 The bank's output registers and the relay are kept apart because the relay
 must reach the east margin from any column.
 
