@@ -142,6 +142,8 @@ package qdm_ref_model;
   longint q_last_high[QUEUES];
   longint q_time_low[QUEUES];
   longint q_time_high[QUEUES];
+  // edge before which no scrub can reach the queue, when the bench knows one
+  longint q_unscrubbed_until[QUEUES];
 
   // edge at which the successor of a pending head reaches the lrd_rsp port register
   longint q_successor_edge[QUEUES];
@@ -192,6 +194,7 @@ package qdm_ref_model;
       q_last_high[q] = 0;
       q_time_low[q] = 0;
       q_time_high[q] = 0;
+      q_unscrubbed_until[q] = NEVER;
       q_successor_edge[q] = NEVER;
       q_dequeue_slot[q] = NEVER;
       q_fault_word[q] = -1;
@@ -539,6 +542,10 @@ package qdm_ref_model;
     case (opcode)
       0: begin
         int field = data & 7;
+        bit unscrubbed = slot_high + 4 < q_unscrubbed_until[q];
+        // the read writes its row back like any operation, and a single error changes nothing
+        if (q_fault_word[q] >= 0 && $countones(q_fault_flips[q]) == 1)
+          touch(q, slot_low, slot_high);
         if (q_fault_word[q] >= 0)
           bench_fault($sformatf("read of queue %0d with an injected fault still in the macro", q));
         case (field)
@@ -571,7 +578,7 @@ package qdm_ref_model;
             longint credit_high = q_last_high[q] + rate_of(q) * positive(now_high - q_time_low[q]);
             if (credit_high > ceiling_of(q) && q_last_high[q] <= ceiling_of(q))
               credit_high = ceiling_of(q);
-            if (credit_high < q_last_high[q])
+            if (credit_high < q_last_high[q] || unscrubbed)
               credit_high = q_last_high[q];
             if (q_credit_unknown[q]) begin
               check = CHECK_NONE;
@@ -589,7 +596,7 @@ package qdm_ref_model;
           end
           default: begin
             longint time_low = q_time_low[q];
-            longint time_high = now_high;
+            longint time_high = unscrubbed ? q_time_high[q] : now_high;
             if (q_credit_unknown[q] && q_lost[q]) begin
               check = CHECK_NONE;
             end else if (field == 6) begin

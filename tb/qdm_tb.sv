@@ -235,6 +235,7 @@ module qdm_tb;
 
   // cycles in which every west ready output is low
   longint ready_drops = 0;
+  longint last_drop = -1;
 
   longint cycle_count = -1;
   bit checking = 0;
@@ -839,8 +840,10 @@ module qdm_tb;
         hole_seen = !deq_ready[0];
       if (cycle_count == beat_accepted_at + 2 && deq_ready[0] && !hole_seen)
         fail("deq_ready[0] not low in either of the two cycles after a configuration beat");
-      if (enq_ready == 0 && deq_ready == 0)
+      if (enq_ready == 0 && deq_ready == 0) begin
         ready_drops++;
+        last_drop = cycle_count;
+      end
       check_outputs(cycle_count);
       accept(cycle_count);
     end
@@ -2470,6 +2473,26 @@ module qdm_tb;
     else
       $display("CHECK [R10] requests held from the first cycle after the core reset accepted at cycle %0d, %0d cycles after release",
                first_accept_after_reset, first_accept_after_reset - release_cycle);
+
+    // The scrubber starts at index 0 after the reset and visits at most one queue a cycle, so a
+    // queue of index 511 keeps its credit and time stamp for 511 cycles except by its own operations
+    label = "shaper across an injection";
+    begin
+      int injected = queue_of(3, 511);
+      int errors_before = errors;
+      q_unscrubbed_until[injected] = release_cycle + 511;
+      beat(3, 1, 5, 10);
+      beat(3, 1, 6, 2047);
+      beat(3, injected >> 3, 1, 1);
+      go(200);
+      beat(3, injected >> 3, 3, (1 << 12) | (60 << 6) | 60);
+      go(40);
+      read_queue(injected, 4, 7);
+      if (cycle_count >= q_unscrubbed_until[injected])
+        bench_fault("credit and time stamp read after the scrubber may have reached the injected queue");
+      else if (errors == errors_before)
+        $display("CHECK [INJECT_ERROR] credit and time stamp unchanged by an injection 200 cycles after the profile was set");
+    end
     rated_traffic(300, 1, 1);
     for (int b = 0; b < 8; b++)
       foreach (working[b][i])
@@ -2722,6 +2745,10 @@ module qdm_tb;
     int ceiling_queue;
     int floor_queue;
     int profile_queue;
+    int flushed_queue;
+    int errors_before;
+    longint drops;
+    longint arrival;
     int all[$];
     strict_latency = 1;
     stall_allowance = 2;
@@ -2825,11 +2852,43 @@ module qdm_tb;
     beat(2, profile_queue >> 3, 1, profile_limit);
     beat(2, profile_queue >> 3, 1, 63);
     read_queue(profile_queue, 3, 3);
+
+    // The pressed queues of bank 5 lie in the macro of the dequeued one, so the execute register
+    // cancels every copy of its resolved entry and only a flush scrub can write it. The successor
+    // is in the port register on edge r and resolves the entry on r + 2, the scan offers it within
+    // 16 cycles, and slot_req rises after 127 cycles of waiting, so the readies drop once from
+    // r + 130 to r + 150.
+    label = "flush slot under a backlog";
+    strict_latency = 0;
+    stall_allowance = 24;
+    flushed_queue = queue_of(5, 480);
+    fill('{flushed_queue}, 4);
+    settle();
+    errors_before = errors;
+    drops = ready_drops;
+    press_bank = 5;
+    go(4);
+    dequeue_now(0, flushed_queue);
+    go(320);
+    press_stop();
+    drops = ready_drops - drops;
+    arrival = q_successor_edge[flushed_queue];
+    if (drops != 1)
+      fail($sformatf("every west ready dropped in %0d cycles for the flush of a resolved entry of bank 5", drops));
+    else if (last_drop < arrival + 130 || last_drop > arrival + 150)
+      fail($sformatf("west readies dropped %0d cycles after the successor reached bank 5, expected 130 to 150",
+                     last_drop - arrival));
+    else if (errors == errors_before)
+      $display("CHECK [flush slot] readies dropped once, %0d cycles after the successor of a resolved entry reached a pressed bank",
+               last_drop - arrival);
+    settle();
+
     all = pairs;
     foreach (empties[i])
       all.push_back(empties[i]);
     all.push_back(ceiling_queue);
     all.push_back(profile_queue);
+    all.push_back(flushed_queue);
     drain(all);
     settle();
   endtask

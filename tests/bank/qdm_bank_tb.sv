@@ -276,6 +276,7 @@ module qdm_bank_tb;
   response_t responses[$];
   int link_latency = 4;
   int checked[4];
+  longint response_driven = -1;
 
   always @(negedge clk) begin
     if (cycle > watchdog_cycles) begin
@@ -357,6 +358,7 @@ module qdm_bank_tb;
         lrsp_valid[responses[position].lane] = 1'b1;
         lrsp_entry[responses[position].lane*4 +: 4] = 4'(responses[position].entry);
         lrsp_next[responses[position].lane*17 +: 17] = 17'(responses[position].next);
+        response_driven = cycle;
       end
     end
     while (responses.size() != 0 && responses[0].due <= cycle)
@@ -808,6 +810,97 @@ module qdm_bank_tb;
     drain();
     read_all(fourth);
     dequeue(fourth, 3);
+    drain();
+
+    run_flush_request();
+    run_inject_shaper();
+  endtask
+
+  // a resolved entry whose queue gets no operation, while every slot holds an operation on the
+  // same macro, is offered to the flush scrub within 16 cycles of its successor and must raise
+  // slot_req after waiting 127 cycles. Its successor is on lrsp in cycle D, captured on the next
+  // edge and resolved on the one after, so the rise is seen from cycle D + 130 to D + 145.
+  task automatic run_flush_request();
+    int queue;
+    int filler;
+    longint driven;
+    longint risen;
+    longint granted;
+    queue = 40;
+    filler = 41;
+    label = "flush request";
+    idle(64);
+    enqueue(queue, 17'h12001, 0);
+    enqueue(queue, 17'h12002, 1);
+    enqueue(queue, 17'h12003, 2);
+    drain();
+    if (slot_req)
+      fail("slot_req high with no entry waiting");
+    response_driven = -1;
+    dequeue(queue, 1);
+    risen = -1;
+    for (int beat = 0; beat < 200 && risen < 0; beat++) begin
+      read_queue(filler, 1);
+      if (slot_req)
+        risen = cycle;
+    end
+    driven = response_driven;
+    if (driven < 0) begin
+      fail("no link-read response was given");
+    end else if (risen < 0) begin
+      fail($sformatf("slot_req still low %0d cycles after the successor of a resolved entry", cycle - driven));
+    end else if (risen < driven + 130 || risen > driven + 145) begin
+      fail($sformatf("slot_req rose %0d cycles after the successor, expected 130 to 145", risen - driven));
+    end else begin
+      $display("NOTE slot_req rose %0d cycles after the successor of a resolved entry", risen - driven);
+    end
+    repeat (4) begin
+      read_queue(filler, 1);
+      if (risen >= 0 && !slot_req)
+        fail("slot_req fell with every slot taken by a command");
+    end
+
+    // the empty slot takes the flush scrub, which writes the row
+    granted = -1;
+    for (int wait_slot = 0; wait_slot < 20; wait_slot++) begin
+      if (granted < 0 && slot_req)
+        granted = cycle;
+      idle(1);
+      if (granted >= 0 && slot_req)
+        fail("slot_req high after its grant");
+    end
+    if (granted < 0)
+      fail("no slot granted for the flush scrub");
+    dequeue(queue, 2);
+    drain();
+    dequeue(queue, 0);
+    read_all(queue);
+    drain();
+    if (slot_req)
+      fail("slot_req high with the flushed entry written");
+  endtask
+
+  // no refill and no new time stamp from an injection, with every slot from the profile set to
+  // the reads taken by a command so that no scrub visits the queue
+  task automatic run_inject_shaper();
+    int queue;
+    int filler;
+    queue = 301;
+    filler = 256;
+    label = "injection and the shaper";
+    write_profile(2, 12'h010, 11'h7FF);
+    set_profile(queue, 2);
+    fill(filler, 8);
+    tick = 1;
+    fill(filler, 60);
+    tick = 0;
+    fill(filler, 8);
+    configure(queue, INJECT_ERROR, (1 << 12) | (60 << 6) | 60, OK, 0);
+    read_all(queue);
+    fill(filler, 8);
+    read_all(queue);
+    enqueue(queue, 17'h13001, 3);
+    read_all(queue);
     drain();
   endtask
 
