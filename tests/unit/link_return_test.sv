@@ -76,6 +76,22 @@ module link_return_test;
   int most_on_lane;
   int most_in_all;
 
+  // Reads alternate between two lists per lane, and answers pop them in the same turn. The counts
+  // below show that each case of the two-cycle successor lookup was reached.
+  int pushes [LANES];
+  int pops [LANES];
+  int list_size [LANES][2];
+  longint lookup_cycle [LANES][2];
+  longint last_pop [LANES];
+  int run [LANES];
+  int longest_run [LANES];
+  int bypasses;
+  int lookup_pushes;
+  int lookup_links;
+  int back_to_back;
+  int strays;
+  int odd_strays;
+
   logic [63:0] state;
 
   function automatic logic [63:0] next_random(logic [63:0] value);
@@ -132,17 +148,39 @@ module link_return_test;
   endfunction
 
   // one cycle of traffic: answers due now, then new reads at the given rate and latency range
-  task automatic cycle(int issue_percent, int latency_low, int latency_high, bit issue_allowed, bit stray_allowed);
+  task automatic cycle(int issue_percent, int latency_low, int latency_high, bit issue_allowed, bit stray_allowed,
+                       int lanes = LANES);
+    int popped_single [LANES];
     expect_lrsp_valid = '0;
     lrd_rsp_valid = '0;
     relay_valid = '0;
     for (int lane = 0; lane < LANES; lane++) begin
+      popped_single[lane] = -1;
       if (answers[lane].size() != 0 && answers[lane][0].due <= now) begin
         read_t answer;
         answer = answers[lane].pop_front();
         lrd_rsp_valid[lane] = 1'b1;
         lrd_rsp_next[lane*CELL_WIDTH +: CELL_WIDTH] = answer.next;
         if (answer.counted) begin
+          int list;
+          list = pops[lane] % 2;
+          if (list_size[lane][list] == 1) begin
+            popped_single[lane] = list;
+          end else begin
+            lookup_cycle[lane][list] = now + 1;
+          end
+          list_size[lane][list]--;
+          pops[lane]++;
+          if (last_pop[lane] == now - 1) begin
+            back_to_back++;
+            run[lane]++;
+          end else begin
+            run[lane] = 1;
+          end
+          if (run[lane] > longest_run[lane]) begin
+            longest_run[lane] = run[lane];
+          end
+          last_pop[lane] = now;
           expect_lrsp_valid[answer.pair / 16][lane] = 1'b1;
           expect_lrsp_entry[lane*ENTRY_WIDTH +: ENTRY_WIDTH] = ENTRY_WIDTH'(answer.pair % 16);
           expect_lrsp_next[lane*CELL_WIDTH +: CELL_WIDTH] = answer.next;
@@ -157,6 +195,10 @@ module link_return_test;
         lrd_rsp_valid[lane] = 1'b1;
         lrd_rsp_next[lane*CELL_WIDTH +: CELL_WIDTH] = CELL_WIDTH'(below(1 << 17));
         dropped++;
+        strays++;
+        if (pops[lane] % 2 == 1) begin
+          odd_strays++;
+        end
       end
     end
     for (int pair = 0; pair < PAIRS; pair++) begin
@@ -165,7 +207,7 @@ module link_return_test;
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (issue_allowed && below(100) < issue_percent) begin
+      if (issue_allowed && lane < lanes && below(100) < issue_percent) begin
         int pair;
         pair = below(PAIRS);
         for (int tries = 0; tries < PAIRS && pair_busy[pair]; tries++) begin
@@ -191,6 +233,21 @@ module link_return_test;
           read.next = CELL_WIDTH'(below(1 << 17));
           read.counted = 1'b1;
           answers[lane].push_back(read);
+          begin
+            int list;
+            list = pushes[lane] % 2;
+            if (popped_single[lane] == list) begin
+              bypasses++;
+            end
+            if (lookup_cycle[lane][list] == now) begin
+              lookup_pushes++;
+              if (list_size[lane][list] == 1) begin
+                lookup_links++;
+              end
+            end
+            list_size[lane][list]++;
+            pushes[lane]++;
+          end
           pair_busy[pair] = 1;
           pair_free_at[pair] = 64'h7FFF_FFFF_FFFF_FFFF;
           outstanding[lane]++;
@@ -231,23 +288,60 @@ module link_return_test;
       end
       outstanding[lane] = 0;
     end
+    clear_lists();
     for (int pair = 0; pair < PAIRS; pair++) begin
       pair_busy[pair] = 0;
     end
+    // reads offered during the reset are neither sent nor kept
     for (int n = 0; n < cycles; n++) begin
-      cycle(0, 1, 1, 1'b0, 1'b1);
+      cycle(50, 1, 1, 1'b1, 1'b1);
       if (lrsp_valid != '0) begin
         fail("link-read response to a bank in reset");
       end
     end
     port_reset_n = 1'b1;
-    cycle(0, 1, 1, 1'b0, 1'b1);
+    cycle(50, 1, 1, 1'b1, 1'b1);
     reset_n = 1'b1;
-    cycle(0, 1, 1, 1'b0, 1'b1);
     check_lrsp = 1'b1;
+    cycle(0, 1, 1, 1'b0, 1'b1);
     // answers to reads from before the reset, with nothing outstanding
     while (answers[0].size() != 0 || answers[1].size() != 0 || answers[2].size() != 0 || answers[3].size() != 0) begin
       cycle(0, 1, 1, 1'b0, 1'b1);
+    end
+  endtask
+
+  function automatic void clear_lists();
+    for (int lane = 0; lane < LANES; lane++) begin
+      pushes[lane] = 0;
+      pops[lane] = 0;
+      list_size[lane][0] = 0;
+      list_size[lane][1] = 0;
+      lookup_cycle[lane][0] = -1;
+      lookup_cycle[lane][1] = -1;
+      last_pop[lane] = -2;
+      run[lane] = 0;
+    end
+  endfunction
+
+  // every lane issues in every cycle at one latency, so answers come back to back once the first is due
+  task automatic steady(int latency, int cycles, int lanes);
+    int shortest;
+    for (int lane = 0; lane < LANES; lane++) begin
+      longest_run[lane] = 0;
+    end
+    for (int n = 0; n < cycles; n++) begin
+      cycle(100, latency, latency, 1'b1, 1'b0, lanes);
+    end
+    drain();
+    shortest = cycles;
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (longest_run[lane] < shortest) begin
+        shortest = longest_run[lane];
+      end
+    end
+    if (shortest != cycles) begin
+      fail($sformatf("latency %0d: a lane answered %0d cycles back to back, expected %0d", latency, shortest,
+                     cycles));
     end
   endtask
 
@@ -270,10 +364,17 @@ module link_return_test;
     dropped = 0;
     most_on_lane = 0;
     most_in_all = 0;
+    bypasses = 0;
+    lookup_pushes = 0;
+    lookup_links = 0;
+    back_to_back = 0;
+    strays = 0;
+    odd_strays = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       outstanding[lane] = 0;
       last_due[lane] = 0;
     end
+    clear_lists();
     for (int pair = 0; pair < PAIRS; pair++) begin
       pair_busy[pair] = 0;
       pair_free_at[pair] = 0;
@@ -313,6 +414,25 @@ module link_return_test;
     end
     long_lane = most_on_lane;
     long_all = most_in_all;
+    drain();
+
+    // back to back on every lane at each latency from 1 to 15, then on one lane with over 100 reads
+    // outstanding, then on all four at latency 28
+    for (int latency = 1; latency <= 15; latency++) begin
+      steady(latency, 200, LANES);
+    end
+    most_on_lane = 0;
+    steady(120, 600, 1);
+    if (most_on_lane < 100) begin
+      fail($sformatf("at most %0d reads outstanding on lane 0 at latency 120", most_on_lane));
+    end
+    steady(28, 400, LANES);
+
+    // sparse reads, so that stray answers meet empty lanes after both even and odd counts of answers
+    for (int n = 0; n < 4000; n++) begin
+      cycle(8, 1, 3, 1'b1, 1'b1);
+    end
+    drain();
 
     // core resets with reads outstanding, between bursts of long latency
     for (int pulse = 1; pulse <= 6; pulse++) begin
@@ -328,7 +448,12 @@ module link_return_test;
 
     $display("link_return: %0d checks, %0d answers routed, %0d dropped, at most %0d reads outstanding on a lane and %0d in all, %0d errors",
              checks, routed, dropped, long_lane, long_all, errors);
-    if (errors != 0 || long_all != PAIRS || long_lane < 100 || dropped == 0) begin
+    $display("link_return: %0d answers back to back, %0d stray (%0d after an odd count of answers)", back_to_back,
+             strays, odd_strays);
+    $display("link_return: %0d pops of one read with a push onto its list, %0d pushes during a lookup (%0d onto the read looked up)",
+             bypasses, lookup_pushes, lookup_links);
+    if (errors != 0 || long_all != PAIRS || long_lane < 100 || dropped == 0 || odd_strays == 0 || bypasses == 0
+        || lookup_pushes == 0 || lookup_links == 0) begin
       $fatal(1, "link_return: FAIL");
     end
     $display("link_return: PASS");
