@@ -247,13 +247,22 @@ the clock tree is read with ideal clocks and is only indicative.
      - 78 result files identical to the signed-off build
    * - `top-route-18`_
      - qdm_top
-     - GDS, whole sign-off (PASS), M7 at full capacity in global route (branch m7-adjust)
+     - GDS, whole sign-off (PASS), M7 at full capacity in global route (branch m7-adjust, lost; the change is fd15179)
      - +0.020
      - 0.000
      - +0.008 (FF)
      - 0 (global), 0 markers (detailed)
      - DRC group passes
      - 2,764 um2 of top cells (sign-off's cell_area_um2)
+   * - `relayout-19`_
+     - both
+     - bank: GDS, whole sign-off (PASS); top: in progress (see the record)
+     - bank +0.029
+     - bank 0.000
+     - bank +0.005 (FF)
+     - bank 0
+     - bank DRC group passes
+     - bank 24,508 cells after synthesis; top 26,490 (13,532 before the repairs)
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -279,6 +288,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-grt-16: top-grt-16.rst
 .. _rebuild-17: rebuild-17.rst
 .. _top-route-18: top-route-18.rst
+.. _relayout-19: relayout-19.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

@@ -157,4 +157,9 @@ ECO revision
 
 Setup +19.8 ps (lwr_valid[1] output setup +58.1 ps), hold +8.0 ps, IR drop 1.34% on VDD and 1.30%
 on VSS. The figures of both sign-off runs and the layout pictures of the new base and its
-revision are committed on branch m7-adjust (afb5fd0), with the flow change.
+revision were committed on branch m7-adjust (afb5fd0), with the flow change.
+
+Branch m7-adjust did not survive the replacement of the build machine, so its commits are gone.
+The two flow changes were made again on main in commit fd15179, with the skip extended to the
+closure stage, for the relayout of issue 25's repairs (run relayout-19). The figures above stand
+as this run's record.

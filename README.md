@@ -3,10 +3,14 @@
 Queue-descriptor store for a switch traffic manager: 4,096 queues in eight hardened bank
 partitions (`qdm_bank`, eight two-port SRAMs each) under `qdm_top`, in ASAP7 at 850 MHz. Four
 enqueue and four dequeue lanes enter on the west edge; dequeue responses, link writes, link
-reads and credit adjustments leave on the east edge. Both levels give SIGNOFF PASS, and flat timing
-across them passes (run top-route-15). The ECO revision, built by script on that base, gives
-SIGNOFF PASS at both levels and meets its own targets. The design is **not signed off as a
-release**: the bank's mutant bar is missed at a release run, in both revisions (see Open).
+reads and credit adjustments leave on the east edge.
+
+The RTL was repaired at both levels for four faults (row writes of pending-head entries on a busy
+macro, slot grants under a backlog, link-read routing at long latencies, near-dequeue RETRY), and
+both levels are being laid out again from it (run relayout-19). The repaired bank gives SIGNOFF
+PASS. The repaired top has not reached sign-off yet, nor has the ECO revision on its base. The
+figures of the top and of the ECO revision below are those of run top-route-15, built from the RTL
+before the repairs. The design is **not signed off** (see Open).
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -14,23 +18,25 @@ release**: the bank's mutant bar is missed at a release run, in both revisions (
 
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
-| `qdm_bank` | routed, GDS | **SIGNOFF PASS** (28 groups), again on the bank rebuilt in run top-route-11. `signoff run --release` fails on mutants only: the design's own bench catches 24 of 30 (80%, 85% needed), run top-route-13 | runs/bank-signoff-3, commit cf2d70c; runs/top-route-11; runs/top-route-13 |
-| `qdm_top` | rebuilt from bank views that carry the input transition limit, clock nets from M4; routed, three closure rounds, a repair on its own extraction, Vt swaps for setup and hold, one register moved off a tree net and hold mended on the extraction of its route, GDS with the banks merged | **SIGNOFF PASS** (29 groups) on run top-route-15's database. `signoff run --release` fails on levels only, because the bank's release run fails | runs/top-route-15, commit 0c574a1 |
-| `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (run top-route-12). `signoff run --release` fails on mutants only, as the base bank | runs/top-route-12, runs/top-route-13 (records f22fde4, e987161) |
-| `qdm_top_eco` | `make eco-top` on run top-route-15's base: link-write pins to the north edge's eastern half, 144 cells added, none moved, one detailed route, GDS | **SIGNOFF PASS** (30 groups) | runs/top-route-15 (ECO revision), commit 0c574a1 |
+| `qdm_bank` | repaired RTL: routed, GDS | **SIGNOFF PASS** (29 groups) | runs/relayout-19 |
+| `qdm_top` | repaired RTL: laid out again (run relayout-19, see its record for the stage reached). Before the repairs: routed, three closure rounds, a repair on its own extraction, Vt swaps for setup and hold, GDS with the banks merged | repaired RTL: not run. Before the repairs: **SIGNOFF PASS** (29 groups) on run top-route-15's database | runs/relayout-19; runs/top-route-15, commit 0c574a1 |
+| `qdm_bank_eco` | the base bank, unchanged | repaired RTL: not run. Before the repairs: **SIGNOFF PASS** (run top-route-12) | runs/top-route-12, runs/top-route-13 |
+| `qdm_top_eco` | `make eco-top` on the base: link-write pins to the north edge's eastern half | repaired RTL: not run. Before the repairs: **SIGNOFF PASS** (30 groups), 144 cells added, none moved | runs/top-route-15 (ECO revision), commit 0c574a1 |
 
-RTL freeze: the RTL is frozen as of commit bb95a74 and unchanged since. After freeze an RTL
-change needs a reason from a report, a review or a failing test, named in its commit.
+RTL freeze: the RTL was frozen at commit bb95a74. The freeze was lifted for the four repairs
+alone, each commit naming its item: f9b4530 (row writes), ce33150 (slot grants), 14a0d92 and
+ca948ad (link-read return), ae0c34c (near-dequeue RETRY). Any other RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 ## Targets
 
 | target | measured | run, commit |
 |---|---|---|
-| 4 enqueues and 4 dequeues per cycle | 4.000 and 4.000 | bench `workload`, runs/bank-signoff-3 and runs/top-route-10 (records a7a4808, 1521d09) |
+| 4 enqueues and 4 dequeues per cycle | 4.000 and 4.000, with every queue of a bank in one macro pair | bench `workload`, sign-off of the repaired bank, runs/relayout-19 |
 | dequeue latency at most 11 cycles | 11 | same runs |
-| bank setup at SS, func (slack at least 0) | +29.2 ps | runs/bank-route-2, 141e5a5; signed off in runs/bank-signoff-3 |
-| bank hold at FF, func and shift | +7.5 ps | same |
-| bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | runs/bank-route-2 (record 522633e) |
+| bank setup at SS, func (slack at least 0) | +28.5 ps | sign-off of the repaired bank, runs/relayout-19 |
+| bank hold at FF, func and shift | +5.1 ps | same |
+| bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | same |
 | top setup at SS, func and shift | +13.8 ps | runs/top-route-15, commit 0c574a1 |
 | top hold at FF, func and shift | +5.2 ps (after three Vt swaps to slower cells, one of them on the extraction after the register move; +0.2 ps without it in run top-route-14) | runs/top-route-15, commit 0c574a1 |
 | ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | all met: 140 pins from x = 488.1 to 501.9 um, 144 added and 0 moved (0.708% of the top, 0% of the bank); setup +15.7 ps, hold +5.2 ps | `make -C checks eco-targets` and sign-off on runs/top-route-15 (ECO revision), commit 0c574a1 |
@@ -40,13 +46,13 @@ change needs a reason from a report, a review or a failing test, named in its co
 | top clock slew and port-register skew | the clocks group passes (16 of 16) after one register moved off a tree net (60.4 ps at TT before, limit 60); port registers -36.2 to +49.4 ps about the sinks' mean in the flow (limit 58.8) | runs/top-route-14, commit 3ecaeea |
 | top global route overflow | 22 (6 in top-route-9, 367 in top-route-8); the detailed route ends with no marker | runs/top-route-14, commit 3ecaeea |
 | SLVT at most 25% of instances | bank 7.9%, top 1.4% | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
-| bank about 21,000 cells | 23,558 synthesised with SHAPER_PROFILES 16 (corrected plan) | runs/bank-synth-first, c270bd9 |
+| bank about 21,000 cells | 24,508 synthesised with SHAPER_PROFILES 16 (corrected plan; 23,558 before the repairs) | runs/relayout-19 |
 | 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
 | bank clock against the top's registers | banks at 543.6 to 587.4 ps, top registers at 551.0 ps mean (36.5 ps, limit 50) | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
 | flat timing across both levels | passes at SS and FF in both modes: setup +19.2 ps at func SS, hold +1.9 ps at FF (an input port path), slew at the banks' first cells at most 266.2 ps (1,266 ps on top-route-13) | `make -C checks flat-sta` on runs/top-route-15, commit 0c574a1 |
 | scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | not yet run on the final databases | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb, `make -C tests/scan scan-eco` on the ECO revision's |
-| line and branch coverage at least 90% | 100% and 99.0% | runs/bank-signoff-3 (record a7a4808) |
-| mutants 26 of 30 and 14 of 20 in control | bank 26 and 20 (24 and 19 by the design's own bench, which binds at a release), top 26 and 19 | runs/bank-signoff-3, runs/top-route-10 (records a7a4808, 1521d09) |
+| line and branch coverage at least 90% | bank 100% and 99.1% | sign-off of the repaired bank, runs/relayout-19 |
+| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (24 by the design's own bench, which binds at a release) | sign-off of the repaired bank, runs/relayout-19 |
 
 Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) are estimates.
 
