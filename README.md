@@ -64,53 +64,41 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 - Clock leaf nets still take M2 and M3 near their registers (up to 47 um on one leaf net);
   only the tree nets above the leaves keep to M4 and up. With clock nets from M4, no trunk net
   went over 300 ps, so the trunk stage added no repeater in run top-route-14.
-- The bank's release bar on mutants: 24 of 30 by the design's own bench, against 26. The six
-  survivors were read in the RTL, and none of these readings is a proof. Survivors 14 and 20 need
-  bank time at or past 2^22 ticks. The bank counts at most one tick a cycle and no port sets the
-  time, so a run needs 4,194,304 cycles. The top bench runs about 16,400 cycles a second (about
-  256 s), and the bank's own bench, which catches both, took 47.7 s for that run alone, against 40
-  s for all runs. The `ecc` run injects a double error in codeword 0 after a pending-head row
-  write and single errors just after a row write, at the SRAM model's storage, and the second
-  catches survivor 14 only with the time stamp's high bits set. An upset there can also set a
-  stored time stamp's high bits, but every operation that parks a queue samples the bank's time
-  first, so the entry's row write carries the low time again. Survivor 18 changes `notice_index`
-  only while `notice_valid` is low during initialisation, and the reconciler reads no notice field
-  then. Survivor 2 changes the reset value of the pending-head entries' waiting flags, which every
-  allocation sets before they are read. Survivor 23 frees an entry that still waits for its link
-  read, but an entry leaves the tag compare only once its head has arrived, on the edge that
-  clears the flag. Survivor 24 lets the row write choose an entry again in the cycle after it was
-  chosen, which happens only when no other entry is eligible, and that second choice finds the
-  entry already written. A scratch probe of the pending-head tables (not committed) saw the state
-  that survivor 23 needs in none of the twelve runs, and the state of survivor 24 11,815 times
-  with no write following. No run can be added, because the bench already has twelve, the most
-  that sign-off allows. The bench gained a test of a fix held in a busy bank while another bank's
-  failing fix goes out, which catches control mutant 96 (19 of 20 in control). The bank's release
-  run in run top-route-13 fails on this bar alone (80%, 85% needed).
-- Global route of the top keeps 22 overflow (review finding R12, open): 24 global-route cells
-  one track over, most of them vertical over the lower-row banks of the third and fourth columns,
-  on the notice buses that run down to the reconciler in the south margin. The detailed route
-  ends with no marker (run top-route-14). With the reconciler in the north margin, where the
-  channel plan puts notices, global route keeps 4 (run top-grt-16, not routed, not taken). That
-  move also put one clock tap beyond a bank from its leaves, which cost 539 hold buffers against 97.
-  With the tap beside its leaves, hold takes 92 buffers and the overflow is 25, so the move gains
-  nothing stable.
-- Run top-route-18, on branch m7-adjust and not yet in main, gives the M7 layer its full
-  capacity in global route (M7 has no cell pin at the top, and every overflow cell lay over a
-  bank). Global route ends with no overflow, the first detailed route with no marker, and
-  sign-off of that top passes (29 groups) with setup +19.8 ps, hold +8.0 ps at FF and IR drop
-  1.34% on VDD and 1.30% on VSS, and the targets pass. Its ECO revision gives SIGNOFF PASS (30
-  groups) and meets the ECO targets (144 added, 0 moved). Flat timing on that base fails at FF by
-  0.5 ps on one path from u_bank5 notice_waiting into u_reconciler waiting_relay[5], which the
-  top through the bank's view reads at +12.6 ps, so main keeps run top-route-15's flow until
-  that path is closed at its cause.
+- The repaired top is not signed off: run relayout-19 lays it out from the repaired RTL, and its
+  sign-off, the project's checks on it (targets, flat timing, the scan shift of the final
+  databases) and the ECO revision on its base follow. Until then the top's figures above are run
+  top-route-15's, on the RTL before the repairs.
+- The top's own logic is 26,490 cells after synthesis, against the plan's 15,000 and 13,532
+  before the repairs, within the limit of 30,000. The link-read return alone is 15,366 cells: it
+  keeps a 7-bit successor for each of the 128 pending-head entries of the eight banks, so that
+  responses reach their entries at any link-read latency, in two lists per lane for timing.
+- The bank's release bar on mutants: 24 of 30 by the design's own bench, against 26 (draw of the
+  repaired bank, run relayout-19). The six survivors were read in the RTL, and none of these
+  readings is a proof. Survivors 13 and 20 need bank time at or past 2^22 ticks. The bank counts
+  at most one tick a cycle and no port sets the time, so a run needs 4,194,304 cycles, against
+  about 16,400 cycles a second of the top bench and 40 s for all runs; the bank's own bench
+  catches both. Survivor 18 changes `notice_index` only while `notice_valid` is low during
+  initialisation, and the reconciler reads no notice field then. Survivor 1 changes the reset
+  value of the pending-head entries' waiting flags, which every allocation sets before they are
+  read. Survivor 23 frees an entry that still waits for its link read, but an entry's waiting flag
+  and its pending head are set by one allocation and cleared by one arrival, with no retire
+  between (a scratch probe saw no such state in the twelve runs). Survivor 25 lets the row write's
+  copy choose an entry again in the cycle after it was chosen; the entry is then no longer
+  visible and no write follows. No run can be added, because the bench already has twelve, the
+  most that sign-off allows.
+- Global route overflow (review finding R12): the flow now gives M7 its full capacity in global
+  route (commit fd15179). In run top-route-18, on the RTL before the repairs, that took the
+  overflow from 22 to 0 with a clean first detailed route and a passing sign-off; flat timing on
+  that base failed at FF by 0.5 ps on one path from u_bank5 notice_waiting into the reconciler,
+  which the top through the bank's view read at +12.6 ps (the view's clock-to-output arc about 7
+  ps slower than the flat bank, partly from the 27 ps clock transition it assumes). The relayout's
+  own global route and flat timing are the figures that will count.
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
-- Release: `signoff run --release` fails at `qdm_bank` on the mutants bar alone (run
-  top-route-13; the bank is unchanged since), and at `qdm_top` on levels alone, because the bank's
-  release run fails; every other bar of the top, mutants and DRC included, passed on run
-  top-route-15's top. In the ECO revision, `qdm_bank_eco` fails on mutants alone (run
-  top-route-13), so `qdm_top_eco`'s release run, pointed at that report, fails on levels alone
-  (run top-route-15). **The design is not signed off as a release.**
+- Release: `signoff run --release` failed at `qdm_bank` on the mutants bar alone and at `qdm_top`
+  on levels alone before the repairs (runs top-route-13 and top-route-15). The repaired bank's
+  design bench still catches 24 of 30, so its release run will fail on that bar. **The design is
+  not signed off as a release.**
 - `make signoff` from an empty build/ has not run in one go. Every stage of the results above was
   run by make from committed scripts, stage after stage, over several sessions. The top alone took
   5 h 50 min from synthesis to the end of its swap stage in run top-route-14, seven detailed
