@@ -560,6 +560,9 @@ list, that a walk counts the list of its notice, that every dropped cell is
 in a credit adjustment, and that no state stops with a queue paused
 (deadlock).
 
+The table gives ``make model`` at four threads (run relayout-19). A run that ends in a
+counterexample stops at a state count that depends on the order of its threads.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 36 18 12 8
@@ -573,85 +576,85 @@ in a credit adjustment, and that no state stops with a queue paused
      - none (design)
      - no error
      - 18,201,632
-     - 263 s
+     - 138 s
    * - ``pipeline-r1``
      - no merge in refill (R1)
      - length
-     - 1,558,321
-     - 8 s
+     - 1,499,779
+     - 10 s
    * - ``pipeline-r2``
      - entry not in the tag compare (R2)
      - length
-     - 11,597,333
-     - 89 s
+     - 13,337,471
+     - 116 s
    * - ``pipeline-r3-read``
      - RETRY at the read stage (R3)
      - RETRY after an answer
-     - 14,749,287
-     - 194 s
+     - 15,249,465
+     - 116 s
    * - ``pipeline-r3-latency6``
      - link-read latency up to 6 (R3)
      - RETRY after an answer
-     - 12,397,902
-     - 106 s
+     - 15,103,957
+     - 114 s
    * - ``pipeline-r8``
      - forwarded codeword 0 acts (R8)
      - error acted on twice
-     - 11,786,775
-     - 91 s
+     - 12,986,342
+     - 94 s
    * - ``pipeline-drain-entry-only``
      - entry kept six cycles after its row write, results into the
        entry only (S1)
      - drained macro
-     - 13,463,597
-     - 115 s
+     - 14,544,061
+     - 122 s
    * - ``pipeline-elapsed``
      - elapsed from the stored stamp (S2)
      - credit
-     - 765,185
-     - 5 s
+     - 821,735
+     - 4 s
    * - ``pipeline-entry-word0``
      - entry holds codeword 0 only (S3)
      - pointer check
-     - 10,961,682
-     - 87 s
+     - 11,748,506
+     - 80 s
    * - ``pipeline-acts-prepare``
      - error action decided in prepare (M1)
      - error acted on twice
-     - 11,768,223
-     - 94 s
+     - 13,963,331
+     - 107 s
    * - ``pipeline-response-entry``
      - head filled from a resolved entry kept six cycles after its row
        write (M2)
      - head
-     - 14,354,716
-     - 130 s
+     - 14,881,394
+     - 104 s
    * - ``pipeline-near-dequeue``
      - no RETRY behind a dequeue (M4)
      - pending head returned
-     - 1,306,737
-     - 10 s
+     - 920,174
+     - 4 s
    * - ``pipeline-same-edge``
      - row write beside its own write-back (M5)
      - drained macro
-     - 12,354,079
-     - 105 s
+     - 14,842,040
+     - 138 s
    * - ``pipeline-forward5``
      - forwarding five ahead (M6)
      - length
-     - 7,517,177
-     - 59 s
+     - 8,566,652
+     - 56 s
    * - ``pipeline-drain2``
      - entry compared in prepare and kept two cycles after its row
        write (M7)
      - length
-     - 13,129,099
-     - 117 s
+     - 15,076,576
+     - 109 s
    * - ``pipeline-tag-prepare``
      - entry compared in prepare (M7)
      - length
-     - 12,335,238
-     - 107 s
+     - 15,128,722
+     - 111 s
    * - ``reconcile``
      - none (design)
      - no error
@@ -660,32 +663,32 @@ in a credit adjustment, and that no state stops with a queue paused
    * - ``reconcile-push``
      - notice pushed, length zeroed at the error (S4)
      - length
-     - 7,476
+     - 1,082
      - 0 s
    * - ``reconcile-push-deadlock``
      - as above, one fault per queue (S4)
      - deadlock
-     - 24,532
-     - 0 s
+     - 181,561
+     - 1 s
    * - ``reconcile-word1-kept``
      - codeword 1 error re-encoded (S5)
      - wrong profile
-     - 204
+     - 320
      - 0 s
    * - ``reconcile-fail-zeroes``
      - failing fix clears the list (M8)
      - unreported cells
-     - 11,677
+     - 28,034
      - 0 s
    * - ``reconcile-length-one``
      - enqueue on empty sets length 1 (M9)
      - unreported cells
-     - 5,950
+     - 3,461
      - 0 s
    * - ``reconcile-no-rewalk``
      - no second walk (M10)
      - length
-     - 19,970
+     - 36,074
      - 0 s
 
 A result other than "no error" names the check that failed. For a failing
