@@ -59,5 +59,30 @@ not legalise (DPL-0036).
 Top layout
 ----------
 
-``make top-swap TOP_CORES=8`` started from the bank's views at 05:47 and had not ended when this
-record was written.
+``make top-swap TOP_CORES=8`` ran from the bank's views (picture of the placed top:
+relayout-19_top_place.png). With the bank's routed views the placed top read -147.2 ps, on a west
+port's ready path through the steer's arbitration (-6.2 ps against the CI bank). The tree stage's
+repair left one endpoint failing, u_link_return lrsp_valid[5] at -51.9 ps (an lrd_rsp input path
+to a register that global placement put far along the south margin). Global route then ended
+with congestion::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1063343        399417           37.56%             6 /  0 / 5990
+    M4             1018524        302209           29.67%             6 /  0 / 5875
+    M6             1109823        340551           30.69%             7 /  1 / 31697
+    M7             2641009        360380           13.65%             1 /  6 / 1664
+    Total          7550859       1812045           24.00%            22 / 18 / 45553
+    [INFO GRT-0018] Total wirelength: 1159788 um
+
+against no overflow and 665,883 um in run top-route-18. The overflow is horizontal, along the
+south margin, where the link return's 15,000 cells lie in a strip 13 um tall and 500 um long and
+its successor table's trees run along it. The run was stopped there. The die's area is a locked
+goal (126,000 to 127,000 um2), so no margin can grow for the return.
+
+Next
+----
+
+The link-read return goes back to a FIFO per lane, of 32 places, and the west ports limit the
+dequeues outstanding on each lane to what that FIFO holds, so that every response still reaches
+its entry at any latency. At the normal latency no ready drops for it, and the top returns to
+about its former size. The top is then laid out again from its synthesis.
