@@ -133,6 +133,8 @@ module qdm_top
   logic [2*LANES-1:0] head_taken;
   logic config_hold;
   logic slot_hold;
+  logic [LANES-1:0] answer_done;
+  logic [LANES-1:0] read_done;
 
   qdm_west_ports u_west (
     .clk(clk),
@@ -146,6 +148,8 @@ module qdm_top
     .deq_valid(deq_valid),
     .deq_ready(deq_ready),
     .deq_qid(deq_qid),
+    .answer_done(answer_done),
+    .read_done(read_done),
     .bank_ready(bank_ready),
     .config_hold(config_hold),
     .slot_hold(slot_hold),
@@ -690,13 +694,17 @@ module qdm_top
     .relay_addr(lrd_relay_addr),
     .relay_entry(lrd_relay_entry),
     .relay_bank(lrd_relay_bank),
+    .answer_valid(rsp_relay_valid),
+    .answer_cfg(rsp_relay_cfg),
     .lrd_req_valid(lrd_req_valid_register[LANES-1:0]),
     .lrd_req_addr(lrd_req_addr[LANES*CELL_WIDTH-1:0]),
     .lrd_rsp_valid(lrd_rsp_valid[LANES-1:0]),
     .lrd_rsp_next(lrd_rsp_next[LANES*CELL_WIDTH-1:0]),
     .lrsp_valid(lrsp_valid),
     .lrsp_entry(lrsp_entry),
-    .lrsp_next(lrsp_next)
+    .lrsp_next(lrsp_next),
+    .answer_done(answer_done),
+    .read_done(read_done)
   );
 
   // reconciler, with link-read lane 4 and the credit adjustments

@@ -1,6 +1,8 @@
 module qdm_west_ports
   import qdm_pkg::*;
-(
+#(
+  parameter int DEQUEUE_LIMIT = 32
+) (
   input  logic clk,
   input  logic reset_n,
   input  logic port_reset_n,
@@ -12,6 +14,8 @@ module qdm_west_ports
   input  logic [LANES-1:0] deq_valid,
   output logic [LANES-1:0] deq_ready,
   input  logic [LANES*QID_WIDTH-1:0] deq_qid,
+  input  logic [LANES-1:0] answer_done,
+  input  logic [LANES-1:0] read_done,
   input  logic [BANKS-1:0] bank_ready,
   input  logic config_hold,
   input  logic slot_hold,
@@ -45,11 +49,47 @@ module qdm_west_ports
     end
   end
 
+  // Dequeues outstanding per lane, from acceptance until the end seen at the east edge reaches
+  // this register. Each lane's link reads in flight belong to such dequeues, so a limit of
+  // DEQUEUE_LIMIT keeps the link-read list of the lane from overflowing at any latency. Ready
+  // assumes, as the lane does, that a beat arrives whenever ready is high.
+  localparam int COUNT_WIDTH = $clog2(DEQUEUE_LIMIT + 1);
+
+  logic [LANES-1:0] answer_seen;
+  logic [LANES-1:0] read_seen;
+  logic [LANES-1:0][COUNT_WIDTH-1:0] outstanding;
+  logic [LANES-1:0][COUNT_WIDTH-1:0] remaining;
+  logic [LANES-1:0] room;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      answer_seen <= '0;
+      read_seen <= '0;
+    end else begin
+      answer_seen <= answer_done;
+      read_seen <= read_done;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_count
+    assign remaining[lane] = outstanding[lane] - COUNT_WIDTH'(answer_seen[lane]) - COUNT_WIDTH'(read_seen[lane]);
+    assign room[lane] = remaining[lane] + COUNT_WIDTH'(deq_ready[lane]) < COUNT_WIDTH'(DEQUEUE_LIMIT);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        outstanding[lane] <= '0;
+      end else begin
+        outstanding[lane] <= remaining[lane] + COUNT_WIDTH'(deq_valid[lane] && deq_ready[lane]);
+      end
+    end
+  end
+
   logic [2*LANES-1:0] allow;
 
   always_comb begin
     allow = {2*LANES{ports_open && reset_n && !slot_hold}};
     allow[LANES] = ports_open && reset_n && !slot_hold && !config_hold;
+    allow[2*LANES-1:LANES] = allow[2*LANES-1:LANES] & room;
   end
 
   // enqueue lane 0 also carries the configuration flag

@@ -45,6 +45,8 @@ module steer_test;
     .deq_valid    (deq_valid),
     .deq_ready    (deq_ready),
     .deq_qid      (deq_qid),
+    .answer_done  (deq_valid & deq_ready),
+    .read_done    ('0),
     .bank_ready   (bank_ready),
     .config_hold  (config_hold),
     .slot_hold    (slot_hold),
