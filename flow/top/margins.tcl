@@ -48,29 +48,8 @@ proc into_margin {block modules x_min x_max y_min y_max} {
 }
 
 into_margin $block {u_lwr_merge} $west $east [expr {$upper_top + $inset}] [expr {[$core yMax] - $inset}]
-into_margin $block {u_lrd_merge u_link_return} $west $east \
+into_margin $block {u_lrd_merge u_link_return u_reconciler} $west $east \
   [expr {[$core yMin] + $inset}] [expr {$lower_bottom - $inset}]
-
-# The reconciler selects among the eight banks' notice buses. Spread over the margin's width with
-# the link return beside it, that select missed setup by 237 ps at placement, so its cells go into
-# the margin's east end, between u_bank7's west edge and the die's east margin, where its credit
-# adjustments and lane-4 link reads leave. Each cell keeps its order along the die.
-set span [expr {$east - [$core xMin]}]
-set corner_west [expr {$east - [ord::microns_to_dbu 108.0]}]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[lindex [split [$inst getName] /] 0] ne "u_reconciler" || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set x [expr {$corner_west + ($x - [$core xMin]) * ($east - $corner_west - [[$inst getMaster] getWidth]) / $span}]
-  set height [expr {$lower_bottom - $inset - [$core yMin] - $inset}]
-  set y [expr {[$core yMin] + $inset + ($y % $height) - ($y % $height) % 270}]
-  set y [expr {min($y, $lower_bottom - $inset - [[$inst getMaster] getHeight])}]
-  $inst setLocation $x $y
-  incr moved
-}
-utl::info FLW 973 "$moved instances of u_reconciler moved into the margin's east end"
 
 # bank outputs get their buffers once the cells are placed, then every crossing its driver
 source [file join [file dirname [info script]] bank_buffers.tcl]
