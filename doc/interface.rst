@@ -161,8 +161,15 @@ release is active and until every bank has finished its initialisation.
 Each lane holds up to two requests and offers them to their banks in order.
 Its ``ready`` for the next cycle is low when, after an edge and not counting
 a beat accepted at it, the lane still holds two requests, or still holds one
-while its ``ready`` was high. ``deq_ready[0]`` is also low for one cycle
-after a configuration beat is granted to its bank. Every ``enq_ready`` and
+while its ``ready`` was high. ``deq_ready[k]`` for the next cycle is also
+low when, after an edge and not counting a beat accepted at it, dequeue lane
+*k* has 32 dequeues outstanding, or 31 while its ``ready`` was high. A
+dequeue is outstanding from its acceptance until two cycles after its answer
+leaves on ``rsp`` lane *k* without a link read, or until three cycles after
+the response to its link read is on ``lrd_rsp`` lane *k*. At rated traffic
+this limit acts only at a link-read latency of 19 cycles or more (see Link
+memory). ``deq_ready[0]`` is also low for one cycle after a configuration
+beat is granted to its bank. Every ``enq_ready`` and
 ``deq_ready`` is low for one cycle, at most once for each slot request of a
 bank, when the steer makes room for that slot (see Bank partition ports).
 
@@ -254,7 +261,9 @@ following of it, and its behaviour is specified only under them.
 The block never issues a link write and a link read of the same address in
 one cycle unless the list itself is corrupt. At a link-read latency of 5
 cycles or more every function still holds, and a dequeue issued in the
-cycle of the previous answer for its queue may be answered RETRY.
+cycle of the previous answer for its queue may be answered RETRY. Each
+dequeue lane keeps at most 32 link reads outstanding, and above a latency of
+18 cycles its ``deq_ready`` limits the dequeues to that (see Handshakes).
 
 Credit adjustments
 ------------------
@@ -682,9 +691,10 @@ answered on the east pins in cycle 11.
 A link-read response in the top's ``lrd_rsp`` port register on edge *r* is
 captured by the bank on edge *r*\ +1 and reaches the prepare stage of an
 operation whose prepare register loads on edge *r*\ +2. The top keeps, per
-dequeue lane, the ``{bank, entry}`` of every outstanding link read in
-request order and routes each response by it, at any latency. A response
-that arrives with nothing outstanding is dropped.
+dequeue lane, the ``{bank, entry}`` of every outstanding link read in a list
+of 32 in request order and routes each response by it. The lane's dequeue
+limit keeps the list from overflowing at any latency. A response that
+arrives with nothing outstanding is dropped.
 
 ``slot_req`` is a level, high while the bank holds a fix, owes a polled
 notice or has a forced scrub due, and when a resolved pending-head entry

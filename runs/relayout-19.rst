@@ -85,4 +85,6 @@ Next
 The link-read return goes back to a FIFO per lane, of 32 places, and the west ports limit the
 dequeues outstanding on each lane to what that FIFO holds, so that every response still reaches
 its entry at any latency. At the normal latency no ready drops for it, and the top returns to
-about its former size. The top is then laid out again from its synthesis.
+about its former size (commit 9bbbed3: 17,342 cells after synthesis). The reconciler keeps its
+former place along the south margin (commit 2a16edc). ``make top-swap TOP_CORES=8`` started
+again from the top's synthesis at 06:41.

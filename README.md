@@ -25,7 +25,7 @@ before the repairs. The design is **not signed off** (see Open).
 
 RTL freeze: the RTL was frozen at commit bb95a74. The freeze was lifted for the four repairs
 alone, each commit naming its item: f9b4530 (row writes), ce33150 (slot grants), 14a0d92 and
-ca948ad (link-read return), ae0c34c (near-dequeue RETRY). Any other RTL change needs a reason
+ca948ad, 9bbbed3 (link-read return), ae0c34c (near-dequeue RETRY). Any other RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
 ## Targets
@@ -68,10 +68,13 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   sign-off, the project's checks on it (targets, flat timing, the scan shift of the final
   databases) and the ECO revision on its base follow. Until then the top's figures above are run
   top-route-15's, on the RTL before the repairs.
-- The top's own logic is 26,490 cells after synthesis, against the plan's 15,000 and 13,532
-  before the repairs, within the limit of 30,000. The link-read return alone is 15,366 cells: it
-  keeps a 7-bit successor for each of the 128 pending-head entries of the eight banks, so that
-  responses reach their entries at any link-read latency, in two lists per lane for timing.
+- The top's own logic is 17,342 cells after synthesis (13,532 before the repairs), within the
+  limit of 30,000. A first mend of the link-read return, a list through the 128 pending-head
+  entries, was exact at any latency but took the top to 26,490 cells and overflowed global route
+  45,553 times along the south margin (run relayout-19). The return now keeps 32 reads per lane,
+  and each dequeue lane's ready limits its outstanding dequeues to that, which acts only at a
+  link-read latency of 19 cycles or more. A count below zero, which only a fault elsewhere could
+  cause, is not guarded and would hold that lane's ready low until reset.
 - The bank's release bar on mutants: 24 of 30 by the design's own bench, against 26 (draw of the
   repaired bank, run relayout-19). The six survivors were read in the RTL, and none of these
   readings is a proof. Survivors 13 and 20 need bank time at or past 2^22 ticks. The bank counts
