@@ -256,11 +256,12 @@ the clock tree is read with ideal clocks and is only indicative.
      - 2,764 um2 of top cells (sign-off's cell_area_um2)
    * - `relayout-19`_
      - both
-     - bank: GDS, whole sign-off (PASS); top: global route, stopped on its overflow
-     - bank +0.029; top -0.052 after the tree
+     - bank: GDS, whole sign-off (PASS); top with the two-list return: global route, stopped on
+       its overflow; top with the FIFO return: global route, detailed route running
+     - bank +0.029; top +0.010 at global route
      - bank 0.000
      - bank +0.005 (FF)
-     - bank 0; top 45,553 (global)
+     - bank 0; top 45,553 and then 0 (global)
      - bank DRC group passes
      - bank 24,508 cells after synthesis; top 26,490 (13,532 before the repairs)
 

@@ -1,5 +1,5 @@
 relayout-19: both levels again from the repaired RTL
-===================================================
+====================================================
 
 The repairs of the issue on row writes, slot grants, link-read routing and near-dequeue RETRY
 change the bank (items 1 and 4, commits f9b4530 and ae0c34c) and the top (items 2 and 3, commits
@@ -88,3 +88,19 @@ its entry at any latency. At the normal latency no ready drops for it, and the t
 about its former size (commit 9bbbed3: 17,342 cells after synthesis). The reconciler keeps its
 former place along the south margin (commit 2a16edc). ``make top-swap TOP_CORES=8`` started
 again from the top's synthesis at 06:41.
+
+==================================  ====================  ====================
+top, from synthesis                 two lists per lane    FIFO and lane limit
+==================================  ====================  ====================
+cells after synthesis               26,490                17,342
+cells placed                        not kept              21,489
+placed worst slack (ideal clocks)   -147.2 ps             -73.5 ps
+after the tree stage's repair       -51.9 ps              +9.3 ps, hold +10.0
+global route overflow               45,553                0
+global route wire length            1,159,788 um          713,846 um
+after global route's repair         not reached           +10.1 ps, hold +10.0
+==================================  ====================  ====================
+
+The placed worst path of the second run is an input, lrd_rsp_valid[3] into its lane FIFO's read
+pointer, which the tree stage's repair mended. Global route ended with no overflow on any layer,
+and the first detailed route started at 07:00.
