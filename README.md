@@ -52,7 +52,7 @@ from a report, a review or a failing test, named in its commit.
 | flat timing across both levels | passes at SS and FF in both modes: setup +19.2 ps at func SS, hold +1.9 ps at FF (an input port path), slew at the banks' first cells at most 266.2 ps (1,266 ps on top-route-13) | `make -C checks flat-sta` on runs/top-route-15, commit 0c574a1 |
 | scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | not yet run on the final databases | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb, `make -C tests/scan scan-eco` on the ECO revision's |
 | line and branch coverage at least 90% | bank 100% and 99.1% | sign-off of the repaired bank, runs/relayout-19 |
-| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (24 by the design's own bench, which binds at a release) | sign-off of the repaired bank, runs/relayout-19 |
+| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (24 by the design's own bench, which binds at a release), top 27 and 18 | sign-off of the repaired bank, runs/relayout-19; top from `make ci` on a clean clone of 5f652f0 |
 
 Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) are estimates.
 
