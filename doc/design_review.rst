@@ -143,7 +143,7 @@ Plan review
      - Command buses that drop off at each column, one tick wire, link
        writes and notices in the north margin, link reads and fixes in the
        south margin, spine cells in a band.
-     - Open: the merges and the reconciler are moved into the margins after
+     - Closed: the merges and the reconciler are moved into the margins after
        global placement and the banks leave M6 open between their own
        wires (runs top-route-1 and top-route-2). With the east margin
        widened to 24 um, global route keeps 635 overflow after ten rounds,
@@ -167,8 +167,13 @@ Plan review
        notices, global route keeps 4, and the notice buses' M7 demand moves
        to the upper row (run top-grt-16, judged at global route and not
        routed). With one clock tap of that run moved beside its leaves,
-       the same change keeps 25, so the 4 is no stable gain. No global
-       route without overflow has been reached
+       the same change keeps 25, so the 4 is no stable gain. The 22 were
+       M7 wires over the banks that detailed routing placed with no marker,
+       held back by a 15% capacity adjustment on M7, which carries no cell
+       pin at the top. With M7 at its full capacity global route ends with
+       no overflow (run top-route-18), and so does the top of the repaired
+       RTL, with 713,846 um of wire and a first detailed route with no
+       marker (run relayout-19)
    * - R13
      - minor
      - The eight macros take 66.9 of 100 um, leaving four pin channels of

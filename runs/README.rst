@@ -257,11 +257,11 @@ the clock tree is read with ideal clocks and is only indicative.
    * - `relayout-19`_
      - both
      - bank: GDS, whole sign-off (PASS); top with the two-list return: global route, stopped on
-       its overflow; top with the FIFO return: global route, detailed route running
+       its overflow; top with the FIFO return: first detailed route with no marker, closure running
      - bank +0.029; top +0.010 at global route
      - bank 0.000
      - bank +0.005 (FF)
-     - bank 0; top 45,553 and then 0 (global)
+     - bank 0; top 45,553 and then 0 (global), 0 markers (detailed)
      - bank DRC group passes
      - bank 24,508 cells after synthesis; top 26,490 (13,532 before the repairs)
 

@@ -103,4 +103,6 @@ after global route's repair         not reached           +10.1 ps, hold +10.0
 
 The placed worst path of the second run is an input, lrd_rsp_valid[3] into its lane FIFO's read
 pointer, which the tree stage's repair mended. Global route ended with no overflow on any layer,
-and the first detailed route started at 07:00.
+and the first detailed route ended with no marker after 42 min 45 s (19.1 GB at its peak); the
+stage's final report reads setup +17.5 ps and hold -10.0 ps, which the closure rounds that
+follow repair. Review finding R12 is closed on this route.

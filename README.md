@@ -44,7 +44,7 @@ from a report, a review or a failing test, named in its commit.
 | top DRC and LVS | DRC pass on 266 of 1,326 windows; LVS traced to cell pins passes, and the detailed route ends with no marker | runs/top-route-11 (record 6dfe1a8) |
 | top slew | no pin over its limit at SS, TT or FF, the bank views' data inputs (320 ps) now among them; the least margin is u_bank7 clk, 37.8 ps against its 57 ps at SS | sign-off of runs/top-route-15, commit 0c574a1 |
 | top clock slew and port-register skew | the clocks group passes (16 of 16) after one register moved off a tree net (60.4 ps at TT before, limit 60); port registers -36.2 to +49.4 ps about the sinks' mean in the flow (limit 58.8) | runs/top-route-14, commit 3ecaeea |
-| top global route overflow | 22 (6 in top-route-9, 367 in top-route-8); the detailed route ends with no marker | runs/top-route-14, commit 3ecaeea |
+| top global route overflow | 0, and the first detailed route ends with no marker (22 with M7 at 85% in run top-route-14) | runs/relayout-19, repaired RTL |
 | SLVT at most 25% of instances | bank 7.9%, top 1.4% | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
 | bank about 21,000 cells | 24,508 synthesised with SHAPER_PROFILES 16 (corrected plan; 23,558 before the repairs) | runs/relayout-19 |
 | 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
@@ -89,13 +89,11 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   copy choose an entry again in the cycle after it was chosen; the entry is then no longer
   visible and no write follows. No run can be added, because the bench already has twelve, the
   most that sign-off allows.
-- Global route overflow (review finding R12): the flow now gives M7 its full capacity in global
-  route (commit fd15179). In run top-route-18, on the RTL before the repairs, that took the
-  overflow from 22 to 0 with a clean first detailed route and a passing sign-off; flat timing on
-  that base failed at FF by 0.5 ps on one path from u_bank5 notice_waiting into the reconciler,
-  which the top through the bank's view read at +12.6 ps (the view's clock-to-output arc about 7
-  ps slower than the flat bank, partly from the 27 ps clock transition it assumes). The relayout's
-  own global route and flat timing are the figures that will count.
+- Flat timing of the top before the repairs with M7 at full capacity (run top-route-18) failed at
+  FF by 0.5 ps on one path from u_bank5 notice_waiting into the reconciler, which the top through
+  the bank's view read at +12.6 ps: the view's clock-to-output arc is about 7 ps slower than the
+  flat bank, partly from the 27 ps clock transition it assumes. Flat timing of the relayout is
+  not yet run.
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
 - Release: `signoff run --release` failed at `qdm_bank` on the mutants bar alone and at `qdm_top`
