@@ -23,6 +23,10 @@ before the repairs. The design is **not signed off** (see Open).
 | `qdm_bank_eco` | the base bank, unchanged | repaired RTL: not run. Before the repairs: **SIGNOFF PASS** (run top-route-12) | runs/top-route-12, runs/top-route-13 |
 | `qdm_top_eco` | `make eco-top` on the base: link-write pins to the north edge's eastern half | repaired RTL: not run. Before the repairs: **SIGNOFF PASS** (30 groups), 144 cells added, none moved | runs/top-route-15 (ECO revision), commit 0c574a1 |
 
+The earlier layouts needed no ECO script or metal change outside the flow: every repair, swap and
+move of the top is a flow stage that names no instance, and runs again on the new layout. The only
+ECO script is the ECO revision's (eco/), which is redone on the new base.
+
 RTL freeze: the RTL was frozen at commit bb95a74. The freeze was lifted for the four repairs
 alone, each commit naming its item: f9b4530 (row writes), ce33150 (slot grants), 14a0d92 and
 ca948ad, 9bbbed3 (link-read return), ae0c34c (near-dequeue RETRY). Any other RTL change needs a reason
