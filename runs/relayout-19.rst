@@ -33,6 +33,9 @@ move (cells, area, wire length and the workload's window), and passed once runs/
 carried them. Its mutants group passed with the two bench tests of commit c0b7dc7; without them
 the bank caught 24 of 30.
 
+``make -C tests/scan bank-final`` traced the four chains of the final database against the flow's
+chain report and shifted 512 bits through each with none wrong (1,188 and 1,189 flops, 22 s).
+
 Top placement
 -------------
 

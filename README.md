@@ -54,7 +54,7 @@ from a report, a review or a failing test, named in its commit.
 | 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
 | bank clock against the top's registers | banks at 543.6 to 587.4 ps, top registers at 551.0 ps mean (36.5 ps, limit 50) | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
 | flat timing across both levels | passes at SS and FF in both modes: setup +19.2 ps at func SS, hold +1.9 ps at FF (an input port path), slew at the banks' first cells at most 266.2 ps (1,266 ps on top-route-13) | `make -C checks flat-sta` on runs/top-route-15, commit 0c574a1 |
-| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | not yet run on the final databases | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb, `make -C tests/scan scan-eco` on the ECO revision's |
+| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops traced against the chain report and shifted 512 bits each with none wrong; the top's and the ECO revision's final databases not yet run | `make -C tests/scan bank-final` on the repaired bank's 6_final.odb (run relayout-19); `scan-sim` adds the swap stage's 6_final.odb, `scan-eco` the ECO revision's |
 | line and branch coverage at least 90% | bank 100% and 99.1% | sign-off of the repaired bank, runs/relayout-19 |
 | mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (24 by the design's own bench, which binds at a release), top 27 and 18 | sign-off of the repaired bank, runs/relayout-19; top from `make ci` on a clean clone of 5f652f0 |
 
