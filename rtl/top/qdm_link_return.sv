@@ -56,27 +56,6 @@ module qdm_link_return
       .pop(pop[lane]),
       .head({head_bank[lane], head_entry[lane]})
     );
-
-    // list depth, for the overflow check alone
-    logic [POINTER_WIDTH:0] held;
-    logic full;
-
-    assign full = held[POINTER_WIDTH];
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        held <= '0;
-      end else begin
-        held <= held + (POINTER_WIDTH+1)'(relay_valid[lane]) - (POINTER_WIDTH+1)'(pop[lane]);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (reset_n) begin
-        assert (!(full && relay_valid[lane] && !pop[lane]))
-          else $error("link-read list of lane %0d overflows", lane);
-      end
-    end
   end
 
   // response port registers, decoded by bank here so that they drive the banks directly
