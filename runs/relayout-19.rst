@@ -82,6 +82,21 @@ south margin, where the link return's 15,000 cells lie in a strip 13 um tall and
 its successor table's trees run along it. The run was stopped there. The die's area is a locked
 goal (126,000 to 127,000 um2), so no margin can grow for the return.
 
+Gate-level simulation
+---------------------
+
+``signoff run signoff/qdm_bank_eco.toml -j 5`` on the repaired bank, with the FIFO return of
+commit 9bbbed3 in the top's RTL, failed its gatesim group on all 24 runs::
+
+    FAIL  gatesim      0 of 24 items passed, 611 s
+        fail synth/test=workload: fails from seed3, ones: %Error: qdm_link_return.sv:77: Assertion
+        failed in qdm_tb.dut.u_link_return.g_list[0]: link-read list of lane 0 overflows
+
+The return's overflow assertion read a depth counter that, from a random or all-ones start, read
+full at the first edge, before the core reset's synchroniser had released. The counter fed
+nothing else, and the synthesised top holds no trace of it, so commit 22b30d5 takes both out; the
+unit test keeps its own check (with 8 places it fails on misrouted answers).
+
 Next
 ----
 
