@@ -257,7 +257,7 @@ the clock tree is read with ideal clocks and is only indicative.
    * - `relayout-19`_
      - both
      - bank: GDS, whole sign-off (PASS); top with the two-list return: global route, stopped on
-       its overflow; top with the FIFO return: first detailed route with no marker, closure running
+       its overflow; top with the FIFO return: first detailed route with no marker, first closure round; restarted from synthesis for commit 22b30d5
      - bank +0.029; top +0.010 at global route
      - bank 0.000
      - bank +0.005 (FF)

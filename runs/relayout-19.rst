@@ -123,4 +123,10 @@ The placed worst path of the second run is an input, lrd_rsp_valid[3] into its l
 pointer, which the tree stage's repair mended. Global route ended with no overflow on any layer,
 and the first detailed route ended with no marker after 42 min 45 s (19.1 GB at its peak); the
 stage's final report reads setup +17.5 ps and hold -10.0 ps, which the closure rounds that
-follow repair. Review finding R12 is closed on this route.
+follow repair. Review finding R12 is closed on this route. The first closure round mended hold
+to +5.1 ps with 144 buffers and changed 1,835 nets.
+
+That run was stopped in the first closure round's detailed route, because commit 22b30d5 (below)
+changed the top's RTL. Without the assertion's counter ABC maps the top differently (45,859 lines
+of the netlist differ, for the same logic), so a database of the earlier RTL would not be rebuilt
+from the committed files. ``make top-swap TOP_CORES=8`` started again from synthesis at 08:04.
