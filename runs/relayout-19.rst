@@ -129,4 +129,5 @@ to +5.1 ps with 144 buffers and changed 1,835 nets.
 That run was stopped in the first closure round's detailed route, because commit 22b30d5 (below)
 changed the top's RTL. Without the assertion's counter ABC maps the top differently (45,859 lines
 of the netlist differ, for the same logic), so a database of the earlier RTL would not be rebuilt
-from the committed files. ``make top-swap TOP_CORES=8`` started again from synthesis at 08:04.
+from the committed files. ``make top-swap TOP_CORES=8`` started again from synthesis at 08:04:
+17,664 cells after synthesis, placed worst slack -21.3 ps.
