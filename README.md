@@ -72,8 +72,8 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   sign-off, the project's checks on it (targets, flat timing, the scan shift of the final
   databases) and the ECO revision on its base follow. Until then the top's figures above are run
   top-route-15's, on the RTL before the repairs.
-- The top's own logic is 17,664 cells after synthesis (13,532 before the repairs; 17,342 with the assertion that 22b30d5 took out), within the
-  limit of 30,000. A first mend of the link-read return, a list through the 128 pending-head
+- The top's own logic is 17,664 cells after synthesis (13,532 before the repairs, 17,342 with
+  the assertion that 22b30d5 took out), within the limit of 30,000. A first mend of the link-read return, a list through the 128 pending-head
   entries, was exact at any latency but took the top to 26,490 cells and overflowed global route
   45,553 times along the south margin (run relayout-19). The return now keeps 32 reads per lane,
   and each dequeue lane's ready limits its outstanding dequeues to that, which acts only at a
