@@ -130,4 +130,6 @@ That run was stopped in the first closure round's detailed route, because commit
 changed the top's RTL. Without the assertion's counter ABC maps the top differently (45,859 lines
 of the netlist differ, for the same logic), so a database of the earlier RTL would not be rebuilt
 from the committed files. ``make top-swap TOP_CORES=8`` started again from synthesis at 08:04:
-17,664 cells after synthesis, placed worst slack -21.3 ps.
+17,664 cells after synthesis, placed worst slack -21.3 ps, +11.1 ps after the tree stage's
+repair, and a global route with no overflow (733,454 um) at +11.3 ps and hold +10.0 ps after its
+repair.
