@@ -31,7 +31,8 @@ mutants, all / control   26 / 20 of 30 / 20   26 / 18 of 30 / 20
 The first sign-off of this bank failed its record group only, on the figures that the repairs
 move (cells, area, wire length and the workload's window), and passed once runs/signoff.csv
 carried them. Its mutants group passed with the two bench tests of commit c0b7dc7; without them
-the bank caught 24 of 30.
+the bank caught 24 of 30. Sign-off ran again on the final RTL of commit 22b30d5 (the bench holds
+the top's RTL) and gives SIGNOFF PASS (29 groups) with the same figures.
 
 ``make -C tests/scan bank-final`` traced the four chains of the final database against the flow's
 chain report and shifted 512 bits through each with none wrong (1,188 and 1,189 flops, 22 s).
