@@ -32,7 +32,8 @@ The first sign-off of this bank failed its record group only, on the figures tha
 move (cells, area, wire length and the workload's window), and passed once runs/signoff.csv
 carried them. Its mutants group passed with the two bench tests of commit c0b7dc7; without them
 the bank caught 24 of 30. Sign-off ran again on the final RTL of commit 22b30d5 (the bench holds
-the top's RTL) and gives SIGNOFF PASS (29 groups) with the same figures.
+the top's RTL) and gives SIGNOFF PASS (29 groups) with the same figures. The ECO revision's bank,
+the same bank, gives SIGNOFF PASS (30 groups) on that RTL.
 
 ``make -C tests/scan bank-final`` traced the four chains of the final database against the flow's
 chain report and shifted 512 bits through each with none wrong (1,188 and 1,189 flops, 22 s).
@@ -133,4 +134,7 @@ of the netlist differ, for the same logic), so a database of the earlier RTL wou
 from the committed files. ``make top-swap TOP_CORES=8`` started again from synthesis at 08:04:
 17,664 cells after synthesis, placed worst slack -21.3 ps, +11.1 ps after the tree stage's
 repair, and a global route with no overflow (733,454 um) at +11.3 ps and hold +10.0 ps after its
-repair.
+repair. The first detailed route ended with no marker after 47 min 26 s (19.2 GB). On its
+extraction the first closure round read setup -29.8 ps and hold -6.5 ps, mended them to +7.0 ps
+(u_lrd_merge relay_data[31]) and +5.2 ps, and was routing again when this record was last
+written (09:17).

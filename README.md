@@ -8,7 +8,8 @@ reads and credit adjustments leave on the east edge.
 The RTL was repaired at both levels for four faults (row writes of pending-head entries on a busy
 macro, slot grants under a backlog, link-read routing at long latencies, near-dequeue RETRY), and
 both levels are being laid out again from it (run relayout-19). The repaired bank gives SIGNOFF
-PASS. The repaired top has not reached sign-off yet, nor has the ECO revision on its base. The
+PASS, in both revisions. The repaired top has not reached sign-off yet, nor has the ECO revision
+of the top on its base. The
 figures of the top and of the ECO revision below are those of run top-route-15, built from the RTL
 before the repairs. The design is **not signed off** (see Open).
 
@@ -20,7 +21,7 @@ before the repairs. The design is **not signed off** (see Open).
 |---|---|---|---|
 | `qdm_bank` | repaired RTL: routed, GDS | **SIGNOFF PASS** (29 groups) | runs/relayout-19 |
 | `qdm_top` | repaired RTL: laid out again (run relayout-19, see its record for the stage reached). Before the repairs: routed, three closure rounds, a repair on its own extraction, Vt swaps for setup and hold, GDS with the banks merged | repaired RTL: not run. Before the repairs: **SIGNOFF PASS** (29 groups) on run top-route-15's database | runs/relayout-19; runs/top-route-15, commit 0c574a1 |
-| `qdm_bank_eco` | the base bank, unchanged | repaired RTL: not run. Before the repairs: **SIGNOFF PASS** (run top-route-12) | runs/top-route-12, runs/top-route-13 |
+| `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) on the repaired RTL | runs/relayout-19 |
 | `qdm_top_eco` | `make eco-top` on the base: link-write pins to the north edge's eastern half | repaired RTL: not run. Before the repairs: **SIGNOFF PASS** (30 groups), 144 cells added, none moved | runs/top-route-15 (ECO revision), commit 0c574a1 |
 
 The earlier layouts needed no ECO script or metal change outside the flow: every repair, swap and
