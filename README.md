@@ -9,9 +9,8 @@ The RTL was repaired at both levels for four faults (row writes of pending-head 
 macro, slot grants under a backlog, link-read routing at long latencies, near-dequeue RETRY), and
 both levels are being laid out again from it (run relayout-19). The repaired bank gives SIGNOFF
 PASS, in both revisions. The repaired top has not reached sign-off yet, nor has the ECO revision
-of the top on its base. The
-figures of the top and of the ECO revision below are those of run top-route-15, built from the RTL
-before the repairs. The design is **not signed off** (see Open).
+of the top on its base. The figures of the top and of its ECO revision below are those of run
+top-route-15, built from the RTL before the repairs. The design is **not signed off** (see Open).
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
