@@ -136,5 +136,6 @@ from the committed files. ``make top-swap TOP_CORES=8`` started again from synth
 repair, and a global route with no overflow (733,454 um) at +11.3 ps and hold +10.0 ps after its
 repair. The first detailed route ended with no marker after 47 min 26 s (19.2 GB). On its
 extraction the first closure round read setup -29.8 ps and hold -6.5 ps, mended them to +7.0 ps
-(u_lrd_merge relay_data[31]) and +5.2 ps, and was routing again when this record was last
-written (09:17).
+(u_lrd_merge relay_data[31]) and +5.2 ps, and its detailed route ended with no marker (database
+closure/round1.odb at 09:54). The second round changed 55 nets and was routing when this record
+was last written (09:57).
