@@ -12,7 +12,7 @@ module qdm_buffer_manager (
   output logic [84:0] lrd_rsp_next
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 32;
 
   logic [16:0] memory [131072];
   logic [4:0] due_valid [DEPTH];

@@ -230,6 +230,7 @@ module qdm_tb;
   // bank slots: the earliest each request can take, one per bank per cycle in acceptance and
   // lane order, and the slot of the last dequeue answered without RETRY, seen at the answers
   longint bank_slot_next[8];
+  longint lane_slot_next[2 * LANES];
   longint answered_slot[QUEUES];
   longint near_retries = 0;
 
@@ -715,11 +716,15 @@ module qdm_tb;
                      rsp_valid, lwr_valid, lrd_req_valid, cadj_valid));
   endfunction
 
-  function automatic longint bank_slot(int bank, longint edge_index);
+  // a request also waits behind the earlier request of its own lane
+  function automatic longint bank_slot(int bank, longint edge_index, int lane_index);
     longint slot = edge_index + 2;
     if (slot < bank_slot_next[bank])
       slot = bank_slot_next[bank];
+    if (slot < lane_slot_next[lane_index])
+      slot = lane_slot_next[lane_index];
     bank_slot_next[bank] = slot + 1;
+    lane_slot_next[lane_index] = slot + 1;
     return slot;
   endfunction
 
@@ -746,7 +751,7 @@ module qdm_tb;
           expected.beat = cfg_present_beat;
           expected.opcode = opcode;
           expected.field = data & 7;
-          slot_low = bank_slot(bank, edge_index);
+          slot_low = bank_slot(bank, edge_index, 0);
           slot_high = edge_index + 2 + BEAT_DELAY + stall_allowance;
           if (slot_high < slot_low)
             slot_high = slot_low;
@@ -765,7 +770,7 @@ module qdm_tb;
         end else if (qid == watched) begin
           write_t expected;
           expected.accepted = edge_index;
-          expected.slot = bank_slot(qid & 7, edge_index);
+          expected.slot = bank_slot(qid & 7, edge_index, lane);
           expected.qid = qid;
           expected.link = watched_cells.size() != 0;
           expected.optional = 1;
@@ -781,7 +786,7 @@ module qdm_tb;
           write_t expected;
           now_bounds(edge_index + 6, edge_index + 6 + stall_allowance, now_low, now_high);
           expected.accepted = edge_index;
-          expected.slot = bank_slot(qid & 7, edge_index);
+          expected.slot = bank_slot(qid & 7, edge_index, lane);
           expected.qid = qid;
           expected.optional = 0;
           enqueue(qid, enq_present_cell[lane], expected.slot, now_low, now_high, expected.link, expected.address,
@@ -805,7 +810,7 @@ module qdm_tb;
           first_accept_after_reset = edge_index;
         now_bounds(edge_index + 6, edge_index + 6 + stall_allowance, now_low, now_high);
         expected.accepted = edge_index;
-        expected.slot = bank_slot(qid & 7, edge_index);
+        expected.slot = bank_slot(qid & 7, edge_index, LANES + lane);
         expected.qid = qid;
         dequeue(qid, edge_index, expected.slot, latency, now_low, now_high, expected.status, expected.pointer,
                 expected.sign, expected.link, expected.address, expected.sensitive, expected.near,
@@ -907,6 +912,8 @@ module qdm_tb;
       cell_live[c] = 0;
     for (int b = 0; b < 8; b++)
       bank_slot_next[b] = 0;
+    for (int lane = 0; lane < 2 * LANES; lane++)
+      lane_slot_next[lane] = 0;
     walk_last_valid = 0;
   endfunction
 
@@ -2901,8 +2908,8 @@ module qdm_tb;
       test_name = "workload";
     if (!$value$plusargs("lrd_latency=%d", latency))
       latency = 1;
-    if (latency < 1 || latency > 15) begin
-      fail($sformatf("link-read latency %0d outside 1 to 15", latency));
+    if (latency < 1 || latency > 31) begin
+      fail($sformatf("link-read latency %0d outside 1 to 31", latency));
       latency = 1;
     end
     if (!$value$plusargs("trace=%d", traced))
@@ -2931,6 +2938,8 @@ module qdm_tb;
       fresh_index[b] = 0;
       bank_slot_next[b] = 0;
     end
+    for (int lane = 0; lane < 2 * LANES; lane++)
+      lane_slot_next[lane] = 0;
     for (int lane = 0; lane < LANES; lane++)
       press_serial[lane] = 0;
     for (int i = 0; i < 8; i++)
