@@ -179,6 +179,25 @@ proc tree_driver {net} {
   return ""
 }
 
+# A tree buffer whose only load moved away is removed, and so is each buffer above it that is
+# left without a load. Its net would keep a driver alone, which the detailed router stops on
+# (DRT-0222, clkbuf_3_3_0_clk_regs and clkbuf_5_17_0_clk_regs in run relayout-19).
+proc drop_idle_buffers {net} {
+  while {[llength [$net getBTerms]] == 0 && [$net getITermCount] == 1} {
+    set inst [tree_driver $net]
+    if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+      return
+    }
+    set above [[$inst findITerm A] getNet]
+    set name [$inst getName]
+    set net_name [$net getName]
+    delete_instance $name
+    delete_net $net_name
+    utl::info FLW 994 "$name removed, its only load moved"
+    set net $above
+  }
+}
+
 # port clock pins below each tree buffer, keyed by the buffer's name
 proc ports_below {} {
   set below {}
@@ -226,6 +245,9 @@ proc retap_late_branches {} {
       continue
     }
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
     set input [[$inst findITerm A] getNet]
     set here [get_pins $name/A]
     lassign [[$inst findITerm A] getAvgXY] found x y
@@ -265,6 +287,7 @@ proc retap_late_branches {} {
       $name [llength $pins] $latest [$input getName] [$best getName] $best_gain]
     disconnect_pin [$input getName] $here
     connect_pin [$best getName] $here
+    drop_idle_buffers $input
     incr moved
   }
   utl::info FLW 972 "$moved tree buffers fed from higher in the tree"
