@@ -79,49 +79,52 @@ report_port_clocks
 report_worst_slack -max
 report_worst_slack -min
 
-set setup_target 5.0
-set hold_floor [expr {min([worst min], 5.0)}]
-set swapped 0
-while {[worst max] < $setup_target && $swapped < 20} {
-  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-  set best ""
-  set best_delay 0.0
-  set previous_arrival 0.0
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    set delay [expr {$arrival - $previous_arrival}]
-    set previous_arrival $arrival
-    if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} inst] || $inst eq ""} {
-      continue
+proc mend_setup {target hold_floor} {
+  set swapped 0
+  while {[worst max] < $target && $swapped < 20} {
+    set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+    set best ""
+    set best_delay 0.0
+    set previous_arrival 0.0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set delay [expr {$arrival - $previous_arrival}]
+      set previous_arrival $arrival
+      if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} inst] || $inst eq ""} {
+        continue
+      }
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      if {![string match *_ASAP7_75t_L $master] || [string match DFF* $master] || [string match SDF* $master]} {
+        continue
+      }
+      set twin [get_lib_cells -quiet */[string range $master 0 end-1]SL]
+      if {$twin ne "" && $delay > $best_delay} {
+        set best $inst
+        set best_delay $delay
+      }
     }
-    set master [get_property [get_lib_cells -of_objects $inst] name]
-    if {![string match *_ASAP7_75t_L $master] || [string match DFF* $master] || [string match SDF* $master]} {
-      continue
+    if {$best eq ""} {
+      utl::warn FLW 990 "no LVT cell left on the worst path"
+      break
     }
-    set twin [get_lib_cells -quiet */[string range $master 0 end-1]SL]
-    if {$twin ne "" && $delay > $best_delay} {
-      set best $inst
-      set best_delay $delay
+    set name [get_full_name $best]
+    set master [get_property [get_lib_cells -of_objects $best] name]
+    set twin [string range $master 0 end-1]SL
+    replace_cell $best $twin
+    if {[worst min] < $hold_floor} {
+      replace_cell $best $master
+      utl::warn FLW 991 "$name keeps $master, $twin would break hold"
+      break
     }
+    utl::info FLW 992 [format "%s: %s to %s, worst setup %.1f ps" $name $master $twin [worst max]]
+    incr swapped
   }
-  if {$best eq ""} {
-    utl::warn FLW 990 "no LVT cell left on the worst path"
-    break
-  }
-  set name [get_full_name $best]
-  set master [get_property [get_lib_cells -of_objects $best] name]
-  set twin [string range $master 0 end-1]SL
-  replace_cell $best $twin
-  if {[worst min] < $hold_floor} {
-    replace_cell $best $master
-    utl::warn FLW 991 "$name keeps $master, $twin would break hold"
-    break
-  }
-  utl::info FLW 992 [format "%s: %s to %s, worst setup %.1f ps" $name $master $twin [worst max]]
-  incr swapped
+  utl::info FLW 993 "$swapped cells swapped to SLVT"
 }
-utl::info FLW 993 "$swapped cells swapped to SLVT"
+
+set setup_target 5.0
+mend_setup $setup_target [expr {min([worst min], 5.0)}]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -252,13 +255,181 @@ proc rehang_tree_registers {} {
   return [lsort -unique $changed]
 }
 
+# A register whose clock pin slews over 50 ps at SS gets a tree buffer halfway from its leaf
+# buffer. u_west answer_seen[0] lay 107 um from clkbuf_leaf_80_clk_regs, no other leaf nearer,
+# with 75.8 ps here and 70.8 ps at TT in sign-off against its 60 (run relayout-19). No other
+# register's clock pin passed 40 ps.
+set ::far_slew_limit 50.0
+
+proc buffer_far_registers {} {
+  set block [ord::get_db_block]
+  set far {}
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_clk_regs [$net getName]]} {
+      continue
+    }
+    set driver [tree_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew > $::far_slew_limit} {
+        lassign [$iterm getAvgXY] found x y
+        lappend far [list $net $pin $slew [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
+      }
+    }
+  }
+  set changed {}
+  set count 0
+  foreach register $far {
+    lassign $register net pin slew x y
+    set buffer clkbuf_far_$count
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $buffer -net_name clknet_far_$count
+    utl::info FLW 995 [format "%s: %.1f ps at SS, %s from %s" [get_full_name $pin] $slew $buffer [$net getName]]
+    lappend changed [$net getName] clknet_far_$count
+    incr count
+  }
+  utl::info FLW 996 "$count registers far from their leaf buffers buffered"
+  return $changed
+}
+
+# Two tree buffers in one row a few microns apart draw their current from the same stretch of
+# its rails. clkbuf_5_8_0_clk_regs and clkbuf_5_9_0_clk_regs, 5.4 um apart in a channel row,
+# gave the worst static drop, 1.54% on VSS against 1.5% (run relayout-19). The second of each
+# such pair moves two rows up, onto rails of its own, and placement legalises it.
+set ::buffer_spacing_um 8.0
+
+proc spread_tree_buffers {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_*_clk_regs [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  set buffers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers]
+  set rise [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set reach [ord::microns_to_dbu $::buffer_spacing_um]
+  set moved {}
+  foreach first $buffers {
+    if {[dict exists $moved [$first getName]]} {
+      continue
+    }
+    lassign [$first getLocation] first_x first_y
+    foreach second $buffers {
+      if {$second eq $first || [dict exists $moved [$second getName]]} {
+        continue
+      }
+      lassign [$second getLocation] second_x second_y
+      if {$second_y != $first_y || abs($second_x - $first_x) >= $reach} {
+        continue
+      }
+      $second setPlacementStatus PLACED
+      $second setLocation $second_x [expr {$second_y + $rise}]
+      dict set moved [$second getName] 1
+      utl::info FLW 997 [format "%s moved two rows up, %.1f um from %s" [$second getName] \
+        [ord::dbu_to_microns [expr {abs($second_x - $first_x)}]] [$first getName]]
+    }
+  }
+  utl::info FLW 998 "[dict size $moved] tree buffers moved off a shared rail"
+}
+
+# Port registers still more than 45 ps late on the extraction take faster tree buffers. From the
+# leaf up, each LVT buffer takes its SLVT twin, which has the same footprint and pins, until the
+# register is within 25 ps of the mean. The walk stops at a buffer whose swap gains less than
+# 1 ps against the mean (near the root every sink moves alike) or leaves a port register below it
+# more than 45 ps early. The reconciler's leaves, which no higher net lies within reach of, read
+# +66.1 ps here and +69.8 ps in sign-off against its 58.8 (u_reconciler cadj_delta[17], run
+# relayout-19), after the repair stage had estimated +48.4 ps before routing.
+proc speed_late_branches {} {
+  set block [ord::get_db_block]
+  set below [ports_below]
+  set swapped 0
+  foreach pin [port_clock_pins] {
+    set mean [mean_arrival [clock_sinks]]
+    if {[clk_arrival $pin] - $mean <= $::late_trigger} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    for {set depth 0} {$depth < 24 && [clk_arrival $pin] - $mean > $::late_target} {incr depth} {
+      set inst [tree_driver $net]
+      if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+      set master [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_L $master]} {
+        continue
+      }
+      set name [$inst getName]
+      set twin [string range $master 0 end-1]SL
+      set before [expr {[clk_arrival $pin] - $mean}]
+      replace_cell [get_cells $name] $twin
+      set mean [mean_arrival [clock_sinks]]
+      set earliest 0.0
+      if {[dict exists $below $name]} {
+        set earliest [tcl::mathfunc::min {*}[lmap other [dict get $below $name] {expr {[clk_arrival $other] - $mean}}]]
+      }
+      if {$earliest < -$::late_trigger || [clk_arrival $pin] - $mean > $before - 1.0} {
+        replace_cell [get_cells $name] $master
+        set mean [mean_arrival [clock_sinks]]
+        break
+      }
+      utl::info FLW 1017 [format "%s: %s to %s, %s at %+.1f ps" $name $master $twin [get_full_name $pin] \
+        [expr {[clk_arrival $pin] - $mean}]]
+      incr swapped
+    }
+  }
+  utl::info FLW 1018 "$swapped tree buffers swapped to SLVT for late port registers"
+}
+
+proc instance_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
 remove_fillers
 source $::env(FLOW_TOP)/route_layers.tcl
 widen_route_layers
 global_route -start_incremental
 set rehung [rehang_tree_registers]
+
+# late port registers, far registers and shared rails
+set places [instance_places $block]
+speed_late_branches
+report_port_clocks
+lappend rehung {*}[buffer_far_registers]
+spread_tree_buffers
+detailed_placement
+dict for {name place} [instance_places $block] {
+  if {[dict exists $places $name] && [dict get $places $name] eq $place} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend rehung [[$iterm getNet] getName]
+    }
+  }
+}
+set rehung [lsort -unique $rehung]
+utl::info FLW 999 "[llength $rehung] nets routed again"
 foreach name $rehung {
-  set wire [[$block findNet $name] getWire]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
@@ -289,6 +460,8 @@ if {[llength $rehung] > 0} {
   }
   report_worst_slack -max
   report_worst_slack -min
+  report_port_clocks
+  mend_setup $setup_target [expr {min([worst min], 5.0)}]
   mend_hold [expr {min([worst max], $setup_target)}] 1
   report_worst_slack -max
   report_worst_slack -min
