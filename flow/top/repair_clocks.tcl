@@ -186,7 +186,7 @@ proc drop_idle_buffers {net} {
   while {[llength [$net getBTerms]] == 0 && [$net getITermCount] == 1} {
     set inst [tree_driver $net]
     if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
-      break
+      return
     }
     set above [[$inst findITerm A] getNet]
     set name [$inst getName]
@@ -196,7 +196,6 @@ proc drop_idle_buffers {net} {
     utl::info FLW 994 "$name removed, its only load moved"
     set net $above
   }
-  return [$net getName]
 }
 
 # port clock pins below each tree buffer, keyed by the buffer's name
@@ -232,7 +231,6 @@ proc retap_late_branches {} {
   # the largest late branches first, each port register moved once
   set done {}
   set moved 0
-  set changed {}
   foreach candidate [lsort -command {apply {{a b} {expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}}}} $candidates] {
     lassign $candidate name pins latest
     set names [lmap pin $pins {get_full_name $pin}]
@@ -287,12 +285,10 @@ proc retap_late_branches {} {
     }
     utl::info FLW 971 [format "%s with %d port registers up to %+.1f ps moved from %s to %s, %.1f ps earlier" \
       $name [llength $pins] $latest [$input getName] [$best getName] $best_gain]
-    set input_name [$input getName]
-    disconnect_pin $input_name $here
+    disconnect_pin [$input getName] $here
     connect_pin [$best getName] $here
-    lappend changed $input_name [$best getName] [drop_idle_buffers $input]
+    drop_idle_buffers $input
     incr moved
   }
   utl::info FLW 972 "$moved tree buffers fed from higher in the tree"
-  return [lsort -unique $changed]
 }
