@@ -137,5 +137,103 @@ repair, and a global route with no overflow (733,454 um) at +11.3 ps and hold +1
 repair. The first detailed route ended with no marker after 47 min 26 s (19.2 GB). On its
 extraction the first closure round read setup -29.8 ps and hold -6.5 ps, mended them to +7.0 ps
 (u_lrd_merge relay_data[31]) and +5.2 ps, and its detailed route ended with no marker (database
-closure/round1.odb at 09:54). The second round changed 55 nets and was routing when this record
-was last written (09:57).
+closure/round1.odb at 09:54).
+
+The session stopped in the second round's detailed route, and ``make top-swap TOP_CORES=8`` went
+on from round 1 in the next session (the cache had survived): the second round (setup +0.2 ps,
+hold +1.7 ps on its extraction, 55 nets changed) and the third (+5.5 ps and +5.1 ps, 2 nets
+changed) each routed with no marker.
+
+Repair and swap stages
+----------------------
+
+The repair stage stopped in its detailed route::
+
+    [ERROR DRT-0222] Pin clkbuf_3_3_0_clk_regs/Y is not visited by any guide
+    [ERROR DRT-0222] Pin clkbuf_5_17_0_clk_regs/Y is not visited by any guide
+
+Its move of late port-register branches up the tree had taken clkbuf_3_3_1_clk_regs and
+wire12095 off nets whose only loads they were, which left two nets with a driver alone. Commit
+bcea70e removes such a buffer, and each buffer above it left without a load. The stage then
+routed 757 changed nets with no marker, and the trunk and swap stages followed (10 hold swaps,
+setup +10.9 ps and hold +5.2 ps in the flow).
+
+Sign-off of that database (``signoff run signoff/qdm_top.toml -j 6``) failed on three items::
+
+    fail port_skew/func/SS/clk: 0.069786 ns (at most 0.0588), u_reconciler/cadj_delta[17]$_SDFFE_PN0P_/CLK at 0.6187, mean 0.5489; 3 of 917 port registers over
+    fail slew/func/TT: 70.785 ps (at most 60), u_west/answer_seen[0]$_SDFF_PN0_/CLK; 1 of 3031 pins over
+    fail drop/VSS: 1.5427 % (at most 1.5), 10.8 mV at clkbuf_5_8_0_clk_regs (40.932, 130.68)
+    SIGNOFF FAIL qdm_top (not signed off): 27 passed; failed: ir, clocks, record
+
+(record failed only on figures that runs/signoff.csv still held from run top-route-15). The
+repair stage had estimated the port registers at -31.0 to +48.4 ps about the flow's mean before
+routing; on the trunk's extraction they read -37.8 to +66.1 ps, 6 over, and no stage after the
+repair looked at them. u_west answer_seen[0], the lane count's finish register, lies 107 um from
+its leaf buffer with no leaf nearer (75.8 ps of clock slew at SS in the flow; no other register
+passed 40 ps). The drop peaks along one channel row at y = 130.68 um, from x = 40.4 to 46.3 um,
+where clkbuf_5_8_0_clk_regs and clkbuf_5_9_0_clk_regs stand 5.4 um apart on the same rails.
+
+Commit b7bcd07 gives the swap stage, which works on the trunk's extraction, three more steps:
+tree buffers from the leaf up take their SLVT twins (same footprint) for each port register more
+than 45 ps late, until it is within 25 ps of the mean; a register whose clock pin slews over
+50 ps at SS gets a BUFx12 halfway from its leaf buffer; and the second of two tree buffers in one
+row within 8 um moves two rows up. The nets of every instance added or moved are routed again,
+and setup and hold are mended on the new extraction. A retap of the late branches, tried first in
+a dry run, left +73.7 ps, because no higher net lies within reach of the reconciler's leaves. On
+this run the stage swapped 27 tree buffers (port registers -31.9 to +46.4 ps about the flow's
+mean, none over), buffered answer_seen[0], moved 23 tree buffers off shared rails, and routed
+119 nets again.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/qdm_top.toml -j 7 --record`` on the swap stage's new database::
+
+    FAIL  clocks       13 of 16 items passed, 340 s
+        fail port_skew/func/SS/clk: 0.060019 ns (at most 0.0588), u_reconciler/cadj_delta[17]$_SDFFE_PN0P_/CLK at 0.5858, mean 0.5258; 1 of 917 port registers over
+        fail port_skew/func/TT/clk: 0.062669 ns (at most 0.0588), ... 2 of 917 port registers over
+        fail port_skew/func/FF/clk: 0.064983 ns (at most 0.0588), u_reconciler/cadj_delta[17]$_SDFFE_PN0P_/CLK at 0.3902, mean 0.3252; 2 of 917 port registers over
+    FAIL  ir           1 of 2 items passed, 604 s
+        fail drop/VSS: 1.6394 % (at most 1.5), 11.5 mV at clkbuf_5_8_0_clk_regs (40.932, 130.68)
+    PASS  mutants      2 of 2 items passed, 1720 s
+    PASS  drc          3 of 3 items passed, 2356 s
+    SIGNOFF FAIL qdm_top (not signed off): 27 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================  ====================  ==========================  ==========================
+figure (sign-off)          top-route-15          relayout-19, first swap     relayout-19, clock ECOs
+=========================  ====================  ==========================  ==========================
+cells after synthesis      13,532                17,664                      17,664
+setup, func SS             +13.8 ps              not kept                    +10.6 ps
+hold, FF                   +5.2 ps               not kept                    +2.8 ps
+port skew, worst corner    within 58.8 ps        +69.8 ps (SS)               +65.0 ps (FF)
+clock slew at TT           under 60 ps           70.8 ps                     31.2 ps
+VSS drop                   1.48%                 1.54%                       1.64%
+power                      518.9 mW              not kept                    520.0 mW
+wire length                653,971 um            not kept                    680,190 um
+=========================  ====================  ==========================  ==========================
+
+The far register's buffer mended the clock slew. The SLVT swaps took the reconciler's port
+register from +69.8 to +60.0 ps at SS but only from +68.0 to +65.0 ps at FF, where a Vt step
+moves a buffer's delay by about a third as much. The flow read the same database at +48.4 ps
+at most: it takes the latest arrival over its two corners about a mean that includes the banks'
+clock pins, and sign-off takes each corner about the mean of the top's registers. Of the 23
+buffers that the rail rule moved, legalisation put clkbuf_5_9_0_clk_regs back in its row, and
+clkbuf_5_8_0_clk_regs took an SLVT cell for skew, so the drop there rose to 1.64%. The record
+group wrote the new figures to runs/signoff.csv.
+
+The project's checks on this database (``make checks``): the four-state reset check passes, both
+levels' targets pass (top SLVT 1.5%, bank clocks 558.3 to 586.4 ps against the top registers'
+558.9 ps), and the scan shift passes on the final databases, 17 chains of the top with its banks
+and 4 of the bank, 512 bits each with none wrong. Flat timing passes at SS and fails at FF::
+
+    all_hold           -11.2 ps at u_west/g_enq[3].u_lane/entry0_data[11]$_DFFE_PP_/D slack >= 0  FAIL
+    top_to_bank_hold   11.4 ps at u_bank0/u_input.command_lane[1]$_DFF_P_/D       slack >= 0  PASS
+    bank_to_top_hold   7.7 ps at u_west/bank_ready_relay[6]$_DFF_P_/D             slack >= 0  PASS
+
+The failing path starts at enq_qid[47], and its input delay counts from the flat check's port
+reference, u_bank7 history2_descriptor[84] at 293.0 ps, against a mean of 304.5 ps over the
+top's registers; sign-off's own budget for the port passes. In run top-route-15 the same kind of
+path read +1.9 ps.
+
+The ECO revision on this base (``make eco-top``) was routing when this part of the record was
+written.

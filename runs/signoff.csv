@@ -39,27 +39,27 @@ qdm_bank_eco,setup_slack_ns,0.028538
 qdm_bank_eco,synth_cells,24508
 qdm_bank_eco,timed_endpoints,20706
 qdm_bank_eco,wire_length_um,186596
-qdm_top,bench_cycles,4779
+qdm_top,bench_cycles,6235
 qdm_top,bench_deq_latency_cycles,11
 qdm_top,bench_deq_per_cycle,4
 qdm_top,bench_enq_per_cycle,4
 qdm_top,bench_random_requests_per_cycle,3.92
 qdm_top,bench_scrub_enq_per_cycle,3.99976
-qdm_top,bench_workload_end_ns,5299.1
-qdm_top,bench_workload_start_ns,595.1
-qdm_top,cell_area_um2,2795.18
+qdm_top,bench_workload_end_ns,6014.1
+qdm_top,bench_workload_start_ns,1310.1
+qdm_top,cell_area_um2,3426.69
 qdm_top,core_area_um2,124966
 qdm_top,die_area_um2,126591
-qdm_top,excepted_endpoints,826
+qdm_top,excepted_endpoints,872
 qdm_top,exceptions,16
-qdm_top,hold_slack_ns,0.005237
+qdm_top,hold_slack_ns,0.002775
 qdm_top,max_delays_ns,22.376
 qdm_top,period_ns,1.176
-qdm_top,power_mw,518.9
-qdm_top,setup_slack_ns,0.013777
-qdm_top,synth_cells,13532
-qdm_top,timed_endpoints,12358
-qdm_top,wire_length_um,653971
+qdm_top,power_mw,520.043
+qdm_top,setup_slack_ns,0.01061
+qdm_top,synth_cells,17664
+qdm_top,timed_endpoints,15306
+qdm_top,wire_length_um,680190
 qdm_top_eco,bench_cycles,4779
 qdm_top_eco,bench_deq_latency_cycles,11
 qdm_top_eco,bench_deq_per_cycle,4

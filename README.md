@@ -7,10 +7,12 @@ reads and credit adjustments leave on the east edge.
 
 The RTL was repaired at both levels for four faults (row writes of pending-head entries on a busy
 macro, slot grants under a backlog, link-read routing at long latencies, near-dequeue RETRY), and
-both levels are being laid out again from it (run relayout-19). The repaired bank gives SIGNOFF
-PASS, in both revisions. The repaired top has not reached sign-off yet, nor has the ECO revision
-of the top on its base. The figures of the top and of its ECO revision below are those of run
-top-route-15, built from the RTL before the repairs. The design is **not signed off** (see Open).
+both levels were laid out again from it (run relayout-19). The repaired bank gives SIGNOFF PASS
+in both revisions. The repaired top is routed through every stage, and its sign-off fails on two
+items: the skew of one or two of its 917 port registers (+60.0 ps at SS to +65.0 ps at FF against
+58.8) and the static drop on VSS (1.64% against 1.5%). A further fault of the row-write repair,
+under dequeue bursts, was mended in the RTL after that layout (commit MERGE), and neither level has
+been laid out from it yet. The design is **not signed off** (see Open).
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -19,17 +21,18 @@ top-route-15, built from the RTL before the repairs. The design is **not signed 
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
 | `qdm_bank` | repaired RTL: routed, GDS | **SIGNOFF PASS** (29 groups) | runs/relayout-19 |
-| `qdm_top` | repaired RTL: laid out again (run relayout-19, see its record for the stage reached). Before the repairs: routed, three closure rounds, a repair on its own extraction, Vt swaps for setup and hold, GDS with the banks merged | repaired RTL: not run. Before the repairs: **SIGNOFF PASS** (29 groups) on run top-route-15's database | runs/relayout-19; runs/top-route-15, commit 0c574a1 |
+| `qdm_top` | repaired RTL: routed, three closure rounds, a repair on its own extraction, Vt swaps, clock ECOs of the swap stage, GDS with the banks merged | **SIGNOFF FAIL**: 27 groups pass; clocks (port skew) and ir (VSS drop) fail | runs/relayout-19, commit ded22ad |
 | `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) on the repaired RTL | runs/relayout-19 |
-| `qdm_top_eco` | `make eco-top` on the base: link-write pins to the north edge's eastern half | repaired RTL: not run. Before the repairs: **SIGNOFF PASS** (30 groups), 144 cells added, none moved | runs/top-route-15 (ECO revision), commit 0c574a1 |
+| `qdm_top_eco` | `make eco-top` on the base: link-write pins to the north edge's eastern half; repaired RTL: routed on run relayout-19's base, sign-off running | repaired RTL: not yet run. Before the repairs: **SIGNOFF PASS** (30 groups), 144 cells added, none moved | runs/relayout-19; runs/top-route-15 (ECO revision), commit 0c574a1 |
 
 The earlier layouts needed no ECO script or metal change outside the flow: every repair, swap and
 move of the top is a flow stage that names no instance, and runs again on the new layout. The only
 ECO script is the ECO revision's (eco/), which is redone on the new base.
 
 RTL freeze: the RTL was frozen at commit bb95a74. The freeze was lifted for the four repairs
-alone, each commit naming its item: f9b4530 (row writes), ce33150 (slot grants), 14a0d92 and
-ca948ad, 9bbbed3 (link-read return), ae0c34c (near-dequeue RETRY). Any other RTL change needs a reason
+alone, each commit naming its item: f9b4530 and MERGE (row writes), ce33150 (slot grants), 14a0d92
+and ca948ad, 9bbbed3 (link-read return), ae0c34c (near-dequeue RETRY). The layouts of run
+relayout-19 are of the RTL before MERGE. Any other RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
 ## Targets
@@ -41,37 +44,54 @@ from a report, a review or a failing test, named in its commit.
 | bank setup at SS, func (slack at least 0) | +28.5 ps | sign-off of the repaired bank, runs/relayout-19 |
 | bank hold at FF, func and shift | +5.1 ps | same |
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | same |
-| top setup at SS, func and shift | +13.8 ps | runs/top-route-15, commit 0c574a1 |
-| top hold at FF, func and shift | +5.2 ps (after three Vt swaps to slower cells, one of them on the extraction after the register move; +0.2 ps without it in run top-route-14) | runs/top-route-15, commit 0c574a1 |
+| top setup at SS, func and shift | +10.6 ps | sign-off of runs/relayout-19, commit ded22ad |
+| top hold at FF, func and shift | +2.8 ps (+11.6 ps at SS) | same |
 | ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | all met: 140 pins from x = 488.1 to 501.9 um, 144 added and 0 moved (0.708% of the top, 0% of the bank); setup +15.7 ps, hold +5.2 ps | `make -C checks eco-targets` and sign-off on runs/top-route-15 (ECO revision), commit 0c574a1 |
-| top static IR drop at most 1.5% | VDD 1.34%, VSS 1.48% at clkbuf_3_6_0_clk_regs (banks at 62.8 mW each from their own run) | sign-off of runs/top-route-15, commit 0c574a1 |
-| top DRC and LVS | DRC pass on 266 of 1,326 windows; LVS traced to cell pins passes, and the detailed route ends with no marker | runs/top-route-11 (record 6dfe1a8) |
-| top slew | no pin over its limit at SS, TT or FF, the bank views' data inputs (320 ps) now among them; the least margin is u_bank7 clk, 37.8 ps against its 57 ps at SS | sign-off of runs/top-route-15, commit 0c574a1 |
-| top clock slew and port-register skew | the clocks group passes (16 of 16) after one register moved off a tree net (60.4 ps at TT before, limit 60); port registers -36.2 to +49.4 ps about the sinks' mean in the flow (limit 58.8) | runs/top-route-14, commit 3ecaeea |
+| top static IR drop at most 1.5% | **missed**: VDD 1.34%, VSS 1.64% at clkbuf_5_8_0_clk_regs, a tree buffer in the west end of the middle channel (banks at 62.9 mW each from their own run; 1.48% in run top-route-15 before the repairs) | sign-off of runs/relayout-19, commit ded22ad |
+| top DRC and LVS | DRC pass on 266 of 1,326 windows; LVS traced to cell pins passes, and every detailed route ends with no marker | sign-off of runs/relayout-19, commit ded22ad |
+| top slew | no pin over its limit at SS, TT or FF (electrical group), the bank views' data inputs (320 ps) among them | sign-off of runs/relayout-19, commit ded22ad |
+| top clock slew at most 60 ps at TT, port registers within 58.8 ps of the mean | clock slew 31.2 ps at most. Port skew **missed**: u_reconciler cadj_delta[17] at +60.0 ps at SS, +62.7 ps at TT and +65.0 ps at FF, one or two of 917 port registers over | same |
 | top global route overflow | 0, and the first detailed route ends with no marker (22 with M7 at 85% in run top-route-14) | runs/relayout-19, repaired RTL |
-| SLVT at most 25% of instances | bank 7.9%, top 1.4% | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
+| SLVT at most 25% of instances | bank 6.8%, top 1.5% | `make -C checks targets` on runs/relayout-19, commit ded22ad |
 | bank about 21,000 cells | 24,508 synthesised with SHAPER_PROFILES 16 (corrected plan; 23,558 before the repairs) | runs/relayout-19 |
-| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
-| bank clock against the top's registers | banks at 543.6 to 587.4 ps, top registers at 551.0 ps mean (36.5 ps, limit 50) | `make -C checks targets` on runs/top-route-15, commit 0c574a1 |
-| flat timing across both levels | passes at SS and FF in both modes: setup +19.2 ps at func SS, hold +1.9 ps at FF (an input port path), slew at the banks' first cells at most 266.2 ps (1,266 ps on top-route-13) | `make -C checks flat-sta` on runs/top-route-15, commit 0c574a1 |
-| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops traced against the chain report and shifted 512 bits each with none wrong; the top's and the ECO revision's final databases not yet run | `make -C tests/scan bank-final` on the repaired bank's 6_final.odb (run relayout-19); `scan-sim` adds the swap stage's 6_final.odb, `scan-eco` the ECO revision's |
-| line and branch coverage at least 90% | bank 100% and 99.1% | sign-off of the repaired bank, runs/relayout-19 |
-| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (24 by the design's own bench, which binds at a release), top 27 and 18 | sign-off of the repaired bank, runs/relayout-19; top from `make ci` on a clean clone of 5f652f0 |
+| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/relayout-19, commit ded22ad |
+| bank clock against the top's registers | banks at 558.3 to 586.4 ps, top registers at 558.9 ps mean (27.5 ps, limit 50) | same |
+| flat timing across both levels | passes at SS in both modes. At FF **fails** on one input port path, hold -11.2 ps (func) and -8.7 ps (shift) from enq_qid[47] into u_west g_enq[3] entry0_data[11], timed from the flat check's port reference (a bank register at 293.0 ps, against a mean of 304.5 ps over the top's registers); paths between the levels pass: top to bank hold +11.4 ps, bank to top hold +7.7 ps, slew at the banks' first cells at most 235.4 ps | `make -C checks flat-sta` on runs/relayout-19, commit ded22ad |
+| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops; top with its banks: 17 chains (2,995 top flops traced), 512 bits through each with none wrong; the ECO revision's database: see its row | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb, runs/relayout-19 |
+| line and branch coverage at least 90% | bank 100% and 99.1%, top 99.5% and 98.6% | sign-offs of runs/relayout-19 |
+| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (24 by the design's own bench, which binds at a release), top 27 and 18 | sign-offs of runs/relayout-19 |
 
 Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) are estimates.
 
 ## Open
 
-- Flat timing reads hold +1.9 ps at FF on an input port path (enq_qid[26] into u_west g_enq[2]
-  entry1_data[2]), timed from the flat check's own port reference, where sign-off's port budget
-  gives +20.4 ps (run top-route-15).
+- The top's port-register skew: u_reconciler cadj_delta[17] and one other port register arrive
+  +60.0 ps (SS) to +65.0 ps (FF) after the mean of the top's registers, against 58.8 ps. The
+  flow measures the skew as the latest arrival over its two corners, about a mean that takes in
+  the banks' clock pins, and read +48.4 ps for the same database. Its swaps of tree buffers to
+  SLVT gained about 10 ps at SS but 3 ps at FF, and no higher tree net lies within reach of the
+  reconciler's leaves for a retap (run relayout-19). The flow needs the skew corner by corner,
+  about the mean that sign-off uses, and a move of the late registers that gains at FF.
+- The top's static drop on VSS: 1.64% at clkbuf_5_8_0_clk_regs against 1.5%, along one row at
+  the west end of the middle channel, where clkbuf_5_9_0_clk_regs stands 5.4 um away on the same
+  rails. The swap stage's move of the second buffer two rows up was undone by legalisation for
+  this pair, and the SLVT swap of clkbuf_5_8_0_clk_regs for skew raised the drop from 1.54%.
+- Flat timing at FF fails on an input port path (hold -11.2 ps from enq_qid[47] into u_west
+  g_enq[3] entry0_data[11]), timed from the flat check's own port reference, a bank register
+  11.5 ps before the mean of the top's registers; sign-off's port budget for the same path
+  passes (top hold +2.8 ps at FF). The paths between the levels pass.
+- The row-write mend of commit MERGE (dequeue bursts on one macro pair) has not been laid out at
+  either level. A bank relaid from it in a scratch clone met timing (setup +38.3 ps, hold
+  +6.5 ps, 24,505 cells) and passed every sign-off group but mutants (25 of 30), which the bank
+  bench's new copy-order test brings to 26 of 30 (sign-off `--only` on the mutants group).
+- Rated traffic with no free slot, every queue of a bank in one macro pair and each bank taking
+  four dequeues in a row and then four enqueues gave 33 of 8,000 dequeues RETRY at a link-read
+  latency of 4 in a scratch bench, before and after that mend, all for fewer than three free
+  pending-head entries: every copy is cancelled while execute writes the same macro, and there is
+  no free slot for a flush. The interface's rule that such a dequeue is never RETRY at a latency
+  of 4 or less is not met there. The project's bench does not run that pattern.
 - Clock leaf nets still take M2 and M3 near their registers (up to 47 um on one leaf net);
-  only the tree nets above the leaves keep to M4 and up. With clock nets from M4, no trunk net
-  went over 300 ps, so the trunk stage added no repeater in run top-route-14.
-- The repaired top is not signed off: run relayout-19 lays it out from the repaired RTL, and its
-  sign-off, the project's checks on it (targets, flat timing, the scan shift of the final
-  databases) and the ECO revision on its base follow. Until then the top's figures above are run
-  top-route-15's, on the RTL before the repairs.
+  only the tree nets above the leaves keep to M4 and up.
 - The top's own logic is 17,664 cells after synthesis (13,532 before the repairs, 17,342 with
   the assertion that 22b30d5 took out), within the limit of 30,000. A first mend of the link-read return, a list through the 128 pending-head
   entries, was exact at any latency but took the top to 26,490 cells and overflowed global route
@@ -93,11 +113,6 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   copy choose an entry again in the cycle after it was chosen; the entry is then no longer
   visible and no write follows. No run can be added, because the bench already has twelve, the
   most that sign-off allows.
-- Flat timing of the top before the repairs with M7 at full capacity (run top-route-18) failed at
-  FF by 0.5 ps on one path from u_bank5 notice_waiting into the reconciler, which the top through
-  the bank's view read at +12.6 ps: the view's clock-to-output arc is about 7 ps slower than the
-  flat bank, partly from the 27 ps clock transition it assumes. Flat timing of the relayout is
-  not yet run.
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
 - Release: `signoff run --release` failed at `qdm_bank` on the mutants bar alone and at `qdm_top`
