@@ -11,7 +11,7 @@ both levels were laid out again from it (run relayout-19). The repaired bank giv
 in both revisions. The repaired top is routed through every stage, and its sign-off fails on two
 items: the skew of one or two of its 917 port registers (+60.0 ps at SS to +65.0 ps at FF against
 58.8) and the static drop on VSS (1.64% against 1.5%). A further fault of the row-write repair,
-under dequeue bursts, was mended in the RTL after that layout (commit MERGE), and neither level has
+under dequeue bursts, was mended in the RTL after that layout (commit 6b3e53a), and neither level has
 been laid out from it yet. The design is **not signed off** (see Open).
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
@@ -30,9 +30,9 @@ move of the top is a flow stage that names no instance, and runs again on the ne
 ECO script is the ECO revision's (eco/), which is redone on the new base.
 
 RTL freeze: the RTL was frozen at commit bb95a74. The freeze was lifted for the four repairs
-alone, each commit naming its item: f9b4530 and MERGE (row writes), ce33150 (slot grants), 14a0d92
+alone, each commit naming its item: f9b4530 and 6b3e53a (row writes), ce33150 (slot grants), 14a0d92
 and ca948ad, 9bbbed3 (link-read return), ae0c34c (near-dequeue RETRY). The layouts of run
-relayout-19 are of the RTL before MERGE. Any other RTL change needs a reason
+relayout-19 are of the RTL before 6b3e53a. Any other RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
 ## Targets
@@ -80,7 +80,7 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   g_enq[3] entry0_data[11]), timed from the flat check's own port reference, a bank register
   11.5 ps before the mean of the top's registers; sign-off's port budget for the same path
   passes (top hold +2.8 ps at FF). The paths between the levels pass.
-- The row-write mend of commit MERGE (dequeue bursts on one macro pair) has not been laid out at
+- The row-write mend of commit 6b3e53a (dequeue bursts on one macro pair) has not been laid out at
   either level. A bank relaid from it in a scratch clone met timing (setup +38.3 ps, hold
   +6.5 ps, 24,505 cells) and passed every sign-off group but mutants (25 of 30), which the bank
   bench's new copy-order test brings to 26 of 30 (sign-off `--only` on the mutants group).
