@@ -257,13 +257,14 @@ the clock tree is read with ideal clocks and is only indicative.
    * - `relayout-19`_
      - both
      - bank: GDS, whole sign-off (PASS); top with the two-list return: global route, stopped on
-       its overflow; top with the FIFO return: first detailed route with no marker, first closure round; restarted from synthesis for commit 22b30d5
-     - bank +0.029; top +0.010 at global route
-     - bank 0.000
-     - bank +0.005 (FF)
+       its overflow; top with the FIFO return (commit 22b30d5): GDS through every stage, whole
+       sign-off FAIL on port skew (+65.0 ps at FF) and VSS drop (1.64%); ECO revision routed
+     - bank +0.029; top +0.011
+     - bank 0.000; top 0.000
+     - bank +0.005 (FF); top +0.003 (FF)
      - bank 0; top 45,553 and then 0 (global), 0 markers (detailed)
-     - bank DRC group passes
-     - bank 24,508 cells after synthesis; top 26,490 (13,532 before the repairs)
+     - DRC groups pass
+     - bank 24,508 cells after synthesis; top 17,664 (26,490 with the two-list return, 13,532 before the repairs)
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst

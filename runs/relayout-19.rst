@@ -235,5 +235,14 @@ reference, u_bank7 history2_descriptor[84] at 293.0 ps, against a mean of 304.5 
 top's registers; sign-off's own budget for the port passes. In run top-route-15 the same kind of
 path read +1.9 ps.
 
-The ECO revision on this base (``make eco-top``) was routing when this part of the record was
-written.
+ECO revision
+------------
+
+``make eco-top`` on this base: the edit put the 140 link-write pins on the north edge from 488.1
+to 501.9 um, added 140 port buffers and wire drivers on lwr_valid[0] and lwr_valid[3] (142 cells
+added, none moved, 282 nets changed), and its detailed route ended with no marker. The bank's
+sign-off of the revision (``signoff run signoff/qdm_bank_eco.toml -j 8``, on the bench of commit
+cce4d06) gives SIGNOFF PASS (30 groups). ``make -C tests/scan scan-eco`` traced the revision's 17
+chains against the base's chain report and shifted 512 bits through each with none wrong
+(pictures: qdm_top_route.png, qdm_top_eco_route.png). The top's sign-off of the revision was
+running when this part of the record was written.

@@ -57,7 +57,7 @@ from a report, a review or a failing test, named in its commit.
 | 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/relayout-19, commit ded22ad |
 | bank clock against the top's registers | banks at 558.3 to 586.4 ps, top registers at 558.9 ps mean (27.5 ps, limit 50) | same |
 | flat timing across both levels | passes at SS in both modes. At FF **fails** on one input port path, hold -11.2 ps (func) and -8.7 ps (shift) from enq_qid[47] into u_west g_enq[3] entry0_data[11], timed from the flat check's port reference (a bank register at 293.0 ps, against a mean of 304.5 ps over the top's registers); paths between the levels pass: top to bank hold +11.4 ps, bank to top hold +7.7 ps, slew at the banks' first cells at most 235.4 ps | `make -C checks flat-sta` on runs/relayout-19, commit ded22ad |
-| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops; top with its banks: 17 chains (2,995 top flops traced), 512 bits through each with none wrong; the ECO revision's database: see its row | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb, runs/relayout-19 |
+| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops; top with its banks: 17 chains (2,995 top flops traced), 512 bits through each with none wrong, in both revisions | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb and `scan-eco` on the ECO revision's, runs/relayout-19 |
 | line and branch coverage at least 90% | bank 100% and 99.1%, top 99.5% and 98.6% | sign-offs of runs/relayout-19 |
 | mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (24 by the design's own bench, which binds at a release), top 27 and 18 | sign-offs of runs/relayout-19 |
 
