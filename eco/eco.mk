@@ -38,9 +38,17 @@ $(ECO_RESULTS)/eco_edit.odb: $(ECO_START) $(ECO_FUNC_SDC) $(call content_stamp,e
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_HOME)/edit.tcl RUN_LOG_NAME_STEM=eco_edit
 
 # detailed route, fill and supply connections
-eco-route: $(ECO_RESULTS)/6_1_fill.odb
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_edit.odb $(call content_stamp,eco_route,$(ECO_HOME)/route.tcl)
+eco-route: $(ECO_RESULTS)/eco_route.odb
+$(ECO_RESULTS)/eco_route.odb: $(ECO_RESULTS)/eco_edit.odb $(call content_stamp,eco_route,$(ECO_HOME)/route.tcl)
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_HOME)/route.tcl RUN_LOG_NAME_STEM=eco_route
+	cp $(ECO_RESULTS)/eco_edit.sdc $(ECO_RESULTS)/eco_route.sdc
+
+# Vt swaps for the last setup misses on the revision's extraction, which runs in a session of its
+# own because extract_parasitics rewrites the wires of the database it reads
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_route.odb $(call content_stamp,eco_setup,$(ECO_HOME)/setup.tcl)
+	$(ECO_ORFS) CLOSURE_START=eco_route CLOSURE_RESULTS=$(ECO_RESULTS) CLOSURE_OUTPUT=eco_route \
+		run RUN_SCRIPT=$(TOP_HOME)/closure_extract.tcl RUN_LOG_NAME_STEM=eco_extract
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_HOME)/setup.tcl RUN_LOG_NAME_STEM=eco_setup
 	cp $(ECO_RESULTS)/eco_edit.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/eco_edit.sdc $(ECO_RESULTS)/5_route.sdc
 

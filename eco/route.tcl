@@ -15,4 +15,4 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/eco_route.odb
