@@ -244,5 +244,18 @@ added, none moved, 282 nets changed), and its detailed route ended with no marke
 sign-off of the revision (``signoff run signoff/qdm_bank_eco.toml -j 8``, on the bench of commit
 cce4d06) gives SIGNOFF PASS (30 groups). ``make -C tests/scan scan-eco`` traced the revision's 17
 chains against the base's chain report and shifted 512 bits through each with none wrong
-(pictures: qdm_top_route.png, qdm_top_eco_route.png). The top's sign-off of the revision was
-running when this part of the record was written.
+(pictures: qdm_top_route.png, qdm_top_eco_route.png).
+
+The top's sign-off of the revision (``signoff run signoff/qdm_top_eco.toml -j 8``) failed, beside
+the base's port skew and VSS drop, on output setup::
+
+    fail output_setup/func/SS: -0.01262 ns (at least 0), u_core_reset/second$_DFF_PN0_/QN to lwr_valid[3]; 1 of 376 endpoints miss, by 0.01262 ns in all
+
+The path runs from the core reset's second flop through its buffers, the AND gate of
+lwr_valid[3], the BUFx2 port buffer of the base and the edit's BUFx6f wire driver and port buffer
+to the north edge; the edit had read it at +49.3 ps on placement estimates. That run was stopped
+before its drc and mutants groups. Commit ab275f8 adds a stage after the revision's detailed
+route that extracts it in a session of its own and swaps cells on the worst path to SLVT. It read
+-12.3 ps and swapped three cells (place7747, eco_port_buffer_lwr_valid_3, u_core_reset _5_):
+setup +10.6 ps, the base's path. The routed database was renamed to the new stage's input by
+hand rather than routed again.
