@@ -259,3 +259,36 @@ route that extracts it in a session of its own and swaps cells on the worst path
 -12.3 ps and swapped three cells (place7747, eco_port_buffer_lwr_valid_3, u_core_reset _5_):
 setup +10.6 ps, the base's path. The routed database was renamed to the new stage's input by
 hand rather than routed again.
+
+Sign-off of the revision on that database (``signoff run signoff/qdm_top_eco.toml -j 10
+--record``)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed, 971 s
+    PASS  drc          3 of 3 items passed, 1524 s
+    SIGNOFF FAIL qdm_top_eco (not signed off): 28 passed; failed: ir, clocks; not applicable: antenna, rebuilt, faults, record
+
+Setup is +10.6 ps and hold +2.8 ps; the clocks and ir items are the base's (port skew +64.9 ps at
+FF, VSS drop 1.64%). ``make -C checks eco-targets``::
+
+    west_input_delay       173 ports, 0 otherwise                       -max 612 ps from clk                     PASS
+    response_output_delay  89 ports, 0 otherwise                        -max 588 ps from clk                     PASS
+    link_write_pins        140 pins, 0 astray                           140, north edge east of 251.532 um       PASS
+    qdm_top_changed        142 added, 0 moved, 0.576%                   at most 3% of 24671                      PASS
+    qdm_bank_changed       0 added, 0 moved, 0.000%                     at most 3% of 28600                      PASS
+    ECO targets: pass
+
+``make handoff`` rebuilt both revisions' views from this run's databases (exit 0).
+
+Not run on these databases: the release runs (``--release``), and ``make signoff`` in one go.
+
+Next
+----
+
+The row-write mend of commit 6b3e53a (dequeue bursts on one macro pair) changes the bank, so both
+levels are to be laid out again from it. A bank relaid from it in a scratch clone met timing
+(setup +38.3 ps, hold +6.5 ps, 24,505 cells after synthesis) and passed every sign-off group but
+mutants (25 of 30); with the bank bench's copy-order test of the same commit, the mutants group
+passes (26 of 30, ``--only`` run). The top's swap stage needs its port-skew measure corner by
+corner about sign-off's mean, a move of the late port registers that gains at FF, and a rail rule
+that places the moved buffer itself.

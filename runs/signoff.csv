@@ -60,24 +60,24 @@ qdm_top,setup_slack_ns,0.01061
 qdm_top,synth_cells,17664
 qdm_top,timed_endpoints,15306
 qdm_top,wire_length_um,680190
-qdm_top_eco,bench_cycles,4779
+qdm_top_eco,bench_cycles,6235
 qdm_top_eco,bench_deq_latency_cycles,11
 qdm_top_eco,bench_deq_per_cycle,4
 qdm_top_eco,bench_enq_per_cycle,4
 qdm_top_eco,bench_random_requests_per_cycle,3.92
 qdm_top_eco,bench_scrub_enq_per_cycle,3.99976
-qdm_top_eco,bench_workload_end_ns,5299.1
-qdm_top_eco,bench_workload_start_ns,595.1
-qdm_top_eco,cell_area_um2,2806.26
+qdm_top_eco,bench_workload_end_ns,6014.1
+qdm_top_eco,bench_workload_start_ns,1310.1
+qdm_top_eco,cell_area_um2,3437.34
 qdm_top_eco,core_area_um2,124966
 qdm_top_eco,die_area_um2,126591
-qdm_top_eco,excepted_endpoints,826
+qdm_top_eco,excepted_endpoints,872
 qdm_top_eco,exceptions,16
-qdm_top_eco,hold_slack_ns,0.005237
+qdm_top_eco,hold_slack_ns,0.002848
 qdm_top_eco,max_delays_ns,22.376
 qdm_top_eco,period_ns,1.176
-qdm_top_eco,power_mw,519.037
-qdm_top_eco,setup_slack_ns,0.01574
-qdm_top_eco,synth_cells,13532
-qdm_top_eco,timed_endpoints,12358
-qdm_top_eco,wire_length_um,665589
+qdm_top_eco,power_mw,520.134
+qdm_top_eco,setup_slack_ns,0.010599
+qdm_top_eco,synth_cells,17664
+qdm_top_eco,timed_endpoints,15306
+qdm_top_eco,wire_length_um,694749

@@ -23,7 +23,7 @@ been laid out from it yet. The design is **not signed off** (see Open).
 | `qdm_bank` | repaired RTL: routed, GDS | **SIGNOFF PASS** (29 groups) | runs/relayout-19 |
 | `qdm_top` | repaired RTL: routed, three closure rounds, a repair on its own extraction, Vt swaps, clock ECOs of the swap stage, GDS with the banks merged | **SIGNOFF FAIL**: 27 groups pass; clocks (port skew) and ir (VSS drop) fail | runs/relayout-19, commit ded22ad |
 | `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) on the repaired RTL | runs/relayout-19 |
-| `qdm_top_eco` | `make eco-top` on the base: link-write pins to the north edge's eastern half; repaired RTL: routed on run relayout-19's base, sign-off running | repaired RTL: not yet run. Before the repairs: **SIGNOFF PASS** (30 groups), 144 cells added, none moved | runs/relayout-19; runs/top-route-15 (ECO revision), commit 0c574a1 |
+| `qdm_top_eco` | `make eco-top` on the base: link-write pins to the north edge's eastern half, 142 cells added and none moved, routed, Vt swaps for setup on its extraction | **SIGNOFF FAIL**: 28 groups pass; clocks (port skew) and ir (VSS drop) fail, as in the base | runs/relayout-19, commit ab275f8 |
 
 The earlier layouts needed no ECO script or metal change outside the flow: every repair, swap and
 move of the top is a flow stage that names no instance, and runs again on the new layout. The only
@@ -46,7 +46,7 @@ from a report, a review or a failing test, named in its commit.
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | same |
 | top setup at SS, func and shift | +10.6 ps | sign-off of runs/relayout-19, commit ded22ad |
 | top hold at FF, func and shift | +2.8 ps (+11.6 ps at SS) | same |
-| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | all met: 140 pins from x = 488.1 to 501.9 um, 144 added and 0 moved (0.708% of the top, 0% of the bank); setup +15.7 ps, hold +5.2 ps | `make -C checks eco-targets` and sign-off on runs/top-route-15 (ECO revision), commit 0c574a1 |
+| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | all met: 140 pins from x = 488.1 to 501.9 um, 142 added and 0 moved (0.576% of the top, 0% of the bank); setup +10.6 ps, hold +2.8 ps | `make -C checks eco-targets` and sign-off on runs/relayout-19 (ECO revision), commit ab275f8 |
 | top static IR drop at most 1.5% | **missed**: VDD 1.34%, VSS 1.64% at clkbuf_5_8_0_clk_regs, a tree buffer in the west end of the middle channel (banks at 62.9 mW each from their own run; 1.48% in run top-route-15 before the repairs) | sign-off of runs/relayout-19, commit ded22ad |
 | top DRC and LVS | DRC pass on 266 of 1,326 windows; LVS traced to cell pins passes, and every detailed route ends with no marker | sign-off of runs/relayout-19, commit ded22ad |
 | top slew | no pin over its limit at SS, TT or FF (electrical group), the bank views' data inputs (320 ps) among them | sign-off of runs/relayout-19, commit ded22ad |
@@ -144,7 +144,7 @@ under Open.
 |---|---|
 | `.ci/run` | the test command: lint, unit tests, sign-off of function, coverage and mutants at both levels, the four-state reset check, `signoff run --early` on both levels, the bank's scan chains |
 | `make all` | both levels from the sources to GDS, the top through its timing closure and repair, each stage restarting only when its inputs' content changes |
-| `make eco-top` | the ECO revision from the routed base: link-write pins to the north edge, the revision's constraints, one detailed route |
+| `make eco-top` | the ECO revision from the routed base: link-write pins to the north edge, the revision's constraints, one detailed route, Vt swaps for setup on its extraction |
 | `make handoff` | the hand-off views of each level and revision under build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and a pin table (doc/integration.rst) |
 | `make top-rc-correlation` | placement estimates against the extraction of the routed top, net by net |
 | `make top-wire-layers` | routed wire length by layer of the top's clock nets and of the nets into the banks, with the longest on M2 and M3 |
