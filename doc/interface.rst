@@ -697,18 +697,19 @@ limit keeps the list from overflowing at any latency. A response that
 arrives with nothing outstanding is dropped.
 
 ``slot_req`` is a level, high while the bank holds a fix, owes a polled
-notice or has a forced scrub due, and when a resolved pending-head entry
-has waited 127 cycles for a flush scrub (see the specification, sections
-Pending-head table and Scrub and bank slots). The steer answers it with an
-empty command slot and asserts ``slot_grant`` with that slot, 2 to 4 cycles
-after ``slot_req`` rises. When no request is granted to the bank in the
-cycle in which the steer sees ``slot_req``, the slot follows at once.
-Otherwise every west ready output drops for one cycle, and two cycles later
-the bank's grants wait one cycle for the slot. At rated traffic the lanes
-then hold no request, so no accepted request waits. The readies drop at
-most once for each request, and two drops are at least three cycles apart.
-The steer ignores ``slot_req`` for 2 cycles after a grant. The bank may
-also use every slot with ``cmd_valid`` 0 for its own work.
+notice or has a forced scrub due, and when the resolved pending-head entry
+offered for a flush scrub has waited 127 cycles since it was offered (see
+the specification, sections Pending-head table and Scrub and bank slots).
+The steer answers it with an empty command slot and asserts ``slot_grant``
+with that slot, 2 to 4 cycles after ``slot_req`` rises. When no request is
+granted to the bank in the cycle in which the steer sees ``slot_req``, the
+slot follows at once. Otherwise every west ready output drops for one
+cycle, and two cycles later the bank's grants wait one cycle for the slot.
+At rated traffic the lanes then hold no request, so no accepted request
+waits. The readies drop at most once for each request, and two drops are at
+least three cycles apart. The steer ignores ``slot_req`` for 2 cycles after
+a grant. The bank may also use every slot with ``cmd_valid`` 0 for its own
+work.
 
 When idle, the reconciler raises ``notice_grant`` for one cycle to one bank
 whose ``notice_waiting`` is high, in round-robin order. That bank sends one

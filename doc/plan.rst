@@ -388,11 +388,15 @@ with the pointer check recomputed, in one of three ways:
   written on the next edge. The copy is cancelled, and tried again later,
   when the execute register writes the same macro on that edge or holds an
   operation of the same queue.
-* A scan that visits one entry per cycle offers a resolved entry for a
-  flush scrub, a scrub of its queue in a slot without a command (section
-  Scrub and bank slots), which writes the row as in the first case. When
-  the offered entry has waited 127 cycles, the bank raises ``slot_req`` for
-  it.
+* A scan offers one resolved entry at a time for a flush scrub, a scrub of
+  its queue in a slot without a command (section Scrub and bank slots),
+  which writes the row as in the first case. In the cycle the offered entry
+  is taken for a flush scrub, the scan moves to the next resolved entry in
+  entry order, so that consecutive free slots flush different entries. It
+  also moves on when the offered entry is written in another way, and the
+  offer is then withdrawn for one cycle, so that the next entry's wait
+  starts from zero. When the offered entry has waited 127 cycles, the bank
+  raises ``slot_req`` for it.
 
 At most one entry is marked written per cycle, and no two writes reach one
 macro in a cycle. The offered entry is written within about 135 cycles plus

@@ -1291,6 +1291,54 @@ module qdm_tb;
     $display("FIGURE cycles %0d", cycle_count);
   endtask
 
+  // Dequeue lane k takes bank (k + t) mod 8 in cycle t, so that each bank gets dequeues in four
+  // slots in a row and has the next four idle. The 64 queues of a bank lie in macros 0 and 4 and
+  // are taken in turn, each again only after its answer.
+  task automatic burst_dequeues(int cells, int cycles);
+    int queues[$];
+    int turn[8];
+    longint retries;
+    longint dequeues;
+    longint drops;
+    label = "dequeue bursts";
+    for (int b = 0; b < 8; b++) begin
+      turn[b] = 0;
+      for (int index = 0; index < 64; index++)
+        queues.push_back(queue_of(b, index));
+    end
+    fill(queues, cells);
+    settle();
+    retries = retry_count;
+    dequeues = total_dequeues;
+    drops = ready_drops;
+    for (int t = 0; t < cycles; t++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int b = (lane + t) % 8;
+        int q = queue_of(b, turn[b]);
+        if (!deq_present[lane] && !dequeue_busy[q]) begin
+          put_dequeue(lane, q);
+          turn[b] = (turn[b] + 1) % 64;
+        end
+      end
+      go();
+    end
+    settle();
+    retries = retry_count - retries;
+    dequeues = total_dequeues - dequeues;
+    drops = ready_drops - drops;
+    $display("NOTE [%s] %0d dequeues, %0d RETRY, %0d ready drops, link-read latency %0d", label, dequeues, retries,
+             drops, latency);
+    if (retries != 0 && latency <= 4)
+      fail($sformatf("%0d RETRY among dequeues in bursts of four per bank on queues of macros 0 and 4", retries));
+    else if (retries != 0)
+      $display("NOTE [dequeue bursts] RETRY allowed at link-read latency %0d", latency);
+    else
+      $display("CHECK [dequeue bursts] %0d dequeues in bursts of four per bank on queues of macros 0 and 4, no RETRY",
+               dequeues);
+    drain(queues);
+    settle();
+  endtask
+
   // random banks on every lane
   task automatic run_random();
     int all[$];
@@ -2743,6 +2791,8 @@ module qdm_tb;
         $display("CHECK [R6] bank 6 scrubbed queue %0d, after queue %0d, under a backlog of two requests, readies dropped in %0d of %0d cycles",
                  first, last_scrubbed, drops, read_cycle - start_cycle);
     end
+
+    burst_dequeues(8, 640);
   endtask
 
   // shaper arithmetic
@@ -2862,8 +2912,8 @@ module qdm_tb;
 
     // The pressed queues of bank 5 lie in the macro of the dequeued one, so the execute register
     // cancels every copy of its resolved entry and only a flush scrub can write it. The successor
-    // is in the port register on edge r and resolves the entry on r + 2, the scan offers it within
-    // 16 cycles, and slot_req rises after 127 cycles of waiting, so the readies drop once from
+    // is in the port register on edge r and resolves the entry on r + 2, the scan offers it at most
+    // two cycles later, and slot_req rises after 127 cycles of waiting, so the readies drop once from
     // r + 130 to r + 150.
     label = "flush slot under a backlog";
     strict_latency = 0;

@@ -78,6 +78,7 @@ module qdm_bank
   logic notice_take;
   logic execute_notice;
   logic flush_waiting;
+  logic flush_take;
   logic [INDEX_WIDTH-1:0] flush_index;
   logic [7:0] read_enable;
   logic [6:0] read_address;
@@ -180,6 +181,7 @@ module qdm_bank
     .flush_index(flush_index),
     .issue(issue),
     .notice_take(notice_take),
+    .flush_take(flush_take),
     .slot_req(slot_req),
     .notice_waiting(notice_waiting)
   );
@@ -416,6 +418,7 @@ module qdm_bank
     .execute_allocate(execute_allocate),
     .execute_supersede(execute_supersede),
     .execute_old_entry(execute_old_entry),
+    .flush_take(flush_take),
     .events(events),
     .entry_busy(entry_busy),
     .entry_next(entry_next),

@@ -26,6 +26,7 @@ module qdm_bank_input
   input  logic [INDEX_WIDTH-1:0] flush_index,
   output operation_t issue,
   output logic notice_take,
+  output logic flush_take,
   output logic slot_req,
   output logic notice_waiting
 );
@@ -35,8 +36,9 @@ module qdm_bank_input
   localparam int SCRUB_MARGIN = 64;
   localparam logic [14:0] SCRUB_DUE = 15'(SCRUB_INTERVAL - SCRUB_MARGIN);
 
-  // The resolved entry offered for a flush scrub asks for a slot after this many cycles.
-  // Rated traffic writes its entries well within that, so the slot stays a backstop.
+  // The entry offered for a flush scrub asks for a slot once it has been offered this many
+  // cycles. Rated traffic, and dequeue bursts with idle slots between them, write their entries
+  // well within that, so the slot stays a backstop.
   localparam logic [6:0] FLUSH_DUE = 7'd127;
 
   // bank input register
@@ -122,6 +124,7 @@ module qdm_bank_input
   assign take_flush = slot_free && want_flush;
   assign take_scrub = slot_free && !fix_held && !want_notice && !want_flush;
   assign notice_take = take_notice;
+  assign flush_take = take_flush;
 
   // command decode
   logic [3:0] opcode;

@@ -20,6 +20,7 @@ module qdm_bank_pending
   input  logic execute_allocate,
   input  logic execute_supersede,
   input  logic [ENTRY_WIDTH-1:0] execute_old_entry,
+  input  logic flush_take,
   output event_t events,
   output logic [PENDING_ENTRIES-1:0] entry_busy,
   output logic [ENTRY_WIDTH-1:0] entry_next,
@@ -172,23 +173,47 @@ module qdm_bank_pending
   assign rowwrite_valid = copy_write;
   assign rowwrite_index = go_index;
 
-  // entry for the input's flush scrub, scanned one a cycle until it finds one ready
+  // entry offered for the input's flush scrub
+  // The scan moves to the next resolved entry in the cycle its entry is taken, because that entry
+  // stays resolved until its flush reaches the refill stage and would otherwise be flushed again
+  // in every free slot until then. The offer drops for one cycle when the scan moves for any
+  // other reason, so that the input's wait count starts again with the entry now offered.
   logic [ENTRY_WIDTH-1:0] target;
+  logic [ENTRY_WIDTH-1:0] target_next;
+  logic [PENDING_ENTRIES-1:0] offer;
+  logic [PENDING_ENTRIES-1:0] offer_late;
+  logic [PENDING_ENTRIES-1:0] offer_first;
+
+  always_comb begin
+    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+      offer[entry] = ready_to_write[entry] && !(flush_take && ENTRY_WIDTH'(entry) == target);
+      offer_late[entry] = offer[entry] && ENTRY_WIDTH'(entry) >= target;
+    end
+    if (offer_late != '0) begin
+      offer_first = offer_late & (~offer_late + 1'b1);
+    end else begin
+      offer_first = offer & (~offer + 1'b1);
+    end
+    target_next = target;
+    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+      if (offer_first[entry]) begin
+        target_next = ENTRY_WIDTH'(entry);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       target <= '0;
       flush_waiting <= 1'b0;
     end else begin
-      if (!ready_to_write[target]) begin
-        target <= target + 1'b1;
-      end
-      flush_waiting <= ready_to_write[target];
+      target <= target_next;
+      flush_waiting <= ready_to_write[target_next] && (flush_take || target_next == target);
     end
   end
 
   always_ff @(posedge clk) begin
-    flush_index <= index[target];
+    flush_index <= index[target_next];
   end
 
   always_comb begin

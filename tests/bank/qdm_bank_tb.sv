@@ -22,6 +22,7 @@ module qdm_bank_tb;
   localparam int OK = 0;
   localparam int LAST = 1;
   localparam int EMPTY = 2;
+  localparam int RETRY = 3;
   localparam int PAUSED = 4;
   localparam int FAILED = 5;
   localparam int NOPROFILE = 6;
@@ -274,6 +275,8 @@ module qdm_bank_tb;
   } response_t;
 
   response_t responses[$];
+  response_t held[$];
+  bit holding = 0;
   int link_latency = 4;
   int checked[4];
   longint response_driven = -1;
@@ -334,7 +337,10 @@ module qdm_bank_tb;
       response.entry = int'(lrd_entry);
       response.next = link.exists(int'(lrd_addr)) ? link[int'(lrd_addr)] : 0;
       response.due = cycle + LINK_DELAY + link_latency;
-      responses.push_back(response);
+      if (holding)
+        held.push_back(response);
+      else
+        responses.push_back(response);
     end
     if (notice_valid) begin
       if (notices.size() == 0) begin
@@ -364,6 +370,34 @@ module qdm_bank_tb;
     while (responses.size() != 0 && responses[0].due <= cycle)
       void'(responses.pop_front());
   end
+
+  // held link-read responses, given two cycles after their release, one per cycle
+  task automatic release_entry(int entry);
+    for (int position = 0; position < held.size(); position++) begin
+      if (held[position].entry == entry) begin
+        response_t response;
+        response = held[position];
+        response.due = cycle + 2;
+        responses.push_back(response);
+        held.delete(position);
+        return;
+      end
+    end
+    fail($sformatf("no link read of entry %0d held", entry));
+  endtask
+
+  task automatic release_all();
+    longint due;
+    due = cycle + 2;
+    holding = 0;
+    while (held.size() != 0) begin
+      response_t response;
+      response = held.pop_front();
+      response.due = due;
+      responses.push_back(response);
+      due++;
+    end
+  endtask
 
   // command slots
   // an empty slot answers a waiting slot request, as the steer does
@@ -813,11 +847,12 @@ module qdm_bank_tb;
     drain();
 
     run_flush_request();
+    run_copy_order();
     run_inject_shaper();
   endtask
 
   // a resolved entry whose queue gets no operation, while every slot holds an operation on the
-  // same macro, is offered to the flush scrub within 16 cycles of its successor and must raise
+  // same macro, is offered to the flush scrub at most two cycles after it resolves and must raise
   // slot_req after waiting 127 cycles. Its successor is on lrsp in cycle D, captured on the next
   // edge and resolved on the one after, so the rise is seen from cycle D + 130 to D + 145.
   task automatic run_flush_request();
@@ -878,6 +913,73 @@ module qdm_bank_tb;
     drain();
     if (slot_req)
       fail("slot_req high with the flushed entry written");
+  endtask
+
+  // Entries 0 to 13 are taken by dequeues whose link reads are held, and every slot holds an
+  // operation on macro 1, which cancels every copy of entries 4 and 6 (queues of macro 1). Entry 5
+  // (a queue of macro 2) resolves after them and must still be copied in turn, so that three
+  // entries are free again and a dequeue is not RETRY.
+  task automatic run_copy_order();
+    int queues[14];
+    int filler;
+    int probe;
+    int number;
+    filler = 160;
+    probe = 170;
+    for (int entry = 0; entry < 14; entry++)
+      queues[entry] = 400 + entry;
+    queues[4] = 140;
+    queues[5] = 280;
+    queues[6] = 150;
+    label = "copy order";
+    idle(32);
+    number = 0;
+    foreach (queues[entry]) begin
+      repeat (3) begin
+        enqueue(queues[entry], 17'h14000 + number, number % 4);
+        number++;
+      end
+    end
+    enqueue(probe, 17'h14100, 0);
+    enqueue(probe, 17'h14101, 1);
+    drain();
+
+    // 14 entries waiting, so fewer than three are free
+    holding = 1;
+    foreach (queues[entry])
+      dequeue(queues[entry], entry % 4);
+    fill(filler, 12);
+    if (held.size() != 14) begin
+      fail($sformatf("%0d link reads held, expected 14", held.size()));
+    end else begin
+      foreach (queues[entry]) begin
+        if (held[entry].entry != entry)
+          fail($sformatf("link read of queue %0d on entry %0d, expected entry %0d", queues[entry],
+                         held[entry].entry, entry));
+      end
+    end
+    expect_answer(2, 0, 0, RETRY);
+    slot(1, OP_DEQUEUE, 2, probe, 0);
+    fill(filler, 4);
+
+    // entries 4 and 6 stay resolved, entry 5 is written and freed
+    release_entry(4);
+    release_entry(6);
+    fill(filler, 4);
+    release_entry(5);
+    fill(filler, 12);
+    dequeue(probe, 2);
+    fill(filler, 8);
+
+    release_all();
+    drain();
+    foreach (queues[entry])
+      dequeue(queues[entry], entry % 4);
+    dequeue(probe, 3);
+    drain();
+    foreach (queues[entry])
+      read_all(queues[entry]);
+    drain();
   endtask
 
   // no refill and no new time stamp from an injection, with every slot from the profile set to
