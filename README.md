@@ -112,7 +112,9 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   between (a scratch probe saw no such state in the twelve runs). Survivor 25 lets the row write's
   copy choose an entry again in the cycle after it was chosen; the entry is then no longer
   visible and no write follows. No run can be added, because the bench already has twelve, the
-  most that sign-off allows.
+  most that sign-off allows. On the RTL of commit 6b3e53a the draw changes: 26 of 30 with the
+  bank's own bench (its copy-order test catches the new survivor, a copy-order mask bit) and 23
+  by the design's.
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
 - Release: `signoff run --release` failed at `qdm_bank` on the mutants bar alone and at `qdm_top`
