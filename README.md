@@ -10,7 +10,8 @@ macro, slot grants under a backlog, link-read routing at long latencies, near-de
 both levels were laid out again from it (run relayout-19). The repaired bank gives SIGNOFF PASS
 in both revisions. The repaired top is routed through every stage, and its sign-off fails on two
 items: the skew of one or two of its 917 port registers (+60.0 ps at SS to +65.0 ps at FF against
-58.8) and the static drop on VSS (1.64% against 1.5%). A further fault of the row-write repair,
+58.8) and the static drop on VSS (1.64% against 1.5%), and the project's flat timing check fails
+at FF on one input port path. A further fault of the row-write repair,
 under dequeue bursts, was mended in the RTL after that layout (commit 6b3e53a), and neither level has
 been laid out from it yet. The design is **not signed off** (see Open).
 
