@@ -953,6 +953,14 @@ No register hangs on a tree net above the leaves. The flow moves any that
 the tree builder put there to the nearest leaf of that net, and reports the
 arrivals of each interface's port registers against their common mean.
 
+Port registers are judged as sign-off judges them, in each corner on its own,
+at the middle of the early and late clock arrival, about the mean over the
+top's own ``clk`` registers and latches. On the routed top, a port register
+more than 45 ps from that mean in either corner moves to the leaf net within
+30 um that brings it nearest the mean, if that is within 40 ps and its paths
+keep 10 ps of slack after the shift. Hold into the next flop's scan input is
+mended by delay cells at that input.
+
 Power grid
 ----------
 
@@ -960,7 +968,9 @@ Each bank has M1 and M2 rails, M5 straps over the logic and the SRAM band,
 and M6 straps that are its supply pins. The top has an M8 and M9 mesh over
 the whole die, joined to the banks' M6 pins through M7 straps (0.544 um at
 10.8 um pitch over each bank), and rails in the channels joined to M8 by via
-stacks. M8 carries 2 um straps at 6 um pitch, alternating VDD and VSS. M9
+stacks. In the channels, M5 straps at 5.4 um pitch join every M1 and M2 rail
+of their net. Straps that the grid generator ends one rail short of the
+grid's edge beside the banks' M5 pins are drawn on to that edge rail. M8 carries 2 um straps at 6 um pitch, alternating VDD and VSS. M9
 carries a band of four 2 um straps at 5 um pitch under each bump column, VSS
 centred at x = 15.9 + 40\ *i* um and VDD 20 um east of it. No M8 or M9 strap
 is wider than the kit's 2 um limit.

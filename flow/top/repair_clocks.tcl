@@ -1,4 +1,4 @@
-# Port registers more than 45 ps before the mean of all clock sinks get delay buffers, which
+# Port registers more than 45 ps before the mean of the top's registers get delay buffers, which
 # leaves 14 ps of the 58.8 ps limit for routing.
 set ::port_skew_limit 45.0
 set ::port_delay_cell BUFx2_ASAP7_75t_L
@@ -9,23 +9,62 @@ proc is_register_pin {pin} {
   return [regexp {^(DFF|SDF)} [get_property $cell ref_name]]
 }
 
-proc clk_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+# Clock arrivals as sign-off reads them: in each corner on its own, the middle of the early and
+# the late arrival, about the mean over the top's own clk registers and latches. The latest
+# arrival over both corners, about a mean with the banks' clock pins, read +48.4 ps for
+# u_reconciler cadj_delta[17] where sign-off read +60.0 ps at SS and +65.0 ps at FF (run
+# relayout-19).
+set ::clock_scenes {slow fast}
+
+proc clk_arrival {pin scene} {
+  sta::redirect_string_begin
+  report_arrival $pin -scene $scene
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text found early late]} {
+    utl::error FLW 1032 "no rising clk arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
 }
 
-# every clk sink: register clock pins and the banks' clock pins
 proc clock_sinks {} {
   set sinks {}
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {[is_register_pin $pin]} {
+    if {![string match u_bank* [get_full_name $pin]]} {
       lappend sinks $pin
     }
   }
-  lappend sinks {*}[get_pins u_bank*/clk]
   return $sinks
 }
 
-# clock pins of the registers on paths from or to a port, as the port budgets count them
+proc mean_arrivals {} {
+  set sinks [clock_sinks]
+  set means {}
+  foreach scene $::clock_scenes {
+    set sum 0.0
+    foreach pin $sinks {
+      set sum [expr {$sum + [clk_arrival $pin $scene]}]
+    }
+    dict set means $scene [expr {$sum / [llength $sinks]}]
+  }
+  return $means
+}
+
+# offsets from the mean, one for each corner
+proc clock_offsets {pin means} {
+  return [lmap scene $::clock_scenes {expr {[clk_arrival $pin $scene] - [dict get $means $scene]}}]
+}
+
+proc latest_offset {pin means} {
+  return [tcl::mathfunc::max {*}[clock_offsets $pin $means]]
+}
+
+proc earliest_offset {pin means} {
+  return [tcl::mathfunc::min {*}[clock_offsets $pin $means]]
+}
+
+# Clock pins of every register that a port reaches or that reaches a port. Paths to the outputs
+# counted only the worst start of each port and missed 359 of sign-off's 917 registers,
+# u_reconciler cadj_delta[17] among them (run relayout-19).
 proc port_clock_pins {} {
   set inputs {}
   foreach port [all_inputs] {
@@ -34,20 +73,19 @@ proc port_clock_pins {} {
     }
   }
   set found {}
-  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_property $path endpoint]
-    if {[string first / [get_full_name $pin]] < 0} {
-      continue
-    }
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     set clock [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
     if {$clock ne "" && [is_register_pin $clock]} {
       dict set found [get_full_name $clock] $clock
     }
   }
-  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_property $path startpoint]
-    if {[string first / [get_full_name $pin]] >= 0 && [is_register_pin $pin]} {
-      dict set found [get_full_name $pin] $pin
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set clock [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {$clock ne "" && [is_register_pin $clock]} {
+      dict set found [get_full_name $clock] $clock
     }
   }
   set pins {}
@@ -60,29 +98,25 @@ proc port_clock_pins {} {
   return $pins
 }
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clk_arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
 proc report_port_clocks {} {
-  set mean [mean_arrival [clock_sinks]]
-  set early 0
-  set late 0
-  set over 0
-  foreach pin [port_clock_pins] {
-    set offset [expr {[clk_arrival $pin] - $mean}]
-    set early [expr {min($early, $offset)}]
-    set late [expr {max($late, $offset)}]
-    if {abs($offset) > 58.8} {
-      incr over
+  set means [mean_arrivals]
+  set pins [port_clock_pins]
+  foreach scene $::clock_scenes {
+    set mean [dict get $means $scene]
+    set early 0
+    set late 0
+    set over 0
+    foreach pin $pins {
+      set offset [expr {[clk_arrival $pin $scene] - $mean}]
+      set early [expr {min($early, $offset)}]
+      set late [expr {max($late, $offset)}]
+      if {abs($offset) > 58.8} {
+        incr over
+      }
     }
+    utl::info FLW 965 [format "%s: %d port registers from %+.1f to %+.1f ps about the mean of %.1f ps, %d over 58.8 ps" \
+      $scene [llength $pins] $early $late $mean $over]
   }
-  utl::info FLW 965 [format "port registers from %+.1f to %+.1f ps about the sinks' mean of %.1f ps, %d over 58.8 ps" \
-    $early $late $mean $over]
 }
 
 # A register far from its leaf buffer moves to the nearest leaf: the tree stage lifted
@@ -136,10 +170,10 @@ proc rehang_far_registers {} {
 
 # early port registers of one leaf net share a chain of delay buffers
 proc delay_early_port_registers {} {
-  set mean [mean_arrival [clock_sinks]]
+  set means [mean_arrivals]
   set groups {}
   foreach pin [port_clock_pins] {
-    set offset [expr {[clk_arrival $pin] - $mean}]
+    set offset [earliest_offset $pin $means]
     if {$offset >= -$::port_skew_limit} {
       continue
     }
@@ -218,10 +252,10 @@ proc ports_below {} {
 proc retap_late_branches {} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $::retap_reach_um]
-  set mean [mean_arrival [clock_sinks]]
+  set means [mean_arrivals]
   set candidates {}
   dict for {name pins} [ports_below] {
-    set offsets [lmap pin $pins {expr {[clk_arrival $pin] - $mean}}]
+    set offsets [lmap pin $pins {latest_offset $pin $means}]
     if {[tcl::mathfunc::min {*}$offsets] > $::late_trigger - 20.0
         && [tcl::mathfunc::max {*}$offsets] > $::late_trigger} {
       lappend candidates [list $name $pins [tcl::mathfunc::max {*}$offsets]]
@@ -268,7 +302,7 @@ proc retap_late_branches {} {
       if {abs($grand_x - $x) + abs($grand_y - $y) > $reach} {
         continue
       }
-      set gain [expr {[clk_arrival $here] - [clk_arrival [get_pins [$parent getName]/A]]}]
+      set gain [expr {[clk_arrival $here slow] - [clk_arrival [get_pins [$parent getName]/A] slow]}]
       set error [expr {abs($latest - $gain - $::late_target)}]
       if {$best eq "" || $error < $best_error} {
         set best $net

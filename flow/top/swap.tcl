@@ -133,29 +133,45 @@ report_worst_slack -min
 # footprint, unless that takes setup below its floor. The trunk repeaters of run
 # top-route-12 brought 34 east leaves 37 ps earlier at FF and left u_rsp_relay relay_data[7]
 # into rsp_cell[7] at -13.2 ps; its setup slack is +935 ps.
-proc worst_hold_path {registers} {
-  if {$registers} {
-    set paths [find_timing_paths -path_delay min -from [all_registers -clock_pins] -to [all_registers -data_pins] \
-      -sort_by_slack -group_path_count 1]
-  } else {
-    set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1]
+proc data_inputs {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {clk ts_clk scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  return $inputs
+}
+
+# scope: all paths, paths between registers, or paths from the data inputs
+proc worst_hold_path {scope} {
+  switch $scope {
+    registers {
+      set paths [find_timing_paths -path_delay min -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+        -sort_by_slack -group_path_count 1]
+    }
+    inputs {
+      set paths [find_timing_paths -path_delay min -from [data_inputs] -sort_by_slack -group_path_count 1]
+    }
+    default {
+      set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1]
+    }
   }
   return [lindex $paths 0]
 }
 
-proc worst_hold {registers} {
-  if {$registers} {
-    return [get_property [worst_hold_path 1] slack]
+proc worst_hold {scope} {
+  if {$scope ne "all"} {
+    return [get_property [worst_hold_path $scope] slack]
   }
   return [worst min]
 }
 
-proc mend_hold {setup_floor registers} {
-  set hold_target 5.0
+proc mend_hold {setup_floor scope {hold_target 5.0}} {
   set kept {}
   set slowed 0
-  while {[worst_hold $registers] < $hold_target && $slowed < 40} {
-    set path [worst_hold_path $registers]
+  while {[worst_hold $scope] < $hold_target && $slowed < 40} {
+    set path [worst_hold_path $scope]
     set best ""
     set best_delay 0.0
     set previous_arrival 0.0
@@ -192,14 +208,20 @@ proc mend_hold {setup_floor registers} {
       utl::info FLW 1010 "$name keeps $master, $twin would break setup"
       continue
     }
-    utl::info FLW 1011 [format "%s: %s to %s, worst hold %.1f ps" $name $master $twin [worst_hold $registers]]
+    utl::info FLW 1011 [format "%s: %s to %s, worst hold %.1f ps" $name $master $twin [worst_hold $scope]]
     incr slowed
   }
   utl::info FLW 1012 "$slowed cells swapped to a slower Vt for hold"
 }
 
 set setup_floor [expr {min([worst max], $setup_target)}]
-mend_hold $setup_floor 0
+mend_hold $setup_floor all
+
+# The flat check times the inputs from a bank register near the mean of every register, which
+# comes 11.5 ps before the mean of the top's registers at FF, and read -11.2 ps of hold from
+# enq_qid[47] into u_west where sign-off's port budget gave +0.3 ps (run relayout-19). Input
+# paths are held to 15 ps here.
+mend_hold $setup_floor inputs 15.0
 report_worst_slack -max
 report_worst_slack -min
 
@@ -342,24 +364,179 @@ proc spread_tree_buffers {} {
   utl::info FLW 998 "[dict size $moved] tree buffers moved off a shared rail"
 }
 
-# Port registers still more than 45 ps late on the extraction take faster tree buffers. From the
+# A port register more than 45 ps off the mean in either corner moves to the leaf net within
+# 30 um that brings it nearest the mean, estimated from that leaf buffer's output and the
+# register's own wire, if that is within 40 ps and its paths have the slack for the shift. u_reconciler cadj_delta[17]
+# hung on clknet_leaf_171 at +60.2 ps (SS) and +65.1 ps (FF), with clkbuf_leaf_177 7 um away
+# at -26.5 and -28.1 ps (run relayout-19). No higher tree net lies within reach of those leaves.
+set ::register_retap_reach_um 30.0
+set ::register_retap_target 40.0
+set ::scan_hold_cell HB4xp67_ASAP7_75t_L
+set ::scan_hold_step 30.0
+
+# Worst slacks of a register: setup and hold into it, and from it. Hold into scan inputs is kept
+# apart, since a delay cell at the next flop's SI mends it without touching a functional path.
+proc register_slacks {clock_pin} {
+  set cell [get_cells -of_objects $clock_pin]
+  set setup_in 1e9
+  set hold_in 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $pin] eq [get_full_name $clock_pin]} {
+      continue
+    }
+    foreach {kind name} {max setup_in min hold_in} {
+      set slack [get_property $pin slack_$kind]
+      if {$slack ne "" && $slack ne "INF" && $slack < [set $name]} {
+        set $name $slack
+      }
+    }
+  }
+  set setup_out 1e9
+  set path [lindex [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1] 0]
+  if {$path ne ""} {
+    set setup_out [get_property $path slack]
+  }
+  set hold_out 1e9
+  set scan_holds {}
+  foreach path [find_timing_paths -from $clock_pin -path_delay min -group_path_count 20 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[string match */SI [get_full_name $endpoint]]} {
+      lappend scan_holds [list $endpoint [get_property $path slack]]
+    } else {
+      set hold_out [expr {min($hold_out, [get_property $path slack])}]
+    }
+  }
+  return [list $setup_in $hold_in $setup_out $hold_out $scan_holds]
+}
+
+# delay cells ahead of a scan input, placed at its flop
+proc delay_scan_input {pin cells} {
+  global scan_hold_count
+  if {![info exists scan_hold_count]} {
+    set scan_hold_count 0
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set nets [list [[$iterm getNet] getName]]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set step 0} {$step < $cells} {incr step} {
+    set name scan_hold_$scan_hold_count
+    insert_buffer -buffer_cell $::scan_hold_cell -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name ${name}_net
+    lappend nets ${name}_net
+    incr scan_hold_count
+  }
+  return $nets
+}
+
+proc retap_late_registers {} {
+  set block [ord::get_db_block]
+  set means [mean_arrivals]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[string match clknet_leaf_*_clk_regs [$net getName]]} {
+      set driver [tree_driver $net]
+      if {$driver ne ""} {
+        set output [get_pins [$driver getName]/Y]
+        lappend leaves [list $net {*}[lrange [[$driver findITerm Y] getAvgXY] 1 2] [clock_offsets $output $means]]
+      }
+    }
+  }
+  set reach [ord::microns_to_dbu $::register_retap_reach_um]
+  set changed {}
+  set moved 0
+  foreach pin [port_clock_pins] {
+    set offsets [clock_offsets $pin $means]
+    if {[tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]] <= $::late_trigger} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [tree_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set wire [lmap offset $offsets own [clock_offsets [get_pins [$driver getName]/Y] $means] {expr {$offset - $own}}]
+    lassign [$iterm getAvgXY] found x y
+    set candidates {}
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_x leaf_y leaf_offsets
+      if {$leaf_net eq $net || abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} {
+        continue
+      }
+      set estimate [lmap leaf_offset $leaf_offsets extra $wire {expr {$leaf_offset + $extra}}]
+      set miss [tcl::mathfunc::max {*}[lmap value $estimate {expr {abs($value)}}]]
+      if {$miss <= $::register_retap_target} {
+        lappend candidates [list $miss $leaf_net $estimate]
+      }
+    }
+    set name [get_full_name $pin]
+    if {[llength $candidates] == 0} {
+      utl::info FLW 1023 [format "%s at %+.1f and %+.1f ps keeps its leaf, none within reach comes within 40 ps" $name {*}$offsets]
+      continue
+    }
+
+    # the nearest the mean whose shift the register's paths allow
+    lassign [register_slacks $pin] setup_in hold_in setup_out hold_out scan_holds
+    set best ""
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate miss leaf_net estimate
+      set shift_slow [expr {[lindex $estimate 0] - [lindex $offsets 0]}]
+      set shift_fast [expr {[lindex $estimate 1] - [lindex $offsets 1]}]
+      if {$shift_slow < 0} {
+        set room [expr {min($setup_in + $shift_slow, $hold_out + $shift_fast)}]
+      } else {
+        set room [expr {min($setup_out - $shift_slow, $hold_in - $shift_fast)}]
+      }
+      if {$room >= 10.0} {
+        set best $candidate
+        break
+      }
+    }
+    if {$best eq ""} {
+      utl::info FLW 1024 [format "%s keeps its leaf, no move within 40 ps leaves 10 ps of slack" $name]
+      continue
+    }
+    lassign $best miss leaf_net estimate
+    set shift_fast [expr {[lindex $estimate 1] - [lindex $offsets 1]}]
+    if {$shift_fast > 0} {
+      set scan_holds {}
+    }
+    disconnect_pin [$net getName] $pin
+    connect_pin [$leaf_net getName] $pin
+    utl::info FLW 1025 [format "%s moved from %s to %s, %+.1f and %+.1f ps estimated" $name [$net getName] \
+      [$leaf_net getName] {*}$estimate]
+    lappend changed [$net getName] [$leaf_net getName]
+    incr moved
+    foreach scan_hold $scan_holds {
+      lassign $scan_hold scan_pin slack
+      set cells [expr {int(ceil((10.0 - $slack - $shift_fast) / $::scan_hold_step))}]
+      if {$cells > 0} {
+        lappend changed {*}[delay_scan_input $scan_pin $cells]
+        utl::info FLW 1027 [format "%s: %d delay cells for %.1f ps of hold before the move" [get_full_name $scan_pin] $cells $slack]
+      }
+    }
+  }
+  utl::info FLW 1026 "$moved port registers moved to another leaf"
+  return $changed
+}
+
+# Port registers still more than 45 ps late in either corner take faster tree buffers. From the
 # leaf up, each LVT buffer takes its SLVT twin, which has the same footprint and pins, until the
 # register is within 25 ps of the mean. The walk stops at a buffer whose swap gains less than
-# 1 ps against the mean (near the root every sink moves alike) or leaves a port register below it
-# more than 45 ps early. The reconciler's leaves, which no higher net lies within reach of, read
-# +66.1 ps here and +69.8 ps in sign-off against its 58.8 (u_reconciler cadj_delta[17], run
-# relayout-19), after the repair stage had estimated +48.4 ps before routing.
+# 1 ps (near the root every sink moves alike) or leaves a port register below it more than 45 ps
+# early. A Vt step gains about a third as much at FF as at SS.
 proc speed_late_branches {} {
   set block [ord::get_db_block]
   set below [ports_below]
   set swapped 0
+  set means [mean_arrivals]
   foreach pin [port_clock_pins] {
-    set mean [mean_arrival [clock_sinks]]
-    if {[clk_arrival $pin] - $mean <= $::late_trigger} {
+    if {[latest_offset $pin $means] <= $::late_trigger} {
       continue
     }
     set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    for {set depth 0} {$depth < 24 && [clk_arrival $pin] - $mean > $::late_target} {incr depth} {
+    for {set depth 0} {$depth < 24 && [latest_offset $pin $means] > $::late_target} {incr depth} {
       set inst [tree_driver $net]
       if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
         break
@@ -371,24 +548,62 @@ proc speed_late_branches {} {
       }
       set name [$inst getName]
       set twin [string range $master 0 end-1]SL
-      set before [expr {[clk_arrival $pin] - $mean}]
+      set before [latest_offset $pin $means]
       replace_cell [get_cells $name] $twin
-      set mean [mean_arrival [clock_sinks]]
+      set means [mean_arrivals]
       set earliest 0.0
       if {[dict exists $below $name]} {
-        set earliest [tcl::mathfunc::min {*}[lmap other [dict get $below $name] {expr {[clk_arrival $other] - $mean}}]]
+        set earliest [tcl::mathfunc::min {*}[lmap other [dict get $below $name] {earliest_offset $other $means}]]
       }
-      if {$earliest < -$::late_trigger || [clk_arrival $pin] - $mean > $before - 1.0} {
+      if {$earliest < -$::late_trigger || [latest_offset $pin $means] > $before - 1.0} {
         replace_cell [get_cells $name] $master
-        set mean [mean_arrival [clock_sinks]]
+        set means [mean_arrivals]
         break
       }
       utl::info FLW 1017 [format "%s: %s to %s, %s at %+.1f ps" $name $master $twin [get_full_name $pin] \
-        [expr {[clk_arrival $pin] - $mean}]]
+        [latest_offset $pin $means]]
       incr swapped
     }
   }
   utl::info FLW 1018 "$swapped tree buffers swapped to SLVT for late port registers"
+}
+
+# Input paths still under 15 ps of hold after the Vt steps get a buffer at their register's data
+# pin, where its setup has 50 ps to spare.
+proc pad_input_holds {} {
+  # path ends go stale with the next timing query, so their names are read first
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -from [data_inputs] -sort_by_slack -group_path_count 100 \
+      -endpoint_path_count 1] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set short {}
+  foreach end $ends {
+    lassign $end name slack
+    if {$slack < 15.0 && ![string match u_bank* $name] && [get_pins -quiet $name] ne ""
+        && [get_property [get_pins $name] slack_max] >= 50.0} {
+      lappend short $end
+    }
+  }
+
+  set changed {}
+  set padded 0
+  foreach end $short {
+    lassign $end name slack
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend changed [[$iterm getNet] getName]
+    lassign [[$iterm getInst] getLocation] x y
+    set buffer input_hold_$padded
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    lappend changed ${buffer}_net
+    utl::info FLW 1028 [format "%s: %s for %.1f ps of hold" $name $buffer $slack]
+    incr padded
+  }
+  utl::info FLW 1029 "$padded input paths padded for hold"
+  return $changed
 }
 
 proc instance_places {block} {
@@ -407,6 +622,8 @@ set rehung [rehang_tree_registers]
 
 # late port registers, far registers and shared rails
 set places [instance_places $block]
+lappend rehung {*}[retap_late_registers]
+lappend rehung {*}[pad_input_holds]
 speed_late_branches
 report_port_clocks
 lappend rehung {*}[buffer_far_registers]
@@ -462,7 +679,8 @@ if {[llength $rehung] > 0} {
   report_worst_slack -min
   report_port_clocks
   mend_setup $setup_target [expr {min([worst min], 5.0)}]
-  mend_hold [expr {min([worst max], $setup_target)}] 1
+  mend_hold [expr {min([worst max], $setup_target)}] registers
+  mend_hold [expr {min([worst max], $setup_target)}] inputs 15.0
   report_worst_slack -max
   report_worst_slack -min
 }
