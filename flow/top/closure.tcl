@@ -37,6 +37,7 @@ remove_fillers
 set before [net_signatures $block]
 
 source $::env(FLOW_TOP)/route_layers.tcl
+source $::env(FLOW_TOP)/route_retry.tcl
 widen_route_layers
 global_route -start_incremental
 if {$::env(CLOSURE_CLOCK_SPLIT)} {
@@ -77,7 +78,7 @@ utl::info FLW 990 "$changed nets changed by the closure round"
 if {$changed > 0} {
   global_route -end_incremental -allow_congestion -congestion_iterations 5
   narrow_route_layers
-  detailed_route -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -verbose 1
+  detailed_route_retrying -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -verbose 1
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -69,6 +69,7 @@ rehang_far_registers
 report_port_clocks
 
 source $::env(FLOW_TOP)/route_layers.tcl
+source $::env(FLOW_TOP)/route_retry.tcl
 widen_route_layers
 global_route -start_incremental
 delay_early_port_registers
@@ -207,7 +208,7 @@ dict for {name bank} $marked {
   }
   utl::info FLW 989 "$name: M6 and M7 guides over $bank widened to [lmap value [list $x0 $y0 $x1 $y1] {ord::dbu_to_microns $value}]"
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt -verbose 1
+detailed_route_retrying -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt -verbose 1
 
 set open {}
 foreach net [$block getNets] {

@@ -616,6 +616,7 @@ proc instance_places {block} {
 
 remove_fillers
 source $::env(FLOW_TOP)/route_layers.tcl
+source $::env(FLOW_TOP)/route_retry.tcl
 widen_route_layers
 global_route -start_incremental
 set rehung [rehang_tree_registers]
@@ -654,7 +655,7 @@ foreach name $rehung {
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 if {[llength $rehung] > 0} {
   narrow_route_layers
-  detailed_route -output_drc $::env(REPORTS_DIR)/swap_route_drc.rpt -verbose 1
+  detailed_route_retrying -output_drc $::env(REPORTS_DIR)/swap_route_drc.rpt -verbose 1
   utl::info FLW 1016 "[detailed_route_num_drvs] routing violations after the detailed route"
 
   # The rehung clock nets move the arrivals of every register on them. In run top-route-14 the

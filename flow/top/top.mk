@@ -138,7 +138,7 @@ TOP_CLOSURE_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/closure
 TOP_CLOSURE_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS) \
 	CLOSURE_RESULTS=$(TOP_CLOSURE_RESULTS)
 TOP_CLOSURE_SCRIPTS = $(TOP_HOME)/closure.tcl $(TOP_HOME)/clock_split.tcl $(TOP_HOME)/cross_drivers.tcl \
-	$(TOP_HOME)/closure_extract.tcl $(TOP_HOME)/route_layers.tcl
+	$(TOP_HOME)/closure_extract.tcl $(TOP_HOME)/route_layers.tcl $(TOP_HOME)/route_retry.tcl
 
 .PHONY: top-closure
 top-closure: $(TOP_CLOSURE_RESULTS)/6_final.gds
@@ -175,7 +175,7 @@ $(TOP_CLOSURE_RESULTS)/6_final.gds: $(TOP_CLOSURE_RESULTS)/6_1_fill.odb
 # repair on the closure's own extraction (repair.tcl), then the final report and GDS
 TOP_REPAIR_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/repair
 TOP_REPAIR_ORFS = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_ARGS) $(TOP_FINISH_ARGS)
-TOP_REPAIR_SCRIPTS = $(TOP_HOME)/repair.tcl $(TOP_HOME)/repair_clocks.tcl $(TOP_HOME)/route_layers.tcl
+TOP_REPAIR_SCRIPTS = $(TOP_HOME)/repair.tcl $(TOP_HOME)/repair_clocks.tcl $(TOP_HOME)/route_layers.tcl $(TOP_HOME)/route_retry.tcl
 
 .PHONY: top-repair top-repair-final
 top-repair: $(TOP_REPAIR_RESULTS)/6_final.gds
@@ -231,7 +231,7 @@ TOP_TRUNK_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/trunk
 top-trunk: $(TOP_TRUNK_RESULTS)/6_final.gds
 
 $(TOP_TRUNK_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.gds \
-		$(call content_stamp,top_trunk,$(TOP_HOME)/trunk.tcl $(TOP_HOME)/repair_clocks.tcl $(TOP_HOME)/route_layers.tcl)
+		$(call content_stamp,top_trunk,$(TOP_HOME)/trunk.tcl $(TOP_HOME)/repair_clocks.tcl $(TOP_HOME)/route_layers.tcl $(TOP_HOME)/route_retry.tcl)
 	mkdir -p $(TOP_TRUNK_RESULTS)
 	$(TOP_REPAIR_ORFS) TRUNK_RESULTS=$(TOP_TRUNK_RESULTS) TRUNK_START=../repair/6_final \
 		TRUNK_SPEF=$(TOP_REPAIR_RESULTS)/6_final.spef \
@@ -249,7 +249,7 @@ TOP_SWAP_RESULTS = $(TOP_WORK)/results/asap7/qdm_top/swap
 top-swap: $(TOP_SWAP_RESULTS)/6_final.gds
 
 $(TOP_SWAP_RESULTS)/6_1_fill.odb: $(TOP_TRUNK_RESULTS)/6_final.gds \
-		$(call content_stamp,top_swap,$(TOP_HOME)/swap.tcl $(TOP_HOME)/repair_clocks.tcl $(TOP_HOME)/route_layers.tcl)
+		$(call content_stamp,top_swap,$(TOP_HOME)/swap.tcl $(TOP_HOME)/repair_clocks.tcl $(TOP_HOME)/route_layers.tcl $(TOP_HOME)/route_retry.tcl)
 	mkdir -p $(TOP_SWAP_RESULTS)
 	$(TOP_REPAIR_ORFS) SWAP_RESULTS=$(TOP_SWAP_RESULTS) SWAP_START=../trunk/6_final \
 		SWAP_SPEF=$(TOP_TRUNK_RESULTS)/6_final.spef SWAP_TARGETS=$(TOP_TRUNK_RESULTS)/trunk_targets.tcl \

@@ -85,6 +85,7 @@ proc net_signatures {block} {
 remove_fillers
 set before [net_signatures $block]
 source $::env(FLOW_TOP)/route_layers.tcl
+source $::env(FLOW_TOP)/route_retry.tcl
 widen_route_layers
 global_route -start_incremental
 
@@ -149,7 +150,7 @@ utl::info FLW 1004 "$changed nets changed by the trunk repeaters"
 if {$changed > 0} {
   global_route -end_incremental -allow_congestion -congestion_iterations 5
   narrow_route_layers
-  detailed_route -output_drc $::env(REPORTS_DIR)/trunk_route_drc.rpt -verbose 1
+  detailed_route_retrying -output_drc $::env(REPORTS_DIR)/trunk_route_drc.rpt -verbose 1
   utl::info FLW 1005 "[detailed_route_num_drvs] routing violations after the detailed route"
 }
 
