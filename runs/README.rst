@@ -265,6 +265,17 @@ the clock tree is read with ideal clocks and is only indicative.
      - bank 0; top 45,553 and then 0 (global), 0 markers (detailed)
      - DRC groups pass
      - bank 24,508 cells after synthesis; top 17,664 (26,490 with the two-list return, 13,532 before the repairs)
+   * - `relayout-20`_
+     - both
+     - bank (RTL of 6b3e53a): GDS, whole sign-off (PASS), ECO revision's sign-off (PASS); top:
+       three closure rounds routed, later stages running
+     - bank +0.038; top not signed off
+     - bank 0.000
+     - bank +0.007 (FF)
+     - bank 0; top 0 (global), 0 markers after the base route and closure rounds 2 and 3 (273
+       after round 1)
+     - bank DRC group passes
+     - bank 24,505 cells after synthesis
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -291,6 +302,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _rebuild-17: rebuild-17.rst
 .. _top-route-18: top-route-18.rst
 .. _relayout-19: relayout-19.rst
+.. _relayout-20: relayout-20.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

@@ -1,0 +1,120 @@
+relayout-20: both levels from the RTL of the flush-scan mend
+=============================================================
+
+The flush scan's mend under issue 25 item 1 (commit 6b3e53a, dequeue bursts on one macro pair)
+changes the bank's RTL, so both levels are laid out again from it. The top's flow also changes for
+the two misses of run relayout-19 (port-register skew and the VSS drop) and for the flat check's
+input hold.
+
+Bank
+----
+
+The bank was laid out by ``make bank-final`` at 8 threads in a scratch clone of commit 6b3e53a, in
+58 min. Its stage stamps are those of the project's tree at commit fa48839 (the bank's sources,
+constraints and flow are the same), so its work area was taken into the build folder, and
+``make`` reruns none of its stages.
+
+=======================  ===================  ===================
+figure (sign-off)        relayout-19          relayout-20
+=======================  ===================  ===================
+cells after synthesis    24,508               24,505
+setup, func SS           +28.5 ps             +38.3 ps
+hold, FF                 +5.1 ps              +6.5 ps
+power                    62.9 mW              62.9 mW
+wire length              186,596 um           187,760 um
+mutants, all / control   26 / 18 of 30 / 20   26 / 18 of 30 / 20
+=======================  ===================  ===================
+
+``signoff run signoff/qdm_bank.toml -j 5`` gives SIGNOFF PASS (29 groups), and
+``signoff run signoff/qdm_bank_eco.toml -j 3`` gives SIGNOFF PASS (30 groups). The draw of this
+RTL leaves survivor 30 (``late_next[5]`` stuck at 0 in the row write's copy order) to the bank's
+own bench alone, whose copy-order run catches it. By the design's own bench, which a release
+counts alone (the same configuration without the bank's bench, ``--only mutants``), the bank
+catches 23 of 30; the survivors are 1, 13, 18, 20, 23, 25 and 30. ``make -C tests/scan
+bank-final`` shifted 512 bits through each of the four chains of the final database with none
+wrong.
+
+Top flow
+--------
+
+The VSS drop of run relayout-19 ran along one row only, at y = 130.68 um, the top edge of the
+grid in the middle channel, and rose linearly from both ends of a 48.6 um stretch to 11.5 mV in
+the middle::
+
+    y = 130.68 um   x = 16: 4.0 mV   x = 28: 7.8 mV   x = 41: 11.5 mV   x = 55: 6.2 mV   x = 64: 2.0 mV
+    y = 130.14 um   every point 0.4 to 1.4 mV
+
+pdngen had ended the channel's VSS straps at the VDD rail below (y = 130.16 um) along every upper
+bank, beside the banks' M5 pins, so that rail had a stack to M5 only at x = 12.2 and 60.8 um. The
+two tree buffers on it drew their current along the M1 and M2 rail. The floorplan now draws each
+such strap on to the end of the longest strap of its net and copies that strap's last via stack
+(commit fa48839, 67 straps in this run).
+
+The flow read the port-register skew unlike sign-off in three ways. It took the latest arrival over
+both corners, about a mean with the banks' clock pins, and it found port registers from the worst
+path of each output only, 559 where sign-off counts 917. On relayout-19's final database it now
+reads, corner by corner, what sign-off read::
+
+    flow:      slow: 918 port registers from -27.2 to +60.2 ps about the mean of 525.6 ps, 1 over 58.8 ps
+               fast: 918 port registers from -29.5 to +65.1 ps about the mean of 325.1 ps, 2 over 58.8 ps
+    sign-off:  port_skew/func/SS/clk: 0.060019 ns, u_reconciler/cadj_delta[17] at 0.5858, mean 0.5258
+               port_skew/func/FF/clk: 0.064983 ns, u_reconciler/cadj_delta[17] at 0.3902, mean 0.3252
+
+The two late registers hang on leaves at +59 to +64 ps, with leaves at -21 to -28 ps 5 to 25 um
+away. The swap stage now moves a port register more than 45 ps off the mean to the leaf within
+30 um that brings it nearest the mean (within 40 ps), if its paths keep 10 ps of slack, and puts
+delay cells at the next flop's SI where the move takes that hold below 10 ps (commit bf9bdd8).
+A trial of the stage on relayout-19's trunk database, before the choice among leaves took the
+slack into account, moved 9 port registers and read the port registers at -25.0 to +47.3 ps (SS)
+and +60.1 ps (FF, one over) after its detailed route, which ended with no marker.
+
+The flat check's port reference lies 11.5 ps before the mean of the top's registers at FF. The
+swap stage therefore holds input paths to 15 ps of hold, by Vt steps and then a BUFx2 at the
+register's data pin where setup has 50 ps to spare. On relayout-19's final database the Vt steps
+took the worst input hold from 2.1 to 9.7 ps, and 40 paths then got a buffer.
+
+Top layout
+----------
+
+``make top-swap TOP_CORES=8`` started from the top's synthesis against the new bank's views. It was
+stopped once in placement, when the cause of the VSS drop was found, and started again from the
+floorplan with the straps drawn on. Global route ended with no overflow (731,775 um), and the
+base's detailed route ended with no marker after 52 min (19.5 GB). The parent make was then stopped, with its route left to finish, so that the stage
+stamps of the later stages were taken from the changed scripts, and ``make top-swap TOP_CORES=10``
+went on from the base's GDS.
+
+The first closure round stopped in the second optimization iteration of its detailed route::
+
+    [ERROR DRT-1231] Pin u_west/bank_seen_busy\[5\]$_SDFF_PN0_/SE does not have access point
+
+The pin belongs to a scan-enable net (net10091) that the round had not changed. The router's own
+pin access on the base's database found every pin reachable (``pin_access``: 81,606 pins, none
+without an access point), so the fault comes with the incremental route, as the sign-off
+command's notes on closing describe for ECO routes. The closure, repair, trunk and swap stages now catch DRT-1231, take the wires of
+each net so named, route them globally again and start the detailed route over, at most three
+times (commit 19eac77). The round then started over and did so once::
+
+    [WARNING FLW-1033] u_west/bank_seen_busy\[5\]$_SDFF_PN0_/SE had no access point, net10091 is routed again
+
+After that new start the round ended with 273 markers (96 shorts, 71 cut spacing, 58 end-of-line
+keep-outs, 36 metal spacing, 12 end-of-line spacing), the same count through its last iterations,
+on 235 nets, most of them in the south margin's link return. A route that ends with markers now
+takes the nets that its marker report names out again, routes them globally and runs the
+detailed route once more, at most twice (commit cc559dc). The first round's database was kept:
+make was stopped after its extraction, the closure stage's stamp was written for the changed
+script and set back to before that database by hand, and ``make top-swap TOP_CORES=14`` went on
+from the second round, which runs the new script. A rebuild from an empty build folder runs the
+first round with it as well, so its result will differ from this run's.
+
+The second and third rounds ran the new script, and the second round's own detailed route
+cleared the first round's markers without the new step:
+
+=====================  ====================  ====================  ================  ==============
+closure round          setup on its start    hold on its start     nets changed      markers
+=====================  ====================  ====================  ================  ==============
+1 (base extraction)    -3.4 ps               -15.3 ps              2,179             273
+2                      +3.4 ps               -4.0 ps               417               0
+3                      +10.5 ps              -0.5 ps               16                0
+=====================  ====================  ====================  ================  ==============
+
+The repair stage followed the third round. The run was still going when this record was written.

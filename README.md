@@ -6,14 +6,15 @@ enqueue and four dequeue lanes enter on the west edge; dequeue responses, link w
 reads and credit adjustments leave on the east edge.
 
 The RTL was repaired at both levels for four faults (row writes of pending-head entries on a busy
-macro, slot grants under a backlog, link-read routing at long latencies, near-dequeue RETRY), and
-both levels were laid out again from it (run relayout-19). The repaired bank gives SIGNOFF PASS
-in both revisions. The repaired top is routed through every stage, and its sign-off fails on two
-items: the skew of one or two of its 917 port registers (+60.0 ps at SS to +65.0 ps at FF against
-58.8) and the static drop on VSS (1.64% against 1.5%), and the project's flat timing check fails
-at FF on one input port path. A further fault of the row-write repair,
-under dequeue bursts, was mended in the RTL after that layout (commit 6b3e53a), and neither level has
-been laid out from it yet. The design is **not signed off** (see Open).
+macro, slot grants under a backlog, link-read routing at long latencies, near-dequeue RETRY), with
+a further mend of the row writes under dequeue bursts (commit 6b3e53a). The bank laid out from that
+RTL gives SIGNOFF PASS in both revisions (run relayout-20). The top is being laid out again on
+that bank, with flow changes for the two sign-off misses of its previous layout (run relayout-19:
+port-register skew +60.0 ps at SS to +65.0 ps at FF against 58.8, and the static drop on VSS,
+1.64% against 1.5%) and for the project's flat timing check, which failed there at FF on one input
+port path. That layout had passed its three closure rounds and was in its repair stage when this README was
+written, and has not been signed off. The design is
+**not signed off** (see Open).
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -21,10 +22,10 @@ been laid out from it yet. The design is **not signed off** (see Open).
 
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
-| `qdm_bank` | repaired RTL: routed, GDS | **SIGNOFF PASS** (29 groups) | runs/relayout-19 |
-| `qdm_top` | repaired RTL: routed, three closure rounds, a repair on its own extraction, Vt swaps, clock ECOs of the swap stage, GDS with the banks merged | **SIGNOFF FAIL**: 27 groups pass; clocks (port skew) and ir (VSS drop) fail | runs/relayout-19, commit ded22ad |
-| `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) on the repaired RTL | runs/relayout-19 |
-| `qdm_top_eco` | `make eco-top` on the base: link-write pins to the north edge's eastern half, 142 cells added and none moved, routed, Vt swaps for setup on its extraction | **SIGNOFF FAIL**: 28 groups pass; clocks (port skew) and ir (VSS drop) fail, as in the base | runs/relayout-19, commit ab275f8 |
+| `qdm_bank` | RTL of commit 6b3e53a: routed, GDS | **SIGNOFF PASS** (29 groups) | runs/relayout-20 |
+| `qdm_top` | on that bank: routed, three closure rounds; repair, trunk and swap stages running | not run on this layout. The previous layout (run relayout-19, on the bank of the RTL before 6b3e53a): **SIGNOFF FAIL**, 27 groups pass; clocks (port skew) and ir (VSS drop) fail | runs/relayout-20, runs/relayout-19 |
+| `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) on the RTL of 6b3e53a | runs/relayout-20 |
+| `qdm_top_eco` | not redone on the new base. On relayout-19's base: link-write pins to the north edge's eastern half, 142 cells added and none moved, routed, Vt swaps for setup | relayout-19: **SIGNOFF FAIL**, 28 groups pass; clocks (port skew) and ir (VSS drop) fail, as in that base | runs/relayout-19, commit ab275f8 |
 
 The earlier layouts needed no ECO script or metal change outside the flow: every repair, swap and
 move of the top is a flow stage that names no instance, and runs again on the new layout. The only
@@ -33,17 +34,18 @@ ECO script is the ECO revision's (eco/), which is redone on the new base.
 RTL freeze: the RTL was frozen at commit bb95a74. The freeze was lifted for the four repairs
 alone, each commit naming its item: f9b4530 and 6b3e53a (row writes), ce33150 (slot grants), 14a0d92
 and ca948ad, 9bbbed3 (link-read return), ae0c34c (near-dequeue RETRY). The layouts of run
-relayout-19 are of the RTL before 6b3e53a. Any other RTL change needs a reason
+relayout-19 are of the RTL before 6b3e53a, those of run relayout-20 of the RTL after it. Any
+other RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
 ## Targets
 
 | target | measured | run, commit |
 |---|---|---|
-| 4 enqueues and 4 dequeues per cycle | 4.000 and 4.000, with every queue of a bank in one macro pair | bench `workload`, sign-off of the repaired bank, runs/relayout-19 |
+| 4 enqueues and 4 dequeues per cycle | 4.000 and 4.000, with every queue of a bank in one macro pair | bench `workload`, sign-off of the bank, runs/relayout-20 |
 | dequeue latency at most 11 cycles | 11 | same runs |
-| bank setup at SS, func (slack at least 0) | +28.5 ps | sign-off of the repaired bank, runs/relayout-19 |
-| bank hold at FF, func and shift | +5.1 ps | same |
+| bank setup at SS, func (slack at least 0) | +38.3 ps | sign-off of the bank, runs/relayout-20 |
+| bank hold at FF, func and shift | +6.5 ps | same |
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | same |
 | top setup at SS, func and shift | +10.6 ps | sign-off of runs/relayout-19, commit ded22ad |
 | top hold at FF, func and shift | +2.8 ps (+11.6 ps at SS) | same |
@@ -54,37 +56,31 @@ from a report, a review or a failing test, named in its commit.
 | top clock slew at most 60 ps at TT, port registers within 58.8 ps of the mean | clock slew 31.2 ps at most. Port skew **missed**: u_reconciler cadj_delta[17] at +60.0 ps at SS, +62.7 ps at TT and +65.0 ps at FF, one or two of 917 port registers over | same |
 | top global route overflow | 0, and the first detailed route ends with no marker (22 with M7 at 85% in run top-route-14) | runs/relayout-19, repaired RTL |
 | SLVT at most 25% of instances | bank 6.8%, top 1.5% | `make -C checks targets` on runs/relayout-19, commit ded22ad |
-| bank about 21,000 cells | 24,508 synthesised with SHAPER_PROFILES 16 (corrected plan; 23,558 before the repairs) | runs/relayout-19 |
+| bank about 21,000 cells | 24,505 synthesised with SHAPER_PROFILES 16 (corrected plan; 23,558 before the repairs) | runs/relayout-20 |
 | 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/relayout-19, commit ded22ad |
 | bank clock against the top's registers | banks at 558.3 to 586.4 ps, top registers at 558.9 ps mean (27.5 ps, limit 50) | same |
 | flat timing across both levels | passes at SS in both modes. At FF **fails** on one input port path, hold -11.2 ps (func) and -8.7 ps (shift) from enq_qid[47] into u_west g_enq[3] entry0_data[11], timed from the flat check's port reference (a bank register at 293.0 ps, against a mean of 304.5 ps over the top's registers); paths between the levels pass: top to bank hold +11.4 ps, bank to top hold +7.7 ps, slew at the banks' first cells at most 235.4 ps | `make -C checks flat-sta` on runs/relayout-19, commit ded22ad |
-| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops; top with its banks: 17 chains (2,995 top flops traced), 512 bits through each with none wrong, in both revisions | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb and `scan-eco` on the ECO revision's, runs/relayout-19 |
-| line and branch coverage at least 90% | bank 100% and 99.1%, top 99.5% and 98.6% | sign-offs of runs/relayout-19 |
-| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (24 by the design's own bench, which binds at a release), top 27 and 18 | sign-offs of runs/relayout-19 |
+| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops (relayout-20); top with its banks: 17 chains (2,995 top flops traced), 512 bits through each with none wrong, in both revisions (relayout-19) | `make -C tests/scan bank-final` on the bank's 6_final.odb (relayout-20); `scan-sim` on the swap stage's 6_final.odb and `scan-eco` on the ECO revision's (relayout-19) |
+| line and branch coverage at least 90% | bank 100% and 99.1% (relayout-20), top 99.5% and 98.6% (relayout-19) | sign-offs of runs/relayout-20 and relayout-19 |
+| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (23 by the design's own bench, which binds at a release; relayout-20), top 27 and 18 (relayout-19) | sign-offs of runs/relayout-20 and relayout-19 |
 
 Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) are estimates.
 
 ## Open
 
-- The top's port-register skew: u_reconciler cadj_delta[17] and one other port register arrive
-  +60.0 ps (SS) to +65.0 ps (FF) after the mean of the top's registers, against 58.8 ps. The
-  flow measures the skew as the latest arrival over its two corners, about a mean that takes in
-  the banks' clock pins, and read +48.4 ps for the same database. Its swaps of tree buffers to
-  SLVT gained about 10 ps at SS but 3 ps at FF, and no higher tree net lies within reach of the
-  reconciler's leaves for a retap (run relayout-19). The flow needs the skew corner by corner,
-  about the mean that sign-off uses, and a move of the late registers that gains at FF.
-- The top's static drop on VSS: 1.64% at clkbuf_5_8_0_clk_regs against 1.5%, along one row at
-  the west end of the middle channel, where clkbuf_5_9_0_clk_regs stands 5.4 um away on the same
-  rails. The swap stage's move of the second buffer two rows up was undone by legalisation for
-  this pair, and the SLVT swap of clkbuf_5_8_0_clk_regs for skew raised the drop from 1.54%.
-- Flat timing at FF fails on an input port path (hold -11.2 ps from enq_qid[47] into u_west
-  g_enq[3] entry0_data[11]), timed from the flat check's own port reference, a bank register
-  11.5 ps before the mean of the top's registers; sign-off's port budget for the same path
-  passes (top hold +2.8 ps at FF). The paths between the levels pass.
-- The row-write mend of commit 6b3e53a (dequeue bursts on one macro pair) has not been laid out at
-  either level. A bank relaid from it in a scratch clone met timing (setup +38.3 ps, hold
-  +6.5 ps, 24,505 cells) and passed every sign-off group but mutants (25 of 30), which the bank
-  bench's new copy-order test brings to 26 of 30 (sign-off `--only` on the mutants group).
+- The top of run relayout-20 has not finished its layout (its repair stage was running), so no
+  sign-off, flat timing, scan shift or ECO revision has run on it. The figures for the top in
+  this README are those of run relayout-19, whose bank is of the RTL before 6b3e53a.
+- Run relayout-19's top failed sign-off on the port-register skew (u_reconciler cadj_delta[17]
+  at +60.0 ps at SS to +65.0 ps at FF, against 58.8) and on the VSS drop (1.64% against 1.5%),
+  and flat timing at FF on an input path (hold -11.2 ps from enq_qid[47], timed from the flat
+  check's port reference, a bank register 11.5 ps before the mean of the top's registers). The
+  causes were found and the flow changed (runs/relayout-20): the VSS rail on top of the middle
+  channel had no via stack to M5 for 48.6 um (commit fa48839); the flow judged the skew over
+  both corners at once, about another mean, on 559 of sign-off's 917 port registers, and now
+  judges it as sign-off does and moves late port registers to a nearer leaf (commit bf9bdd8);
+  input paths are held to 15 ps of hold in the swap stage. None of these is yet proven by a
+  sign-off of the new layout.
 - Rated traffic with no free slot, every queue of a bank in one macro pair and each bank taking
   four dequeues in a row and then four enqueues gave 33 of 8,000 dequeues RETRY at a link-read
   latency of 4 in a scratch bench, before and after that mend, all for fewer than three free
@@ -100,27 +96,30 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   and each dequeue lane's ready limits its outstanding dequeues to that, which acts only at a
   link-read latency of 19 cycles or more. A count below zero, which only a fault elsewhere could
   cause, is not guarded and would hold that lane's ready low until reset.
-- The bank's release bar on mutants: 24 of 30 by the design's own bench, against 26 (draw of the
-  repaired bank, run relayout-19). The six survivors were read in the RTL, and none of these
-  readings is a proof. Survivors 13 and 20 need bank time at or past 2^22 ticks. The bank counts
-  at most one tick a cycle and no port sets the time, so a run needs 4,194,304 cycles, against
-  about 16,400 cycles a second of the top bench and 40 s for all runs; the bank's own bench
-  catches both. Survivor 18 changes `notice_index` only while `notice_valid` is low during
-  initialisation, and the reconciler reads no notice field then. Survivor 1 changes the reset
-  value of the pending-head entries' waiting flags, which every allocation sets before they are
-  read. Survivor 23 frees an entry that still waits for its link read, but an entry's waiting flag
-  and its pending head are set by one allocation and cleared by one arrival, with no retire
-  between (a scratch probe saw no such state in the twelve runs). Survivor 25 lets the row write's
-  copy choose an entry again in the cycle after it was chosen; the entry is then no longer
-  visible and no write follows. No run can be added, because the bench already has twelve, the
-  most that sign-off allows. On the RTL of commit 6b3e53a the draw changes: 26 of 30 with the
-  bank's own bench (its copy-order test catches the new survivor, a copy-order mask bit) and 23
-  by the design's.
+- The bank's release bar on mutants: 23 of 30 by the design's own bench, against 26 (draw of the
+  bank of run relayout-20, the RTL of 6b3e53a; 26 of 30 with the bank's own bench, which a
+  release does not count). The survivors are 1, 13, 18, 20, 23, 25 and 30. Each was read in
+  the RTL, and none of these readings is a proof. Survivor 20 needs bank time at or past 2^22
+  ticks. The bank counts at most one tick a cycle and no port sets the time, so a run needs
+  4,194,304 cycles, against about 16,400 cycles a second of the top bench and 40 s for all runs;
+  the bank's own bench catches it. Survivor 1 changes the reset value of the pending-head
+  entries' waiting flags, which every allocation sets before they are read. Survivor 23 frees an
+  entry that still waits for its link read, but an entry's waiting flag and its pending head are
+  set by one allocation and cleared by one arrival, with no retire between. Survivor 25 lets the
+  row write's copy choose an entry again in the cycle after it was chosen; the entry is then no
+  longer visible and no write follows. Survivor 30 clears one bit of the copy-order mask, which
+  the bank bench's copy-order run catches with 14 entries waiting for their link reads.
+  Survivor 13 holds bit 44 of the second codeword at 0 in pending-head row writes into macro 5.
+  The read corrects one wrong bit silently and rewrites the row, so it shows only with a second
+  wrong bit in that codeword. Survivor 18 sets index bit 4 of the row-select stage's operation
+  register while reset is held. That operation is not live, and the read stage compares its
+  index only under its live flag (the other readers of that index were not read). No run can
+  be added, because the bench already has twelve, the most that sign-off allows.
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
 - Release: `signoff run --release` failed at `qdm_bank` on the mutants bar alone and at `qdm_top`
-  on levels alone before the repairs (runs top-route-13 and top-route-15). The repaired bank's
-  design bench still catches 24 of 30, so its release run will fail on that bar. **The design is
+  on levels alone before the repairs (runs top-route-13 and top-route-15). The bank's design
+  bench catches 23 of 30 on the RTL of 6b3e53a, so its release run will fail on that bar. **The design is
   not signed off as a release.**
 - `make signoff` from an empty build/ has not run in one go. Every stage of the results above was
   run by make from committed scripts, stage after stage, over several sessions. The top alone took
