@@ -268,14 +268,15 @@ the clock tree is read with ideal clocks and is only indicative.
    * - `relayout-20`_
      - both
      - bank (RTL of 6b3e53a): GDS, whole sign-off (PASS), ECO revision's sign-off (PASS); top:
-       three closure rounds routed, later stages running
-     - bank +0.038; top not signed off
-     - bank 0.000
-     - bank +0.007 (FF)
-     - bank 0; top 0 (global), 0 markers after the base route and closure rounds 2 and 3 (273
-       after round 1)
-     - bank DRC group passes
-     - bank 24,505 cells after synthesis
+       GDS through every stage, whole sign-off FAIL on port skew alone (+67.8 ps at FF, one
+       register); VSS drop 1.31%; ECO revision not redone
+     - bank +0.038; top +0.011
+     - bank 0.000; top 0.000
+     - bank +0.007 (FF); top +0.005 (FF)
+     - bank 0; top 0 (global), 0 markers after every detailed route but the first closure
+       round's (273, cleared by the second)
+     - DRC groups pass
+     - bank 24,505 cells after synthesis; top 17,664
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst

@@ -117,4 +117,74 @@ closure round          setup on its start    hold on its start     nets changed 
 3                      +10.5 ps              -0.5 ps               16                0
 =====================  ====================  ====================  ================  ==============
 
-The repair stage followed the third round. The run was still going when this record was written.
+The repair stage on the third round's extraction (setup +10.5 ps, hold +5.1 ps) fed three tree
+buffers of late port-register branches from higher nets, and its detailed route ended with no
+marker. The trunk stage found no trunk net over 300 ps and changed nothing. On the trunk's
+extraction the port registers read -41.7 to +80.0 ps at SS (3 over) and -40.5 to +79.4 ps at FF
+(1 over). In the swap stage the leaf move found no leaf for the three late registers::
+
+    [INFO FLW-1024] u_link_return/lrsp_valid[14]$_SDFF_PN0_/CLK keeps its leaf, no move within 40 ps leaves 10 ps of slack
+    [INFO FLW-1023] u_link_return/lrsp_valid[30]$_SDFF_PN0_/CLK at +73.4 and +51.0 ps keeps its leaf, none within reach comes within 40 ps
+    [INFO FLW-1023] u_reconciler/cadj_delta[12]$_SDFFE_PN0P_/CLK at +71.8 and +50.3 ps keeps its leaf, none within reach comes within 40 ps
+
+The leaves at the east end of the south margin fall into two groups about 115 ps apart: clkbuf_leaf_166
+to clkbuf_leaf_177 at +70 to +87 ps at SS, and clkbuf_leaf_178 to clkbuf_leaf_190 at -29 to
+-42 ps, 26 to 43 um from lrsp_valid[14]. A move of that register to the early group would take its
+setup slack (44.1 ps at SS) below zero, and no leaf lies between. Eight tree
+buffers then took SLVT, which brought SS to +49.5 ps but FF only to +67.9 ps. No input path was
+under 15 ps of hold, so none was padded. The stage routed 72 nets with no marker, and the flow read
+setup +11.3 ps and hold +5.05 ps on its own extraction.
+
+Sign-off and checks
+-------------------
+
+``signoff run signoff/qdm_top.toml -j 8`` on the swap stage's database::
+
+    FAIL  clocks       14 of 16 items passed, 258 s
+        fail port_skew/func/TT/clk: 0.059327 ns (at most 0.0588), u_link_return/lrsp_valid[14]$_SDFF_PN0_/CLK at 0.4863, mean 0.427; 1 of 917 port registers over
+        fail port_skew/func/FF/clk: 0.067763 ns (at most 0.0588), u_link_return/lrsp_valid[14]$_SDFF_PN0_/CLK at 0.4145, mean 0.3467; 1 of 917 port registers over
+    PASS  ir           2 of 2 items passed, 564 s
+    SIGNOFF FAIL qdm_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The flow's reading of that register at FF (+67.9 ps) is sign-off's (+67.8 ps).
+
+=========================  ====================  ====================
+figure (sign-off)          relayout-19           relayout-20
+=========================  ====================  ====================
+setup, SS                  +10.6 ps              +11.3 ps
+hold, FF                   +2.8 ps               +5.2 ps
+static drop, VDD / VSS     1.34% / 1.64%         1.34% / 1.31%
+worst port register        +65.0 ps (FF)         +67.8 ps (FF)
+clock slew, TT             31.2 ps               32.0 ps
+power                      520.0 mW              520.1 mW
+wire length                680,190 um            678,478 um
+DRC, LVS                   pass                  pass
+mutants, all / control     27 / 18               26 / 19
+groups passed              27                    29
+=========================  ====================  ====================
+
+``make checks`` on the same databases: the four-state reset check passes; scan shift passes on
+the bank's four chains and on the top's 17 (512 bits through each, none wrong); the targets of
+both levels pass (top SLVT 1.2%, bank 7.2%, banks' clocks 12.7 ps from the top's mean of
+607.2 ps); flat timing passes at SS in both modes and fails at FF::
+
+    all_hold           -5.2 ps at u_west/bank_ready_relay[2]$_DFF_P_/D            slack >= 0  FAIL
+    top_to_bank_hold   11.7 ps at u_bank0/u_input.command_valid$_SDFF_PN0_/D      slack >= 0  PASS
+    bank_to_top_hold   -5.2 ps at u_west/bank_ready_relay[2]$_DFF_P_/D            slack >= 0  FAIL
+
+The input paths that failed in relayout-19 pass. The miss is now a path from a bank's output into
+the top's register, which the top's own sign-off times through the bank's view and passes. At FF
+the banks' registers reach their clock 25 ps before the top's (299.4 ps against 324.5 ps).
+
+Not run on this layout: the ECO revision of the top (``make eco-top``) with its sign-off, targets
+and scan shift, and the hand-off views. The picture qdm_top_route.png is of this layout.
+
+Next
+----
+
+- The late branch at the east end of the south margin needs balancing in the tree stage, or a
+  leaf for the link return's response registers between the two groups, so that
+  lrsp_valid[14] can come within the limit without losing its setup.
+- The flow's hold repair does not see the bank-to-top miss that flat timing finds at FF. The
+  top's repair keeps 20 ps of extra hold uncertainty at the banks' clock pins; whether that
+  reaches paths out of the banks was not checked.

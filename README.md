@@ -7,14 +7,13 @@ reads and credit adjustments leave on the east edge.
 
 The RTL was repaired at both levels for four faults (row writes of pending-head entries on a busy
 macro, slot grants under a backlog, link-read routing at long latencies, near-dequeue RETRY), with
-a further mend of the row writes under dequeue bursts (commit 6b3e53a). The bank laid out from that
-RTL gives SIGNOFF PASS in both revisions (run relayout-20). The top is being laid out again on
-that bank, with flow changes for the two sign-off misses of its previous layout (run relayout-19:
-port-register skew +60.0 ps at SS to +65.0 ps at FF against 58.8, and the static drop on VSS,
-1.64% against 1.5%) and for the project's flat timing check, which failed there at FF on one input
-port path. That layout had passed its three closure rounds and was in its repair stage when this README was
-written, and has not been signed off. The design is
-**not signed off** (see Open).
+a further mend of the row writes under dequeue bursts (commit 6b3e53a). Both levels were laid out
+again from that RTL (run relayout-20). The bank gives SIGNOFF PASS in both revisions. The top is
+routed through every stage, and its sign-off fails on one item alone: one of its 917 port
+registers arrives +59.3 ps (TT) and +67.8 ps (FF) after the mean of the top's registers, against
+58.8. Its static drop and DRC pass, and the project's flat timing check fails at FF on one path
+from a bank into the top (hold -5.2 ps). The ECO revision has not been redone on this base. The
+design is **not signed off** (see Open).
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -23,7 +22,7 @@ written, and has not been signed off. The design is
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
 | `qdm_bank` | RTL of commit 6b3e53a: routed, GDS | **SIGNOFF PASS** (29 groups) | runs/relayout-20 |
-| `qdm_top` | on that bank: routed, three closure rounds; repair, trunk and swap stages running | not run on this layout. The previous layout (run relayout-19, on the bank of the RTL before 6b3e53a): **SIGNOFF FAIL**, 27 groups pass; clocks (port skew) and ir (VSS drop) fail | runs/relayout-20, runs/relayout-19 |
+| `qdm_top` | RTL of 6b3e53a: routed, three closure rounds, a repair on its own extraction, Vt swaps, clock ECOs of the swap stage, GDS with the banks merged | **SIGNOFF FAIL**: 29 groups pass; clocks (port skew of one register at TT and FF) fails | runs/relayout-20, commit cc559dc |
 | `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) on the RTL of 6b3e53a | runs/relayout-20 |
 | `qdm_top_eco` | not redone on the new base. On relayout-19's base: link-write pins to the north edge's eastern half, 142 cells added and none moved, routed, Vt swaps for setup | relayout-19: **SIGNOFF FAIL**, 28 groups pass; clocks (port skew) and ir (VSS drop) fail, as in that base | runs/relayout-19, commit ab275f8 |
 
@@ -47,40 +46,41 @@ from a report, a review or a failing test, named in its commit.
 | bank setup at SS, func (slack at least 0) | +38.3 ps | sign-off of the bank, runs/relayout-20 |
 | bank hold at FF, func and shift | +6.5 ps | same |
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | same |
-| top setup at SS, func and shift | +10.6 ps | sign-off of runs/relayout-19, commit ded22ad |
-| top hold at FF, func and shift | +2.8 ps (+11.6 ps at SS) | same |
-| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | all met: 140 pins from x = 488.1 to 501.9 um, 142 added and 0 moved (0.576% of the top, 0% of the bank); setup +10.6 ps, hold +2.8 ps | `make -C checks eco-targets` and sign-off on runs/relayout-19 (ECO revision), commit ab275f8 |
-| top static IR drop at most 1.5% | **missed**: VDD 1.34%, VSS 1.64% at clkbuf_5_8_0_clk_regs, a tree buffer in the west end of the middle channel (banks at 62.9 mW each from their own run; 1.48% in run top-route-15 before the repairs) | sign-off of runs/relayout-19, commit ded22ad |
-| top DRC and LVS | DRC pass on 266 of 1,326 windows; LVS traced to cell pins passes, and every detailed route ends with no marker | sign-off of runs/relayout-19, commit ded22ad |
-| top slew | no pin over its limit at SS, TT or FF (electrical group), the bank views' data inputs (320 ps) among them | sign-off of runs/relayout-19, commit ded22ad |
-| top clock slew at most 60 ps at TT, port registers within 58.8 ps of the mean | clock slew 31.2 ps at most. Port skew **missed**: u_reconciler cadj_delta[17] at +60.0 ps at SS, +62.7 ps at TT and +65.0 ps at FF, one or two of 917 port registers over | same |
-| top global route overflow | 0, and the first detailed route ends with no marker (22 with M7 at 85% in run top-route-14) | runs/relayout-19, repaired RTL |
-| SLVT at most 25% of instances | bank 6.8%, top 1.5% | `make -C checks targets` on runs/relayout-19, commit ded22ad |
+| top setup at SS, func and shift | +11.3 ps | sign-off of runs/relayout-20, commit cc559dc |
+| top hold at FF, func and shift | +5.2 ps (+26.1 ps at SS) | same |
+| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | not redone on the base of relayout-20. On relayout-19's base all were met: 140 pins from x = 488.1 to 501.9 um, 142 added and 0 moved (0.576% of the top, 0% of the bank) | `make -C checks eco-targets` and sign-off on runs/relayout-19 (ECO revision), commit ab275f8 |
+| top static IR drop at most 1.5% | VDD 1.34% at u_bank3, VSS 1.31% at u_bank4 (banks at 62.9 mW each from their own run); 1.64% on VSS in relayout-19, before the channel straps reached the edge rail | sign-off of runs/relayout-20, commit cc559dc |
+| top DRC and LVS | DRC passes (258 rules, on 266 of 1,326 windows); LVS traced to cell pins passes; every detailed route ends with no marker but the first closure round's (273, cleared by the second round) | same |
+| top slew | no pin over its limit at SS, TT or FF (electrical group), the bank views' data inputs (320 ps) among them | same |
+| top clock slew at most 60 ps at TT, port registers within 58.8 ps of the mean | clock slew 32.0 ps at most. Port skew **missed**: u_link_return lrsp_valid[14] at +59.3 ps at TT and +67.8 ps at FF (passes at SS), one of 917 port registers | same |
+| top global route overflow | 0 (731,775 um), and the base's detailed route ends with no marker | runs/relayout-20 |
+| SLVT at most 25% of instances | bank 7.2%, top 1.2% | `make -C checks targets` on runs/relayout-20, commit cc559dc |
 | bank about 21,000 cells | 24,505 synthesised with SHAPER_PROFILES 16 (corrected plan; 23,558 before the repairs) | runs/relayout-20 |
-| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/relayout-19, commit ded22ad |
-| bank clock against the top's registers | banks at 558.3 to 586.4 ps, top registers at 558.9 ps mean (27.5 ps, limit 50) | same |
-| flat timing across both levels | passes at SS in both modes. At FF **fails** on one input port path, hold -11.2 ps (func) and -8.7 ps (shift) from enq_qid[47] into u_west g_enq[3] entry0_data[11], timed from the flat check's port reference (a bank register at 293.0 ps, against a mean of 304.5 ps over the top's registers); paths between the levels pass: top to bank hold +11.4 ps, bank to top hold +7.7 ps, slew at the banks' first cells at most 235.4 ps | `make -C checks flat-sta` on runs/relayout-19, commit ded22ad |
-| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops (relayout-20); top with its banks: 17 chains (2,995 top flops traced), 512 bits through each with none wrong, in both revisions (relayout-19) | `make -C tests/scan bank-final` on the bank's 6_final.odb (relayout-20); `scan-sim` on the swap stage's 6_final.odb and `scan-eco` on the ECO revision's (relayout-19) |
-| line and branch coverage at least 90% | bank 100% and 99.1% (relayout-20), top 99.5% and 98.6% (relayout-19) | sign-offs of runs/relayout-20 and relayout-19 |
-| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (23 by the design's own bench, which binds at a release; relayout-20), top 27 and 18 (relayout-19) | sign-offs of runs/relayout-20 and relayout-19 |
+| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | same |
+| bank clock against the top's registers | banks at 594.4 to 616.4 ps, top registers at 607.2 ps mean (12.7 ps, limit 50) | same |
+| flat timing across both levels | passes at SS in both modes. At FF **fails** on one path from a bank into the top, hold -5.2 ps into u_west bank_ready_relay[2] (func and shift); top to bank hold +11.7 ps, input paths pass, slew at the banks' first cells at most 274.7 ps | `make -C checks flat-sta` on runs/relayout-20, commit cc559dc |
+| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops; top with its banks: 17 chains, 512 bits through each with none wrong (relayout-20); the ECO revision's chains on relayout-19 only | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb (relayout-20); `scan-eco` (relayout-19) |
+| line and branch coverage at least 90% | bank 100% and 99.1%, top 99.5% and 98.6% | sign-offs of runs/relayout-20 |
+| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (23 by the design's own bench, which binds at a release), top 26 and 19 | sign-offs of runs/relayout-20 |
 
 Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) are estimates.
 
 ## Open
 
-- The top of run relayout-20 has not finished its layout (its repair stage was running), so no
-  sign-off, flat timing, scan shift or ECO revision has run on it. The figures for the top in
-  this README are those of run relayout-19, whose bank is of the RTL before 6b3e53a.
-- Run relayout-19's top failed sign-off on the port-register skew (u_reconciler cadj_delta[17]
-  at +60.0 ps at SS to +65.0 ps at FF, against 58.8) and on the VSS drop (1.64% against 1.5%),
-  and flat timing at FF on an input path (hold -11.2 ps from enq_qid[47], timed from the flat
-  check's port reference, a bank register 11.5 ps before the mean of the top's registers). The
-  causes were found and the flow changed (runs/relayout-20): the VSS rail on top of the middle
-  channel had no via stack to M5 for 48.6 um (commit fa48839); the flow judged the skew over
-  both corners at once, about another mean, on 559 of sign-off's 917 port registers, and now
-  judges it as sign-off does and moves late port registers to a nearer leaf (commit bf9bdd8);
-  input paths are held to 15 ps of hold in the swap stage. None of these is yet proven by a
-  sign-off of the new layout.
+- The top's port-register skew (run relayout-20): u_link_return lrsp_valid[14] arrives +59.3 ps
+  (TT) and +67.8 ps (FF) after the mean of the top's registers, against 58.8 ps. Its leaf lies in
+  a group of leaves at the east end of the south margin that come +70 to +87 ps late at SS, while
+  the leaves 26 to 43 um away come -29 to -42 ps early; moving it there would take its setup
+  (44.1 ps) below zero. The flow now judges the skew as sign-off does (+67.9 ps against sign-off's
+  +67.8 ps), but its Vt swaps gain little at FF. The tree stage needs to balance that group.
+- Flat timing at FF fails on one path from a bank into the top (hold -5.2 ps into u_west
+  bank_ready_relay[2]), where the banks' registers reach their clock 25 ps before the top's. The
+  top's own sign-off, which times the bank through its view, passes that path.
+- The ECO revision has not been redone on the base of relayout-20, so it has no sign-off, targets
+  or scan shift on the current RTL (those of relayout-19 stand for the earlier base).
+- The VSS drop of relayout-19 (1.64%) came from a channel rail with no via stack to M5 for
+  48.6 um. The floorplan now draws the short channel straps on (commit fa48839), and the drop is
+  1.31%.
 - Rated traffic with no free slot, every queue of a bank in one macro pair and each bank taking
   four dequeues in a row and then four enqueues gave 33 of 8,000 dequeues RETRY at a link-read
   latency of 4 in a scratch bench, before and after that mend, all for fewer than three free
