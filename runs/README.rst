@@ -269,7 +269,7 @@ the clock tree is read with ideal clocks and is only indicative.
      - both
      - bank (RTL of 6b3e53a): GDS, whole sign-off (PASS), ECO revision's sign-off (PASS); top:
        GDS through every stage, whole sign-off FAIL on port skew alone (+67.8 ps at FF, one
-       register); VSS drop 1.31%; ECO revision not redone
+       register); VSS drop 1.31%; ECO revision routed, partial sign-off
      - bank +0.038; top +0.011
      - bank 0.000; top 0.000
      - bank +0.007 (FF); top +0.005 (FF)

@@ -176,8 +176,29 @@ The input paths that failed in relayout-19 pass. The miss is now a path from a b
 the top's register, which the top's own sign-off times through the bank's view and passes. At FF
 the banks' registers reach their clock 25 ps before the top's (299.4 ps against 324.5 ps).
 
-Not run on this layout: the ECO revision of the top (``make eco-top``) with its sign-off, targets
-and scan shift, and the hand-off views. The picture qdm_top_route.png is of this layout.
+``make handoff-base`` wrote the base's hand-off views from these databases. The picture
+qdm_top_route.png is of this layout. ``.ci/run`` (env -i, an empty HOME, a clean clone of commit
+2cf588e, whose flow differs from the layout's only in records) passed in 32 min 48 s.
+
+ECO revision
+------------
+
+``make eco-top TOP_CORES=10`` redid the revision on this base: 144 cells added, none moved, 284
+nets changed, a detailed route with no marker, and no Vt swap needed on its extraction (setup
++11.3 ps, hold +5.2 ps in the flow). Its whole sign-off was not run for lack of time. A partial
+run (``--only`` on slack, clocks, ir, electrical, sdc, constrained, exceptions, corners,
+parasitics, routing, placement, grid, macros and lvs; out of the project's sign-off folder)
+passed every group but clocks, which fails on the base's register::
+
+    fail port_skew/func/FF/clk: 0.067593 ns (at most 0.0588), u_link_return/lrsp_valid[14]$_SDFF_PN0_/CLK at 0.4145, mean 0.3469; 1 of 917 port registers over
+    SIGNOFF FAIL qdm_top_eco (not signed off): 13 passed; failed: clocks; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, antenna, power, drc, rebuilt, levels, goals, faults, record
+
+``make -C checks eco-targets`` passed the port budgets, the link-write pins (140 on the north
+edge's eastern half) and the bank's change (0%), and failed the top's change for want of the
+revision's sign-off report on this database (it read relayout-19's); the edit itself reports
+144 cells added and none moved of 34,782. ``make -C tests/scan scan-eco`` shifted 512 bits
+through each of the revision's 17 top chains and the bank's four with none wrong.
+
 
 Next
 ----

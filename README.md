@@ -12,8 +12,8 @@ again from that RTL (run relayout-20). The bank gives SIGNOFF PASS in both revis
 routed through every stage, and its sign-off fails on one item alone: one of its 917 port
 registers arrives +59.3 ps (TT) and +67.8 ps (FF) after the mean of the top's registers, against
 58.8. Its static drop and DRC pass, and the project's flat timing check fails at FF on one path
-from a bank into the top (hold -5.2 ps). The ECO revision has not been redone on this base. The
-design is **not signed off** (see Open).
+from a bank into the top (hold -5.2 ps). The ECO revision was redone on this base, and only part
+of its sign-off was run. The design is **not signed off** (see Open).
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -24,7 +24,7 @@ design is **not signed off** (see Open).
 | `qdm_bank` | RTL of commit 6b3e53a: routed, GDS | **SIGNOFF PASS** (29 groups) | runs/relayout-20 |
 | `qdm_top` | RTL of 6b3e53a: routed, three closure rounds, a repair on its own extraction, Vt swaps, clock ECOs of the swap stage, GDS with the banks merged | **SIGNOFF FAIL**: 29 groups pass; clocks (port skew of one register at TT and FF) fails | runs/relayout-20, commit cc559dc |
 | `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) on the RTL of 6b3e53a | runs/relayout-20 |
-| `qdm_top_eco` | not redone on the new base. On relayout-19's base: link-write pins to the north edge's eastern half, 142 cells added and none moved, routed, Vt swaps for setup | relayout-19: **SIGNOFF FAIL**, 28 groups pass; clocks (port skew) and ir (VSS drop) fail, as in that base | runs/relayout-19, commit ab275f8 |
+| `qdm_top_eco` | `make eco-top` on the base of relayout-20: link-write pins to the north edge's eastern half, 144 cells added and none moved, routed with no marker | whole sign-off not run. A partial run (14 groups, without drc, mutants and the function groups) fails on clocks alone, the base's port register | runs/relayout-20, commit cc559dc |
 
 The earlier layouts needed no ECO script or metal change outside the flow: every repair, swap and
 move of the top is a flow stage that names no instance, and runs again on the new layout. The only
@@ -48,7 +48,7 @@ from a report, a review or a failing test, named in its commit.
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | same |
 | top setup at SS, func and shift | +11.3 ps | sign-off of runs/relayout-20, commit cc559dc |
 | top hold at FF, func and shift | +5.2 ps (+26.1 ps at SS) | same |
-| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | not redone on the base of relayout-20. On relayout-19's base all were met: 140 pins from x = 488.1 to 501.9 um, 142 added and 0 moved (0.576% of the top, 0% of the bank) | `make -C checks eco-targets` and sign-off on runs/relayout-19 (ECO revision), commit ab275f8 |
+| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | on relayout-20's base: budgets and 140 pins met, bank 0% changed; the top's share **not judged** (needs the revision's whole sign-off; the edit reports 144 added and 0 moved of 34,782). On relayout-19's base all were met | `make -C checks eco-targets` on runs/relayout-20 and relayout-19 |
 | top static IR drop at most 1.5% | VDD 1.34% at u_bank3, VSS 1.31% at u_bank4 (banks at 62.9 mW each from their own run); 1.64% on VSS in relayout-19, before the channel straps reached the edge rail | sign-off of runs/relayout-20, commit cc559dc |
 | top DRC and LVS | DRC passes (258 rules, on 266 of 1,326 windows); LVS traced to cell pins passes; every detailed route ends with no marker but the first closure round's (273, cleared by the second round) | same |
 | top slew | no pin over its limit at SS, TT or FF (electrical group), the bank views' data inputs (320 ps) among them | same |
@@ -59,7 +59,7 @@ from a report, a review or a failing test, named in its commit.
 | 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | same |
 | bank clock against the top's registers | banks at 594.4 to 616.4 ps, top registers at 607.2 ps mean (12.7 ps, limit 50) | same |
 | flat timing across both levels | passes at SS in both modes. At FF **fails** on one path from a bank into the top, hold -5.2 ps into u_west bank_ready_relay[2] (func and shift); top to bank hold +11.7 ps, input paths pass, slew at the banks' first cells at most 274.7 ps | `make -C checks flat-sta` on runs/relayout-20, commit cc559dc |
-| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops; top with its banks: 17 chains, 512 bits through each with none wrong (relayout-20); the ECO revision's chains on relayout-19 only | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb (relayout-20); `scan-eco` (relayout-19) |
+| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops; top with its banks: 17 chains, 512 bits through each with none wrong, in both revisions (relayout-20) | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb and `scan-eco` on the ECO revision's (relayout-20) |
 | line and branch coverage at least 90% | bank 100% and 99.1%, top 99.5% and 98.6% | sign-offs of runs/relayout-20 |
 | mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (23 by the design's own bench, which binds at a release), top 26 and 19 | sign-offs of runs/relayout-20 |
 
@@ -76,8 +76,10 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 - Flat timing at FF fails on one path from a bank into the top (hold -5.2 ps into u_west
   bank_ready_relay[2]), where the banks' registers reach their clock 25 ps before the top's. The
   top's own sign-off, which times the bank through its view, passes that path.
-- The ECO revision has not been redone on the base of relayout-20, so it has no sign-off, targets
-  or scan shift on the current RTL (those of relayout-19 stand for the earlier base).
+- The ECO revision on the base of relayout-20 (144 cells added, none moved, scan shift of its
+  chains passes) has had only a partial sign-off, which fails on the base's port register; its
+  whole sign-off and the ECO targets' count of changed cells, which reads that sign-off's
+  report, were not run.
 - The VSS drop of relayout-19 (1.64%) came from a channel rail with no via stack to M5 for
   48.6 um. The floorplan now draws the short channel straps on (commit fa48839), and the drop is
   1.31%.
