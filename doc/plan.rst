@@ -947,7 +947,10 @@ gets, in the timing closure stage, a buffer at the centre of those loads, so
 that the wire over the bank carries one load. Repair keeps 20 ps of hold
 uncertainty at the banks' clock pins, against 10 ps elsewhere, because the
 views cannot carry the bank's own derates, about 5% of its 170 ps clock
-insertion at FF.
+insertion at FF. For the same reason the last repair of the routed top holds
+paths that a bank launches to 20 ps, with a delay cell at the receiving
+register's data pin where its setup has 50 ps to spare, and the top's data
+input paths to 15 ps.
 
 No register hangs on a tree net above the leaves. The flow moves any that
 the tree builder put there to the nearest leaf of that net, and reports the
@@ -958,7 +961,9 @@ at the middle of the early and late clock arrival, about the mean over the
 top's own ``clk`` registers and latches. On the routed top, a port register
 more than 45 ps from that mean in either corner moves to the leaf net within
 30 um that brings it nearest the mean, if that is within 40 ps and its paths
-keep 10 ps of slack after the shift. Hold into the next flop's scan input is
+keep 10 ps of slack after the shift. Hold buffers ahead of its data pin that an earlier
+clock no longer needs are taken out for that, as long as 30 ps of hold stays
+at FF. Hold into the next flop's scan input is
 mended by delay cells at that input.
 
 Power grid

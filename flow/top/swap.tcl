@@ -429,6 +429,46 @@ proc delay_scan_input {pin cells} {
   return $nets
 }
 
+# hold buffers in a row ahead of a data pin, nearest first, with their delays at SS and FF
+proc hold_chain {pin} {
+  set chain {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {[llength $chain] < 6} {
+    set driver [tree_driver $net]
+    if {$driver eq "" || ![regexp {(^|/)hold\d+$} [$driver getName]] || [$net getITermCount] != 2} {
+      break
+    }
+    set input [get_pins [$driver getName]/A]
+    set output [get_pins [$driver getName]/Y]
+    set slow [expr {max([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise],
+                        [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])}]
+    set fast [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                        [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    lappend chain [list [$driver getName] $slow $fast]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# takes out the first count buffers of a data pin's hold chain
+proc trim_hold_chain {pin count} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set changed {}
+  for {set step 0} {$step < $count} {incr step} {
+    set net [$iterm getNet]
+    set driver [tree_driver $net]
+    set input [[$driver findITerm A] getNet]
+    set buffer [$driver getName]
+    disconnect_pin [$net getName] $pin
+    delete_instance $buffer
+    delete_net [$net getName]
+    connect_pin [$input getName] $pin
+    lappend changed [$input getName]
+    utl::info FLW 1035 "[get_full_name $pin]: $buffer taken out"
+  }
+  return $changed
+}
+
 proc retap_late_registers {} {
   set block [ord::get_db_block]
   set means [mean_arrivals]
@@ -476,9 +516,28 @@ proc retap_late_registers {} {
       continue
     }
 
-    # the nearest the mean whose shift the register's paths allow
+    # the nearest the mean whose shift the register's paths allow. An earlier clock may take hold
+    # buffers out of the data pin's path, as far as 30 ps of hold stays at FF after the move.
     lassign [register_slacks $pin] setup_in hold_in setup_out hold_out scan_holds
+    set data [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/D]
+    set chain {}
+    set setup_other $setup_in
+    if {$data ne ""} {
+      set chain [hold_chain $data]
+      set setup_data [get_property $data slack_max]
+      set hold_data [get_property $data slack_min]
+      set setup_other 1e9
+      foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+        if {[get_full_name $input] ni [list [get_full_name $pin] [get_full_name $data]]} {
+          set slack [get_property $input slack_max]
+          if {$slack ne "" && $slack ne "INF"} {
+            set setup_other [expr {min($setup_other, $slack)}]
+          }
+        }
+      }
+    }
     set best ""
+    set trim 0
     foreach candidate [lsort -real -index 0 $candidates] {
       lassign $candidate miss leaf_net estimate
       set shift_slow [expr {[lindex $estimate 0] - [lindex $offsets 0]}]
@@ -492,10 +551,32 @@ proc retap_late_registers {} {
         set best $candidate
         break
       }
+      if {$shift_slow >= 0 || $data eq ""} {
+        continue
+      }
+      set gain 0.0
+      set cost 0.0
+      for {set count 1} {$count <= [llength $chain]} {incr count} {
+        lassign [lindex $chain [expr {$count - 1}]] buffer slow fast
+        set gain [expr {$gain + $slow}]
+        set cost [expr {$cost + $fast}]
+        set room [expr {min($setup_data + $gain, $setup_other) + $shift_slow}]
+        if {$hold_data - $cost - $shift_fast >= 30.0 && min($room, $hold_out + $shift_fast) >= 10.0} {
+          set best $candidate
+          set trim $count
+          break
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
     }
     if {$best eq ""} {
       utl::info FLW 1024 [format "%s keeps its leaf, no move within 40 ps leaves 10 ps of slack" $name]
       continue
+    }
+    if {$trim > 0} {
+      lappend changed {*}[trim_hold_chain $data $trim]
     }
     lassign $best miss leaf_net estimate
     set shift_fast [expr {[lindex $estimate 1] - [lindex $offsets 1]}]
@@ -569,18 +650,21 @@ proc speed_late_branches {} {
 }
 
 # Input paths still under 15 ps of hold after the Vt steps get a buffer at their register's data
-# pin, where its setup has 50 ps to spare.
-proc pad_input_holds {} {
+# pin, where its setup has 50 ps to spare. Paths that a bank launches are held to 20 ps and take a
+# delay cell. The bank's fast view gives its clock-to-output without the bank's own 5% early
+# derate, about 12 ps at FF, and flat timing read -5.2 ps from u_bank2 ready into u_west
+# bank_ready_relay[2] where the flow read +6.9 ps (run relayout-20).
+proc pad_holds {starts kind target cell} {
   # path ends go stale with the next timing query, so their names are read first
   set ends {}
-  foreach path [find_timing_paths -path_delay min -from [data_inputs] -sort_by_slack -group_path_count 100 \
+  foreach path [find_timing_paths -path_delay min -from $starts -sort_by_slack -group_path_count 100 \
       -endpoint_path_count 1] {
     lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
   }
   set short {}
   foreach end $ends {
     lassign $end name slack
-    if {$slack < 15.0 && ![string match u_bank* $name] && [get_pins -quiet $name] ne ""
+    if {$slack < $target && ![string match u_bank* $name] && [get_pins -quiet $name] ne ""
         && [get_property [get_pins $name] slack_max] >= 50.0} {
       lappend short $end
     }
@@ -594,15 +678,15 @@ proc pad_input_holds {} {
     set iterm [sta::sta_to_db_pin $pin]
     lappend changed [[$iterm getNet] getName]
     lassign [[$iterm getInst] getLocation] x y
-    set buffer input_hold_$padded
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+    set buffer ${kind}_hold_$padded
+    insert_buffer -buffer_cell $cell -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name $buffer -net_name ${buffer}_net
     lappend changed ${buffer}_net
     utl::info FLW 1028 [format "%s: %s for %.1f ps of hold" $name $buffer $slack]
     incr padded
   }
-  utl::info FLW 1029 "$padded input paths padded for hold"
+  utl::info FLW 1029 "$padded $kind paths padded for hold"
   return $changed
 }
 
@@ -624,7 +708,8 @@ set rehung [rehang_tree_registers]
 # late port registers, far registers and shared rails
 set places [instance_places $block]
 lappend rehung {*}[retap_late_registers]
-lappend rehung {*}[pad_input_holds]
+lappend rehung {*}[pad_holds [data_inputs] input 15.0 BUFx2_ASAP7_75t_L]
+lappend rehung {*}[pad_holds [get_pins u_bank*/clk] bank 20.0 $::scan_hold_cell]
 speed_late_branches
 report_port_clocks
 lappend rehung {*}[buffer_far_registers]
