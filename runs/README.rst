@@ -278,6 +278,17 @@ the clock tree is read with ideal clocks and is only indicative.
      - DRC groups pass
      - bank 24,505 cells after synthesis; top 17,664
 
+   * - `relayout-21`_
+     - qdm_top
+     - swap stage again on relayout-20's trunk database: GDS, whole sign-off (PASS); the project's
+       checks pass; ECO revision redone on it
+     - +0.005
+     - 0.000
+     - +0.005 (FF)
+     - 0 markers after the stage's detailed route
+     - DRC groups pass
+     - top 17,664 cells after synthesis, 25,216 placed
+
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
 .. _top-place: top-place.rst
@@ -304,6 +315,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _top-route-18: top-route-18.rst
 .. _relayout-19: relayout-19.rst
 .. _relayout-20: relayout-20.rst
+.. _relayout-21: relayout-21.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

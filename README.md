@@ -8,12 +8,13 @@ reads and credit adjustments leave on the east edge.
 The RTL was repaired at both levels for four faults (row writes of pending-head entries on a busy
 macro, slot grants under a backlog, link-read routing at long latencies, near-dequeue RETRY), with
 a further mend of the row writes under dequeue bursts (commit 6b3e53a). Both levels were laid out
-again from that RTL (run relayout-20). The bank gives SIGNOFF PASS in both revisions. The top is
-routed through every stage, and its sign-off fails on one item alone: one of its 917 port
-registers arrives +59.3 ps (TT) and +67.8 ps (FF) after the mean of the top's registers, against
-58.8. Its static drop and DRC pass, and the project's flat timing check fails at FF on one path
-from a bank into the top (hold -5.2 ps). The ECO revision was redone on this base, and only part
-of its sign-off was run. The design is **not signed off** (see Open).
+again from that RTL (run relayout-20), and the top's last flow stage was run again for one port
+register's clock skew and one flat hold path (run relayout-21). Both levels give SIGNOFF PASS,
+and the project's own checks (four-state reset, scan shift, floorplan and mission targets, flat
+timing) pass on them. The ECO revision, redone as a script on the new base, gives SIGNOFF PASS at
+both levels and meets its own targets. The design is **not signed off**: its results were built
+stage by stage rather than by one `make signoff` from an empty build, and the bank misses its
+release bar on mutants (see Open).
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -22,9 +23,9 @@ of its sign-off was run. The design is **not signed off** (see Open).
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
 | `qdm_bank` | RTL of commit 6b3e53a: routed, GDS | **SIGNOFF PASS** (29 groups) | runs/relayout-20 |
-| `qdm_top` | RTL of 6b3e53a: routed, three closure rounds, a repair on its own extraction, Vt swaps, clock ECOs of the swap stage, GDS with the banks merged | **SIGNOFF FAIL**: 29 groups pass; clocks (port skew of one register at TT and FF) fails | runs/relayout-20, commit cc559dc |
-| `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) on the RTL of 6b3e53a | runs/relayout-20 |
-| `qdm_top_eco` | `make eco-top` on the base of relayout-20: link-write pins to the north edge's eastern half, 144 cells added and none moved, routed with no marker | whole sign-off not run. A partial run (14 groups, without drc, mutants and the function groups) fails on clocks alone, the base's port register | runs/relayout-20, commit cc559dc |
+| `qdm_top` | RTL of 6b3e53a: routed, three closure rounds, a repair on its own extraction, Vt swaps, clock ECOs of the swap stage (run again in relayout-21), GDS with the banks merged | **SIGNOFF PASS** (30 groups) | runs/relayout-21, commit 5656e24 |
+| `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) on the RTL of 6b3e53a | runs/relayout-21 |
+| `qdm_top_eco` | `make eco-top` on the base of relayout-21: link-write pins to the north edge's eastern half, 144 cells added and none moved, routed with no marker | **SIGNOFF PASS** (31 groups) | runs/relayout-21, commit 5656e24 |
 
 The earlier layouts needed no ECO script or metal change outside the flow: every repair, swap and
 move of the top is a flow stage that names no instance, and runs again on the new layout. The only
@@ -33,7 +34,7 @@ ECO script is the ECO revision's (eco/), which is redone on the new base.
 RTL freeze: the RTL was frozen at commit bb95a74. The freeze was lifted for the four repairs
 alone, each commit naming its item: f9b4530 and 6b3e53a (row writes), ce33150 (slot grants), 14a0d92
 and ca948ad, 9bbbed3 (link-read return), ae0c34c (near-dequeue RETRY). The layouts of run
-relayout-19 are of the RTL before 6b3e53a, those of run relayout-20 of the RTL after it. Any
+relayout-19 are of the RTL before 6b3e53a, those of runs relayout-20 and relayout-21 of the RTL after it. Any
 other RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
@@ -46,51 +47,42 @@ from a report, a review or a failing test, named in its commit.
 | bank setup at SS, func (slack at least 0) | +38.3 ps | sign-off of the bank, runs/relayout-20 |
 | bank hold at FF, func and shift | +6.5 ps | same |
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | same |
-| top setup at SS, func and shift | +11.3 ps | sign-off of runs/relayout-20, commit cc559dc |
+| top setup at SS, func and shift | +5.3 ps | sign-off of runs/relayout-21, commit 5656e24 |
 | top hold at FF, func and shift | +5.2 ps (+26.1 ps at SS) | same |
-| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | on relayout-20's base: budgets and 140 pins met, bank 0% changed; the top's share **not judged** (needs the revision's whole sign-off; the edit reports 144 added and 0 moved of 34,782). On relayout-19's base all were met | `make -C checks eco-targets` on runs/relayout-20 and relayout-19 |
-| top static IR drop at most 1.5% | VDD 1.34% at u_bank3, VSS 1.31% at u_bank4 (banks at 62.9 mW each from their own run); 1.64% on VSS in relayout-19, before the channel straps reached the edge rail | sign-off of runs/relayout-20, commit cc559dc |
+| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | budgets met, 140 link-write pins on the north edge's eastern half, top 144 added and 0 moved (0.571% of 25,224), bank 0% | `make -C checks eco-targets` on runs/relayout-21, commit 5656e24 |
+| top static IR drop at most 1.5% | VDD 1.34% at u_bank3, VSS 1.31% at u_bank4 (banks at 62.9 mW each from their own run); 1.64% on VSS in relayout-19, before the channel straps reached the edge rail | sign-off of runs/relayout-21, commit 5656e24 |
 | top DRC and LVS | DRC passes (258 rules, on 266 of 1,326 windows); LVS traced to cell pins passes; every detailed route ends with no marker but the first closure round's (273, cleared by the second round) | same |
 | top slew | no pin over its limit at SS, TT or FF (electrical group), the bank views' data inputs (320 ps) among them | same |
-| top clock slew at most 60 ps at TT, port registers within 58.8 ps of the mean | clock slew 32.0 ps at most. Port skew **missed**: u_link_return lrsp_valid[14] at +59.3 ps at TT and +67.8 ps at FF (passes at SS), one of 917 port registers | same |
+| top clock slew at most 60 ps at TT, port registers within 58.8 ps of the mean | clock slew 32.0 ps at most; port registers within 40.0 ps of the mean at SS, 39.6 ps at TT and FF (+67.8 ps at FF in relayout-20) | same |
 | top global route overflow | 0 (731,775 um), and the base's detailed route ends with no marker | runs/relayout-20 |
-| SLVT at most 25% of instances | bank 7.2%, top 1.2% | `make -C checks targets` on runs/relayout-20, commit cc559dc |
+| SLVT at most 25% of instances | bank 7.2%, top 1.2% | `make -C checks targets` on runs/relayout-21, commit 5656e24 |
 | bank about 21,000 cells | 24,505 synthesised with SHAPER_PROFILES 16 (corrected plan; 23,558 before the repairs) | runs/relayout-20 |
 | 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | same |
-| bank clock against the top's registers | banks at 594.4 to 616.4 ps, top registers at 607.2 ps mean (12.7 ps, limit 50) | same |
-| flat timing across both levels | passes at SS in both modes. At FF **fails** on one path from a bank into the top, hold -5.2 ps into u_west bank_ready_relay[2] (func and shift); top to bank hold +11.7 ps, input paths pass, slew at the banks' first cells at most 274.7 ps | `make -C checks flat-sta` on runs/relayout-20, commit cc559dc |
-| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops; top with its banks: 17 chains, 512 bits through each with none wrong, in both revisions (relayout-20) | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb and `scan-eco` on the ECO revision's (relayout-20) |
-| line and branch coverage at least 90% | bank 100% and 99.1%, top 99.5% and 98.6% | sign-offs of runs/relayout-20 |
-| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (23 by the design's own bench, which binds at a release), top 26 and 19 | sign-offs of runs/relayout-20 |
+| bank clock against the top's registers | banks within 11.9 ps of the top registers' mean of 606.4 ps (limit 50) | same |
+| flat timing across both levels | passes at SS and FF in both modes: setup +17.7 ps at SS, bank to top hold +8.8 ps and top to bank hold +11.7 ps at FF, slew at the banks' first cells at most 274.7 ps (relayout-20 failed at FF, -5.2 ps from a bank into u_west bank_ready_relay[2]) | `make -C checks flat-sta` on runs/relayout-21, commit 5656e24 |
+| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops; top with its banks: 17 chains, 512 bits through each with none wrong, in both revisions | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb and `scan-eco` on the ECO revision's (relayout-21) |
+| line and branch coverage at least 90% | bank 100% and 99.1%, top 99.5% and 98.6% | sign-offs of runs/relayout-20 (bank) and relayout-21 (top) |
+| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (23 by the design's own bench, which binds at a release), top 26 and 19 | sign-offs of runs/relayout-20 (bank) and relayout-21 (top) |
 
 Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) are estimates.
 
 ## Open
 
-- The top's port-register skew (run relayout-20): u_link_return lrsp_valid[14] arrives +59.3 ps
-  (TT) and +67.8 ps (FF) after the mean of the top's registers, against 58.8 ps. Its leaf lies in
-  a group of leaves at the east end of the south margin that come +70 to +87 ps late at SS, while
-  the leaves 26 to 43 um away come -29 to -42 ps early; moving it there would take its setup
-  (44.1 ps) below zero. The flow now judges the skew as sign-off does (+67.9 ps against sign-off's
-  +67.8 ps), but its Vt swaps gain little at FF. The tree stage needs to balance that group.
-- Flat timing at FF fails on one path from a bank into the top (hold -5.2 ps into u_west
-  bank_ready_relay[2]), where the banks' registers reach their clock 25 ps before the top's. The
-  top's own sign-off, which times the bank through its view, passes that path.
-- The ECO revision on the base of relayout-20 (144 cells added, none moved, scan shift of its
-  chains passes) has had only a partial sign-off, which fails on the base's port register; its
-  whole sign-off and the ECO targets' count of changed cells, which reads that sign-off's
-  report, were not run.
-- The VSS drop of relayout-19 (1.64%) came from a channel rail with no via stack to M5 for
-  48.6 um. The floorplan now draws the short channel straps on (commit fa48839), and the drop is
-  1.31%.
 - Rated traffic with no free slot, every queue of a bank in one macro pair and each bank taking
   four dequeues in a row and then four enqueues gave 33 of 8,000 dequeues RETRY at a link-read
   latency of 4 in a scratch bench, before and after that mend, all for fewer than three free
   pending-head entries: every copy is cancelled while execute writes the same macro, and there is
   no free slot for a flush. The interface's rule that such a dequeue is never RETRY at a latency
   of 4 or less is not met there. The project's bench does not run that pattern.
-- Clock leaf nets still take M2 and M3 near their registers (up to 47 um on one leaf net);
-  only the tree nets above the leaves keep to M4 and up.
+- Some clock tree nets above the leaves run on M2 and M3, although the flow gives clock nets M4
+  to M8. net12097, from the tree's wire12098 to ten leaves at the east end of the south margin,
+  has had 97 um of M2 and 60 um of M3 since the global-route stage and delays its leaves 87 ps at
+  FF; a global route of that net alone, from no wires, gave it M4 to M6 (run relayout-21). Two
+  more tree nets above the leaves have 39 and 48 um on M2 or M3, and leaf nets up to 75 um of
+  M2. Which of that stage's global routes (its first, or the incremental ones after its repairs)
+  gave them those layers was not traced. The hold repairs of this layout were made against those
+  delays, so the nets were left as they are; a fix in the global-route stage takes the top
+  through every routing stage again.
 - The top's own logic is 17,664 cells after synthesis (13,532 before the repairs, 17,342 with
   the assertion that 22b30d5 took out), within the limit of 30,000. A first mend of the link-read return, a list through the 128 pending-head
   entries, was exact at any latency but took the top to 26,490 cells and overflowed global route
@@ -131,6 +123,9 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   `make signoff` as far as the top's first detailed route and its GDS (run rebuild-17, stopped by
   hand): all 78 result files it wrote, the bank from synthesis to GDS, its views and the top to
   that route, are identical to the signed-off build. The later stages were not rerun that way.
+  The top's first closure round of relayout-20 was kept by setting its stage stamp back by hand
+  after the route-retry change of commit cc559dc (runs/relayout-20); a rebuild runs that round
+  with the changed script, so its result will differ from this build's.
 - The ECO revision's first edit on run top-route-14's base missed output setup by 19.0 ps at
   lwr_valid[1]: the base's BUFx2 port buffer drove the new wire to the north edge. The edit now
   adds a sized wire driver beside it on the four lwr_valid pins (runs/top-route-14).
@@ -138,8 +133,9 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 ## Releases
 
 Tag v1.0 is commit 6edf278, on run top-route-13's base and its ECO revision. Tag v1.0.1 is commit
-f000ed1, on run top-route-14's base and its ECO revision. Tag v1.0.2 is the commit of this README,
-on run top-route-15's base and its ECO revision. None is signed off as a release, for the misses
+f000ed1, on run top-route-14's base and its ECO revision. Tag v1.0.2 is commit 93da594,
+on run top-route-15's base and its ECO revision. Tag v1.0.3 is the commit of this README, on run
+relayout-21's base and its ECO revision. None is signed off as a release, for the misses
 under Open.
 
 ## Use
