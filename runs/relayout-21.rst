@@ -112,7 +112,8 @@ mean of 606.4 ps).
 
 ``make handoff-base`` wrote the base's hand-off views from these databases, and the picture
 qdm_top_route.png is of this layout. ``.ci/run`` (env -i, an empty HOME, a clean clone of commit
-5656e24) passed in 36 min 10 s.
+5656e24) passed in 36 min 10 s, and on commit 4dd61ae, whose changes are records and pictures,
+in 31 min 37 s.
 
 ECO revision
 ------------
