@@ -19,12 +19,14 @@ to +39.6 ps about the mean at FF. Its route has 97 um of M2 and 60 um of M3 and 
 
 The buffer comes from the tree stage, and the net has had these layers since the global-route
 stage, whose guides give it 119 um of M2 and 70 um of M3, although the flow gives clock nets M4 to
-M8. That stage's first route counts 372 clock nets, and its repairs (repair_design and
-repair_timing) are each followed by an incremental global route. A global route of that net alone
-from no wires, in a scratch run on the swap stage's database, gave it guides on M4 to M6 only.
-Which of the stage's routes gave it M2 was not traced. Two other tree nets above the leaves have
-more than 20 um on M2 or M3 (clknet_3_6_1_clk_regs, 48 um of M3, and clknet_5_7_0_clk_regs,
-39 um of M2).
+M8. That stage's first route, run again in a scratch session on the tree stage's database with
+the stage's own settings, already gives it 120 um of M2 and 71 um of M3, while it counts 372 clock
+nets. A global route of that net alone from no wires, in a scratch run on the swap stage's
+database where the other nets put no demand on the grid, gave it guides on M4 to M6 only. Why
+the full route does not hold the clock layers for this net was not traced. Two other tree nets
+above the leaves have more than 20 um on M2 or M3 (clknet_3_6_1_clk_regs, 48 um of M3, and
+clknet_5_7_0_clk_regs, 39 um of M2); the rerun first route gives the latter 2 um of M2, so its
+M2 came from a later incremental route.
 
 Routing net12097 again in the swap stage would bring its 103 registers earlier, by about 45 ps
 if the wire's resistance halves on M4 to M6 (an estimate, not a run). The
@@ -142,4 +144,5 @@ Left as it is
 
 Tree nets above the leaves that run on M2 and M3 (net12097 and two more, above) were not routed
 again, since the hold repairs of this layout were made against their delays. The cause lies in
-the global-route stage, ahead of every later repair, and was not traced to one of its routes.
+the global-route stage, ahead of every later repair, and was traced no further than its first
+route.

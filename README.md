@@ -79,8 +79,8 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   has had 97 um of M2 and 60 um of M3 since the global-route stage and delays its leaves 87 ps at
   FF; a global route of that net alone, from no wires, gave it M4 to M6 (run relayout-21). Two
   more tree nets above the leaves have 39 and 48 um on M2 or M3, and leaf nets up to 75 um of
-  M2. Which of that stage's global routes (its first, or the incremental ones after its repairs)
-  gave them those layers was not traced. The hold repairs of this layout were made against those
+  M2. That stage's first route already gives net12097 those layers, and why it does not hold
+  the clock layers there was not traced. The hold repairs of this layout were made against those
   delays, so the nets were left as they are; a fix in the global-route stage takes the top
   through every routing stage again.
 - The top's own logic is 17,664 cells after synthesis (13,532 before the repairs, 17,342 with
