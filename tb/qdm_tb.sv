@@ -2495,6 +2495,30 @@ module qdm_tb;
     end
   endtask
 
+  // sixteen dequeues of bank 0 in consecutive slots on lane 0, each issuing a link read
+  int full_table[$];
+
+  task automatic table_burst();
+    longint retries = retry_count;
+    bit strict = strict_latency;
+    strict_latency = 1;
+    foreach (full_table[k]) begin
+      put_dequeue(0, full_table[k]);
+      go_accepted("dequeue of a full-table burst");
+    end
+    while (response_expect[0].size() != 0)
+      go();
+    strict_latency = strict;
+    retries = retry_count - retries;
+    $display("NOTE [%s] %0d dequeues of bank 0 in consecutive slots, %0d RETRY, link-read latency %0d", label,
+             full_table.size(), retries, latency);
+    if (retries != 0)
+      fail($sformatf("%0d RETRY among 16 dequeues of bank 0 in consecutive slots, each with three or more free pending-head entries in prepare",
+                     retries));
+    else
+      $display("CHECK [R10] 16 dequeues of bank 0 in consecutive slots at link-read latency %0d, no RETRY", latency);
+  endtask
+
   // each reset alone in mid-traffic
   task automatic run_resets();
     int all[$];
@@ -2614,6 +2638,26 @@ module qdm_tb;
       foreach (working[b][i])
         all.push_back(working[b][i]);
     drain(all);
+    settle();
+
+    // A dequeue samples the free entries in prepare, while the two ahead of it have not yet taken
+    // theirs in execute, so the last of sixteen dequeues in consecutive slots finds exactly three
+    // free. A link-read latency of 24 keeps every entry of the burst live until the reset.
+    label = "R10 core reset with every pending-head entry live";
+    set_link_latency(24);
+    full_table.delete();
+    for (int k = 0; k < 16; k++)
+      full_table.push_back(queue_of(0, 384 + k));
+    fill(full_table, 3);
+    settle();
+    table_burst();
+    core_reset(8);
+    wait_ready(400);
+    fill(full_table, 3);
+    settle();
+    table_burst();
+    settle();
+    drain(full_table);
     settle();
   endtask
 
