@@ -875,6 +875,14 @@ for vertical wires, and the strips along each bank's sides that its
 abstract leaves open are obstructed on M3 and M5. The detailed router keeps
 M2 to M7.
 
+Each routing stage after the base route takes the nets that it changes out
+and routes them again, and such a net can detour where the placement
+estimates showed nothing. The last stage therefore reads the slew at every
+input pin on the extraction of its own route. A net with loads over 290 ps
+at SS, against the kit's limit of 320 ps, gets a BUFx12f halfway from its
+driver to the middle of those loads and is routed again, at most twice. A Vt
+step for hold that would take a load over 290 ps is not made.
+
 Power
 ~~~~~
 

@@ -288,6 +288,15 @@ the clock tree is read with ideal clocks and is only indicative.
      - 0 markers after the stage's detailed route
      - DRC groups pass
      - top 17,664 cells after synthesis, 25,216 placed
+   * - `rebuild-22`_
+     - both
+     - clean rebuild of the flow of commit 54e4475 with a slew mend in the swap stage; bank signed off (PASS), top in its first closure round at the record's commit
+     - bank +0.038
+     - bank 0.000
+     - bank +0.007
+     - 0 (global, 731,775 um)
+     - base route no marker; round 1 273 before its marker step
+     - bank 187,760 um of wire
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst
@@ -316,6 +325,7 @@ the clock tree is read with ideal clocks and is only indicative.
 .. _relayout-19: relayout-19.rst
 .. _relayout-20: relayout-20.rst
 .. _relayout-21: relayout-21.rst
+.. _rebuild-22: rebuild-22.rst
 
 The bank's figures from bank-route-1 on are sign-off's, with extracted parasitics; hold is
 the worst over both modes and corners. The top's figures from top-route-4 on are sign-off's as well.

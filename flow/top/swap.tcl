@@ -128,6 +128,88 @@ mend_setup $setup_target [expr {min([worst min], 5.0)}]
 report_worst_slack -max
 report_worst_slack -min
 
+# Slew misses are mended by a repeater halfway from the driver to the worst load, as in the
+# repair stage, but a bank's output pin may drive the net here. The extraction counts: a net of
+# the base route that the later stages routed again may detour where the estimates saw none.
+set ::slew_limit 290.0
+
+proc load_slew {inst} {
+  set worst 0.0
+  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach net [get_nets -quiet -of_objects $output] {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+proc slow_nets {limit} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit || [catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    dict lappend loads [$net getName] [list $pin $iterm $slew]
+  }
+  set slow {}
+  dict for {name net_loads} $loads {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    lappend slow [list $net $driver $net_loads]
+  }
+  return $slow
+}
+
+proc add_slew_repeaters {slow} {
+  set changed {}
+  foreach entry $slow {
+    lassign $entry net driver loads
+    set pins [lmap load $loads {lindex $load 0}]
+    set slew [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 2}]]
+    set names [join [lmap pin $pins {get_full_name $pin}] " "]
+    if {$driver eq ""} {
+      utl::warn FLW 1037 [format "%s: %.0f ps at %s, driven by a port, left as it is" [$net getName] $slew $names]
+      continue
+    }
+
+    # halfway from the driver to the middle of the slow loads
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set load_x 0
+    set load_y 0
+    foreach load $loads {
+      lassign [[lindex $load 1] getAvgXY] found x y
+      incr load_x $x
+      incr load_y $y
+    }
+    set load_x [expr {$load_x / [llength $loads]}]
+    set load_y [expr {$load_y / [llength $loads]}]
+    set location [list [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]] \
+      [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]]
+    set repeater [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location $location \
+      -buffer_name swap_slew_repeater -net_name swap_slew_net]
+    set output [[sta::sta_to_db_inst $repeater] findITerm Y]
+    utl::info FLW 1038 [format "%s: %.0f ps at %s, %s" [$net getName] $slew $names [get_full_name $repeater]]
+    lappend changed [$net getName] [[$output getNet] getName]
+  }
+  return $changed
+}
+
 # Hold misses are mended the other way: the cell with the most delay on the worst hold path, the
 # launching register among them, takes the next slower Vt (SLVT to LVT, LVT to RVT) with the same
 # footprint, unless that takes setup below its floor. The trunk repeaters of run
@@ -206,6 +288,12 @@ proc mend_hold {setup_floor scope {hold_target 5.0}} {
       replace_cell $best $master
       lappend kept $name
       utl::info FLW 1010 "$name keeps $master, $twin would break setup"
+      continue
+    }
+    if {[load_slew $best] > $::slew_limit} {
+      replace_cell $best $master
+      lappend kept $name
+      utl::info FLW 1036 "$name keeps $master, $twin would slew its loads over $::slew_limit ps"
       continue
     }
     utl::info FLW 1011 [format "%s: %s to %s, worst hold %.1f ps" $name $master $twin [worst_hold $scope]]
@@ -698,61 +786,52 @@ proc instance_places {block} {
   return $places
 }
 
-remove_fillers
-source $::env(FLOW_TOP)/route_layers.tcl
-source $::env(FLOW_TOP)/route_retry.tcl
-widen_route_layers
-global_route -start_incremental
-set rehung [rehang_tree_registers]
-
-# late port registers, far registers and shared rails
-set places [instance_places $block]
-lappend rehung {*}[retap_late_registers]
-lappend rehung {*}[pad_holds [data_inputs] input 15.0 BUFx2_ASAP7_75t_L]
-lappend rehung {*}[pad_holds [get_pins u_bank*/clk] bank 20.0 $::scan_hold_cell]
-speed_late_branches
-report_port_clocks
-lappend rehung {*}[buffer_far_registers]
-spread_tree_buffers
-detailed_placement
-dict for {name place} [instance_places $block] {
-  if {[dict exists $places $name] && [dict get $places $name] eq $place} {
-    continue
+# nets of the moved instances, and the wires of every net to route again
+proc moved_nets {places} {
+  set block [ord::get_db_block]
+  set nets {}
+  dict for {name place} [instance_places $block] {
+    if {[dict exists $places $name] && [dict get $places $name] eq $place} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
   }
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend rehung [[$iterm getNet] getName]
+  return $nets
+}
+
+proc unroute {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
 }
-set rehung [lsort -unique $rehung]
-utl::info FLW 999 "[llength $rehung] nets routed again"
-foreach name $rehung {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -allow_congestion -congestion_iterations 5
-if {[llength $rehung] > 0} {
+
+# The rehung clock nets move the arrivals of every register on them. In run top-route-14 the
+# flow read 5.2 ps of hold slack before the move, and sign-off then read 0.2 ps at FF on
+# u_link_return lrsp_valid[13] SI. Hold is mended again on an extraction of the new routing,
+# between registers only: the flow's port delays are not sign-off's port budgets, and on that
+# run the flow read -0.8 ps from enq_qid[26] where sign-off read +20.4 ps.
+# The extraction runs in a session of its own on a copy of this database, because
+# extract_parasitics rewrites the wires of the database it reads. Written after an extraction
+# in this session, the database lost an M2 shape from its GDS, and the ECO revision's detailed
+# route on it reported 510,656 violations at a third of its first pass (run top-route-15).
+proc route_and_mend {routed} {
+  global setup_target
   narrow_route_layers
   detailed_route_retrying -output_drc $::env(REPORTS_DIR)/swap_route_drc.rpt -verbose 1
   utl::info FLW 1016 "[detailed_route_num_drvs] routing violations after the detailed route"
 
-  # The rehung clock nets move the arrivals of every register on them. In run top-route-14 the
-  # flow read 5.2 ps of hold slack before the move, and sign-off then read 0.2 ps at FF on
-  # u_link_return lrsp_valid[13] SI. Hold is mended again on an extraction of the new routing,
-  # between registers only: the flow's port delays are not sign-off's port budgets, and on that
-  # run the flow read -0.8 ps from enq_qid[26] where sign-off read +20.4 ps.
-  # The extraction runs in a session of its own on a copy of this database, because
-  # extract_parasitics rewrites the wires of the database it reads. Written after an extraction
-  # in this session, the database lost an M2 shape from its GDS, and the ECO revision's detailed
-  # route on it reported 510,656 violations at a third of its first pass (run top-route-15).
-  set routed $::env(SWAP_OUTPUT)_routed
   write_db $::env(SWAP_RESULTS)/$routed.odb
   write_sdc -no_timestamp $::env(SWAP_RESULTS)/$routed.sdc
   exec env CLOSURE_START=../[file tail $::env(SWAP_RESULTS)]/$routed CLOSURE_RESULTS=$::env(SWAP_RESULTS) \
@@ -770,6 +849,59 @@ if {[llength $rehung] > 0} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+remove_fillers
+source $::env(FLOW_TOP)/route_layers.tcl
+source $::env(FLOW_TOP)/route_retry.tcl
+widen_route_layers
+global_route -start_incremental
+set rehung [rehang_tree_registers]
+
+# late port registers, far registers, shared rails and slow nets of the trunk's extraction
+set places [instance_places $block]
+lappend rehung {*}[retap_late_registers]
+lappend rehung {*}[pad_holds [data_inputs] input 15.0 BUFx2_ASAP7_75t_L]
+lappend rehung {*}[pad_holds [get_pins u_bank*/clk] bank 20.0 $::scan_hold_cell]
+speed_late_branches
+report_port_clocks
+lappend rehung {*}[buffer_far_registers]
+spread_tree_buffers
+lappend rehung {*}[add_slew_repeaters [slow_nets $::slew_limit]]
+detailed_placement
+lappend rehung {*}[moved_nets $places]
+set rehung [lsort -unique $rehung]
+utl::info FLW 999 "[llength $rehung] nets routed again"
+unroute $rehung
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+if {[llength $rehung] > 0} {
+  route_and_mend $::env(SWAP_OUTPUT)_routed
+}
+
+# Slew misses of this stage's own route, or of its Vt steps, take repeaters and a second route.
+# The sign-off limit is the kit's 320 ps.
+for {set pass 2} {$pass <= 3} {incr pass} {
+  set slow [slow_nets $::slew_limit]
+  utl::info FLW 1039 "[llength $slow] nets with a load over $::slew_limit ps on this stage's extraction"
+  if {[llength $slow] == 0} {
+    break
+  }
+  widen_route_layers
+  global_route -start_incremental
+  set places [instance_places $block]
+  set rehung [add_slew_repeaters $slow]
+  detailed_placement
+  lappend rehung {*}[moved_nets $places]
+  set rehung [lsort -unique $rehung]
+  utl::info FLW 999 "[llength $rehung] nets routed again"
+  unroute $rehung
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  route_and_mend $::env(SWAP_OUTPUT)_routed$pass
+}
+set slow [slow_nets 320.0]
+if {[llength $slow] > 0} {
+  utl::warn FLW 1040 "[llength $slow] nets with a load over the sign-off slew limit: [lmap entry [lrange $slow 0 9] {[lindex $entry 0] getName}]"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -14,7 +14,10 @@ and the project's own checks (four-state reset, scan shift, floorplan and missio
 timing) pass on them. The ECO revision, redone as a script on the new base, gives SIGNOFF PASS at
 both levels and meets its own targets. The design is **not signed off**: its results were built
 stage by stage rather than by one `make signoff` from an empty build, and the bank misses its
-release bar on mutants (see Open).
+release bar on mutants (see Open). A clean `make signoff` of commit 54e4475 failed at the top's
+sign-off on slew at two pins (0.80 ns against 0.32 ns). The last flow stage now mends slew on
+its own extraction; a clean rebuild with it (run rebuild-22) had not reached the top's sign-off
+when this README was written, so that miss stands in signoff/pending.
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -115,6 +118,14 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   on levels alone before the repairs (runs top-route-13 and top-route-15). The bank's design
   bench catches 23 of 30 on the RTL of 6b3e53a, so its release run will fail on that bar. **The design is
   not signed off as a release.**
+- A clean `make signoff` of commit 54e4475 failed at the top's sign-off, in the electrical group:
+  u_lrd_merge/u_select/place9700/A at 0.8044 ns and u_reconciler/_1935_/B2 at 0.7039 ns of slew
+  at SS (limit 0.32 ns), and 3 more electrical items. The swap stage now reads every input
+  pin's slew on the trunk's extraction and on its own, puts a repeater on each net with loads
+  over 290 ps and routes again, and makes no Vt step for hold that would slew a load over
+  290 ps. Run rebuild-22 builds from an empty folder with it; at this commit it had signed off
+  the bank again (PASS) and was in the top's first closure round. Which stage gave the two nets
+  their slew was not traced.
 - `make signoff` from an empty build/ has not run in one go. Every stage of the results above was
   run by make from committed scripts, stage after stage, over several sessions. The top alone took
   5 h 50 min from synthesis to the end of its swap stage in run top-route-14, seven detailed
