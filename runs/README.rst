@@ -290,13 +290,13 @@ the clock tree is read with ideal clocks and is only indicative.
      - top 17,664 cells after synthesis, 25,216 placed
    * - `rebuild-22`_
      - both
-     - clean rebuild of the flow of commit 54e4475 with a slew mend in the swap stage; bank signed off (PASS), top in its first closure round at the record's commit
-     - bank +0.038
-     - bank 0.000
-     - bank +0.007
+     - clean rebuild by the committed flow with the swap stage's slew mend (commit 298ec43); both levels and the ECO revision SIGNOFF PASS, own checks pass
+     - top +0.007
+     - top 0.000
+     - top +0.006
      - 0 (global, 731,775 um)
-     - base route no marker; round 1 273 before its marker step
-     - bank 187,760 um of wire
+     - 0 after each stage's route but the first closure round's (273, cleared)
+     - top 678,638 um of wire
 
 .. _bank-synth-first: bank-synth-first.rst
 .. _bank-place: bank-place.rst

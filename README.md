@@ -7,17 +7,13 @@ reads and credit adjustments leave on the east edge.
 
 The RTL was repaired at both levels for four faults (row writes of pending-head entries on a busy
 macro, slot grants under a backlog, link-read routing at long latencies, near-dequeue RETRY), with
-a further mend of the row writes under dequeue bursts (commit 6b3e53a). Both levels were laid out
-again from that RTL (run relayout-20), and the top's last flow stage was run again for one port
-register's clock skew and one flat hold path (run relayout-21). Both levels give SIGNOFF PASS,
-and the project's own checks (four-state reset, scan shift, floorplan and mission targets, flat
-timing) pass on them. The ECO revision, redone as a script on the new base, gives SIGNOFF PASS at
-both levels and meets its own targets. The design is **not signed off**: its results were built
-stage by stage rather than by one `make signoff` from an empty build, and the bank misses its
-release bar on mutants (see Open). A clean `make signoff` of commit 54e4475 failed at the top's
-sign-off on slew at two pins (0.80 ns against 0.32 ns). The last flow stage now mends slew on
-its own extraction; a clean rebuild with it (run rebuild-22) had not reached the top's sign-off
-when this README was written, so that miss stands in signoff/pending.
+a further mend of the row writes under dequeue bursts (commit 6b3e53a). Both levels were built
+from that RTL by the committed flow from an empty build folder, in stages and with no stage
+stamp set by hand (run rebuild-22). Both levels give SIGNOFF PASS, and the project's own checks
+(four-state reset, scan shift, floorplan and mission targets, flat timing) pass on them.
+The ECO revision, redone as a script on the new base, gives SIGNOFF PASS at both levels and
+meets its own targets. The design is **not signed off** as a release: `make signoff` has not
+run in one go, and the bank misses its release bar on mutants (see Open).
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -25,10 +21,10 @@ when this README was written, so that miss stands in signoff/pending.
 
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
-| `qdm_bank` | RTL of commit 6b3e53a: routed, GDS | **SIGNOFF PASS** (29 groups) | runs/relayout-20 |
-| `qdm_top` | RTL of 6b3e53a: routed, three closure rounds, a repair on its own extraction, Vt swaps, clock ECOs of the swap stage (run again in relayout-21), GDS with the banks merged | **SIGNOFF PASS** (30 groups) | runs/relayout-21, commit 5656e24 |
-| `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) on the RTL of 6b3e53a | runs/relayout-21 |
-| `qdm_top_eco` | `make eco-top` on the base of relayout-21: link-write pins to the north edge's eastern half, 144 cells added and none moved, routed with no marker | **SIGNOFF PASS** (31 groups) | runs/relayout-21, commit 5656e24 |
+| `qdm_bank` | RTL of commit 6b3e53a: routed, GDS | **SIGNOFF PASS** (29 groups) | runs/rebuild-22 |
+| `qdm_top` | RTL of 6b3e53a: routed, three closure rounds, a repair on its own extraction, Vt swaps, clock ECOs and slew repeaters of the swap stage, GDS with the banks merged | **SIGNOFF PASS** (30 groups) | runs/rebuild-22, commit 298ec43 |
+| `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) on the RTL of 6b3e53a | runs/rebuild-22 |
+| `qdm_top_eco` | `make eco-top` on the base of rebuild-22: link-write pins to the north edge's eastern half, 144 cells added and none moved | **SIGNOFF PASS** (31 groups), setup +6.9 ps, hold +6.0 ps | runs/rebuild-22, commit 298ec43 |
 
 The earlier layouts needed no ECO script or metal change outside the flow: every repair, swap and
 move of the top is a flow stage that names no instance, and runs again on the new layout. The only
@@ -37,7 +33,7 @@ ECO script is the ECO revision's (eco/), which is redone on the new base.
 RTL freeze: the RTL was frozen at commit bb95a74. The freeze was lifted for the four repairs
 alone, each commit naming its item: f9b4530 and 6b3e53a (row writes), ce33150 (slot grants), 14a0d92
 and ca948ad, 9bbbed3 (link-read return), ae0c34c (near-dequeue RETRY). The layouts of run
-relayout-19 are of the RTL before 6b3e53a, those of runs relayout-20 and relayout-21 of the RTL after it. Any
+relayout-19 are of the RTL before 6b3e53a, those of runs relayout-20, relayout-21 and rebuild-22 of the RTL after it. Any
 other RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
@@ -45,27 +41,27 @@ from a report, a review or a failing test, named in its commit.
 
 | target | measured | run, commit |
 |---|---|---|
-| 4 enqueues and 4 dequeues per cycle | 4.000 and 4.000, with every queue of a bank in one macro pair | bench `workload`, sign-off of the bank, runs/relayout-20 |
+| 4 enqueues and 4 dequeues per cycle | 4.000 and 4.000, with every queue of a bank in one macro pair | bench `workload`, sign-off of the bank, runs/rebuild-22 |
 | dequeue latency at most 11 cycles | 11 | same runs |
-| bank setup at SS, func (slack at least 0) | +38.3 ps | sign-off of the bank, runs/relayout-20 |
+| bank setup at SS, func (slack at least 0) | +38.3 ps | sign-off of the bank, runs/rebuild-22 |
 | bank hold at FF, func and shift | +6.5 ps | same |
 | bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | same |
-| top setup at SS, func and shift | +5.3 ps | sign-off of runs/relayout-21, commit 5656e24 |
-| top hold at FF, func and shift | +5.2 ps (+26.1 ps at SS) | same |
-| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | budgets met, 140 link-write pins on the north edge's eastern half, top 144 added and 0 moved (0.571% of 25,224), bank 0% | `make -C checks eco-targets` on runs/relayout-21, commit 5656e24 |
-| top static IR drop at most 1.5% | VDD 1.34% at u_bank3, VSS 1.31% at u_bank4 (banks at 62.9 mW each from their own run); 1.64% on VSS in relayout-19, before the channel straps reached the edge rail | sign-off of runs/relayout-21, commit 5656e24 |
-| top DRC and LVS | DRC passes (258 rules, on 266 of 1,326 windows); LVS traced to cell pins passes; every detailed route ends with no marker but the first closure round's (273, cleared by the second round) | same |
-| top slew | no pin over its limit at SS, TT or FF (electrical group), the bank views' data inputs (320 ps) among them | same |
-| top clock slew at most 60 ps at TT, port registers within 58.8 ps of the mean | clock slew 32.0 ps at most; port registers within 40.0 ps of the mean at SS, 39.6 ps at TT and FF (+67.8 ps at FF in relayout-20) | same |
-| top global route overflow | 0 (731,775 um), and the base's detailed route ends with no marker | runs/relayout-20 |
-| SLVT at most 25% of instances | bank 7.2%, top 1.2% | `make -C checks targets` on runs/relayout-21, commit 5656e24 |
+| top setup at SS, func and shift | +7.4 ps | sign-off of runs/rebuild-22, commit 298ec43 |
+| top hold at FF, func and shift | +6.0 ps (+27.2 ps at SS) | same |
+| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | budgets met, 140 link-write pins on the north edge's eastern half, top 144 added and 0 moved (0.570% of 25,271), bank 0% | `make -C checks eco-targets` on runs/rebuild-22, commit 298ec43 |
+| top static IR drop at most 1.5% | 1.34% at most (banks at 62.9 mW each from their own run); 1.64% on VSS in relayout-19, before the channel straps reached the edge rail | sign-off of runs/rebuild-22, commit 298ec43 |
+| top DRC and LVS | DRC passes (258 rules, on 266 of 1,326 windows); LVS traced to cell pins passes; every detailed route ends with no marker but the first closure round's (273, cleared by its marker step and the second round) | same |
+| top slew | no pin over its limit at SS, TT or FF (electrical group), the bank views' data inputs (320 ps) among them; the swap stage leaves no load over 290 ps on its own extraction | same |
+| top clock slew at most 60 ps at TT, port registers within 58.8 ps of the mean | clock slew 31.9 ps at most; port registers within 41.1 ps of the mean | same |
+| top global route overflow | 0 (731,775 um), and the base's detailed route ends with no marker | runs/rebuild-22, as relayout-20 |
+| SLVT at most 25% of instances | bank 7.2%, top 1.2% | `make -C checks targets` on runs/rebuild-22, commit 298ec43 |
 | bank about 21,000 cells | 24,505 synthesised with SHAPER_PROFILES 16 (corrected plan; 23,558 before the repairs) | runs/relayout-20 |
 | 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | same |
-| bank clock against the top's registers | banks within 11.9 ps of the top registers' mean of 606.4 ps (limit 50) | same |
-| flat timing across both levels | passes at SS and FF in both modes: setup +17.7 ps at SS, bank to top hold +8.8 ps and top to bank hold +11.7 ps at FF, slew at the banks' first cells at most 274.7 ps (relayout-20 failed at FF, -5.2 ps from a bank into u_west bank_ready_relay[2]) | `make -C checks flat-sta` on runs/relayout-21, commit 5656e24 |
-| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops; top with its banks: 17 chains, 512 bits through each with none wrong, in both revisions | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb and `scan-eco` on the ECO revision's (relayout-21) |
-| line and branch coverage at least 90% | bank 100% and 99.1%, top 99.5% and 98.6% | sign-offs of runs/relayout-20 (bank) and relayout-21 (top) |
-| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (23 by the design's own bench, which binds at a release), top 26 and 19 | sign-offs of runs/relayout-20 (bank) and relayout-21 (top) |
+| bank clock against the top's registers | banks within 12.6 ps of the top registers' mean of 608.2 ps (limit 50) | `make -C checks targets` on runs/rebuild-22 |
+| flat timing across both levels | passes at SS and FF in both modes: setup +18.9 ps at SS, bank to top hold +8.5 ps and top to bank hold +14.3 ps at FF, slew at the banks' first cells at most 270.8 ps | `make -C checks flat-sta` on runs/rebuild-22, commit 298ec43 |
+| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops; top with its banks: 17 chains, 512 bits through each with none wrong, in both revisions | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb and `scan-eco` on the ECO revision's (rebuild-22) |
+| line and branch coverage at least 90% | bank 100% and 99.1%, top 99.5% and 98.6% | sign-offs of runs/rebuild-22 |
+| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (23 by the design's own bench, which binds at a release), top 26 and 20 | sign-offs of runs/rebuild-22 |
 
 Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) are estimates.
 
@@ -118,25 +114,16 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   on levels alone before the repairs (runs top-route-13 and top-route-15). The bank's design
   bench catches 23 of 30 on the RTL of 6b3e53a, so its release run will fail on that bar. **The design is
   not signed off as a release.**
-- A clean `make signoff` of commit 54e4475 failed at the top's sign-off, in the electrical group:
-  u_lrd_merge/u_select/place9700/A at 0.8044 ns and u_reconciler/_1935_/B2 at 0.7039 ns of slew
-  at SS (limit 0.32 ns), and 3 more electrical items. The swap stage now reads every input
-  pin's slew on the trunk's extraction and on its own, puts a repeater on each net with loads
-  over 290 ps and routes again, and makes no Vt step for hold that would slew a load over
-  290 ps. Run rebuild-22 builds from an empty folder with it; at this commit it had signed off
-  the bank again (PASS) and was in the top's first closure round. Which stage gave the two nets
-  their slew was not traced.
-- `make signoff` from an empty build/ has not run in one go. Every stage of the results above was
-  run by make from committed scripts, stage after stage, over several sessions. The top alone took
-  5 h 50 min from synthesis to the end of its swap stage in run top-route-14, seven detailed
-  routes of 17 to 54 min among it, since each routing round on the whole top visits every
-  region even when few nets changed. A clean clone of commit b285759 with an empty build/ ran
-  `make signoff` as far as the top's first detailed route and its GDS (run rebuild-17, stopped by
-  hand): all 78 result files it wrote, the bank from synthesis to GDS, its views and the top to
-  that route, are identical to the signed-off build. The later stages were not rerun that way.
-  The top's first closure round of relayout-20 was kept by setting its stage stamp back by hand
-  after the route-retry change of commit cc559dc (runs/relayout-20); a rebuild runs that round
-  with the changed script, so its result will differ from this build's.
+- The repair stage's legalisation can move a cell by under a micron, and the stage then routes
+  its nets again, which in run rebuild-22 sent two nets round the banks at three times their
+  length (0.80 and 0.70 ns of slew at SS). The swap stage now finds and mends such nets on its
+  own extraction; why the incremental global route chose those detours was not traced.
+- `make signoff` from an empty build/ has not run in one go. Run rebuild-22 built both levels
+  from an empty build folder with the committed flow and no stage stamp set by hand, but in
+  stages: `make bank-final` (63 min), `make top-trunk` (6 h 19 min at 14 threads), `make top-swap`
+  (52 min), the two sign-offs, `make checks` and `make eco-signoff`. Each routing round on the
+  whole top visits every region even when few nets changed, so the top's base route and its
+  closure rounds take most of that time.
 - The ECO revision's first edit on run top-route-14's base missed output setup by 19.0 ps at
   lwr_valid[1]: the base's BUFx2 port buffer drove the new wire to the north edge. The edit now
   adds a sized wire driver beside it on the four lwr_valid pins (runs/top-route-14).
@@ -145,8 +132,9 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 
 Tag v1.0 is commit 6edf278, on run top-route-13's base and its ECO revision. Tag v1.0.1 is commit
 f000ed1, on run top-route-14's base and its ECO revision. Tag v1.0.2 is commit 93da594,
-on run top-route-15's base and its ECO revision. Tag v1.0.3 is the commit of this README, on run
-relayout-21's base and its ECO revision. None is signed off as a release, for the misses
+on run top-route-15's base and its ECO revision. Tag v1.0.3 is commit 54e4475, on run
+relayout-21's base and its ECO revision. Tag v1.0.4 is the commit of this README, on run
+rebuild-22's base and its ECO revision. None is signed off as a release, for the misses
 under Open.
 
 ## Use
