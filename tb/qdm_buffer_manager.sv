@@ -2,7 +2,7 @@
 
 module qdm_buffer_manager (
   input  logic        clk,
-  input  int          latency,
+  input  int          latency [5],
   input  logic [3:0]  lwr_valid,
   input  logic [67:0] lwr_addr,
   input  logic [67:0] lwr_next,
@@ -31,18 +31,17 @@ module qdm_buffer_manager (
     lrd_rsp_next = '0;
   end
 
-  // writes of an edge land before its reads. The bench keeps the latency within 1 to DEPTH - 1
-  // and changes it only while no read is outstanding.
+  // writes of an edge land before its reads. The bench keeps each lane's latency within 1 to
+  // DEPTH - 1, and lowers it only where the lane's responses stay in request order.
   always @(posedge clk) begin
     int slot;
     edge_count <= edge_count + 1;
     for (int lane = 0; lane < 4; lane++)
       if (lwr_valid[lane])
         memory[lwr_addr[lane*17 +: 17]] = lwr_next[lane*17 +: 17];
-    slot = int'((edge_count + longint'(latency)) % DEPTH);
-    due_valid[slot] = '0;
     for (int lane = 0; lane < 5; lane++) begin
       if (lrd_req_valid[lane]) begin
+        slot = int'((edge_count + longint'(latency[lane])) % DEPTH);
         due_valid[slot][lane] = 1'b1;
         due_next[slot][lane*17 +: 17] = memory[lrd_req_addr[lane*17 +: 17]];
       end

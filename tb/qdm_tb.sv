@@ -44,6 +44,7 @@ module qdm_tb;
   // design under test
 
   int latency = 1;
+  int link_latency [5];
   logic [3:0] enq_valid;
   logic [3:0] enq_ready;
   logic [47:0] enq_qid;
@@ -106,7 +107,7 @@ module qdm_tb;
 
   qdm_buffer_manager buffer_manager (
     .clk(clk),
-    .latency(latency),
+    .latency(link_latency),
     .lwr_valid(lwr_valid),
     .lwr_addr(lwr_addr),
     .lwr_next(lwr_next),
@@ -115,6 +116,18 @@ module qdm_tb;
     .lrd_rsp_valid(lrd_rsp_valid),
     .lrd_rsp_next(lrd_rsp_next)
   );
+
+  // link-read latency of each lane, one value for all unless spread
+  bit latency_spread = 0;
+  int short_percent = 0;
+  int spread_latency [LANES];
+  bit short_wanted [LANES];
+  longint lane_arrival [LANES];
+  longint reads_at [32];
+
+  always_comb
+    for (int lane = 0; lane < 5; lane++)
+      link_latency[lane] = latency_spread && lane < LANES ? spread_latency[lane] : latency;
 
   // run settings
 
@@ -173,6 +186,25 @@ module qdm_tb;
   // scoreboard expectations
 
   typedef struct {
+    int head;
+    int tail;
+    int length;
+    bit nonempty;
+    longint successor_edge;
+    longint dequeue_slot;
+    bit credit_unknown;
+    longint anchor_low;
+    longint anchor_high;
+    longint anchor_time_low;
+    longint anchor_time_high;
+    longint cost;
+    longint last_low;
+    longint last_high;
+    longint time_low;
+    longint time_high;
+  } queue_state_t;
+
+  typedef struct {
     longint accepted;
     longint slot;
     int qid;
@@ -185,6 +217,10 @@ module qdm_tb;
     bit near;
     int idle_status;
     bit cell_unless_near;
+    bit after_answer;
+    longint previous_answer;
+    int operations;
+    queue_state_t prior;
   } response_t;
 
   typedef struct {
@@ -233,6 +269,14 @@ module qdm_tb;
   longint lane_slot_next[2 * LANES];
   longint answered_slot[QUEUES];
   longint near_retries = 0;
+
+  // dequeues accepted and not yet answered, the edge of the last answer, and operations accepted,
+  // per queue
+  int dequeues_open[QUEUES];
+  longint queue_answered_at[QUEUES];
+  int operations_seen[QUEUES];
+  bit retry_watch = 0;
+  longint retries_after_answer = 0;
 
   // cycles in which every west ready output is low
   longint ready_drops = 0;
@@ -469,6 +513,93 @@ module qdm_tb;
     return (value & 17'h10000) != 0 ? int'(value) - 131072 : int'(value);
   endfunction
 
+  // model state of one queue, kept at a dequeue's acceptance
+
+  function automatic queue_state_t save_queue(int q);
+    queue_state_t state;
+    state.head = q_head[q];
+    state.tail = q_tail[q];
+    state.length = q_length[q];
+    state.nonempty = q_nonempty[q];
+    state.successor_edge = q_successor_edge[q];
+    state.dequeue_slot = q_dequeue_slot[q];
+    state.credit_unknown = q_credit_unknown[q];
+    state.anchor_low = q_anchor_low[q];
+    state.anchor_high = q_anchor_high[q];
+    state.anchor_time_low = q_anchor_time_low[q];
+    state.anchor_time_high = q_anchor_time_high[q];
+    state.cost = q_cost[q];
+    state.last_low = q_last_low[q];
+    state.last_high = q_last_high[q];
+    state.time_low = q_time_low[q];
+    state.time_high = q_time_high[q];
+    return state;
+  endfunction
+
+  function automatic void load_queue(int q, queue_state_t state);
+    q_head[q] = state.head;
+    q_tail[q] = state.tail;
+    q_length[q] = state.length;
+    q_nonempty[q] = state.nonempty;
+    q_successor_edge[q] = state.successor_edge;
+    q_dequeue_slot[q] = state.dequeue_slot;
+    q_credit_unknown[q] = state.credit_unknown;
+    q_anchor_low[q] = state.anchor_low;
+    q_anchor_high[q] = state.anchor_high;
+    q_anchor_time_low[q] = state.anchor_time_low;
+    q_anchor_time_high[q] = state.anchor_time_high;
+    q_cost[q] = state.cost;
+    q_last_low[q] = state.last_low;
+    q_last_high[q] = state.last_high;
+    q_time_low[q] = state.time_low;
+    q_time_high[q] = state.time_high;
+  endfunction
+
+  // A RETRY the model did not expect changed nothing in the design, so the model takes back the
+  // dequeue. Enqueues of the queue since its acceptance have moved the tail and the credit, so
+  // then only the head and length go back and the credit becomes unknown.
+  function automatic void take_back(response_t expected);
+    int q = expected.qid;
+    if (expected.status == RETRY)
+      return;
+    if (operations_seen[q] == expected.operations) begin
+      load_queue(q, expected.prior);
+      return;
+    end
+    q_successor_edge[q] = expected.prior.successor_edge;
+    q_dequeue_slot[q] = expected.prior.dequeue_slot;
+    q_credit_unknown[q] = 1;
+    if (expected.status == OK) begin
+      q_head[q] = expected.pointer;
+      q_length[q]++;
+    end else if (expected.status == LAST) begin
+      // the first enqueue since found the queue empty, and links to the cell that stayed instead
+      if (q_nonempty[q]) begin
+        int first_lane = -1;
+        int first_index = 0;
+        for (int lane = 0; lane < LANES; lane++)
+          foreach (write_expect[lane][i])
+            if (write_expect[lane][i].qid == q && !write_expect[lane][i].link &&
+                write_expect[lane][i].accepted > expected.accepted &&
+                (first_lane < 0 || write_expect[lane][i].accepted < write_expect[first_lane][first_index].accepted)) begin
+              first_lane = lane;
+              first_index = i;
+            end
+        if (first_lane >= 0) begin
+          write_expect[first_lane][first_index].link = 1;
+          write_expect[first_lane][first_index].address = expected.pointer;
+          write_expect[first_lane][first_index].next = q_head[q];
+        end
+        link_next[expected.pointer] = q_head[q];
+      end else begin
+        q_tail[q] = expected.pointer;
+      end
+      q_head[q] = expected.pointer;
+      q_length[q]++;
+      q_nonempty[q] = 1;
+    end
+  endfunction
+
   function automatic void check_response(int lane, longint edge_index);
     response_t expected;
     int status = int'(rsp_status[lane*4 +: 3]);
@@ -484,6 +615,8 @@ module qdm_tb;
     end
     expected = response_expect[lane].pop_front();
     dequeue_busy[expected.qid] = 0;
+    dequeues_open[expected.qid]--;
+    queue_answered_at[expected.qid] = edge_index;
     if (expected.qid == traced)
       $display("TRACE cycle %0d queue %0d answer lane %0d status %0d cell %0d, accepted %0d", edge_index, traced,
                lane, status, pointer, expected.accepted);
@@ -492,6 +625,25 @@ module qdm_tb;
     if (latency_seen < 11 || ((strict_latency || expected.sensitive) && slot != expected.slot))
       fail($sformatf("dequeue of queue %0d on lane %0d answered after %0d cycles, expected %0d", expected.qid,
                      lane, latency_seen, expected.slot + 9 - expected.accepted));
+
+    // RETRY although accepted in or after the cycle of the queue's previous answer
+    if (retry_watch && status == RETRY && expected.after_answer && latency <= 4) begin
+      retries_after_answer++;
+      retry_count++;
+      status_count[RETRY]++;
+      if (expected.previous_answer == NEVER)
+        fail($sformatf("first dequeue of queue %0d on lane %0d, accepted at cycle %0d, answered RETRY", expected.qid,
+                       lane, expected.accepted));
+      else
+        fail($sformatf("dequeue of queue %0d on lane %0d accepted at cycle %0d, %0d cycles after its previous answer, answered RETRY",
+                       expected.qid, lane, expected.accepted, expected.accepted - expected.previous_answer));
+      if (pointer != 0 || negative)
+        fail($sformatf("RETRY of queue %0d with cell %0d and credit sign %0d", expected.qid, pointer, negative));
+      if (lrd_req_valid[lane])
+        fail($sformatf("link read on lane %0d beside a RETRY", lane));
+      take_back(expected);
+      return;
+    end
 
     // RETRY behind a dequeue one or two bank slots ahead, from the slots the answers show
     near = slot - answered_slot[expected.qid] <= 2;
@@ -543,7 +695,7 @@ module qdm_tb;
       else if (int'(lrd_req_addr[lane*17 +: 17]) != expected.address)
         fail($sformatf("link read on lane %0d at %0d, expected %0d", lane, lrd_req_addr[lane*17 +: 17],
                        expected.address));
-      successor_seen(expected.qid, edge_index + latency);
+      successor_seen(expected.qid, edge_index + link_latency[lane]);
     end else if (lrd_req_valid[lane]) begin
       fail($sformatf("link read on lane %0d that no dequeue asked for", lane));
     end
@@ -661,6 +813,12 @@ module qdm_tb;
 
   function automatic void check_outputs(longint edge_index);
     for (int lane = 0; lane < LANES; lane++) begin
+      if (lrd_req_valid[lane]) begin
+        if (edge_index + link_latency[lane] <= lane_arrival[lane])
+          bench_fault($sformatf("link-read response on lane %0d due before the previous one", lane));
+        lane_arrival[lane] = edge_index + link_latency[lane];
+        reads_at[link_latency[lane]]++;
+      end
       if (rsp_valid[lane]) begin
         if (lane == 0 && rsp_cfg)
           check_answer(edge_index);
@@ -673,6 +831,7 @@ module qdm_tb;
           response_expect[lane][0].accepted + 11 + stall_allowance < edge_index) begin
         fail($sformatf("response for queue %0d on lane %0d missing", response_expect[lane][0].qid, lane));
         dequeue_busy[response_expect[lane][0].qid] = 0;
+        dequeues_open[response_expect[lane][0].qid]--;
         void'(response_expect[lane].pop_front());
       end
     end
@@ -738,6 +897,7 @@ module qdm_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       if (enq_present[lane] && enq_ready[lane]) begin
         int qid = enq_present_qid[lane];
+        operations_seen[qid]++;
         if (first_accept_after_reset < 0)
           first_accept_after_reset = edge_index;
         if (lane == 0 && cfg_present) begin
@@ -812,6 +972,12 @@ module qdm_tb;
         expected.accepted = edge_index;
         expected.slot = bank_slot(qid & 7, edge_index, LANES + lane);
         expected.qid = qid;
+        expected.after_answer = dequeues_open[qid] == 0;
+        expected.previous_answer = queue_answered_at[qid];
+        expected.operations = ++operations_seen[qid];
+        if (retry_watch)
+          expected.prior = save_queue(qid);
+        dequeues_open[qid]++;
         dequeue(qid, edge_index, expected.slot, latency, now_low, now_high, expected.status, expected.pointer,
                 expected.sign, expected.link, expected.address, expected.sensitive, expected.near,
                 expected.idle_status, expected.cell_unless_near);
@@ -907,6 +1073,8 @@ module qdm_tb;
     for (int q = 0; q < QUEUES; q++) begin
       dequeue_busy[q] = 0;
       answered_slot[q] = NEVER;
+      dequeues_open[q] = 0;
+      queue_answered_at[q] = NEVER;
     end
     for (int c = 0; c < CELLS; c++)
       cell_live[c] = 0;
@@ -2661,6 +2829,265 @@ module qdm_tb;
     settle();
   endtask
 
+  // Each link read takes the run's latency, or a shorter one with a chance of short_percent. A
+  // lane's latency drops only as far as keeps its responses in request order, so a short draw
+  // can wait for a read that follows a gap on its lane.
+  function automatic void spread_cycle();
+    longint next_edge = cycle_count + 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int value = latency;
+      if (!lrd_req_valid[lane])
+        continue;
+      if (random_below(100) < short_percent)
+        short_wanted[lane] = 1;
+      if (short_wanted[lane] && latency > 1) begin
+        value = 1 + random_below(latency - 1);
+        if (next_edge + value <= lane_arrival[lane])
+          value = int'(lane_arrival[lane] - next_edge + 1);
+        if (value < latency)
+          short_wanted[lane] = 0;
+      end
+      spread_latency[lane] = value;
+    end
+  endfunction
+
+  // longest of a few queues drawn at random from those with no dequeue outstanding
+  function automatic int longest_of_draw(int queues[$], int draws);
+    int free[$];
+    int best = -1;
+    foreach (queues[i])
+      if (!dequeue_busy[queues[i]])
+        free.push_back(queues[i]);
+    for (int k = 0; k < draws && free.size() != 0; k++) begin
+      int i = random_below(free.size());
+      if (best < 0 || q_length[free[i]] > q_length[best])
+        best = free[i];
+      free.delete(i);
+    end
+    return best;
+  endfunction
+
+  function automatic int random_long_queue(int queues[$]);
+    int choices[$];
+    foreach (queues[i])
+      if (!dequeue_busy[queues[i]] && q_length[queues[i]] >= 3)
+        choices.push_back(queues[i]);
+    if (choices.size() == 0)
+      return -1;
+    return choices[random_below(choices.size())];
+  endfunction
+
+  // figures of one traffic pattern, summed over its windows
+  longint pattern_cycles;
+  longint pattern_dequeues;
+  longint pattern_retries;
+  longint pattern_late;
+  longint pattern_reads[5];
+  longint mark_cycle;
+  longint mark_dequeues;
+  longint mark_retries;
+  longint mark_late;
+  longint mark_reads[5];
+
+  function automatic void pattern_clear();
+    pattern_cycles = 0;
+    pattern_dequeues = 0;
+    pattern_retries = 0;
+    pattern_late = 0;
+    for (int value = 1; value <= 4; value++)
+      pattern_reads[value] = 0;
+  endfunction
+
+  function automatic void pattern_mark();
+    mark_cycle = cycle_count;
+    mark_dequeues = total_dequeues;
+    mark_retries = retry_count;
+    mark_late = retries_after_answer;
+    for (int value = 1; value <= 4; value++)
+      mark_reads[value] = reads_at[value];
+  endfunction
+
+  function automatic void pattern_add();
+    pattern_cycles += cycle_count - mark_cycle;
+    pattern_dequeues += total_dequeues - mark_dequeues;
+    pattern_retries += retry_count - mark_retries;
+    pattern_late += retries_after_answer - mark_late;
+    for (int value = 1; value <= 4; value++)
+      pattern_reads[value] += reads_at[value] - mark_reads[value];
+  endfunction
+
+  function automatic void pattern_report();
+    $display("NOTE [%s] %0d dequeues, %0d RETRY, %0d RETRY accepted in or after the cycle of the queue's previous answer, in %0d cycles; link reads at latency 1, 2, 3, 4: %0d, %0d, %0d, %0d",
+             label, pattern_dequeues, pattern_retries, pattern_late, pattern_cycles, pattern_reads[1],
+             pattern_reads[2], pattern_reads[3], pattern_reads[4]);
+    if (pattern_late == 0 && latency <= 4)
+      $display("CHECK [%s] %0d dequeues, none accepted after its queue's previous answer is RETRY", label,
+               pattern_dequeues);
+  endfunction
+
+  // one bank alone, its 24 queues in one macro pair, every dequeue lane busy
+  task automatic lone_bank(int bank, int enqueue_lanes, int cycles);
+    int queues[$];
+    int block = 1 + random_below(3);
+    longint stop;
+    bit busy = 1;
+    while (queues.size() < 24) begin
+      int q = queue_of(bank, block * 128 + random_below(128));
+      bit seen = 0;
+      foreach (queues[i])
+        if (queues[i] == q)
+          seen = 1;
+      if (!seen)
+        queues.push_back(q);
+    end
+    fill(queues, 12);
+    settle();
+    pattern_mark();
+    latency_spread = 1;
+    short_percent = 75;
+    stop = cycle_count + cycles;
+    while (busy) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!deq_present[lane]) begin
+          int q = random_long_queue(queues);
+          if (q >= 0)
+            put_dequeue(lane, q);
+        end
+      end
+      for (int lane = 0; lane < enqueue_lanes; lane++)
+        if (!enq_present[lane])
+          put_enqueue(lane, queues[random_below(queues.size())], allocate_cell());
+      spread_cycle();
+      go();
+      busy = 0;
+      foreach (queues[i])
+        if (dequeue_busy[queues[i]] || q_length[queues[i]] >= 3)
+          busy = 1;
+      if (enqueue_lanes > 0)
+        busy = cycle_count < stop;
+    end
+    settle();
+    latency_spread = 0;
+    pattern_add();
+    $display("NOTE [%s] bank %0d, queues of index %0d to %0d: %0d dequeues, %0d RETRY", label, bank, block * 128,
+             block * 128 + 127, total_dequeues - mark_dequeues, retry_count - mark_retries);
+    drain(queues);
+    settle();
+  endtask
+
+  // dequeues that find few free pending-head entries, at a link-read latency of 4 or less
+  task automatic run_entries();
+    int all[$];
+    int queues[$];
+    int bank;
+    longint cycles;
+    longint dequeue_cycles = 0;
+    retry_watch = 1;
+    watchdog_cycles = cycle_count + 40000;
+
+    // rated traffic, every queue of a bank in one macro pair
+    label = "entries rated traffic";
+    strict_latency = 1;
+    stall_allowance = 2;
+    working_set(64, 0, 127);
+    for (int b = 0; b < 8; b++)
+      foreach (working[b][i])
+        all.push_back(working[b][i]);
+    fill(all, 24);
+    settle();
+    pattern_clear();
+    pattern_mark();
+    latency_spread = 1;
+    short_percent = 2;
+    window_start = cycle_count + 1;
+    for (int t = 0; t < 6200; t++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int q;
+        int b = (t + lane) % 8;
+        if (!enq_present[lane])
+          put_enqueue(lane, working[b][random_below(working[b].size())], allocate_cell());
+        b = (t + 4 + lane) % 8;
+        if (!deq_present[lane]) begin
+          q = longest_of_draw(working[b], 6);
+          if (q >= 0)
+            put_dequeue(lane, q);
+        end
+      end
+      spread_cycle();
+      go();
+    end
+    window_end = cycle_count + 1;
+    cycles = window_end - window_start;
+    settle();
+    latency_spread = 0;
+    pattern_add();
+    pattern_report();
+    $display("NOTE [%s] %0d enqueues and %0d dequeues accepted in %0d cycles", label, window_enqueues, window_dequeues,
+             cycles);
+    if (window_enqueues != 4 * cycles || window_dequeues != 4 * cycles)
+      fail($sformatf("%0d enqueues and %0d dequeues accepted in %0d cycles of rated traffic", window_enqueues,
+                     window_dequeues, cycles));
+    window_start = -1;
+    drain(all);
+    settle();
+
+    // one bank, four dequeue lanes, then two enqueue lanes beside them
+    label = "entries one bank";
+    strict_latency = 0;
+    stall_allowance = 40;
+    pattern_clear();
+    for (int b = 0; b < 8; b++)
+      lone_bank(b, 0, 0);
+    pattern_report();
+    label = "entries one bank with enqueues";
+    pattern_clear();
+    lone_bank(random_below(8), 2, 2500);
+    pattern_report();
+
+    // a dequeue of a long queue in every cycle, 48 queues over all four macro pairs
+    label = "entries dequeue every cycle";
+    strict_latency = 1;
+    stall_allowance = 2;
+    bank = random_below(8);
+    for (int block = 0; block < 4; block++) begin
+      int found = 0;
+      while (found < 12) begin
+        int q = queue_of(bank, block * 128 + random_below(128));
+        bit seen = 0;
+        foreach (queues[i])
+          if (queues[i] == q)
+            seen = 1;
+        foreach (working[bank][i])
+          if (working[bank][i] == q)
+            seen = 1;
+        if (!seen) begin
+          queues.push_back(q);
+          found++;
+        end
+      end
+    end
+    $display("NOTE [%s] bank %0d", label, bank);
+    fill(queues, 70);
+    settle();
+    pattern_clear();
+    pattern_mark();
+    for (int t = 0; t < 3000; t++) begin
+      int q = deq_present[t % 4] ? -1 : longest_of_draw(queues, 6);
+      if (q >= 0 && q_length[q] >= 3) begin
+        put_dequeue(t % 4, q);
+        dequeue_cycles++;
+      end
+      go();
+    end
+    settle();
+    pattern_add();
+    pattern_report();
+    if (dequeue_cycles != 3000)
+      bench_fault($sformatf("a dequeue of a long queue in %0d of 3000 cycles", dequeue_cycles));
+    drain(queues);
+    settle();
+  endtask
+
   // forced scrubs at rated traffic, seen in the time stamps of untouched queues
   task automatic run_scrub();
     int idle_queue = queue_of(0, 40);
@@ -3025,6 +3452,8 @@ module qdm_tb;
     for (int q = 0; q < QUEUES; q++) begin
       dequeue_busy[q] = 0;
       answered_slot[q] = NEVER;
+      dequeues_open[q] = 0;
+      queue_answered_at[q] = NEVER;
     end
     for (int c = 0; c < CELLS; c++)
       cell_live[c] = 0;
@@ -3059,7 +3488,15 @@ module qdm_tb;
       "workload": run_workload();
       "random": run_random();
       "hazards": run_hazards();
-      "scheduler": run_scheduler();
+      "scheduler": begin
+        int base_latency;
+        base_latency = latency;
+        run_scheduler();
+        if (base_latency <= 4) begin
+          set_link_latency(base_latency);
+          run_entries();
+        end
+      end
       "config": run_config();
       "ecc": run_ecc();
       "resets": run_resets();
