@@ -383,11 +383,12 @@ with the pointer check recomputed, in one of three ways:
 * The next operation of the queue to reach execute writes the row with its
   own result. The entry is marked written on the edge that loads that
   operation into the execute register.
-* The entry is copied out through the table's read port in a cycle in which
-  the operation in the data stage selects no entry, and written and marked
-  written on the next edge. The copy is cancelled, and tried again later,
-  when the execute register writes the same macro on that edge or holds an
-  operation of the same queue.
+* The entry is copied through a read port of its own into a copy register,
+  and written and marked written on the next edge. The copy passes over
+  entries of the refill-stage operation's queue and, unless that operation
+  is a dequeue, which is expected to park, of the macro that it writes. It
+  is cancelled, and tried again later, when the execute register writes the
+  same macro on that edge or holds an operation of the same queue.
 * A scan offers one resolved entry at a time for a flush scrub, a scrub of
   its queue in a slot without a command (section Scrub and bank slots),
   which writes the row as in the first case. In the cycle the offered entry
@@ -405,10 +406,15 @@ leaves the tag compare on the edge that marks it written. At that edge
 every result in flight that is still marked as parked in the entry loses
 the mark and goes to the macro (design review, S1).
 
-At a link-read latency of 4 an entry lives about 14 cycles from its
-dequeue's write-back to its row write when the row write is not delayed, so
-a bank that receives a dequeue of a long queue in every cycle keeps about
-14 entries.
+A copy needs only a cycle in which the entry's macro takes no other write,
+and a dequeue that parks leaves its macro's write port free. At a link-read
+latency of 4 an entry is busy for 12 cycles from its allocation when its
+copy is not delayed, so a bank that receives a dequeue of a long queue in
+every cycle keeps 12 entries busy and four free. In the scheduler run of
+the testbench at that latency, which includes rated traffic with every
+queue of a bank in one macro, no bank had more than 12 entries busy and no
+resolved entry waited more than 31 cycles for its row write (run
+entries-23). These figures are measured, not proved for every traffic.
 
 Scrub and bank slots
 ~~~~~~~~~~~~~~~~~~~~

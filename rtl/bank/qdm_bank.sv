@@ -255,9 +255,7 @@ module qdm_bank
     .correct_data1(correct_data1),
     .correct_lost0(correct_lost0),
     .correct_lost1(correct_lost1),
-    .correct_entry(correct_entry),
-    .rowwrite_data0(rowwrite_data0),
-    .rowwrite_data1(rowwrite_data1)
+    .correct_entry(correct_entry)
   );
 
   // prepare stage
@@ -409,6 +407,8 @@ module qdm_bank
     .allocate(allocate),
     .select_entry(data_tags.select_entry),
     .refill_live(refill_operation.live),
+    .refill_dequeue(refill_operation.dequeue),
+    .refill_index(refill_operation.index),
     .refill_match_ahead1(refill_match_ahead1),
     .refill_parked(refill_descriptor.parked),
     .refill_entry(refill_descriptor.entry),
@@ -428,7 +428,9 @@ module qdm_bank
     .flush_waiting(flush_waiting),
     .flush_index(flush_index),
     .rowwrite_valid(rowwrite_valid),
-    .rowwrite_index(rowwrite_index)
+    .rowwrite_index(rowwrite_index),
+    .rowwrite_data0(rowwrite_data0),
+    .rowwrite_data1(rowwrite_data1)
   );
 
   // notice flags

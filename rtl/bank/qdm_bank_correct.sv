@@ -16,9 +16,7 @@ module qdm_bank_correct
   output logic [DATA_BITS-1:0] correct_data1,
   output logic correct_lost0,
   output logic correct_lost1,
-  output descriptor_t correct_entry,
-  output logic [DATA_BITS-1:0] rowwrite_data0,
-  output logic [DATA_BITS-1:0] rowwrite_data1
+  output descriptor_t correct_entry
 );
 
   logic [DATA_BITS-1:0] fixed0;
@@ -63,20 +61,5 @@ module qdm_bank_correct
     correct_lost1 <= lost1;
     correct_entry <= resolve(entry_descriptor, events);
   end
-
-  // codewords of a pending-head entry on its way to the macro
-  logic [6:0] entry_check;
-
-  qdm_pointer_check_encode u_pointer_check (
-    .head(correct_entry.head),
-    .tail(correct_entry.tail),
-    .nonempty(correct_entry.nonempty),
-    .check(entry_check)
-  );
-
-  assign rowwrite_data0 = {entry_check[1:0], correct_entry.failed,
-                           correct_entry.paused, correct_entry.nonempty, correct_entry.length, correct_entry.tail,
-                           correct_entry.head};
-  assign rowwrite_data1 = {entry_check[6:2], correct_entry.profile, correct_entry.ts, correct_entry.credit};
 
 endmodule

@@ -11,6 +11,8 @@ module qdm_bank_pending
   input  logic allocate,
   input  logic [PENDING_ENTRIES-1:0] select_entry,
   input  logic refill_live,
+  input  logic refill_dequeue,
+  input  logic [INDEX_WIDTH-1:0] refill_index,
   input  logic refill_match_ahead1,
   input  logic refill_parked,
   input  logic [ENTRY_WIDTH-1:0] refill_entry,
@@ -30,7 +32,9 @@ module qdm_bank_pending
   output logic flush_waiting,
   output logic [INDEX_WIDTH-1:0] flush_index,
   output logic rowwrite_valid,
-  output logic [INDEX_WIDTH-1:0] rowwrite_index
+  output logic [INDEX_WIDTH-1:0] rowwrite_index,
+  output logic [DATA_BITS-1:0] rowwrite_data0,
+  output logic [DATA_BITS-1:0] rowwrite_data1
 );
 
   // link-read response register
@@ -74,11 +78,13 @@ module qdm_bank_pending
   // row write of a resolved entry
   // An operation whose queue is parked in a resolved entry writes the row itself from the
   // execute register, so the entry counts as written on the edge that loads that register.
-  // Otherwise the entry is copied through the correct-stage read port in a cycle no operation
-  // uses that port and written on the next edge, unless the execute register writes the same
-  // macro or holds an operation of the same queue. A write-back into the entry on the copy
-  // edge is forwarded into the copy.
+  // Otherwise the entry is copied through a read port of its own into the copy register and
+  // written on the next edge, unless the execute register then writes the same macro or holds
+  // an operation of the same queue. The copy skips entries of the queue and of the macro that
+  // the refill-stage operation will write, taking a dequeue there as one that parks. A
+  // write-back into the entry on the copy edge is forwarded into the copy.
   logic [PENDING_ENTRIES-1:0] ready_to_write;
+  logic [PENDING_ENTRIES-1:0] collides;
   logic [PENDING_ENTRIES-1:0] eligible;
   logic [PENDING_ENTRIES-1:0] eligible_first;
   logic [PENDING_ENTRIES-1:0] eligible_late;
@@ -92,7 +98,9 @@ module qdm_bank_pending
   always_comb begin
     for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
       ready_to_write[entry] = visible[entry] && !content_pending[entry];
-      eligible[entry] = ready_to_write[entry] && !(go_valid && go_select[entry]);
+      collides[entry] = refill_live && (index[entry] == refill_index
+                                        || (!refill_dequeue && index[entry][8:7] == refill_index[8:7]));
+      eligible[entry] = ready_to_write[entry] && !(go_valid && go_select[entry]) && !collides[entry];
     end
     // round robin from the entry after the last one chosen, because new entries take the
     // lowest free numbers and would otherwise keep the older ones waiting
@@ -113,8 +121,7 @@ module qdm_bank_pending
     end
   end
 
-  // the port is lent only when no operation selects an entry
-  assign copy_select = select_entry == '0 ? eligible_first : '0;
+  assign copy_select = eligible_first;
 
   // entries after the one chosen, kept as a mask to keep the subtraction off the port select
   logic chosen_below;
@@ -139,10 +146,33 @@ module qdm_bank_pending
     end
   end
 
+  // copy read port
+  logic copy_forward;
+  descriptor_t copy_content;
+  // pending, parked and entry are not written to the row
+  /* verilator lint_off UNUSEDSIGNAL */
+  descriptor_t go_descriptor;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign copy_forward = write_back && copy_select[execute_descriptor.entry];
+
+  always_comb begin
+    copy_content = '0;
+    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+      if (copy_select[entry]) begin
+        copy_content = copy_content | content[entry];
+      end
+    end
+    if (copy_forward) begin
+      copy_content = execute_descriptor;
+    end
+  end
+
   always_ff @(posedge clk) begin
     go_select <= copy_select;
     go_entry <= first_entry;
     go_index <= first_index;
+    go_descriptor <= resolve(copy_content, events);
   end
 
   // row written by the refill-stage operation, from the descriptor it takes into execute;
@@ -172,6 +202,20 @@ module qdm_bank_pending
   assign row_written_entry = own_write ? own_entry : go_entry;
   assign rowwrite_valid = copy_write;
   assign rowwrite_index = go_index;
+
+  // codewords of the copy
+  logic [6:0] copy_check;
+
+  qdm_pointer_check_encode u_copy_check (
+    .head(go_descriptor.head),
+    .tail(go_descriptor.tail),
+    .nonempty(go_descriptor.nonempty),
+    .check(copy_check)
+  );
+
+  assign rowwrite_data0 = {copy_check[1:0], go_descriptor.failed, go_descriptor.paused, go_descriptor.nonempty,
+                           go_descriptor.length, go_descriptor.tail, go_descriptor.head};
+  assign rowwrite_data1 = {copy_check[6:2], go_descriptor.profile, go_descriptor.ts, go_descriptor.credit};
 
   // entry offered for the input's flush scrub
   // The scan moves to the next resolved entry in the cycle its entry is taken, because that entry
@@ -236,17 +280,15 @@ module qdm_bank_pending
     end
   end
 
-  // read port for the correct stage, lent to the row write when no operation selects an entry
-  logic [PENDING_ENTRIES-1:0] port_select;
+  // read port for the correct stage
   logic port_forward;
 
-  assign port_select = select_entry | copy_select;
-  assign port_forward = write_back && port_select[execute_descriptor.entry];
+  assign port_forward = write_back && select_entry[execute_descriptor.entry];
 
   always_comb begin
     entry_descriptor = '0;
     for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
-      if (port_select[entry]) begin
+      if (select_entry[entry]) begin
         entry_descriptor = entry_descriptor | content[entry];
         entry_descriptor.parked = entry_descriptor.parked | visible[entry];
         entry_descriptor.entry = entry_descriptor.entry | ENTRY_WIDTH'(entry);
