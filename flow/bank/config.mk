@@ -39,3 +39,8 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supply_connect.tcl
 export POST_RESIZE_TCL = $(BANK_FLOW)/repair.tcl
 export TNS_END_PERCENT = 100
+
+# repair_design aims 10% under the slew and cap limits, because the extracted wires of the
+# detailed route came out above the global route's estimate, two pins at 328 ps against 320
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10

@@ -1,0 +1,72 @@
+entries-23: resolved pending-head entries copied through a read port of their own
+==================================================================================
+
+The interface's rule that a dequeue accepted in or after the cycle of its queue's previous answer
+is never RETRY at a link-read latency of 4 or less was broken in three kinds of traffic: rated
+traffic with every queue of a bank in one macro pair, one bank with four dequeue lanes, and one
+bank with a dequeue of a long queue in every cycle. Every such RETRY came from prepare's check
+that three pending-head entries are free.
+
+Cause and fix
+-------------
+
+A resolved entry whose queue saw no further operation was written by a copy through the correct
+stage's read port, which was lent only in cycles in which the data-stage operation selected no
+entry, or by the flush scrub after 127 cycles. A dequeue that comes back to its queue after the
+previous answer nearly always finds that queue's entry still live and selects it, so in a busy
+bank the port was almost never free and entries waited for their queue's next operation.
+
+The table now has a second read port and a copy register (commit of item 1). A copy can be
+chosen in every cycle and skips entries of the refill-stage operation's queue and, unless that
+operation is a dequeue, of the macro that it will write. The codewords of the row write come from
+the copy register. The bench's scheduler run at a latency of 4 or less goes on with the three
+patterns, and fails on any RETRY of a dequeue accepted with none of its queue's dequeues
+outstanding (commit of the bench).
+
+The figures below come from the scheduler run at latency 4, built with a probe of every bank's
+busy flags that is not part of the project.
+
+=====================================================  ==============  ==============
+scheduler run, link-read latency 4                     RTL before      RTL after
+=====================================================  ==============  ==============
+rated traffic, 24,800 dequeues, RETRY                  144             0
+each bank alone, four dequeue lanes, RETRY             288 of 2,208    0 of 1,920
+one bank, with two enqueue lanes, RETRY                123 of 1,433    0 of 1,370
+one bank, a dequeue in every cycle, RETRY              274 of 3,000    0 of 3,000
+most entries busy in a bank                            16              12
+longest wait from resolution to row write (cycles)     159             31
+verdict                                                FAIL (829)      PASS
+=====================================================  ==============  ==============
+
+Rated traffic was accepted at 4.000 enqueues and 4.000 dequeues per cycle after the mend. With
+seeds 1 to 10 the old RTL failed every pattern and the new one passed all of them. The twelve runs
+take 19.8 s together on a loaded machine.
+
+The buffer manager keeps each lane's responses in request order, so on rated traffic nearly
+every link read comes back at exactly 4 cycles, not 98% of them. A queue's first dequeue counts
+as accepted after its previous answer. The bench sees only the ports, so that the RETRY were for
+free entries was read from the probe, not from the bench. No bound on the entries is proved for
+every traffic; the figures are those of these runs.
+
+Bank layout
+-----------
+
+Synthesis grew from 24,513 to 26,522 cells. ``make bank-final`` at 8 threads on the new RTL
+took 61 min, and ``signoff run signoff/qdm_bank.toml -j 4`` on it passed every group but two:
+
+- electrical: slew at SS over the limit at two pins, place3961/A at 328 ps and _30015_/A at
+  326.5 ps (limit 320 ps), in both modes;
+- record: cell area, cells, endpoints and wire length differ from runs/signoff.csv, which holds
+  the figures of the bank before the mend.
+
+Setup +28.6 ps, hold +2.9 ps, 63.35 mW, 204,116 um of wire, IR drop 0.85%, lines and branches
+99.7% and 98.7%, mutants 26 of 30.
+
+The bank flow's repair_design now aims 10% under the slew and capacitance limits (SLEW_MARGIN
+and CAP_MARGIN of 10), and the bank was laid out again from synthesis.
+
+Not run
+-------
+
+At this record's commit the second bank layout, its sign-off, the top's layout on it, the ECO
+revision and the project's own checks had not run.

@@ -15,6 +15,14 @@ The ECO revision, redone as a script on the new base, gives SIGNOFF PASS at both
 meets its own targets. The design is **not signed off** as a release: `make signoff` has not
 run in one go, and the bank misses its release bar on mutants (see Open).
 
+The RTL at this commit is newer than those layouts. Resolved pending-head entries are now
+copied to their rows through a read port of their own (commit 0609383), so that a dequeue
+accepted after its queue's previous answer is never RETRY for want of free entries at a
+link-read latency of 4 or less; the scheduler run of the bench checks it under rated traffic
+(run entries-23). The bank has been laid out on this RTL once, and is being laid out again with
+a slew margin in its repair; the top has not been laid out on it, so `make signoff` at this
+commit rebuilds both levels from RTL that has not yet been signed off.
+
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
 ## Status
@@ -30,12 +38,13 @@ The earlier layouts needed no ECO script or metal change outside the flow: every
 move of the top is a flow stage that names no instance, and runs again on the new layout. The only
 ECO script is the ECO revision's (eco/), which is redone on the new base.
 
-RTL freeze: the RTL was frozen at commit bb95a74. The freeze was lifted for the four repairs
-alone, each commit naming its item: f9b4530 and 6b3e53a (row writes), ce33150 (slot grants), 14a0d92
-and ca948ad, 9bbbed3 (link-read return), ae0c34c (near-dequeue RETRY). The layouts of run
-relayout-19 are of the RTL before 6b3e53a, those of runs relayout-20, relayout-21 and rebuild-22 of the RTL after it. Any
-other RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+RTL freeze: the RTL was frozen at commit bb95a74. The freeze was lifted for the four repairs and
+for the row writes of resolved entries, each commit naming its item: f9b4530 and 6b3e53a (row
+writes), ce33150 (slot grants), 14a0d92 and ca948ad, 9bbbed3 (link-read return), ae0c34c
+(near-dequeue RETRY), 0609383 (item 1 of issue 37, a read port for the copies). The layouts of
+run relayout-19 are of the RTL before 6b3e53a, those of runs relayout-20, relayout-21 and
+rebuild-22 of the RTL from 6b3e53a to before 0609383. Any other RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Targets
 
@@ -67,12 +76,6 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 
 ## Open
 
-- Rated traffic with no free slot, every queue of a bank in one macro pair and each bank taking
-  four dequeues in a row and then four enqueues gave 33 of 8,000 dequeues RETRY at a link-read
-  latency of 4 in a scratch bench, before and after that mend, all for fewer than three free
-  pending-head entries: every copy is cancelled while execute writes the same macro, and there is
-  no free slot for a flush. The interface's rule that such a dequeue is never RETRY at a latency
-  of 4 or less is not met there. The project's bench does not run that pattern.
 - Some clock tree nets above the leaves run on M2 and M3, although the flow gives clock nets M4
   to M8. net12097, from the tree's wire12098 to ten leaves at the east end of the south margin,
   has had 97 um of M2 and 60 um of M3 since the global-route stage and delays its leaves 87 ps at
