@@ -63,10 +63,31 @@ Setup +28.6 ps, hold +2.9 ps, 63.35 mW, 204,116 um of wire, IR drop 0.85%, lines
 99.7% and 98.7%, mutants 26 of 30.
 
 The bank flow's repair_design now aims 10% under the slew and capacitance limits (SLEW_MARGIN
-and CAP_MARGIN of 10), and the bank was laid out again from synthesis.
+and CAP_MARGIN of 10), and the bank was laid out again from synthesis (72 min at 8 threads, beside other runs).
+Its sign-off with ``-j 8`` passed every group but the record, which still held the old bank's
+figures; runs/signoff.csv now holds the new ones, and the record was not run again.
+
+=================================  ==============  ==============  ==============
+qdm_bank                           relayout-20     first layout    second layout
+=================================  ==============  ==============  ==============
+cells after synthesis              24,505          26,514          26,514
+pins over the slew limit (SS)      0               2 (328 ps)      0
+setup, func SS                     +38.3 ps        +28.6 ps        +36.0 ps
+hold                               +6.5 ps         +2.9 ps         +7.4 ps
+power                              62.87 mW        63.35 mW        63.39 mW
+wire length                        187,760 um      204,116 um      203,913 um
+IR drop                            0.85%           0.85%           0.89%
+mutants (design's own bench)       26 (23)         26              26 (24)
+=================================  ==============  ==============  ==============
+
+The first column is run rebuild-22's bank, which gave the same figures as relayout-20. A new
+survivor clears the check that keeps the copy from choosing the entry already in the copy
+register; that entry is then chosen twice and its second write is dropped, since the entry has
+left the table, so no port shows it.
 
 Not run
 -------
 
-At this record's commit the second bank layout, its sign-off, the top's layout on it, the ECO
-revision and the project's own checks had not run.
+At this record's commit the top's layout on the new bank had started (``make top-trunk
+TOP_CORES=8`` from an empty top folder); the swap stage, the top's sign-off, the project's own
+checks and the ECO revision on the new base had not run.

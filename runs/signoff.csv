@@ -7,18 +7,18 @@ qdm_bank,bench_random_requests_per_cycle,3.92
 qdm_bank,bench_scrub_enq_per_cycle,3.99976
 qdm_bank,bench_workload_end_ns,6014.1
 qdm_bank,bench_workload_start_ns,1310.1
-qdm_bank,cell_area_um2,4163.49
+qdm_bank,cell_area_um2,4402.3
 qdm_bank,core_area_um2,10831.5
 qdm_bank,die_area_um2,11288.9
 qdm_bank,excepted_endpoints,0
 qdm_bank,exceptions,2
-qdm_bank,hold_slack_ns,0.005134
+qdm_bank,hold_slack_ns,0.007436
 qdm_bank,period_ns,1.176
-qdm_bank,power_mw,62.8759
-qdm_bank,setup_slack_ns,0.028538
-qdm_bank,synth_cells,24508
-qdm_bank,timed_endpoints,20706
-qdm_bank,wire_length_um,186596
+qdm_bank,power_mw,63.3932
+qdm_bank,setup_slack_ns,0.036042
+qdm_bank,synth_cells,26514
+qdm_bank,timed_endpoints,21134
+qdm_bank,wire_length_um,203913
 qdm_bank_eco,bench_cycles,6235
 qdm_bank_eco,bench_deq_latency_cycles,11
 qdm_bank_eco,bench_deq_per_cycle,4

@@ -19,9 +19,11 @@ The RTL at this commit is newer than those layouts. Resolved pending-head entrie
 copied to their rows through a read port of their own (commit 0609383), so that a dequeue
 accepted after its queue's previous answer is never RETRY for want of free entries at a
 link-read latency of 4 or less; the scheduler run of the bench checks it under rated traffic
-(run entries-23). The bank has been laid out on this RTL once, and is being laid out again with
-a slew margin in its repair; the top has not been laid out on it, so `make signoff` at this
-commit rebuilds both levels from RTL that has not yet been signed off.
+(run entries-23). The bank laid out on this RTL, with a slew margin in its repair, passes every
+group of its sign-off but the record of the old bank's figures (setup +36.0 ps, hold +7.4 ps),
+and runs/signoff.csv now holds its figures. The top's layout on it had started at this commit
+and takes about seven hours to its swap stage, so the top and the ECO revision on this RTL are
+not yet signed off.
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -33,6 +35,8 @@ commit rebuilds both levels from RTL that has not yet been signed off.
 | `qdm_top` | RTL of 6b3e53a: routed, three closure rounds, a repair on its own extraction, Vt swaps, clock ECOs and slew repeaters of the swap stage, GDS with the banks merged | **SIGNOFF PASS** (30 groups) | runs/rebuild-22, commit 298ec43 |
 | `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) on the RTL of 6b3e53a | runs/rebuild-22 |
 | `qdm_top_eco` | `make eco-top` on the base of rebuild-22: link-write pins to the north edge's eastern half, 144 cells added and none moved | **SIGNOFF PASS** (31 groups), setup +6.9 ps, hold +6.0 ps | runs/rebuild-22, commit 298ec43 |
+| `qdm_bank` on the RTL of 0609383 | routed, GDS, with the bank flow of bd65f5a | every group passes but the record, whose figures were then updated | runs/entries-23 |
+| `qdm_top` on the RTL of 0609383 | being laid out | not run | runs/entries-23 |
 
 The earlier layouts needed no ECO script or metal change outside the flow: every repair, swap and
 move of the top is a flow stage that names no instance, and runs again on the new layout. The only
