@@ -85,6 +85,9 @@ survivor clears the check that keeps the copy from choosing the entry already in
 register; that entry is then chosen twice and its second write is dropped, since the entry has
 left the table, so no port shows it.
 
+``.ci/run`` on a clean clone of commit 3da52b1, with an empty HOME and 6 cores, passed in 31 min
+36 s, the function, coverage and mutant groups of both levels and the early sign-offs among it.
+
 Not run
 -------
 
