@@ -65,7 +65,16 @@ Setup +28.6 ps, hold +2.9 ps, 63.35 mW, 204,116 um of wire, IR drop 0.85%, lines
 The bank flow's repair_design now aims 10% under the slew and capacitance limits (SLEW_MARGIN
 and CAP_MARGIN of 10), and the bank was laid out again from synthesis (72 min at 8 threads, beside other runs).
 Its sign-off with ``-j 8`` passed every group but the record, which still held the old bank's
-figures; runs/signoff.csv now holds the new ones, and the record was not run again.
+figures; runs/signoff.csv now holds the new ones. On the same database, ``signoff run
+signoff/qdm_bank.toml -j 6`` then gave SIGNOFF PASS (29 groups, setup +36.0 ps, hold +7.4 ps).
+The ECO revision's bank is the base bank, so its rows in runs/signoff.csv were given the same
+figures, and ``signoff run signoff/qdm_bank_eco.toml -j 6`` gave SIGNOFF PASS (30 groups).
+
+The mutants of this draw, run with the bank's configuration less its extra bench (``--only
+mutants``, 334 s), leave 24 of 30 caught by the design's own bench, against the release bar of
+26: survivors 1, 12, 17, 20, 23 and 25; the bank's own bench adds 12 and 20 (26 of 30). In
+control, 17 of 20 by the design's own bench. signoff/pending (release_mutants) and the README
+say what each survivor does.
 
 =================================  ==============  ==============  ==============
 qdm_bank                           relayout-20     first layout    second layout

@@ -27,18 +27,18 @@ qdm_bank_eco,bench_random_requests_per_cycle,3.92
 qdm_bank_eco,bench_scrub_enq_per_cycle,3.99976
 qdm_bank_eco,bench_workload_end_ns,6014.1
 qdm_bank_eco,bench_workload_start_ns,1310.1
-qdm_bank_eco,cell_area_um2,4163.49
+qdm_bank_eco,cell_area_um2,4402.3
 qdm_bank_eco,core_area_um2,10831.5
 qdm_bank_eco,die_area_um2,11288.9
 qdm_bank_eco,excepted_endpoints,0
 qdm_bank_eco,exceptions,2
-qdm_bank_eco,hold_slack_ns,0.005134
+qdm_bank_eco,hold_slack_ns,0.007436
 qdm_bank_eco,period_ns,1.176
-qdm_bank_eco,power_mw,62.8759
-qdm_bank_eco,setup_slack_ns,0.028538
-qdm_bank_eco,synth_cells,24508
-qdm_bank_eco,timed_endpoints,20706
-qdm_bank_eco,wire_length_um,186596
+qdm_bank_eco,power_mw,63.3932
+qdm_bank_eco,setup_slack_ns,0.036042
+qdm_bank_eco,synth_cells,26514
+qdm_bank_eco,timed_endpoints,21134
+qdm_bank_eco,wire_length_um,203913
 qdm_top,bench_cycles,6235
 qdm_top,bench_deq_latency_cycles,11
 qdm_top,bench_deq_per_cycle,4
