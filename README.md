@@ -20,9 +20,9 @@ copied to their rows through a read port of their own (commit 0609383), so that 
 accepted after its queue's previous answer is never RETRY for want of free entries at a
 link-read latency of 4 or less; the scheduler run of the bench checks it under rated traffic
 (run entries-23). The bank laid out on this RTL, with a slew margin in its repair, gives SIGNOFF
-PASS (setup +36.0 ps, hold +7.4 ps), and so does its ECO revision, which is the same bank. The top's layout on it had started at this commit
-and takes about seven hours to its swap stage, so the top and the ECO revision on this RTL are
-not yet signed off.
+PASS (setup +36.0 ps, hold +7.4 ps), and so does its ECO revision, which is the same bank. The
+top on it was in its closure rounds at this commit, so the top and the top's ECO revision on
+this RTL are not yet signed off.
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -111,14 +111,14 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   bit silently and rewrites the row, so it shows only with a second wrong bit in that codeword.
   Survivor 17 sets index bit 4 of the data stage's operation register while reset is held. That
   operation is not live: the read stage compares its index only under its live flag, and the
-  correct stage, which copies it, is itself held at zero while reset is held. No run can be added, because the bench already has
-  twelve, the most that sign-off allows.
+  correct stage, which copies it, is itself held at zero while reset is held. No run can be
+  added, because the bench already has twelve, the most that sign-off allows.
 - The kit's DRC deck checks the M8 and M9 width limit only above 4 um, although the rule reads
   2 um. The grid keeps every M8 and M9 strap at 2 um or less.
 - Release: `signoff run --release` failed at `qdm_bank` on the mutants bar alone and at `qdm_top`
   on levels alone before the repairs (runs top-route-13 and top-route-15). The bank's design
-  bench catches 23 of 30 on the RTL of 6b3e53a, so its release run will fail on that bar. **The design is
-  not signed off as a release.**
+  bench catches 24 of 30 on the RTL of 0609383 (23 on that of 6b3e53a), so its release run will
+  fail on that bar. **The design is not signed off as a release.**
 - The repair stage's legalisation can move a cell by under a micron, and the stage then routes
   its nets again, which in run rebuild-22 sent two nets round the banks at three times their
   length (0.80 and 0.70 ns of slew at SS). The swap stage now finds and mends such nets on its
