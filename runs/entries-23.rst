@@ -94,12 +94,46 @@ survivor clears the check that keeps the copy from choosing the entry already in
 register; that entry is then chosen twice and its second write is dropped, since the entry has
 left the table, so no port shows it.
 
+Top layout
+----------
+
+The top on the new bank was built by the committed flow from an empty top folder, in stages:
+``make top-trunk TOP_CORES=8`` (synthesis to the base route from 19:14, stopped by the end of
+a session in the first closure round and run again from there, the finished stages kept by
+their content stamps: the closure rounds, repair and trunk stages took 3 h 5 min), then ``make
+top-swap TOP_CORES=8``. Global route 729,602 um, no overflow; the base detailed route ended
+with an empty marker report.
+
+The first swap stage left hold at -3.1 ps on its own extraction, and ``signoff run
+signoff/qdm_top.toml -j 8`` on it failed only in the slack group::
+
+    fail hold/func/FF: -0.003087 ns (at least 0), u_link_return/lrsp_valid[27]$_SDFF_PN0_/QN to u_reconciler/seen_head[2]$_DFF_P_/SI; 1 of 7271 endpoints miss
+    fail hold/shift/FF: -0.003087 ns (at least 0), same path
+
+``make checks`` on it failed only flat timing at FF in func on the same path (-3.1 ps); every
+other check passed. The stage had moved lrsp_valid[27] to another leaf to bring it within 45 ps
+of the port registers' mean. Read on the trunk's and the swap stage's databases at FF with their
+own extraction, the launching clock came 21.8 ps earlier after the move (356.4 to 334.6 ps), and
+the clock reconvergence credit of the scan hop into seen_head[2] fell from 51.7 to 12.7 ps, as
+the two flops no longer share a deep branch: +47.7 ps of hold before, -3.1 ps after, with the
+launching flop already taken to RVT. The move's estimate counts the shift of the clock but not
+the credit lost, and the Vt steps after the route found no cell left to slow.
+
+The swap stage now takes scan inputs under 5 ps of hold on its own extraction, after its Vt
+steps, to 10 ps with delay cells at the flop's SI, which touch no functional path, and routes
+again (the same pass as its slew repeaters). ``make top-swap TOP_CORES=8`` with this pass ran the
+stage again from the trunk (85 min beside other runs). Its first route ended as before at
+-3.1 ps; the pass gave one delay cell each to u_reconciler seen_head[2] SI (-3.1 ps) and
+u_link_return g_list[1] slot[26][5] SI (+0.3 ps) and routed 10 nets again; on the extraction of
+that route, after seven more Vt steps, setup +15.0 ps, hold +5.3 ps, no scan input under 5 ps and
+no net with a load over 290 ps.
+
 ``.ci/run`` on a clean clone of commit 3da52b1, with an empty HOME and 6 cores, passed in 31 min
 36 s, the function, coverage and mutant groups of both levels and the early sign-offs among it.
 
 Not run
 -------
 
-At this record's commit the top's layout on the new bank had started (``make top-trunk
-TOP_CORES=8`` from an empty top folder); the swap stage, the top's sign-off, the project's own
-checks and the ECO revision on the new base had not run.
+At this record's commit the top's sign-off on the second swap stage, ``make checks`` and ``make
+eco-top`` on the new base were running; the ECO revision's top sign-off and its targets had not
+run.

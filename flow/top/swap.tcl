@@ -877,18 +877,60 @@ if {[llength $rehung] > 0} {
   route_and_mend $::env(SWAP_OUTPUT)_routed
 }
 
-# Slew misses of this stage's own route, or of its Vt steps, take repeaters and a second route.
-# The sign-off limit is the kit's 320 ps.
+# Hold misses into scan inputs that the Vt steps leave take delay cells at the flop's SI, which
+# touch no functional path. A port register moved to another leaf loses the reconvergence credit
+# that it shared with the registers of its old branch, which the move's estimate does not see:
+# in run entries-23 u_link_return lrsp_valid[27] moved to a leaf 21.8 ps earlier at FF, and its
+# hop into u_reconciler seen_head[2] SI lost 39.0 ps of that credit: +47.7 ps of hold on the
+# trunk's extraction, -3.1 ps on this stage's with the launching flop already at RVT. A cell is
+# added only where the SI's setup slack keeps 150 ps a cell. Misses are those under the 5 ps that
+# the Vt steps aim at, and the cells bring them to 10 ps.
+set ::scan_hold_trigger 5.0
+set ::scan_hold_target 10.0
+proc scan_hold_misses {} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -to [all_registers -data_pins] -sort_by_slack \
+                  -group_path_count 200 -endpoint_path_count 1 -slack_max $::scan_hold_trigger] {
+    set endpoint [get_property $path endpoint]
+    if {[string match */SI [get_full_name $endpoint]]} {
+      lappend misses [list $endpoint [get_property $path slack]]
+    }
+  }
+  return $misses
+}
+
+proc pad_scan_holds {misses} {
+  set changed {}
+  foreach miss $misses {
+    lassign $miss pin slack
+    set cells [expr {int(ceil(($::scan_hold_target - $slack) / $::scan_hold_step))}]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup ne "INF" && $setup < 150.0 * $cells} {
+      utl::warn FLW 1041 [format "%s: %.1f ps of hold kept, setup slack %.1f ps is short of %d delay cells" \
+        [get_full_name $pin] $slack $setup $cells]
+      continue
+    }
+    lappend changed {*}[delay_scan_input $pin $cells]
+    utl::info FLW 1042 [format "%s: %d delay cells for %.1f ps of hold" [get_full_name $pin] $cells $slack]
+  }
+  return $changed
+}
+
+# Slew misses of this stage's own route, or of its Vt steps, take repeaters, and scan inputs short
+# of hold delay cells, then a second route. The sign-off limit is the kit's 320 ps.
 for {set pass 2} {$pass <= 3} {incr pass} {
   set slow [slow_nets $::slew_limit]
   utl::info FLW 1039 "[llength $slow] nets with a load over $::slew_limit ps on this stage's extraction"
-  if {[llength $slow] == 0} {
+  set scan_holds [scan_hold_misses]
+  utl::info FLW 1043 "[llength $scan_holds] scan inputs under $::scan_hold_trigger ps of hold on this stage's extraction"
+  if {[llength $slow] == 0 && [llength $scan_holds] == 0} {
     break
   }
   widen_route_layers
   global_route -start_incremental
   set places [instance_places $block]
   set rehung [add_slew_repeaters $slow]
+  lappend rehung {*}[pad_scan_holds $scan_holds]
   detailed_placement
   lappend rehung {*}[moved_nets $places]
   set rehung [lsort -unique $rehung]

@@ -21,8 +21,9 @@ accepted after its queue's previous answer is never RETRY for want of free entri
 link-read latency of 4 or less; the scheduler run of the bench checks it under rated traffic
 (run entries-23). The bank laid out on this RTL, with a slew margin in its repair, gives SIGNOFF
 PASS (setup +36.0 ps, hold +7.4 ps), and so does its ECO revision, which is the same bank. The
-top on it was in its closure rounds at this commit, so the top and the top's ECO revision on
-this RTL are not yet signed off.
+top on it has been built through its swap stage, whose hold mend for scan inputs is new (commit
+of this README); its sign-off and the top's ECO revision were running at this commit, so neither
+is yet signed off.
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -35,7 +36,7 @@ this RTL are not yet signed off.
 | `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) on the RTL of 6b3e53a | runs/rebuild-22 |
 | `qdm_top_eco` | `make eco-top` on the base of rebuild-22: link-write pins to the north edge's eastern half, 144 cells added and none moved | **SIGNOFF PASS** (31 groups), setup +6.9 ps, hold +6.0 ps | runs/rebuild-22, commit 298ec43 |
 | `qdm_bank` on the RTL of 0609383 | routed, GDS, with the bank flow of bd65f5a | **SIGNOFF PASS** (29 groups), setup +36.0 ps, hold +7.4 ps; as `qdm_bank_eco`, **SIGNOFF PASS** (30 groups) | runs/entries-23 |
-| `qdm_top` on the RTL of 0609383 | being laid out | not run | runs/entries-23 |
+| `qdm_top` on the RTL of 0609383 | routed through the swap stage, GDS | first swap stage: every group but slack (hold -3.1 ps at one scan input); after the stage's new hold pass, running | runs/entries-23 |
 
 The earlier layouts needed no ECO script or metal change outside the flow: every repair, swap and
 move of the top is a flow stage that names no instance, and runs again on the new layout. The only
