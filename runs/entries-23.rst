@@ -131,9 +131,40 @@ no net with a load over 290 ps.
 ``.ci/run`` on a clean clone of commit 3da52b1, with an empty HOME and 6 cores, passed in 31 min
 36 s, the function, coverage and mutant groups of both levels and the early sign-offs among it.
 
-Not run
--------
+Sign-off and checks of the top
+------------------------------
 
-At this record's commit the top's sign-off on the second swap stage, ``make checks`` and ``make
-eco-top`` on the new base were running; the ECO revision's top sign-off and its targets had not
-run.
+``signoff run signoff/qdm_top.toml -j 6`` on the second swap stage: SIGNOFF PASS, 30 groups,
+with runs/signoff.csv still holding the top of rebuild-22, within the record's 2%. ``make
+checks``: every check passes.
+
+============================================  ==================  ==================
+qdm_top                                       rebuild-22          entries-23
+============================================  ==================  ==================
+setup, func SS                                +7.4 ps             +15.0 ps
+hold, FF (func and shift)                     +6.0 ps             +5.3 ps
+hold, SS                                      +27.2 ps            +18.8 ps
+static IR drop                                1.34%               1.35%
+clock slew at TT / port registers off mean    31.9 / 41.1 ps      37.2 / 42.4 ps
+power                                         520.1 mW            524.1 mW
+wire length                                   678,638 um          677,580 um
+mutants (control)                             26 (20)             26 (19)
+flat timing: setup SS                         +18.9 ps            +20.8 ps
+flat timing: bank to top / top to bank hold   +8.5 / +14.3 ps     +19.1 / +10.5 ps
+banks off the top registers' clock mean       12.6 ps             19.8 ps
+SLVT share, bank / top                        7.2% / 1.2%         9.5% / 1.3%
+============================================  ==================  ==================
+
+The flat check's worst hold at FF, +1.7 ps (not read on rebuild-22), is inside the top (u_west g_deq[3] entry0_data[8]);
+sign-off's own hold at FF is +5.3 ps. The scan shift ran through the bank's 4 chains (1,215 and
+1,216 flops) and the top's 17 with its banks, 512 bits each with none wrong.
+
+ECO revision
+------------
+
+``make eco-top TOP_CORES=8`` on the new base, then the steps of ``make eco-signoff``:
+``signoff run signoff/qdm_top_eco.toml -j 8`` SIGNOFF PASS (31 groups, setup +5.5 ps, hold
++5.3 ps); ``make -C checks eco-targets`` pass (budgets met, 140 link-write pins on the north
+edge's eastern half, top 144 added and 0 moved, 0.586% of 24,575, bank 0%); ``scan-eco`` 17
+chains, none wrong. The bank revision passed earlier (see Bank layout).
+

@@ -7,23 +7,16 @@ reads and credit adjustments leave on the east edge.
 
 The RTL was repaired at both levels for four faults (row writes of pending-head entries on a busy
 macro, slot grants under a backlog, link-read routing at long latencies, near-dequeue RETRY), with
-a further mend of the row writes under dequeue bursts (commit 6b3e53a). Both levels were built
-from that RTL by the committed flow from an empty build folder, in stages and with no stage
-stamp set by hand (run rebuild-22). Both levels give SIGNOFF PASS, and the project's own checks
-(four-state reset, scan shift, floorplan and mission targets, flat timing) pass on them.
-The ECO revision, redone as a script on the new base, gives SIGNOFF PASS at both levels and
-meets its own targets. The design is **not signed off** as a release: `make signoff` has not
-run in one go, and the bank misses its release bar on mutants (see Open).
-
-The RTL at this commit is newer than those layouts. Resolved pending-head entries are now
-copied to their rows through a read port of their own (commit 0609383), so that a dequeue
-accepted after its queue's previous answer is never RETRY for want of free entries at a
-link-read latency of 4 or less; the scheduler run of the bench checks it under rated traffic
-(run entries-23). The bank laid out on this RTL, with a slew margin in its repair, gives SIGNOFF
-PASS (setup +36.0 ps, hold +7.4 ps), and so does its ECO revision, which is the same bank. The
-top on it has been built through its swap stage, whose hold mend for scan inputs is new (commit
-of this README); its sign-off and the top's ECO revision were running at this commit, so neither
-is yet signed off.
+a further mend of the row writes under dequeue bursts (commit 6b3e53a), and resolved pending-head
+entries are now copied to their rows through a read port of their own (commit 0609383), so that
+a dequeue accepted after its queue's previous answer is never RETRY for want of free entries at
+a link-read latency of 4 or less; the scheduler run of the bench checks it under rated traffic.
+Both levels were built from the RTL of 0609383 by the committed flow from an empty build folder,
+in stages and with no stage stamp set by hand (run entries-23). Both levels give SIGNOFF PASS,
+and the project's own checks (four-state reset, scan shift, floorplan and mission targets, flat
+timing) pass on them. The ECO revision, redone as a script on the new base, gives SIGNOFF PASS at
+both levels and meets its own targets. The design is **not signed off** as a release: `make
+signoff` has not run in one go, and the bank misses its release bar on mutants (see Open).
 
 ![routed top with its eight banks](runs/qdm_top_route.png)
 
@@ -31,12 +24,10 @@ is yet signed off.
 
 | level | furthest stage | sign-off | run |
 |---|---|---|---|
-| `qdm_bank` | RTL of commit 6b3e53a: routed, GDS | **SIGNOFF PASS** (29 groups) | runs/rebuild-22 |
-| `qdm_top` | RTL of 6b3e53a: routed, three closure rounds, a repair on its own extraction, Vt swaps, clock ECOs and slew repeaters of the swap stage, GDS with the banks merged | **SIGNOFF PASS** (30 groups) | runs/rebuild-22, commit 298ec43 |
-| `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) on the RTL of 6b3e53a | runs/rebuild-22 |
-| `qdm_top_eco` | `make eco-top` on the base of rebuild-22: link-write pins to the north edge's eastern half, 144 cells added and none moved | **SIGNOFF PASS** (31 groups), setup +6.9 ps, hold +6.0 ps | runs/rebuild-22, commit 298ec43 |
-| `qdm_bank` on the RTL of 0609383 | routed, GDS, with the bank flow of bd65f5a | **SIGNOFF PASS** (29 groups), setup +36.0 ps, hold +7.4 ps; as `qdm_bank_eco`, **SIGNOFF PASS** (30 groups) | runs/entries-23 |
-| `qdm_top` on the RTL of 0609383 | routed through the swap stage, GDS | first swap stage: every group but slack (hold -3.1 ps at one scan input); after the stage's new hold pass, running | runs/entries-23 |
+| `qdm_bank` | RTL of commit 0609383: routed, GDS, with the bank flow of bd65f5a | **SIGNOFF PASS** (29 groups) | runs/entries-23 |
+| `qdm_top` | RTL of 0609383: routed, three closure rounds, a repair on its own extraction, Vt swaps, clock ECOs, slew repeaters and scan-input hold cells of the swap stage, GDS with the banks merged | **SIGNOFF PASS** (30 groups) | runs/entries-23, commit 643bcca |
+| `qdm_bank_eco` | the base bank, unchanged | **SIGNOFF PASS** (30 groups) | runs/entries-23 |
+| `qdm_top_eco` | `make eco-top` on the base of entries-23: link-write pins to the north edge's eastern half | **SIGNOFF PASS** (31 groups), setup +5.5 ps, hold +5.3 ps | runs/entries-23, commit 643bcca |
 
 The earlier layouts needed no ECO script or metal change outside the flow: every repair, swap and
 move of the top is a flow stage that names no instance, and runs again on the new layout. The only
@@ -47,34 +38,36 @@ for the row writes of resolved entries, each commit naming its item: f9b4530 and
 writes), ce33150 (slot grants), 14a0d92 and ca948ad, 9bbbed3 (link-read return), ae0c34c
 (near-dequeue RETRY), 0609383 (item 1 of issue 37, a read port for the copies). The layouts of
 run relayout-19 are of the RTL before 6b3e53a, those of runs relayout-20, relayout-21 and
-rebuild-22 of the RTL from 6b3e53a to before 0609383. Any other RTL change needs a reason from a
+rebuild-22 of the RTL from 6b3e53a to before 0609383, and those of run entries-23 of the RTL of
+0609383. Any other RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Targets
 
 | target | measured | run, commit |
 |---|---|---|
-| 4 enqueues and 4 dequeues per cycle | 4.000 and 4.000, with every queue of a bank in one macro pair | bench `workload`, sign-off of the bank, runs/rebuild-22 |
+| 4 enqueues and 4 dequeues per cycle | 4.000 and 4.000, with every queue of a bank in one macro pair | bench `workload` and `scheduler`, sign-off of the bank, runs/entries-23 |
 | dequeue latency at most 11 cycles | 11 | same runs |
-| bank setup at SS, func (slack at least 0) | +38.3 ps | sign-off of the bank, runs/rebuild-22 |
-| bank hold at FF, func and shift | +6.5 ps | same |
-| bank static IR drop at most 1.0% (share of 2.5%) | 0.85% (SRAMs estimated at their Liberty and 2 mW) | same |
-| top setup at SS, func and shift | +7.4 ps | sign-off of runs/rebuild-22, commit 298ec43 |
-| top hold at FF, func and shift | +6.0 ps (+27.2 ps at SS) | same |
-| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | budgets met, 140 link-write pins on the north edge's eastern half, top 144 added and 0 moved (0.570% of 25,271), bank 0% | `make -C checks eco-targets` on runs/rebuild-22, commit 298ec43 |
-| top static IR drop at most 1.5% | 1.34% at most (banks at 62.9 mW each from their own run); 1.64% on VSS in relayout-19, before the channel straps reached the edge rail | sign-off of runs/rebuild-22, commit 298ec43 |
-| top DRC and LVS | DRC passes (258 rules, on 266 of 1,326 windows); LVS traced to cell pins passes; every detailed route ends with no marker but the first closure round's (273, cleared by its marker step and the second round) | same |
+| no RETRY for want of pending-head entries at a link-read latency of 4 or less | 0 in rated traffic, one bank alone and a dequeue in every cycle (829 on the RTL before 0609383) | bench `scheduler`, runs/entries-23 |
+| bank setup at SS, func (slack at least 0) | +36.0 ps | sign-off of the bank, runs/entries-23 |
+| bank hold at FF, func and shift | +7.4 ps | same |
+| bank static IR drop at most 1.0% (share of 2.5%) | 0.89% (SRAMs estimated at their Liberty and 2 mW) | same |
+| top setup at SS, func and shift | +15.0 ps | sign-off of runs/entries-23, commit 643bcca |
+| top hold at FF, func and shift | +5.3 ps (+18.8 ps at SS) | same |
+| ECO revision: 612 ps west inputs, 588 ps responses, `lwr_*` on the north edge's eastern half, at most 3% of instances added or moved | budgets met, 140 link-write pins on the north edge's eastern half, top 144 added and 0 moved (0.586% of 24,575), bank 0% | `make -C checks eco-targets` on runs/entries-23, commit 643bcca |
+| top static IR drop at most 1.5% | 1.35% at most (banks at 63.4 mW each from their own run) | sign-off of runs/entries-23, commit 643bcca |
+| top DRC and LVS | DRC passes (258 rules, on 266 of 1,326 windows); LVS traced to cell pins passes; the marker reports of the base route, the last closure round, the repair and swap stages and the ECO route are empty | same |
 | top slew | no pin over its limit at SS, TT or FF (electrical group), the bank views' data inputs (320 ps) among them; the swap stage leaves no load over 290 ps on its own extraction | same |
-| top clock slew at most 60 ps at TT, port registers within 58.8 ps of the mean | clock slew 31.9 ps at most; port registers within 41.1 ps of the mean | same |
-| top global route overflow | 0 (731,775 um), and the base's detailed route ends with no marker | runs/rebuild-22, as relayout-20 |
-| SLVT at most 25% of instances | bank 7.2%, top 1.2% | `make -C checks targets` on runs/rebuild-22, commit 298ec43 |
-| bank about 21,000 cells | 24,505 synthesised with SHAPER_PROFILES 16 (corrected plan; 23,558 before the repairs) | runs/relayout-20 |
-| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | same |
-| bank clock against the top's registers | banks within 12.6 ps of the top registers' mean of 608.2 ps (limit 50) | `make -C checks targets` on runs/rebuild-22 |
-| flat timing across both levels | passes at SS and FF in both modes: setup +18.9 ps at SS, bank to top hold +8.5 ps and top to bank hold +14.3 ps at FF, slew at the banks' first cells at most 270.8 ps | `make -C checks flat-sta` on runs/rebuild-22, commit 298ec43 |
-| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,188 and 1,189 flops; top with its banks: 17 chains, 512 bits through each with none wrong, in both revisions | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb and `scan-eco` on the ECO revision's (rebuild-22) |
-| line and branch coverage at least 90% | bank 100% and 99.1%, top 99.5% and 98.6% | sign-offs of runs/rebuild-22 |
-| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (23 by the design's own bench, which binds at a release), top 26 and 20 | sign-offs of runs/rebuild-22 |
+| top clock slew at most 60 ps at TT, port registers within 58.8 ps of the mean | clock slew 37.2 ps at most; port registers within 42.4 ps of the mean | same |
+| top global route overflow | 0 (729,602 um), and the base's detailed route ends with no marker | runs/entries-23 |
+| SLVT at most 25% of instances | bank 9.5%, top 1.3% | `make -C checks targets` on runs/entries-23, commit 643bcca |
+| bank about 21,000 cells | 26,514 synthesised with SHAPER_PROFILES 16 (24,505 before 0609383, 23,558 before the repairs) | runs/entries-23 |
+| 2:1 die, channels at most 12 um | 503.06 x 251.64 um (1.999), channels 11.98 to 12.00 um | `make -C checks targets` on runs/entries-23 |
+| bank clock against the top's registers | banks within 19.8 ps of the top registers' mean of 583.3 ps (limit 50) | same |
+| flat timing across both levels | passes at SS and FF in both modes: setup +20.8 ps at SS, hold +1.7 ps at FF (u_west, inside the top), bank to top hold +19.1 ps and top to bank hold +10.5 ps at FF, slew at the banks' first cells at most 253.9 ps | `make -C checks flat-sta` on runs/entries-23, commit 643bcca |
+| scan shift through every chain of the final databases, traced first against the flow's chain report, with chain 16's ports timed from `ts_clk` in shift | bank: 4 chains of 1,215 and 1,216 flops; top with its banks: 17 chains, 512 bits through each with none wrong, in both revisions | `make -C tests/scan scan-sim` on the bank's and the swap stage's 6_final.odb and `scan-eco` on the ECO revision's (entries-23) |
+| line and branch coverage at least 90% | bank 99.7% and 98.7%, top 99.3% and 98.3% | sign-offs of runs/entries-23 |
+| mutants 26 of 30 and 14 of 20 in control | bank 26 and 18 (24 by the design's own bench, which binds at a release), top 26 and 19 | same |
 
 Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) are estimates.
 
@@ -124,12 +117,19 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
   its nets again, which in run rebuild-22 sent two nets round the banks at three times their
   length (0.80 and 0.70 ns of slew at SS). The swap stage now finds and mends such nets on its
   own extraction; why the incremental global route chose those detours was not traced.
-- `make signoff` from an empty build/ has not run in one go. Run rebuild-22 built both levels
+- `make signoff` from an empty build/ has not run in one go. Run entries-23 built both levels
   from an empty build folder with the committed flow and no stage stamp set by hand, but in
-  stages: `make bank-final` (63 min), `make top-trunk` (6 h 19 min at 14 threads), `make top-swap`
-  (52 min), the two sign-offs, `make checks` and `make eco-signoff`. Each routing round on the
-  whole top visits every region even when few nets changed, so the top's base route and its
-  closure rounds take most of that time.
+  stages: `make bank-final` (72 min beside other runs), `make top-trunk` at 8 threads (synthesis
+  to the base route in 1 h 13 min; stopped by the end of a session in the first closure round and
+  run again from there, 3 h 5 min), `make top-swap` (85 min beside other runs), the two
+  sign-offs, `make checks`, `make eco-top`, and the steps of `make eco-signoff` one by one (its
+  bank sign-off had already passed). Each routing round on the whole top visits every region
+  even when few nets changed, so the top's routes take most of that time.
+- The swap stage's move of a port register to another leaf estimates the shift of its clock but
+  not the clock reconvergence credit that the register loses with the registers of its old
+  branch (39.0 ps on a scan hop in run entries-23). Scan inputs so hit now take delay cells; a
+  functional hold path so hit is left to the stage's Vt steps, which warn (FLW-1009) when no
+  cell is left to slow. The move's estimate itself was not changed.
 - The ECO revision's first edit on run top-route-14's base missed output setup by 19.0 ps at
   lwr_valid[1]: the base's BUFx2 port buffer drove the new wire to the north edge. The edit now
   adds a sized wire driver beside it on the four lwr_valid pins (runs/top-route-14).
@@ -139,7 +139,7 @@ Figures from a typical-only SRAM view (power, IR drop, the SRAM's own timing) ar
 Tag v1.0 is commit 6edf278, on run top-route-13's base and its ECO revision. Tag v1.0.1 is commit
 f000ed1, on run top-route-14's base and its ECO revision. Tag v1.0.2 is commit 93da594,
 on run top-route-15's base and its ECO revision. Tag v1.0.3 is commit 54e4475, on run
-relayout-21's base and its ECO revision. Tag v1.0.4 is the commit of this README, on run
+relayout-21's base and its ECO revision. Tag v1.0.4 is commit c5a7130, on run
 rebuild-22's base and its ECO revision. None is signed off as a release, for the misses
 under Open.
 
